@@ -1,0 +1,312 @@
+Bekasi-CE interface
+===================
+
+Bekasi-CE takes one complex sample every 16 core cycles and returns a
+512-bit word of 16 complex probe samples for it. Each probe sample is the
+sum over twelve fading clusters of a delayed, faded and weighted copy of
+the input sample. This document defines what is seen at the ports and in
+the registers of ``engine``, and the ports of the partition
+``cluster_partition``. It is the reference for the testbench and the
+reference model.
+
+Parameters
+----------
+
+============ ======= ===================================================
+Name         Value   Meaning
+============ ======= ===================================================
+``CLUSTERS`` 3       clusters per partition (2 or 3)
+``NC``       12      clusters in all, ``4 * CLUSTERS``
+``M``        2       scan chains per partition
+``N``        11      top-level scan chains: ``4 * M`` for the partitions,
+                     two for the spine's ``clk`` flops, one for ``reg_clk``
+============ ======= ===================================================
+
+Cluster ``c`` is held by partition ``c / CLUSTERS`` in its slot
+``c % CLUSTERS``.
+
+Top-level ports
+---------------
+
+================== ===== ====== ===================================================
+Port               Dir   Clock  Meaning
+================== ===== ====== ===================================================
+``clk``            in           core clock, 941 ps
+``rst_n``          in           core reset, asynchronous, active low
+``smp_valid``      in    clk    a sample is offered in this cycle
+``smp_data[23:0]`` in    clk    I in bits 11:0, Q in bits 23:12, two's complement
+``coef_tvalid``    in    clk    AXI4-Stream beat valid
+``coef_tdata[63:0]`` in  clk    beat data
+``coef_tlast``     in    clk    last beat of a coefficient point
+``coef_tready``    out   clk    the engine takes the beat at this edge
+``probe_valid``    out   clk    high for one cycle with each new probe word
+``probe_data[511:0]`` out clk   probe ``k`` in bits ``32k+31:32k``, I in the low half
+``reg_clk``        in           register-port clock, 10 ns, asynchronous to ``clk``
+``reg_rst_n``      in           register-port reset, asynchronous, active low
+``reg_req``        in    reg_clk request, held until ``reg_ack``
+``reg_write``      in    reg_clk 1 for a write, 0 for a read
+``reg_addr[15:0]`` in    reg_clk register address
+``reg_wdata[31:0]`` in   reg_clk write data
+``reg_ack``        out   reg_clk high for one cycle at the end of a transfer
+``reg_rdata[31:0]`` out  reg_clk read data, valid while ``reg_ack`` is high
+``scan_en``        in           scan shift enable
+``test_mode``      in           bypasses the reset synchronizers, enables clock gates
+``scan_in[N-1:0]`` in           scan chain inputs
+``scan_out[N-1:0]`` out         scan chain outputs
+================== ===== ====== ===================================================
+
+Chain ``2p + k`` (``k`` = 0, 1) is chain ``k`` of ``u_partition<p>``.
+Chains 8 and 9 hold the spine's ``clk`` flops and chain 10 its ``reg_clk``
+flops. In the RTL every ``scan_out`` bit is driven low and the chains are
+stitched after synthesis. Functional simulation holds ``scan_en`` and
+``test_mode`` low.
+
+Arithmetic
+----------
+
+All values are two's complement. ``round_s(v)`` is ``(v + 2^(s-1)) >>> s``,
+an arithmetic shift, so halves round up. ``sat16(v)`` limits ``v`` to
+-32768 .. 32767.
+
+For accepted sample ``n`` (counted from 0 after the core reset) and
+cluster ``c`` with delay ``d[c]``:
+
+==================== ====================================================== ======
+Quantity             Definition                                             Width
+==================== ====================================================== ======
+sample ``x[n]``      ``smp_data``; ``x[m] = 0`` for ``m < 0``               12 + 12
+coefficient ``h[c]`` from the cluster's interpolator, below                 16 + 16
+faded ``f[c]``       ``round_12(x[n - d[c]] * h[c])``, complex product      17 + 17
+weight ``w``         ``w[set][k][c]``, set latched for the frame            10 + 10
+partial sum          ``round_5(sum over the partition's slots f * w)``      24 + 24
+probe ``y[k]``       ``sat16(round_6(sum of the four partial sums))``       16 + 16
+==================== ====================================================== ======
+
+The complex products are formed exactly, real part ``a.re*b.re - a.im*b.im``
+and imaginary part ``a.re*b.im + a.im*b.re``, before the rounding. The
+faded value always fits 17 bits and the partial sum 24 bits, so neither
+saturates.
+
+Samples and frames
+------------------
+
+A sample is accepted at a rising edge of ``clk`` where ``smp_valid`` is
+high, the core is out of reset and at least 16 edges have passed since the
+previous accepted sample. A sample offered earlier is dropped and counted
+in ``DROPPED``. Gaps between samples are free. Every accepted sample
+produces exactly one probe word, in order.
+
+``probe_valid`` rises exactly ``LATENCY`` edges after the edge that
+accepts the sample, for every sample and every programmed delay.
+``probe_data`` changes only with ``probe_valid`` and holds until the next
+word. At full rate (a sample every 16 edges) a word leaves every 16 edges.
+
+=========== ======= ==================================================
+Figure      Value   Note
+=========== ======= ==================================================
+``LATENCY`` 28      edges from sample acceptance to ``probe_valid``;
+                    at most 34 by the specification
+=========== ======= ==================================================
+
+Delays
+------
+
+``DELAY[c]`` (0 to 1,023) selects ``x[n - d]`` for cluster ``c``. Samples
+before the first accepted after the core reset read as zero. A delay of
+zero uses the sample of the same frame. A delay write applies to every
+sample from some frame on. That frame is the first or the second whose
+sample is accepted after the write reaches the partition; which of the two
+is free, and a word never mixes two delays of one cluster.
+
+Coefficient stream and tables
+-----------------------------
+
+A coefficient point holds one complex 16-bit value per cluster (I in the
+low half). It is sent as ``2 * CLUSTERS`` beats. Beat ``2s`` carries slot
+``s`` of partitions 0 and 1 (bits 31:0 and 63:32), beat ``2s + 1`` slot
+``s`` of partitions 2 and 3. A beat is transferred at a rising edge where
+``coef_tvalid`` and ``coef_tready`` are both high.
+
+``coef_tlast`` must be high on the last beat of every point and only there.
+A point is committed to the ring only when its last beat carries
+``coef_tlast``. The framing rules are:
+
+============================================ =====================================================
+Case                                         Outcome
+============================================ =====================================================
+``coef_tlast`` on the last beat              the point is committed
+``coef_tlast`` on an earlier beat            framing error, the point is dropped, the next beat
+                                             starts a new point
+last beat without ``coef_tlast``             framing error, the point is dropped, beats are
+                                             discarded up to and including the next ``coef_tlast``
+first beats after a core reset               discarded up to and including the first
+                                             ``coef_tlast``
+============================================ =====================================================
+
+After each core reset the host must therefore send one flush beat with
+``coef_tlast`` high before the first point. The flush beat is not a
+framing error. Each framing error adds one to ``FRAMING``.
+
+The ring holds 256 points. ``coef_tready`` is low while the ring is full,
+for a few cycles around each table read, and from the moment ``rst_n`` is
+low until the core leaves reset. The host must accept that ``coef_tready``
+may fall in any cycle.
+
+Interpolation
+-------------
+
+The interval is ``L = 2^u`` samples, with ``u`` from ``INTERVAL``. Points
+leave the ring in order. Point ``P0`` applies at the first counted sample,
+and ``P(k)`` at counted sample ``sum of the interval lengths before it``.
+Between points each cluster's coefficient moves linearly:
+
+``h = floor((P(k) * L + (P(k+1) - P(k)) * j) / L)``, for the ``j``-th
+sample of the interval (``j`` = 0 .. L-1), separately for I and Q.
+
+The engine is primed once the ring holds two points after a core reset.
+Priming takes ``P0`` and ``P1`` from the ring. Samples accepted before
+priming completes get zero coefficients, so their words are zero, and are
+not counted. The first sample accepted after priming is counted sample 0
+and gets ``P0``. ``STATUS.PRIMED`` shows that priming has completed.
+
+At the end of each interval the next point is taken from the ring as the
+new target. If the ring is empty then, the coefficients stay at the last
+target for the whole next interval (each cluster's coefficient is constant)
+and ``STATUS.UNDERRUN`` is set. The next point that arrives becomes the
+target at the end of that interval.
+
+A write to ``INTERVAL`` takes effect at the next interval boundary (or at
+priming), so an interval in progress keeps its length and slope.
+
+Probe weights
+-------------
+
+The weight store holds 16 sets of a complex 10-bit weight for each probe
+and cluster. It is not reset. Every word of a frame uses one set, the
+value of ``WEIGHT_SET`` latched when the frame's probe 0 weights are read.
+A ``WEIGHT_SET`` write reaches the four partitions in the same cycle, so
+every word uses either the old set or the new one, and once a word uses
+the new set all later words do.
+
+A ``WEIGHT`` write reaches the store some cycles after its ``reg_ack``.
+When it meets the read of its word in the same cycle, the write waits one
+cycle, so that read returns the old word. A word uses the new weight from
+the first frame whose read of that probe comes after the write.
+
+Register port
+-------------
+
+A transfer starts at a rising edge of ``reg_clk`` where ``reg_req`` is high
+and the port is idle. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must
+hold with ``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one
+cycle and carries ``reg_rdata`` for a read. The requester lowers
+``reg_req`` at the edge at which it sees ``reg_ack``, or changes the other
+inputs there to start the next transfer. A transfer takes about six
+``reg_clk`` cycles because it crosses to ``clk`` and back. Every address is
+acknowledged.
+
+Registers (core domain)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============================ ============ ======= ========================================================
+Address                      Name         Access  Fields
+============================ ============ ======= ========================================================
+0x0000                       ID           RO      0x4243_0000 + ``CLUSTERS``
+0x0001                       INTERVAL     RW      [3:0] ``u``; a value above 10 is stored as 10; reset 0
+0x0002                       WEIGHT_SET   RW      [3:0] active weight set; reset 0
+0x0003                       STATUS       RO/W1C  [0] UNDERRUN, sticky, write 1 to clear;
+                                                  [1] PRIMED; [2] RING_FULL; [24:16] ring count
+0x0004                       DROPPED      RO      [15:0] early samples, saturating; any write clears
+0x0005                       FRAMING      RO      [15:0] framing errors, saturating; any write clears
+0x0100 + ``c``, c < ``NC``   DELAY[c]     RW      [9:0] delay of cluster ``c`` in samples; reset 0
+0x1000 + set*256 + k*16 + c  WEIGHT       WO      [9:0] I, [25:16] Q of weight ``w[set][k][c]``, c < ``NC``
+============================ ============ ======= ========================================================
+
+Unused bits read as zero. Any other address, and a ``WEIGHT`` with
+``c >= NC``, reads as zero and ignores writes. ``WEIGHT`` reads as zero.
+A counter clear in the same core cycle as an event wins, and a sticky flag
+that is set in the same cycle as its clear stays set.
+
+Resets
+------
+
+Each reset is released through synchronizers in its own domain. The core
+leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises,
+so the fifth edge is the first that can accept a sample or a beat. The
+register port likewise accepts a request from the fifth ``reg_clk`` edge
+after ``reg_rst_n`` rises.
+
+========================= ================================================================
+Event                     Outcome
+========================= ================================================================
+core reset alone          datapath, ring pointers, priming, counters, flags and every
+                          configuration register return to reset values; memories are
+                          kept. ``coef_tready`` and ``probe_valid`` are low from the
+                          moment ``rst_n`` falls. Samples are ignored.
+register request during   it waits, and is served after the core leaves reset, so a read
+a core reset              returns the reset value
+core reset after the      the transfer completes with the data read before the reset
+core acknowledged
+core reset before the     the transfer is served after the reset; a write that the core
+core acknowledged         performed just before the reset is then cleared by it
+register-port reset alone the transfer in progress is abandoned, ``reg_ack`` stays low;
+                          whether its write was performed is free. The core's
+                          configuration is unchanged and the core keeps running.
+========================= ================================================================
+
+Partition ports
+---------------
+
+Every input but ``probe_in`` and every output but ``probe_out`` is
+registered next to its pin. ``rst_n`` is synchronous, from the top's
+synchronizer.
+
+====================== ===== ==========================================================
+Port                   Dir   Meaning
+====================== ===== ==========================================================
+``clk``, ``rst_n``     in    core clock, synchronous reset (active low)
+``smp_valid``          in    an accepted sample, the same cycle in all four partitions
+``smp_data[23:0]``     in    the sample
+``coef_valid``         in    stage ``coef_data`` as the next target of slot ``coef_slot``
+``coef_slot[1:0]``     in    slot of the staged point
+``coef_data[31:0]``    in    the point ({Q, I}); in an update, ``u`` in bits 3:0 and
+                             the prime flag in bit 4
+``coef_update``        in    start a new interval in every slot (or prime)
+``cfg_valid``          in    a configuration write for this partition
+``cfg_addr[11:0]``     in    {kind[1:0], set[3:0], probe[3:0], slot[1:0]}
+``cfg_data[19:0]``     in    {Q[9:0], I[9:0]} of a weight, or the delay, or the set
+``psum_valid``         out   a partial sum, 16 a frame, probe 0 first
+``psum_data[47:0]``    out   {Q[23:0], I[23:0]}
+``probe_in[256:0]``    in    half probe word and its valid, from the spine
+``probe_out[256:0]``   out   ``probe_in`` through buffers, unregistered
+``scan_en``            in    scan shift enable
+``test_mode``          in    clock-gate test enable
+``scan_in[M-1:0]``     in    scan chain inputs
+``scan_out[M-1:0]``    out   scan chain outputs, driven low in the RTL
+====================== ===== ==========================================================
+
+Configuration kinds: 0 writes the delay of ``slot`` from ``cfg_data[9:0]``,
+1 writes one weight, 2 writes the weight set from ``cfg_data[3:0]``.
+
+Coefficient operations, of which at most one arrives in a cycle:
+
+=========== ======================= ==================================================
+Operation   Signals                 Effect in every slot ``s``
+=========== ======================= ==================================================
+stage       ``coef_valid``          ``staged[s] = coef_data`` for ``s = coef_slot``
+update      ``coef_update``, bit 4  ``acc = target << u``, ``step = staged - target``,
+            low                     ``target = staged``
+prime       ``coef_update``, bit 4  ``target = staged``, ``acc = 0``, ``step = 0``
+            high
+=========== ======================= ==================================================
+
+A sample that arrives in the same cycle as an operation uses the state
+before it. Each sample uses ``h = acc >>> u`` and then adds ``step`` to
+``acc``. The spine sends each interval's update in the frame of the
+interval's last sample, after the three stage operations.
+
+Partition timing: when ``smp_valid`` is registered at the partition's input
+at edge ``e``, the partial sum of probe ``k`` is in the output register
+after edge ``e + 7 + k``, with ``psum_valid`` high for that one cycle. The
+spine registers the sample at edge 0, the partition at edge 1, and the
+spine's output register near the east pins at edge 28.
