@@ -28,32 +28,32 @@ Cluster ``c`` is held by partition ``c / CLUSTERS`` in its slot
 Top-level ports
 ---------------
 
-================== ===== ====== ===================================================
-Port               Dir   Clock  Meaning
-================== ===== ====== ===================================================
-``clk``            in           core clock, 941 ps
-``rst_n``          in           core reset, asynchronous, active low
-``smp_valid``      in    clk    a sample is offered in this cycle
-``smp_data[23:0]`` in    clk    I in bits 11:0, Q in bits 23:12, two's complement
-``coef_tvalid``    in    clk    AXI4-Stream beat valid
-``coef_tdata[63:0]`` in  clk    beat data
-``coef_tlast``     in    clk    last beat of a coefficient point
-``coef_tready``    out   clk    the engine takes the beat at this edge
-``probe_valid``    out   clk    high for one cycle with each new probe word
-``probe_data[511:0]`` out clk   probe ``k`` in bits ``32k+31:32k``, I in the low half
-``reg_clk``        in           register-port clock, 10 ns, asynchronous to ``clk``
-``reg_rst_n``      in           register-port reset, asynchronous, active low
-``reg_req``        in    reg_clk request, held until ``reg_ack``
-``reg_write``      in    reg_clk 1 for a write, 0 for a read
-``reg_addr[15:0]`` in    reg_clk register address
-``reg_wdata[31:0]`` in   reg_clk write data
-``reg_ack``        out   reg_clk high for one cycle at the end of a transfer
-``reg_rdata[31:0]`` out  reg_clk read data, valid while ``reg_ack`` is high
-``scan_en``        in           scan shift enable
-``test_mode``      in           bypasses the reset synchronizers, enables clock gates
-``scan_in[N-1:0]`` in           scan chain inputs
-``scan_out[N-1:0]`` out         scan chain outputs
-================== ===== ====== ===================================================
+===================== ===== ======= =====================================================
+Port                  Dir   Clock   Meaning
+===================== ===== ======= =====================================================
+``clk``               in            core clock, 941 ps
+``rst_n``             in            core reset, asynchronous, active low
+``smp_valid``         in    clk     a sample is offered in this cycle
+``smp_data[23:0]``    in    clk     I in bits 11:0, Q in bits 23:12, two's complement
+``coef_tvalid``       in    clk     AXI4-Stream beat valid
+``coef_tdata[63:0]``  in    clk     beat data
+``coef_tlast``        in    clk     last beat of a coefficient point
+``coef_tready``       out   clk     the engine takes the beat at this edge
+``probe_valid``       out   clk     high for one cycle with each new probe word
+``probe_data[511:0]`` out   clk     probe ``k`` in bits ``32k+31:32k``, I in the low half
+``reg_clk``           in            register-port clock, 10 ns, asynchronous to ``clk``
+``reg_rst_n``         in            register-port reset, asynchronous, active low
+``reg_req``           in    reg_clk request, held until ``reg_ack``
+``reg_write``         in    reg_clk 1 for a write, 0 for a read
+``reg_addr[15:0]``    in    reg_clk register address
+``reg_wdata[31:0]``   in    reg_clk write data
+``reg_ack``           out   reg_clk high for one cycle at the end of a transfer
+``reg_rdata[31:0]``   out   reg_clk read data, valid while ``reg_ack`` is high
+``scan_en``           in            scan shift enable
+``test_mode``         in            bypasses the reset synchronizers, enables clock gates
+``scan_in[N-1:0]``    in            scan chain inputs
+``scan_out[N-1:0]``   out           scan chain outputs
+===================== ===== ======= =====================================================
 
 Chain ``2p + k`` (``k`` = 0, 1) is chain ``k`` of ``u_partition<p>``.
 Chains 8 and 9 hold the spine's ``clk`` flops and chain 10 its ``reg_clk``
@@ -230,7 +230,8 @@ that is set in the same cycle as its clear stays set.
 Resets
 ------
 
-Each reset is released through synchronizers in its own domain. The core
+Each reset is released through synchronizers in its own domain, and must
+be held low for at least four rising edges of its own clock. The core
 leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises,
 so the fifth edge is the first that can accept a sample or a beat. The
 register port likewise accepts a request from the fifth ``reg_clk`` edge
@@ -242,14 +243,16 @@ Event                     Outcome
 core reset alone          datapath, ring pointers, priming, counters, flags and every
                           configuration register return to reset values; memories are
                           kept. ``coef_tready`` and ``probe_valid`` are low from the
-                          moment ``rst_n`` falls. Samples are ignored.
+                          moment ``rst_n`` falls. Samples are ignored. ``probe_data``
+                          may change during the reset and is zero after it.
 register request during   it waits, and is served after the core leaves reset, so a read
 a core reset              returns the reset value
 core reset after the      the transfer completes with the data read before the reset
 core acknowledged
 core reset before the     the transfer is served after the reset; a write that the core
 core acknowledged         performed just before the reset is then cleared by it
-register-port reset alone the transfer in progress is abandoned, ``reg_ack`` stays low;
+register-port reset alone the transfer in progress is abandoned, ``reg_ack`` is low from
+                          the moment ``reg_rst_n`` falls;
                           whether its write was performed is free. The core's
                           configuration is unchanged and the core keeps running.
 ========================= ================================================================
