@@ -1,0 +1,22 @@
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR := laypnr -threads $(THREADS) -exit
+SIM := poppy sim
+EQUIV := eqcheck
+
+# synthesis: $(call run-synth,TOP,RTL,SDC,OUT,MORE WORDS)
+define run-synth
+mkdir -p $(4)
+$(SYNTH) $(SYNTH_SCRIPT) top $(1) rtl "$(2)" sdc $(3) out $(4) threads $(THREADS) dont_use "$(SYNTH_DONT_USE)" $(5) > $(4)/synth.log 2>&1
+endef
+
+# layout stage: $(call run-pnr,SCRIPT,OUT)
+define run-pnr
+mkdir -p $(2)
+$(PNR) $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1
+endef
+
+# repair options of laypnr's own
+# Nets of ports under case analysis (scan_en) are buffered like any other.
+export REPAIR_DESIGN_ARGS := -case_ports
+export REPAIR_TIMING_ARGS :=
