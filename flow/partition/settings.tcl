@@ -1,0 +1,37 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# libraries
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)]
+set dont_use $::env(DONT_USE_CELLS)
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# floorplan
+# outline in sites (0.054 um) and rows (0.27 um), margin in um on both grids
+set core_sites 1741
+set core_rows 348
+set core_margin 1.08
+set macro_halo 2.0
+set outer_strip 15.0
+set macro_channel 6.0
+set delay_line_macro fakeram_256x64
+set weight_macro fakeregfile_128x64
+
+# pins
+set pin_pitch_m4 0.192
+set probe_pin_span 0.84
+
+# grid
+set rail_pitch 0.54
+set strap_pitch 5.4
+
+# placement
+set tap_distance 25
+set place_density 0.62
+set scan_chains 2
+set scan_band 5.4
