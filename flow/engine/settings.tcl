@@ -1,0 +1,28 @@
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+# libraries
+set slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)]
+set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEF)]
+set dont_use $::env(DONT_USE_CELLS)
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# floorplan in um
+set partition_channel 8.1
+set west_band 14.04
+set table_block 40.014
+set east_band 22.032
+set east_strip 4.05
+set macro_halo 1.0
+set table_master fakeram_256x128
+set partition_master cluster_partition
+
+# routing
+set signal_layers M2-M7
+
+# placement
+set tap_distance 25
+set place_density 0.6
