@@ -1,0 +1,40 @@
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_WALL_S := 1800
+EQUIV_RUN := python3 tools/equiv.py --threads $(THREADS) --wall $(EQUIV_WALL_S) --hold scan_en=0 --remove-port scan_out
+EQUIV_BROKEN := tests/cases/equiv_inverted_valid.sed
+
+# partition against its RTL, macros compared at their pins
+PARTITION_NETLIST := $(P)/place/place.v
+partition_equiv = --top $(PARTITION) --rtl $(PARTITION_RTL) --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk
+
+# top against its RTL, partitions as black boxes
+# Two clocks need control_rule off, so glitches and crossings are left to
+# the sign-off crossing check.
+ENGINE_NETLIST := $(E)/place/place.v
+engine_equiv = --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
+    --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
+
+.PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative
+
+equiv-partition: $(P)/place/place.odb
+	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)
+
+equiv-engine: $(E)/place/place.odb
+	$(EQUIV_RUN) $(engine_equiv) --netlist $(ENGINE_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)
+
+# negative runs
+# The buffer of the valid output becomes an inverter. The check must find
+# the difference, and fails if the edit matched nothing.
+equiv-partition-negative: $(P)/place/place.odb $(EQUIV_BROKEN)
+	mkdir -p $(EQUIV_DIR)
+	sed -f $(EQUIV_BROKEN) $(PARTITION_NETLIST) > $(EQUIV_DIR)/$(PARTITION)_broken.v
+	! cmp -s $(PARTITION_NETLIST) $(EQUIV_DIR)/$(PARTITION)_broken.v
+	$(EQUIV_RUN) $(partition_equiv) --netlist $(EQUIV_DIR)/$(PARTITION)_broken.v \
+	    --out $(EQUIV_DIR)/$(PARTITION)_broken --expect-different
+
+equiv-engine-negative: $(E)/place/place.odb $(EQUIV_BROKEN)
+	mkdir -p $(EQUIV_DIR)
+	sed -f $(EQUIV_BROKEN) $(ENGINE_NETLIST) > $(EQUIV_DIR)/$(ENGINE)_broken.v
+	! cmp -s $(ENGINE_NETLIST) $(EQUIV_DIR)/$(ENGINE)_broken.v
+	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_broken.v \
+	    --out $(EQUIV_DIR)/$(ENGINE)_broken --expect-different
