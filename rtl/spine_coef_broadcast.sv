@@ -164,7 +164,11 @@ module spine_coef_broadcast #(
       if (state == UPDATE) begin
         coef_data[p] <= {27'd0, prime_op, interval};
       end else begin
-        coef_data[p] <= lane[slot][32 * p +: 32];
+        for (int s = 0; s < CLUSTERS; s++) begin
+          if (slot == 2'(s)) begin
+            coef_data[p] <= lane[s][32 * p +: 32];
+          end
+        end
       end
     end
   end

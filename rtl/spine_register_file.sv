@@ -123,8 +123,10 @@ module spine_register_file #(
     if (is_framing) begin
       read_value[15:0] = framing;
     end
-    if (is_delay) begin
-      read_value[9:0] = delay[cluster];
+    for (int c = 0; c < NC; c++) begin
+      if (is_delay && cluster == 4'(c)) begin
+        read_value[9:0] = delay[c];
+      end
     end
   end
 
