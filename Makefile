@@ -27,7 +27,8 @@ export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE_CELLS)) SDF*
 
-.PHONY: all partition partition-synth partition-floorplan partition-pdn partition-place early clean-partition FORCE
+.PHONY: all partition partition-synth partition-floorplan partition-pdn partition-place partition-cts \
+    partition-groute partition-route partition-gds partition-views partition-timing partition-signoff early clean-partition FORCE
 all: partition
 
 # stage inputs by content
@@ -45,7 +46,8 @@ P := $(BUILD)/$(PARTITION)
 PARTITION_SDC := constraints/$(PARTITION)_func.sdc
 PARTITION_FLOW := flow/partition
 PARTITION_RTL := rtl/$(PARTITION).sv $(wildcard rtl/partition_*.sv) rtl/clock_gate.sv rtl/sram_256x64.sv rtl/regfile_128x64.sv
-partition_layout := $(P)/floorplan/floorplan.odb $(P)/pdn/pdn.odb $(P)/place/place.odb
+partition_layout := $(P)/floorplan/floorplan.odb $(P)/pdn/pdn.odb $(P)/place/place.odb $(P)/cts/cts.odb \
+    $(P)/groute/groute.odb $(P)/route/route.odb
 
 $(partition_layout): export DESIGN := $(PARTITION)
 $(partition_layout): export BUILD_DIR := $(P)
@@ -56,6 +58,9 @@ partition-synth: $(P)/synth/netlist.v
 partition-floorplan: $(P)/floorplan/floorplan.odb
 partition-pdn: $(P)/pdn/pdn.odb
 partition-place: $(P)/place/place.odb
+partition-cts: $(P)/cts/cts.odb
+partition-groute: $(P)/groute/groute.odb
+partition-route: $(P)/route/route.odb
 
 $(P)/synth/inputs.sha256: private HASHED = $(SYNTH_DONT_USE) $(FLAVOURS)
 $(P)/synth/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
@@ -80,6 +85,24 @@ $(P)/place/inputs.sha256: $(P)/pdn/pdn.odb $(PARTITION_SDC) $(PARTITION_FLOW)/se
 $(P)/place/place.odb: $(P)/place/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/place.tcl,$(P)/place)
 
+$(P)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
+$(P)/cts/inputs.sha256: $(P)/place/place.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/cts.tcl FORCE
+	$(hash-inputs)
+$(P)/cts/cts.odb: $(P)/cts/inputs.sha256
+	$(call run-pnr,$(PARTITION_FLOW)/cts.tcl,$(P)/cts)
+
+$(P)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
+$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl FORCE
+	$(hash-inputs)
+$(P)/groute/groute.odb: $(P)/groute/inputs.sha256
+	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)
+
+# detailed routing only after a global route without overflow
+$(P)/route/inputs.sha256: $(P)/groute/groute.odb $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/route.tcl FORCE
+	$(hash-inputs)
+$(P)/route/route.odb: $(P)/route/inputs.sha256
+	$(call run-pnr,$(PARTITION_FLOW)/route.tcl,$(P)/route)
+
 # constraint and tap checks on the placed partition
 early: $(P)/place/place.odb
 	signoff run signoff/$(PARTITION).toml --early $(P)/place/place.def --out $(BUILD)/flow-early
@@ -89,3 +112,7 @@ clean-partition:
 
 # top level
 -include flow/engine/engine.mk
+
+# equivalence and own checks
+include tools/equiv.mk
+include scripts/checks.mk

@@ -1,0 +1,92 @@
+SLVT_MAX_PERCENT := 32
+comma := ,
+MACRO_MODELS := $(wildcard macros/*.sv)
+RESET_SYNCHRONIZERS := 'u_core_reset.*' 'u_port_reset.*'
+PARTITION_CHAINS := 0=u_partition0:0 1=u_partition0:1 2=u_partition1:0 3=u_partition1:1 \
+    4=u_partition2:0 5=u_partition2:1 6=u_partition3:0 7=u_partition3:1
+
+# $(call expect-fail,COMMAND,LOG,TEXT): passes when COMMAND fails and prints TEXT
+define expect-fail
+$(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q '$(3)' $(2)
+endef
+
+.PHONY: slvt-partition slvt-engine slvt-negative scan-partition scan-engine scan-partition-negative \
+    scan-engine-negative xcheck xcheck-negative
+
+# SLVT share
+slvt-partition: $(P)/place/place.odb
+	scripts/slvt_share.py $(P)/place/place.def --max-percent $(SLVT_MAX_PERCENT)
+
+slvt-engine: $(E)/place/place.odb
+	scripts/slvt_share.py $(E)/place/place.def --max-percent $(SLVT_MAX_PERCENT)
+
+slvt-negative:
+	mkdir -p $(BUILD)/slvt
+	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_over_limit.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/over_limit.log,SLVT 2 of 5 = 40.00%)
+	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_short_components.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/short_components.log,declares 9)
+
+# scan shift
+scan-partition: $(P)/place/place.odb
+	scripts/scan_shift_sim $(P)/place/place.v --top $(PARTITION) --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)
+
+scan-engine: $(E)/place/place.odb $(P)/place/place.odb
+	scripts/scan_shift_sim $(E)/place/place.v --top $(ENGINE) --block $(PARTITION)=$(P)/place/place.v \
+	    --macros $(MACRO_MODELS) --exempt $(RESET_SYNCHRONIZERS) --expect $(PARTITION_CHAINS) \
+	    --define SCAN_TOP_ENGINE=1 --out $(BUILD)/scan/$(ENGINE)
+
+# One flop of the valid output loses its scan enable, which only the shift
+# shows, and the same flop loses its scan input, which breaks the stitching.
+scan-partition-negative: $(P)/place/place.odb
+	mkdir -p $(BUILD)/scan
+	for case in scan_enable_cut scan_chain_cut; do \
+	    sed -f tests/cases/$$case.sed $(P)/place/place.v > $(BUILD)/scan/$(PARTITION)_$$case.v; \
+	    ! cmp -s $(P)/place/place.v $(BUILD)/scan/$(PARTITION)_$$case.v || exit 1; \
+	done
+	$(call expect-fail,scripts/scan_shift_sim $(BUILD)/scan/$(PARTITION)_scan_enable_cut.v --top $(PARTITION) \
+	    --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_scan_enable_cut,$(BUILD)/scan/$(PARTITION)_scan_enable_cut.log,errors$(comma) the stitching has)
+	$(call expect-fail,scripts/scan_shift_sim $(BUILD)/scan/$(PARTITION)_scan_chain_cut.v --top $(PARTITION) \
+	    --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_scan_chain_cut,$(BUILD)/scan/$(PARTITION)_scan_chain_cut.log,reaches nothing)
+
+scan-engine-negative: $(E)/place/place.odb $(P)/place/place.odb
+	mkdir -p $(BUILD)/scan
+	sed -f tests/cases/scan_enable_cut.sed $(E)/place/place.v > $(BUILD)/scan/$(ENGINE)_scan_enable_cut.v
+	! cmp -s $(E)/place/place.v $(BUILD)/scan/$(ENGINE)_scan_enable_cut.v
+	$(call expect-fail,scripts/scan_shift_sim $(BUILD)/scan/$(ENGINE)_scan_enable_cut.v --top $(ENGINE) \
+	    --block $(PARTITION)=$(P)/place/place.v --macros $(MACRO_MODELS) --exempt $(RESET_SYNCHRONIZERS) \
+	    --define SCAN_TOP_ENGINE=1 --out $(BUILD)/scan/$(ENGINE)_scan_enable_cut,$(BUILD)/scan/$(ENGINE)_scan_enable_cut.log,errors$(comma) the stitching has)
+
+# control outputs after reset
+XCHECK_RTL = $(sort $(ENGINE_RTL) $(PARTITION_RTL))
+
+xcheck: $(XCHECK_RTL)
+	scripts/xcheck --rtl $(XCHECK_RTL) --macros $(MACRO_MODELS) --out $(BUILD)/xcheck/$(ENGINE)
+
+# The ring count loses its reset, so coef_tready stays unknown.
+xcheck-negative: $(XCHECK_RTL)
+	rm -rf $(BUILD)/xcheck/broken && mkdir -p $(BUILD)/xcheck/broken/rtl
+	cp $(XCHECK_RTL) $(BUILD)/xcheck/broken/rtl/
+	sed -i -f tests/cases/xcheck_unreset_ring.sed $(BUILD)/xcheck/broken/rtl/spine_coef_stream.sv
+	! cmp -s rtl/spine_coef_stream.sv $(BUILD)/xcheck/broken/rtl/spine_coef_stream.sv
+	$(call expect-fail,scripts/xcheck --rtl $(addprefix $(BUILD)/xcheck/broken/,$(XCHECK_RTL)) --macros $(MACRO_MODELS) \
+	    --out $(BUILD)/xcheck/broken,$(BUILD)/xcheck/broken.log,coef_tready unknown in)
+
+# floorplan targets
+FLOORPLAN_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
+FLOORPLAN_CHECK := scripts/check_floorplan.py --targets scripts/floorplan_targets.toml $(FLOORPLAN_LEFS)
+
+.PHONY: floorplan-partition floorplan-partition-negative
+
+floorplan-partition: $(P)/place/place.odb
+	$(FLOORPLAN_CHECK) --level $(PARTITION) --def $(P)/place/place.def --settings $(PARTITION_FLOW)/settings.tcl
+
+# The first delay-line macro is turned upside down and one feedthrough output
+# moves to the inner edge: the check must fail on both.
+floorplan-partition-negative: $(P)/place/place.odb
+	mkdir -p $(BUILD)/floorplan
+	sed -e '0,/fakeram_256x64 + \(PLACED\|FIXED\) ( \([0-9]*\) \([0-9]*\) ) N/s//fakeram_256x64 + \1 ( \2 \3 ) FS/' \
+	    -e '/- probe_out\[0\] + NET/,/;/s/( \([0-9]*\) \([0-9]*\) ) \([NSEW]\)/( 0 \2 ) \3/' \
+	    $(P)/place/place.def > $(BUILD)/floorplan/$(PARTITION)_broken.def
+	! cmp -s $(P)/place/place.def $(BUILD)/floorplan/$(PARTITION)_broken.def
+	$(call expect-fail,$(FLOORPLAN_CHECK) --level $(PARTITION) --def $(BUILD)/floorplan/$(PARTITION)_broken.def,$(BUILD)/floorplan/broken.log,FAIL  macro_orient)
+	grep -q 'FAIL  pin_edge/probe_out' $(BUILD)/floorplan/broken.log

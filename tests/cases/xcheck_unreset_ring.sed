@@ -1,0 +1,1 @@
+s/ring_count <= '0;/ring_count <= ring_count;/
