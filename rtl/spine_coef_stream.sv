@@ -32,6 +32,10 @@ module spine_coef_stream #(
   logic        commit;
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
+  logic [2:0]  index_after;
+  logic        discard_after;
+  logic        taking_final;
+  logic [8:0]  count_after;
 
   // beat register
   always_ff @(posedge clk) begin
@@ -114,18 +118,49 @@ module spine_coef_stream #(
     end
   end
 
-  // ready
-  // Ready is registered, so it falls while the commit of the 256th point is
-  // pending, to keep the next point's first odd beat off the oldest point.
-  // It also falls while a table read waits for the single port.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready <= 1'b0;
-    end else begin
-      ready <= !ring_count[8] && !(ring_count == 9'd255 && commit) && !point_request;
+  // framing of the beat that the port offers now
+  always_comb begin
+    index_after = beat_index;
+    discard_after = discard;
+    if (beat_valid) begin
+      if (discard) begin
+        discard_after = !beat_last;
+      end else if (beat_last) begin
+        index_after = '0;
+      end else if (final_beat) begin
+        discard_after = 1'b1;
+        index_after = '0;
+      end else begin
+        index_after = beat_index + 3'd1;
+      end
     end
   end
 
-  assign coef_tready = ready && port_rst_n;
+  assign taking_final = coef_tvalid && ready && coef_tlast && !discard_after && index_after == LAST_BEAT;
+
+  always_comb begin
+    count_after = ring_count;
+    if (commit && !point_read) begin
+      count_after = ring_count + 9'd1;
+    end else if (point_read && !commit) begin
+      count_after = ring_count - 9'd1;
+    end
+  end
+
+  // ready
+  // Ready is registered, so it falls at the edge that takes the last beat of
+  // the 256th point, one edge before that point is committed. It also falls
+  // while a table read waits for the single port. Its reset value is high and
+  // the core reset masks it, so the first beat can be taken at the first edge
+  // after the reset ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= !count_after[8] && !(count_after == 9'd255 && taking_final) && !point_request;
+    end
+  end
+
+  assign coef_tready = ready && rst_n && port_rst_n;
 
 endmodule
