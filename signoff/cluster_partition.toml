@@ -1,0 +1,66 @@
+include = "signoff/cluster_partition.limits.toml"
+design = "designs/cluster_partition.json"
+
+[files]
+synth = "build/cluster_partition/synth/netlist.v"
+def = "build/cluster_partition/final/final.def"
+gds = "build/cluster_partition/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster_partition_shift.sdc"]
+
+# port budgets, derived in the plan
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.010, 4.0]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["clk", "scan_en", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "smp_*", "coef_*", "cfg_*", "probe_in*", "scan_in*"]
+input_ns = [0.015, 0.270]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["psum_*", "scan_out*"]
+output_ns = [-0.010, 0.175]
+load_ff = 8.0
+
+[[timing.port]]
+name = ["probe_out*"]
+output_ns = [-0.040, 0.055]
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# the cluster tables of the top, which the bench instantiates around the block
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
