@@ -90,3 +90,24 @@ floorplan-partition-negative: $(P)/place/place.odb
 	! cmp -s $(P)/place/place.def $(BUILD)/floorplan/$(PARTITION)_broken.def
 	$(call expect-fail,$(FLOORPLAN_CHECK) --level $(PARTITION) --def $(BUILD)/floorplan/$(PARTITION)_broken.def,$(BUILD)/floorplan/broken.log,FAIL  macro_orient)
 	grep -q 'FAIL  pin_edge/probe_out' $(BUILD)/floorplan/broken.log
+
+# placement gate
+# The placed partition must have no constraint that matches nothing, no
+# unconstrained endpoint, no illegal macro and no unconnected supply pin.
+PLACEMENT_GATE = CHECK_DB=$(1) CHECK_SDC=$(2) $(PNR) flow/check_placed.tcl
+
+.PHONY: gate-partition gate-partition-negative
+
+gate-partition: $(P)/place/place.odb
+	mkdir -p $(BUILD)/gate
+	$(call PLACEMENT_GATE,$(P)/place/place.odb,$(PARTITION_SDC)) > $(BUILD)/gate/$(PARTITION).log 2>&1; status=$$?; \
+	    grep -E '^(constraints|unconstrained|macros|unconnected|placement gate)' $(BUILD)/gate/$(PARTITION).log; exit $$status
+
+gate-partition-negative: $(P)/place/place.odb
+	mkdir -p $(BUILD)/gate
+	for case in sdc_unmatched sdc_unconstrained; do \
+	    sed -f tests/cases/$$case.sed $(PARTITION_SDC) > $(BUILD)/gate/$$case.sdc; \
+	    ! cmp -s $(PARTITION_SDC) $(BUILD)/gate/$$case.sdc || exit 1; \
+	done
+	$(call expect-fail,$(call PLACEMENT_GATE,$(P)/place/place.odb,$(BUILD)/gate/sdc_unmatched.sdc),$(BUILD)/gate/sdc_unmatched.log,constraints matching nothing: [1-9])
+	$(call expect-fail,$(call PLACEMENT_GATE,$(P)/place/place.odb,$(BUILD)/gate/sdc_unconstrained.sdc),$(BUILD)/gate/sdc_unconstrained.log,unconstrained endpoints: [1-9])
