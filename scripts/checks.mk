@@ -111,3 +111,16 @@ gate-partition-negative: $(P)/place/place.odb
 	done
 	$(call expect-fail,$(call PLACEMENT_GATE,$(P)/place/place.odb,$(BUILD)/gate/sdc_unmatched.sdc),$(BUILD)/gate/sdc_unmatched.log,constraints matching nothing: [1-9])
 	$(call expect-fail,$(call PLACEMENT_GATE,$(P)/place/place.odb,$(BUILD)/gate/sdc_unconstrained.sdc),$(BUILD)/gate/sdc_unconstrained.log,unconstrained endpoints: [1-9])
+
+# top synthesis for the early check in CI
+# The partition stands as a black box with no views, so the top can be
+# judged without building the partition to its views first.
+.PHONY: engine-synth-blackbox ci
+engine-synth-blackbox: export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+engine-synth-blackbox: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+engine-synth-blackbox: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+engine-synth-blackbox:
+	$(call run-synth,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(BUILD)/ci/engine-synth,blackbox $(PARTITION))
+
+ci:
+	scripts/ci.sh

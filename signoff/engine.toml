@@ -1,6 +1,10 @@
 include = "signoff/engine.limits.toml"
 design = "designs/engine.json"
 
+# the partition's views; CI points them at the placed partition's
+[vars]
+partition_views = "build/cluster_partition/abstract"
+
 [files]
 synth = "build/engine/synth/netlist.v"
 def = "build/engine/final/final.def"
@@ -16,9 +20,9 @@ sdc = ["constraints/engine_shift.sdc"]
 
 [[macro]]
 name = "cluster_partition"
-lef = "build/cluster_partition/abstract/cluster_partition.lef"
+lef = "$partition_views/cluster_partition.lef"
 gds = "build/cluster_partition/final/final.gds"
-lib = { slow = "build/cluster_partition/abstract/cluster_partition_slow.lib", typical = "build/cluster_partition/abstract/cluster_partition_typical.lib", fast = "build/cluster_partition/abstract/cluster_partition_fast.lib" }
+lib = { slow = "$partition_views/cluster_partition_slow.lib", typical = "$partition_views/cluster_partition_typical.lib", fast = "$partition_views/cluster_partition_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
