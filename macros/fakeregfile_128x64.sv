@@ -17,8 +17,13 @@ module fakeregfile_128x64 (
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // The macro leaves a read of the word that is written in the same cycle
+  // undefined, so the model returns that word inverted to make such a read
+  // show in every simulation.
   always_ff @(posedge rclk) begin
-    if (ren_in)
+    if (ren_in && wen_in && raddr_in == waddr_in)
+      rdata_out <= ~memory[raddr_in];
+    else if (ren_in)
       rdata_out <= memory[raddr_in];
   end
 
