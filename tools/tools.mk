@@ -20,3 +20,8 @@ endef
 # Nets of ports under case analysis (scan_en) are buffered like any other.
 export REPAIR_DESIGN_ARGS := -case_ports
 export REPAIR_TIMING_ARGS :=
+
+# clock tree options of laypnr's own
+# The tree builder spends skew on setup slack unless -max_skew bounds it.
+# 25 ps keeps the registers at the ports near the mean arrival.
+export CTS_ARGS := -max_skew 25
