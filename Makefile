@@ -47,13 +47,27 @@ PARTITION_SDC := constraints/$(PARTITION)_func.sdc
 PARTITION_FLOW := flow/partition
 PARTITION_RTL := rtl/$(PARTITION).sv $(wildcard rtl/partition_*.sv) rtl/clock_gate.sv rtl/sram_256x64.sv rtl/regfile_128x64.sv
 partition_layout := $(P)/floorplan/floorplan.odb $(P)/pdn/pdn.odb $(P)/place/place.odb $(P)/cts/cts.odb \
-    $(P)/groute/groute.odb $(P)/route/route.odb
+    $(P)/groute/groute.odb $(P)/route/route.odb $(P)/final/final.odb
+partition_modes := func shift
+partition_timing := $(foreach mode,$(partition_modes),$(foreach corner,slow fast,$(P)/timing/$(mode)_$(corner)/summary.rpt))
+partition_views := $(foreach corner,slow typical fast,$(P)/abstract/$(PARTITION)_$(corner).lib)
 
+# The partition's own libraries and settings are set on each of its targets,
+# so that a top-level target that reaches them passes none of its own down.
+PARTITION_MACRO_LIBS := $(MACRO_LIBS)
+PARTITION_MACRO_LEFS := $(MACRO_LEFS)
+PARTITION_SYNTH_DONT_USE := $(SYNTH_DONT_USE)
+$(P)/synth/inputs.sha256 $(P)/synth/netlist.v: SYNTH_DONT_USE := $(PARTITION_SYNTH_DONT_USE)
+$(P)/synth/netlist.v $(partition_layout) $(partition_timing) $(partition_views): export MACRO_LIBS := $(PARTITION_MACRO_LIBS)
+$(P)/synth/netlist.v $(partition_layout) $(partition_timing) $(partition_views): export MACRO_LEFS := $(PARTITION_MACRO_LEFS)
 $(partition_layout): export DESIGN := $(PARTITION)
 $(partition_layout): export BUILD_DIR := $(P)
 $(partition_layout): export SDC_FILE := $(PARTITION_SDC)
+$(partition_timing) $(partition_views): export DESIGN := $(PARTITION)
+$(partition_timing) $(partition_views): export BUILD_DIR := $(P)
+$(partition_timing) $(partition_views): export TYPICAL_LIBS := $(call kit_libs,TT)
 
-partition: partition-place
+partition: partition-gds partition-timing partition-views
 partition-synth: $(P)/synth/netlist.v
 partition-floorplan: $(P)/floorplan/floorplan.odb
 partition-pdn: $(P)/pdn/pdn.odb
@@ -61,6 +75,9 @@ partition-place: $(P)/place/place.odb
 partition-cts: $(P)/cts/cts.odb
 partition-groute: $(P)/groute/groute.odb
 partition-route: $(P)/route/route.odb
+partition-gds: $(P)/final/final.gds
+partition-timing: $(partition_timing)
+partition-views: $(partition_views) $(P)/abstract/$(PARTITION).lef
 
 $(P)/synth/inputs.sha256: private HASHED = $(SYNTH_DONT_USE) $(FLAVOURS)
 $(P)/synth/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
@@ -85,7 +102,7 @@ $(P)/place/inputs.sha256: $(P)/pdn/pdn.odb $(PARTITION_SDC) $(PARTITION_FLOW)/se
 $(P)/place/place.odb: $(P)/place/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/place.tcl,$(P)/place)
 
-$(P)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
+$(P)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
 $(P)/cts/inputs.sha256: $(P)/place/place.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/cts.tcl FORCE
 	$(hash-inputs)
 $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
@@ -97,11 +114,58 @@ $(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_SDC) $(PARTITION_FLOW)/s
 $(P)/groute/groute.odb: $(P)/groute/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)
 
-# detailed routing only after a global route without overflow
+# detailed routing, reached only when the global route closed without overflow
 $(P)/route/inputs.sha256: $(P)/groute/groute.odb $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/route.tcl FORCE
 	$(hash-inputs)
 $(P)/route/route.odb: $(P)/route/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/route.tcl,$(P)/route)
+
+$(P)/final/inputs.sha256: $(P)/route/route.odb $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/finish.tcl FORCE
+	$(hash-inputs)
+$(P)/final/final.odb: $(P)/final/inputs.sha256
+	$(call run-pnr,$(PARTITION_FLOW)/finish.tcl,$(P)/final)
+$(P)/final/final.def $(P)/final/final.v $(P)/final/final.spef: $(P)/final/final.odb
+
+# GDS merge
+# The kit's fake memories have no layout and stay as empty cells, which
+# sign-off takes as black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+$(P)/final/gds.sha256: private HASHED = $(CELL_GDS) $(GDS_ALLOW_EMPTY)
+$(P)/final/gds.sha256: $(P)/final/final.def $(PARTITION_FLOW)/stream.py FORCE
+	$(hash-inputs)
+$(P)/final/final.gds: $(P)/final/gds.sha256
+	$(PYTHON) $(PARTITION_FLOW)/stream.py --def $(P)/final/final.def --top $(PARTITION) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_MACRO_LEFS) \
+	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(P)/final/stream.log 2>&1
+
+# timing after extraction, one mode and corner a session
+$(P)/timing/func_%/summary.rpt: export MODE := func
+$(P)/timing/shift_%/summary.rpt: export MODE := shift
+$(P)/timing/%_slow/summary.rpt: export CORNER := slow
+$(P)/timing/%_fast/summary.rpt: export CORNER := fast
+$(P)/timing/%/summary.rpt: export MODE_SDC = constraints/$(PARTITION)_$(MODE).sdc
+$(P)/timing/%/summary.rpt: $(P)/final/final.odb $(PARTITION_FLOW)/timing.tcl constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc
+	$(call run-pnr,$(PARTITION_FLOW)/timing.tcl,$(P)/timing/$*)
+
+# views for the top, one corner a session
+# The views' SDC drops set_driving_cell, which the timing model would count
+# into every arc, and the case analysis, so that the one model of a corner
+# holds the scan paths for the top's shift mode as well.
+$(P)/abstract/views.sdc: $(PARTITION_SDC)
+	@mkdir -p $(dir $@)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+$(P)/abstract/$(PARTITION)_%.lib: export CORNER = $*
+$(P)/abstract/$(PARTITION)_%.lib: export VIEW_SDC = $(P)/abstract/views.sdc
+$(P)/abstract/$(PARTITION)_%.lib: $(P)/final/final.odb $(P)/abstract/views.sdc $(PARTITION_FLOW)/views.tcl
+	$(call run-pnr,$(PARTITION_FLOW)/views.tcl,$(P)/abstract/$*)
+$(P)/abstract/$(PARTITION).lef: $(P)/abstract/$(PARTITION)_slow.lib
+
+# whole sign-off of the partition; SIGNOFF_ARGS=--record renews runs/signoff.csv
+partition-signoff: $(P)/final/final.gds
+	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out $(BUILD)/signoff-partition $(SIGNOFF_ARGS)
 
 # constraint and tap checks on the placed partition
 early: $(P)/place/place.odb

@@ -1,11 +1,15 @@
 Runs
 ====
 
-Each row is one run of the partition flow that decided something. Slacks are
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the clock
-uncertainty of the functional constraints, on estimated wires and ideal
-clocks. Area counts standard cells, taps (after placement) and macros. Routing has not been
-run, so no DRC count exists yet.
+Each row is one run of the flow that decided something. Setup slacks are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the clock
+uncertainty of the functional constraints. Hold is at the slow corner up to
+placement and at the fast corner (FF, 0.77 V, 25 C) from the clock tree on.
+Placement rows use estimated wires and ideal clocks, the clock tree and
+global route rows estimated wires and the built tree, and the routed and
+sign-off rows extracted parasitics. Area counts standard cells, taps (after
+placement) and macros. Overflow is that of the global route, and DRC counts
+the router's violations.
 
 =========================== ============ ======== ======== ========= ======== ===== ============
 Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um²)
@@ -13,9 +17,18 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `partition_synth_1`_        synthesis    +1 [1]_  0        not timed          n/a   4,478
 `partition_place_1`_ 92 um  placement    +15.3    0        +14.8     0.099    n/a   4,937
 `partition_place_1`_ 94 um  placement    +14.2    0        +9.9      0.099    n/a   4,913
+`partition_cts_1`_          clock tree   +18.4    0        +6.0      n/a      n/a   5,003
+`partition_route_1`_        global route +9.6     0        +8.0      0        n/a   5,024
+`partition_route_1`_        detail route +13.4    0        +8.1      0        0     5,024
+`partition_signoff_1`_      sign-off     +17.6    0        +7.9      0        0     5,024
+`engine_place_1`_           placement    +74.6    0        +33.9     0.10     n/a   42,824
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] Synthesis estimate of the layout (FLOW-040), not a timing of a placement.
 
 .. _partition_synth_1: partition_synth_1.rst
 .. _partition_place_1: partition_place_1.rst
+.. _partition_cts_1: partition_cts_1.rst
+.. _partition_route_1: partition_route_1.rst
+.. _partition_signoff_1: partition_signoff_1.rst
+.. _engine_place_1: engine_place_1.rst

@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# libraries at both corners
+# Setup is repaired at the slow corner and hold at the fast one in the same
+# session. The SRAMs have one view, which serves both corners.
+define_corners slow fast
+foreach lef $lefs { read_lef $lef }
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db $build/place/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# clock wires on M5
+# The platform's clock estimate is 51 ohm/um, about three times what the
+# tree's wires on M5 have, and it would make the tree deeper than it needs to be.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# SRAM clock pins off the clock net
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# before the flops. They are hung on the register tree once it stands.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins { $iterm disconnect }
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none {*}$::env(CTS_ARGS)
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a strong buffer of its own, fed from the net one level above
+# the nearest leaf of the free tree. Its clock pins take 25 fF each, which would
+# slow the leaf's own registers and come late behind a leaf-sized buffer.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# true for a buffer fed from the clock port through buffers alone, not behind a clock gate
+proc on_free_tree {inst clock_net} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq $clock_net} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {![on_free_tree $inst $clock_net]} continue
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macros {}
+foreach iterm $macro_clock_pins { dict lappend macros [$iterm getInst] $iterm }
+set index 0
+dict for {macro pins} $macros {
+    lassign [pin_centre [lindex $pins 0]] x y
+    set best ""
+    foreach leaf $leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf $distance] }
+    }
+    set leaf [lindex $best 0]
+    set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$parent findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $copy setLocation $leaf_x $leaf_y
+    $copy setPlacementStatus PLACED
+    puts "[$macro getName] on macro_clock_$index, beside [$leaf getName]"
+    incr index
+}
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set out $build/cts
+report_clock_skew -digits 1 > $out/skew_before_repair.rpt
+report_worst_slack -max -digits 1 >> $out/skew_before_repair.rpt
+report_worst_slack -min -digits 1 >> $out/skew_before_repair.rpt
+
+# setup at the slow corner, hold at the fast one
+# Hold is padded to 5 ps more than the constraints ask, because flat timing
+# at the top reads hold inside the block 4 to 6 ps worse than the block alone.
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin 5 {*}$::env(REPAIR_TIMING_ARGS)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $out/hold_$corner.rpt
+}
+report_worst_slack -max -digits 1 > $out/summary.rpt
+report_tns -digits 1 >> $out/summary.rpt
+report_worst_slack -min -digits 1 >> $out/summary.rpt
+report_tns -min -digits 1 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner -digits 1 >> $out/summary.rpt
+    report_clock_latency -scenes $corner -digits 1 >> $out/summary.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_db $out/cts.odb

@@ -1,0 +1,16 @@
+name,figure,value
+cluster_partition,bench_cycles,24265
+cluster_partition,bench_cycles_per_word,16
+cluster_partition,bench_latency_cycles,28
+cluster_partition,cell_area_um2,2994.66
+cluster_partition,core_area_um2,8833.56
+cluster_partition,die_area_um2,9244.24
+cluster_partition,excepted_endpoints,0
+cluster_partition,exceptions,4
+cluster_partition,hold_slack_ns,0.007899
+cluster_partition,period_ns,0.941
+cluster_partition,power_mw,27.0818
+cluster_partition,setup_slack_ns,0.017556
+cluster_partition,synth_cells,17677
+cluster_partition,timed_endpoints,11924
+cluster_partition,wire_length_um,134337
