@@ -180,3 +180,4 @@ clean-partition:
 # equivalence and own checks
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/flat.mk

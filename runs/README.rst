@@ -22,6 +22,11 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `partition_route_1`_        detail route +13.4    0        +8.1      0        0     5,024
 `partition_signoff_1`_      sign-off     +17.6    0        +7.9      0        0     5,024
 `engine_place_1`_           placement    +74.6    0        +33.9     0.10     n/a   42,824
+`flat_timing_1`_            flat timing  +17.6    0        +7.9      n/a      n/a   n/a
+`engine_cts_1`_             clock tree   +30.5    0        +10.4     n/a      n/a   42,951
+`engine_route_1`_           global route +63.7    0        +10.5     0        n/a   43,189
+`engine_route_1`_           detail route +71.1    0        +9.8      0        0     43,189
+`engine_signoff_1`_         sign-off     +78.2    0        +9.6      0        0     43,189
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] Synthesis estimate of the layout (FLOW-040), not a timing of a placement.
@@ -32,3 +37,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. _partition_route_1: partition_route_1.rst
 .. _partition_signoff_1: partition_signoff_1.rst
 .. _engine_place_1: engine_place_1.rst
+.. _flat_timing_1: flat_timing_1.rst
+.. _engine_cts_1: engine_cts_1.rst
+.. _engine_route_1: engine_route_1.rst
+.. _engine_signoff_1: engine_signoff_1.rst
