@@ -10,35 +10,51 @@ ENGINE_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x1
 # others on the command line.
 export PARTITION_LEF ?= $(P)/abstract/$(PARTITION).lef
 export PARTITION_LIB ?= $(P)/abstract/$(PARTITION)_slow.lib
+export PARTITION_FAST_LIB ?= $(P)/abstract/$(PARTITION)_fast.lib
+PARTITION_GDS ?= $(P)/final/final.gds
+
+# The partition's views and GDS are taken as they stand and never made from here, because their
+# rules would run the partition's own flow. Their checksums join the hashed inputs instead, so a
+# new view still redoes the top.
+partition_views = $(shell sha256sum $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB) | cut -c1-64)
+partition_gds = $(shell sha256sum $(PARTITION_GDS) | cut -c1-64)
 
 # The reset synchronizers need the flop with asynchronous clear.
 $(E)/synth/netlist.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
-engine_layout := $(E)/floorplan/floorplan.odb $(E)/pdn/pdn.odb $(E)/place/place.odb
-engine_views := $(engine_layout) $(E)/place/engine_placed.png
+engine_layout := $(E)/floorplan/floorplan.odb $(E)/pdn/pdn.odb $(E)/place/place.odb $(E)/cts/cts.odb \
+    $(E)/groute/groute.odb $(E)/route/route.odb $(E)/final/final.def $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
+engine_views := $(engine_layout) $(E)/place/engine_placed.png $(E)/final/final.gds
 $(E)/synth/netlist.v $(engine_views): export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 $(E)/synth/netlist.v $(engine_views): export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 $(engine_layout): export DESIGN := $(ENGINE)
 $(engine_layout): export BUILD_DIR := $(E)
 $(engine_layout): export SDC_FILE := $(ENGINE_SDC)
 
-.PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-picture clean-engine
-engine: engine-place
+.PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-groute engine-route \
+    engine-finish engine-gds engine-timing engine-picture engine-signoff clean-engine
+engine: engine-gds engine-timing
 engine-synth: $(E)/synth/netlist.v
 engine-floorplan: $(E)/floorplan/floorplan.odb
 engine-pdn: $(E)/pdn/pdn.odb
 engine-place: $(E)/place/place.odb
+engine-cts: $(E)/cts/cts.odb
+engine-groute: $(E)/groute/groute.odb
+engine-route: $(E)/route/route.odb
+engine-finish: $(E)/final/final.def
+engine-gds: $(E)/final/final.gds
+engine-timing: $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
 engine-picture: $(E)/place/engine_placed.png
 
-$(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS)
-$(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+$(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
+$(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
 	$(hash-inputs)
 $(E)/synth/netlist.v: $(E)/synth/inputs.sha256
 	$(call run-synth,$(ENGINE),$(ENGINE_RTL),$(ENGINE_SDC),$(E)/synth,\
 	    blackbox $(PARTITION) block_libs $(PARTITION_LIB) block_lefs $(PARTITION_LEF))
 
-$(E)/floorplan/inputs.sha256: private HASHED = $(DONT_USE_CELLS)
+$(E)/floorplan/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(partition_views)
 $(E)/floorplan/inputs.sha256: $(E)/synth/netlist.v $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/bands.tcl $(ENGINE_FLOW)/floorplan.tcl \
-    $(PARTITION_FLOW)/scan.tcl $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+    $(PARTITION_FLOW)/scan.tcl FORCE
 	$(hash-inputs)
 $(E)/floorplan/floorplan.odb: $(E)/floorplan/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/floorplan.tcl,$(E)/floorplan)
@@ -48,12 +64,57 @@ $(E)/pdn/inputs.sha256: $(E)/floorplan/floorplan.odb $(ENGINE_FLOW)/settings.tcl
 $(E)/pdn/pdn.odb: $(E)/pdn/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/pdn.tcl,$(E)/pdn)
 
-$(E)/place/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
+$(E)/place/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
 $(E)/place/inputs.sha256: $(E)/pdn/pdn.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/bands.tcl $(ENGINE_FLOW)/place.tcl \
-    $(PARTITION_FLOW)/scan.tcl $(PARTITION_LEF) $(PARTITION_LIB) FORCE
+    $(PARTITION_FLOW)/scan.tcl FORCE
 	$(hash-inputs)
 $(E)/place/place.odb: $(E)/place/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/place.tcl,$(E)/place)
+
+$(E)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
+$(E)/cts/inputs.sha256: $(E)/place/place.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/cts.tcl FORCE
+	$(hash-inputs)
+$(E)/cts/cts.odb: $(E)/cts/inputs.sha256
+	$(call run-pnr,$(ENGINE_FLOW)/cts.tcl,$(E)/cts)
+
+$(E)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
+$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl FORCE
+	$(hash-inputs)
+$(E)/groute/groute.odb: $(E)/groute/inputs.sha256
+	$(call run-pnr,$(ENGINE_FLOW)/groute.tcl,$(E)/groute)
+
+# detailed routing only after a global route without overflow
+$(E)/route/inputs.sha256: $(E)/groute/groute.odb $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/route.tcl FORCE
+	$(hash-inputs)
+$(E)/route/route.odb: $(E)/route/inputs.sha256
+	$(call run-pnr,$(ENGINE_FLOW)/route.tcl,$(E)/route)
+
+# fill, database, DEF, netlist and parasitics
+$(E)/final/inputs.sha256: $(E)/route/route.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/finish.tcl FORCE
+	$(hash-inputs)
+$(E)/final/final.def: $(E)/final/inputs.sha256
+	$(call run-pnr,$(ENGINE_FLOW)/finish.tcl,$(E)/final)
+
+# layout merged with the partition's and the kit's cells
+ENGINE_GDS_LEFS = $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEF))
+$(E)/final/gds.sha256: private HASHED = $(partition_views) $(partition_gds)
+$(E)/final/gds.sha256: $(E)/final/final.def $(ENGINE_FLOW)/gds.py FORCE
+	$(hash-inputs)
+$(E)/final/final.gds: $(E)/final/gds.sha256
+	$(PYTHON) $(ENGINE_FLOW)/gds.py --top $(ENGINE) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --def $(E)/final/final.def --lef $(ENGINE_GDS_LEFS) --cells $(CELL_GDS) --blocks $(PARTITION_GDS) \
+	    --out $@ > $(E)/final/gds.log 2>&1
+
+# timing on extracted wires, one mode a session
+$(E)/timing/%/inputs.sha256: private HASHED = $(partition_views)
+$(E)/timing/%/inputs.sha256: $(E)/final/final.def constraints/$(ENGINE)_%.sdc $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/timing.tcl FORCE
+	$(hash-inputs)
+$(E)/timing/%/summary.rpt: $(E)/timing/%/inputs.sha256
+	MODE=$* $(PNR) $(ENGINE_FLOW)/timing.tcl > $(E)/timing/$*/timing.log 2>&1
+
+# sign-off of the top
+engine-signoff: $(E)/final/final.gds
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --out $(BUILD)/signoff-engine
 
 # layout picture
 $(E)/place/engine_placed.png: $(E)/place/place.odb $(ENGINE_FLOW)/picture.tcl

@@ -1,0 +1,238 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# libraries at both corners
+# The cluster tables have one view, which serves both corners. The partition has a view for each.
+define_corners slow fast
+foreach lef $lefs { read_lef $lef }
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_LIB)] { read_liberty -corner fast $lib }
+read_db $build/place/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock M4-M7
+set block [ord::get_db_block]
+
+# ports off the straps
+# The pins were placed before the grid, and some lie on or beside an M5, M6 or M7 strap of their
+# own layer, which the router reports as shorts and spacing faults. Each such pin moves along its
+# edge by whole tracks to the nearest place one pitch clear of the straps, since the wide straps
+# need more than the minimum spacing.
+proc strap_boxes {block layer} {
+    set boxes {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+                    lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+proc clear_of {box boxes margin} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other u0 v0 u1 v1
+        if {$u0 < $x1 + $margin && $u1 > $x0 - $margin && $v0 < $y1 + $margin && $v1 > $y0 - $margin} { return 0 }
+    }
+    return 1
+}
+
+set die_box [$block getDieArea]
+set straps {}
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {![dict exists $straps $layer]} { dict set straps $layer [strap_boxes $block $layer] }
+            dict lappend pins $layer [list $bpin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+    }
+}
+set moved 0
+dict for {layer entries} $pins {
+    set pitch [$layer getPitch]
+    set spacing [$layer getSpacing]
+    set taken [lmap entry $entries { lindex $entry 1 }]
+    foreach entry $entries {
+        lassign $entry bpin box
+        if {[clear_of $box [dict get $straps $layer] $pitch]} continue
+        lassign $box x0 y0 x1 y1
+        set along_y [expr {$x0 == [$die_box xMin] || $x1 == [$die_box xMax]}]
+        set others [lsearch -all -inline -not -exact $taken $box]
+        set found ""
+        for {set step 1} {$step < 200 && $found eq ""} {incr step} {
+            foreach sign {1 -1} {
+                set shift [expr {$sign * $step * $pitch}]
+                set candidate [expr {$along_y ? [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+                                              : [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]}]
+                if {[clear_of $candidate [dict get $straps $layer] $pitch] && [clear_of $candidate $others $spacing]} {
+                    set found $candidate
+                    break
+                }
+            }
+        }
+        if {$found eq ""} { error "no place clear of the straps for [[$bpin getBTerm] getName]" }
+        odb::dbBox_destroy [lindex [$bpin getBoxes] 0]
+        odb::dbBox_create $bpin $layer {*}$found
+        set taken [concat $others [list $found]]
+        incr moved
+    }
+}
+puts "moved $moved pins off the straps"
+
+# clock wires on M5
+# The platform estimates clock wires at about three times the resistance of M5, where the
+# trunks run, and the tree would come out deeper than it needs to be.
+set_wire_rc -clock -layer M5
+
+# table clock pins off the tree
+# Left on the clock net, the tables would get a tree of their own that the builder clocks well
+# ahead of the spine's flops. They are hung on the flop branch once the tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+set table_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $table_master} { lappend table_clock_pins $iterm }
+}
+foreach iterm $table_clock_pins { $iterm disconnect }
+
+# bands off
+# The bands have served placement. Held through the tree, they keep its buffers out of the east
+# strip and the other bands, and the leaves of the strip's 512 flops then stood in the channel
+# between the east pair with 150 ps of slew at the far flops. The placed cells keep their places.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
+# clock trees
+# The partitions' clock pins are sinks whose insertion delay comes from their timing views, so
+# the tree balances the flops inside them against the spine's.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew 25 -apply_ndr none
+
+# table clock pins onto the flop branch
+# A leaf buffer drives flops and is reached from the clk port through buffers alone. Only leaves
+# at the most common depth are taken, because a shallow leaf beside a table can be clocked
+# 150 ps early. Each table gets a buffer of its own beside its pin, fed from the input net of the
+# nearest such leaf, so that it is clocked with that leaf's flops. The clock pin's 25 fF would
+# slow the leaf itself.
+proc free_depth {inst clock_net} {
+    set depth 1
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq $clock_net} { return $depth }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        incr depth
+    }
+    return 0
+}
+
+set leaves {}
+set depths {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} { set drives_flops 1 }
+    }
+    set depth [free_depth $inst $clock_net]
+    if {!$drives_flops || $depth == 0} continue
+    dict lappend leaves $depth $inst
+    dict incr depths $depth
+}
+set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
+puts "leaf buffers of clk by depth: $depths, taking depth $common"
+
+foreach iterm $table_clock_pins {
+    set table [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach leaf [dict get $leaves $common] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    $iterm connect [[$nearest findITerm A] getNet]
+    set facing_east [expr {$pin_x > [[$table getBBox] xMin] + 1000}]
+    set x [expr {[ord::dbu_to_microns $pin_x] + ($facing_east ? $macro_halo + 0.5 : -$macro_halo - 1.5)}]
+    set y [ord::dbu_to_microns $pin_y]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$table getName]/clk] -location [list $x $y] \
+        -buffer_name table_clock -net_name table_clock
+    puts "[$table getName] fed beside [$nearest getName]"
+}
+global_connect
+detailed_placement
+
+# port buffers
+# Sign-off asks for a buffer at every switching port. Repair at placement left reg_rst_n on an
+# AND gate beside its slew buffer, so an input that meets anything but one buffer gets one, and
+# the buffers at the ports are kept from later repairs.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$port getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 0} continue
+    regsub -all {\W} [$port getName] _ name
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name ${name}_port -net_name ${name}_buffered
+    puts "buffered [$port getName]"
+}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set out $build/cts
+report_clock_skew -digits 1 > $out/skew_before_repair.rpt
+report_worst_slack -max -digits 1 >> $out/skew_before_repair.rpt
+report_worst_slack -min -digits 1 >> $out/skew_before_repair.rpt
+
+# setup at the slow corner, hold at both
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin 10 {*}$::env(REPAIR_TIMING_ARGS)
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $out/hold_$corner.rpt
+}
+report_worst_slack -max -digits 1 > $out/summary.rpt
+report_tns -digits 1 >> $out/summary.rpt
+report_worst_slack -min -digits 1 >> $out/summary.rpt
+report_tns -min -digits 1 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner -digits 1 >> $out/summary.rpt
+    report_clock_latency -scenes $corner -digits 1 >> $out/summary.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_db $out/cts.odb

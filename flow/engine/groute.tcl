@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# libraries at both corners
+define_corners slow fast
+foreach lef $lefs { read_lef $lef }
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)] { read_liberty -corner slow $lib }
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_LIB)] { read_liberty -corner fast $lib }
+read_db $build/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+# routing layers
+# Signals route on M2 to M7 with pin access on M1. Over the partitions only M7 is free, because
+# their abstracts block M1 to M6 across the whole outline.
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+set out $build/groute
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $out/before_repair.rpt
+report_tns -digits 1 >> $out/before_repair.rpt
+report_worst_slack -min -digits 1 >> $out/before_repair.rpt
+report_tns -min -digits 1 >> $out/before_repair.rpt
+
+# repair on global routes
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin 10 {*}$::env(REPAIR_TIMING_ARGS)
+detailed_placement
+check_placement
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# reports
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $out/hold_$corner.rpt
+}
+report_worst_slack -max -digits 1 > $out/summary.rpt
+report_tns -digits 1 >> $out/summary.rpt
+report_worst_slack -min -digits 1 >> $out/summary.rpt
+report_tns -min -digits 1 >> $out/summary.rpt
+report_design_area >> $out/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_db $out/groute.odb
+write_guides $out/route.guide
