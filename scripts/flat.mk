@@ -125,3 +125,10 @@ ir-sum-negative:
 	    --level $(ENGINE) $(call limit_of,$(ENGINE)) $(FLAT)/ir/$(ENGINE).json,$(FLAT)/ir/over.log,VDD drops 3.100% over all levels)
 	$(call expect-fail,$(IR_SUM) --level $(PARTITION) $(call limit_of,$(PARTITION)) $(FLAT)/ir/$(PARTITION)_not_run.json \
 	    --level $(ENGINE) $(call limit_of,$(ENGINE)) $(FLAT)/ir/$(ENGINE).json,$(FLAT)/ir/not_run.log,no drop for the $(PARTITION) level)
+
+# every level to GDS, sign-off, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) partition-signoff
+	$(MAKE) engine-signoff
+	$(MAKE) flat-timing latency-netlist ir-sum slvt-partition slvt-engine scan-partition scan-engine xcheck floorplan-partition
