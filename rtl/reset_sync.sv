@@ -23,6 +23,23 @@ module reset_sync (
     assert_stage <= {assert_stage[0], release_stage[1]};
   end
 
-  assign sync_rst_n = test_mode ? rst_n : assert_stage[1];
+  // Test bypass: in test mode the reset pin drives the reset directly. The
+  // multiplexer is built from two kit cells so that synthesis cannot merge it
+  // with the reset gating behind it; with test_mode held at 0 the raw reset
+  // then reaches only the synchronizer.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (assert_stage[1]),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
