@@ -70,6 +70,22 @@ xcheck-negative: $(XCHECK_RTL)
 	$(call expect-fail,scripts/xcheck --rtl $(addprefix $(BUILD)/xcheck/broken/,$(XCHECK_RTL)) --macros $(MACRO_MODELS) \
 	    --out $(BUILD)/xcheck/broken,$(BUILD)/xcheck/broken.log,coef_tready unknown in)
 
+# the bench in the four-state simulator, with the RTL's assertions on
+HANDSHAKE_RTL := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/spine_register_file.sv rtl/spine_register_port.sv
+HANDSHAKE_SIM = scripts/bench_sim --rtl $(HANDSHAKE_RTL) --bench tests/assertions/handshake_tb.sv --top handshake_tb \
+    --pass-line 'HANDSHAKE END' --tests case=$(1) --out $(BUILD)/assertions/$(1)
+
+.PHONY: bench-sim bench-sim-negative
+bench-sim:
+	scripts/bench_sim --macros $(MACRO_MODELS) --out $(BUILD)/bench-sim
+
+# The register crossing's assertions fire on fields that change while the far side takes them.
+bench-sim-negative:
+	mkdir -p $(BUILD)/assertions
+	$(call HANDSHAKE_SIM,none)
+	$(call expect-fail,$(call HANDSHAKE_SIM,request),$(BUILD)/assertions/request.log,request fields changed while the synchronized request was up)
+	$(call expect-fail,$(call HANDSHAKE_SIM,read),$(BUILD)/assertions/read.log,core read data changed while the port took them)
+
 # floorplan targets
 FLOORPLAN_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,--lef $(lef))

@@ -37,6 +37,10 @@ step model python3 -m pytest -q model
 step function-partition signoff_step function-partition signoff/cluster_partition.toml --only lock,design,bench,coverage,mutants
 step function-engine signoff_step function-engine signoff/engine.toml --only lock,design,bench,coverage,mutants
 
+# the bench in the four-state simulator with the RTL's assertions
+step bench-sim make bench-sim
+step bench-sim-negative make bench-sim-negative
+
 # partition through global placement
 step partition-place make partition-place
 step placement-gate make gate-partition
@@ -51,6 +55,7 @@ step scan-shift make scan-partition
 step scan-shift-negative make scan-partition-negative
 step unknowns make xcheck
 step unknowns-negative make xcheck-negative
+step bump-sources-negative make bump-sources-negative
 
 # early sign-off of both levels
 step early-partition signoff_step early-partition signoff/cluster_partition.toml --early build/cluster_partition/place/place.def
