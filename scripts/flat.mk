@@ -126,9 +126,21 @@ ir-sum-negative:
 	$(call expect-fail,$(IR_SUM) --level $(PARTITION) $(call limit_of,$(PARTITION)) $(FLAT)/ir/$(PARTITION)_not_run.json \
 	    --level $(ENGINE) $(call limit_of,$(ENGINE)) $(FLAT)/ir/$(ENGINE).json,$(FLAT)/ir/not_run.log,no drop for the $(PARTITION) level)
 
+# The top's power sources in signoff/engine.toml must be those that scripts/bump_sources.py
+# gives for the routed layout, and the script must refuse a layout whose straps miss a pad.
+.PHONY: bump-sources bump-sources-negative
+bump-sources: $(E)/final/final.def
+	mkdir -p $(FLAT)/ir
+	scripts/bump_sources.py $(E)/final/final.def > $(FLAT)/ir/bump_sources.toml
+	grep -e '^sources\.' -e '^# V' signoff/$(ENGINE).toml | diff - $(FLAT)/ir/bump_sources.toml
+
+bump-sources-negative:
+	mkdir -p $(FLAT)/ir
+	$(call expect-fail,scripts/bump_sources.py tests/cases/bumps_sparse_straps.def,$(FLAT)/ir/bumps_sparse.log,has no M9 strap under its pad)
+
 # every level to GDS, sign-off, then the project's own checks
 .PHONY: signoff
 signoff:
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
-	$(MAKE) flat-timing latency-netlist ir-sum slvt-partition slvt-engine scan-partition scan-engine xcheck floorplan-partition
+	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-partition slvt-engine scan-partition scan-engine xcheck floorplan-partition

@@ -24,8 +24,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # take one track pair in about eighteen. V6 and V8 cuts get a pitch of their own because the
 # generated via arrays break the cut spacing rules of the kit.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
+# M8 and M9 carry no signals, so they form a mesh of 1.5 um straps at a 5 um pitch for each
+# rail: 60% of each layer, at the 1.0 um spacing that the kit asks between wide wires. The kit's
+# top metals have about 0.36 ohm a square, and straps at a 25 um pitch left 4.8% of drop under
+# bumps 50 um apart.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.25
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
