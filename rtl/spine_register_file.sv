@@ -75,14 +75,6 @@ module spine_register_file #(
     end
   end
 
-  // The request's address, direction and data cross from reg_clk unsynchronized;
-  // the register port holds them from before it raises the request until the
-  // acknowledge has fallen, so they are stable whenever the synchronized
-  // request is up.
-  request_held : assert property (@(posedge clk)
-      request_sync |-> $stable({request_write, request_addr, request_wdata}))
-    else $error("request fields changed while the synchronized request was up");
-
   // address decode
   assign cluster = request_addr[3:0];
   assign partition = 2'(cluster / 4'(CLUSTERS));

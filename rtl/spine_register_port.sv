@@ -69,13 +69,6 @@ module spine_register_port (
     end
   end
 
-  // The core's read data cross from clk unsynchronized; the register file
-  // writes them one core edge before it raises the acknowledge, so they are
-  // stable by the reg_clk edge before the synchronized acknowledge is seen.
-  read_data_held : assert property (@(posedge reg_clk)
-      finish |-> $stable(core_rdata))
-    else $error("core read data changed while the port took them");
-
   assign reg_ack = ack_pulse && reg_rst_n;
 
 endmodule

@@ -11,13 +11,14 @@ module handshake_tb;
   always #5 reg_clk = ~reg_clk;
 
   // register file, core domain
+  logic core_rst_n = 0;
   logic request = 0;
   logic [15:0] request_addr = 16'h0001;
   logic [31:0] request_wdata = 0;
   wire core_ack_out;
 
   spine_register_file #(.CLUSTERS(3)) u_file (
-    .clk (clk), .rst_n (1'b1), .test_enable (1'b0),
+    .clk (clk), .rst_n (core_rst_n), .test_enable (1'b0),
     .request (request), .request_write (1'b0), .request_addr (request_addr), .request_wdata (request_wdata),
     .core_ack (core_ack_out), .core_rdata (),
     .sample_dropped (1'b0), .framing_error (1'b0), .underrun (1'b0), .primed (1'b0), .ring_count (9'd0),
@@ -44,6 +45,8 @@ module handshake_tb;
   initial begin
     void'($value$plusargs("case=%s", name));
     // core side: a request held for 20 core edges
+    repeat (4) @(negedge clk);
+    core_rst_n = 1;
     repeat (4) @(negedge clk);
     request = 1;
     repeat (20) begin
