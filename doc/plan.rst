@@ -83,6 +83,11 @@ synchronous, and no flop can take a reset that others miss. The raw
 flops, so that no beat is taken and no word is flagged from the moment the
 reset is asserted. The core leaves reset at the fourth clock edge after
 ``rst_n`` rises. In test mode the synchronizer is bypassed from the port.
+The bypass is an AO22 and an inverter of the kit, instantiated in
+``reset_sync`` so that synthesis keeps them: left to synthesis, the
+multiplexer became a glitch-free OA222 whose consensus term passes the raw
+reset even with ``test_mode`` at 0. The bypass may glitch when
+``test_mode`` changes; ``test_mode`` is static in every mode.
 
 Pipeline and latency
 --------------------

@@ -23,7 +23,7 @@ partition_gds = $(shell sha256sum $(PARTITION_GDS) | cut -c1-64)
 $(E)/synth/netlist.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 engine_layout := $(E)/floorplan/floorplan.odb $(E)/pdn/pdn.odb $(E)/place/place.odb $(E)/cts/cts.odb \
     $(E)/groute/groute.odb $(E)/route/route.odb $(E)/final/final.def $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
-engine_views := $(engine_layout) $(E)/place/engine_placed.png $(E)/final/final.gds
+engine_views := $(engine_layout) $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/final.gds
 $(E)/synth/netlist.v $(engine_views): export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 $(E)/synth/netlist.v $(engine_views): export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 $(engine_layout): export DESIGN := $(ENGINE)
@@ -43,7 +43,7 @@ engine-route: $(E)/route/route.odb
 engine-finish: $(E)/final/final.def
 engine-gds: $(E)/final/final.gds
 engine-timing: $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
-engine-picture: $(E)/place/engine_placed.png
+engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png
 
 $(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
 $(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
@@ -114,12 +114,17 @@ $(E)/timing/%/summary.rpt: $(E)/timing/%/inputs.sha256
 
 # sign-off of the top
 engine-signoff: $(E)/final/final.gds
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --out $(BUILD)/signoff-engine
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --out $(BUILD)/signoff-engine $(SIGNOFF_ARGS)
 
 # layout picture
 $(E)/place/engine_placed.png: $(E)/place/place.odb $(ENGINE_FLOW)/picture.tcl
 	DEF=$(E)/place/place.def PICTURE=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/place/picture.log 2>&1
+
+# the routed top with its supply grid
+$(E)/final/engine_final.png: $(E)/final/final.def $(ENGINE_FLOW)/picture.tcl
+	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=1600 SHOW_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/final/picture.log 2>&1
 
 clean-engine:
 	rm -rf $(E)
