@@ -10,7 +10,7 @@ define expect-fail
 $(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q '$(3)' $(2)
 endef
 
-.PHONY: slvt-partition slvt-engine slvt-negative scan-partition scan-engine scan-partition-negative \
+.PHONY: slvt-partition slvt-engine slvt-final slvt-negative scan-partition scan-engine scan-partition-negative \
     scan-engine-negative xcheck xcheck-negative
 
 # SLVT share
@@ -19,6 +19,11 @@ slvt-partition: $(P)/place/place.odb
 
 slvt-engine: $(E)/place/place.odb
 	scripts/slvt_share.py $(E)/place/place.def --max-percent $(SLVT_MAX_PERCENT)
+
+# on the final layouts, for make signoff
+slvt-final: $(P)/final/final.def $(E)/final/final.def
+	scripts/slvt_share.py $(P)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
+	scripts/slvt_share.py $(E)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
 
 slvt-negative:
 	mkdir -p $(BUILD)/slvt

@@ -143,4 +143,4 @@ bump-sources-negative:
 signoff:
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
-	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-partition slvt-engine scan-partition scan-engine xcheck floorplan-partition
+	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition

@@ -123,7 +123,7 @@ $(E)/place/engine_placed.png: $(E)/place/place.odb $(ENGINE_FLOW)/picture.tcl
 
 # the routed top with its supply grid
 $(E)/final/engine_final.png: $(E)/final/final.def $(ENGINE_FLOW)/picture.tcl
-	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=1600 SHOW_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
+	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=800 SHOW_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/final/picture.log 2>&1
 
 clean-engine:
