@@ -14,3 +14,19 @@ cluster_partition,setup_slack_ns,0.017556
 cluster_partition,synth_cells,17677
 cluster_partition,timed_endpoints,11924
 cluster_partition,wire_length_um,134337
+engine,bench_cycles,24265
+engine,bench_cycles_per_word,16
+engine,bench_latency_cycles,28
+engine,cell_area_um2,1913.22
+engine,core_area_um2,54589.4
+engine,die_area_um2,54589.4
+engine,excepted_endpoints,1055
+engine,exceptions,17
+engine,hold_slack_ns,0.009563
+engine,max_delays_ns,0.941
+engine,period_ns,0.941
+engine,power_mw,125.529
+engine,setup_slack_ns,0.06106
+engine,synth_cells,6707
+engine,timed_endpoints,14068
+engine,wire_length_um,147488
