@@ -134,44 +134,42 @@ all four partitions (230 and about 280 buffers).
 Flat slack
 ----------
 
-The slacks below come from the run recorded in ``runs/flat_timing_1.rst``
-(``make flat-timing``): both levels' final netlists linked flat, the parasitics of
-each level extracted from its routed DEF with the platform's rules, every
-copy of the partition annotated under its instance, propagated clocks and
-the top's functional constraints. Setup is at the slow corner, hold at the
-fast corner and, as a second figure, at the slow corner. Each figure is
-the worst over the bus's paths in ps, and for a broadcast the worst over
-the four copies.
+The slacks below come from the run recorded in ``runs/flat_timing_2.rst``
+(``make flat-timing``): both levels' final netlists linked flat, the
+parasitics of each level from its own sign-off run, every copy of the
+partition annotated under its instance, propagated clocks and the top's
+functional constraints. Setup is at the slow corner, hold at the fast corner
+and, as a second figure, at the slow corner. Each figure is the worst over
+the bus's paths in ps, and for a broadcast the worst over the four copies.
 
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
 ======================== =========== ============= ============= ==============================================
-samples                  161.9       23.1          57.4          ``smp_valid`` to ``sample_data[23]``'s enable
-coefficient stream       149.3       19.6          47.8          ``coef_tdata[33]`` to its beat register
-``coef_tready``          168.2       93.0          170.9         ``rst_n`` to ``coef_tready``
-sample broadcast         238.2       88.8          191.0         ``sample_valid`` to ``u_partition3``'s
+samples                  137.8       18.5          49.3          ``smp_valid`` to the ``DROPPED`` counter
+coefficient stream       103.7       17.2          46.8          ``coef_tlast`` to the ready register
+``coef_tready``          171.4       111.1         215.2         reset synchronizer to ``coef_tready``
+sample broadcast         293.4       87.1          191.7         ``sample_valid`` to ``u_partition2``'s
                                                                  sample clock gate
-coefficient broadcast    325.6       61.9          147.7         ``coef_update`` to ``u_partition3``'s
+coefficient broadcast    371.1       64.6          157.8         ``coef_update`` to ``u_partition3``'s
                                                                  point clock gate
-configuration            235.5       58.2          130.9         ``cfg_addr[9]`` to ``u_partition1``
-partial sums             414.9       58.5          133.9         ``u_partition1`` ``psum_valid`` to the spine
-probe word               206.7       79.2          183.9         ``word_valid`` through ``u_partition2`` to
-                                                                 the output register's clock gate
-probe port               209.5       51.4          116.9         ``rst_n`` to ``probe_valid``
-core reset               345.6       104.7         187.9         reset synchronizer to ``u_partition3``
-scan                     116.4       8.0           43.6          ``u_partition2`` chain end to ``scan_out[4]``
+configuration            241.3       67.6          155.9         ``cfg_addr[10]`` to ``u_partition1``
+partial sums             397.8       42.0          87.2          ``u_partition1`` ``psum_valid`` to the spine
+probe word               177.4       80.8          177.5         ``word_valid`` to the output register's
+                                                                 clock gate
+probe port               172.2       54.2          128.3         ``rst_n`` to ``probe_valid``
+core reset               301.8       94.6          191.3         reset synchronizer to ``u_partition1``
+scan                     95.8        5.3           39.0          ``u_partition2`` chain end to ``scan_out[4]``
 ======================== =========== ============= ============= ==============================================
 
 Every bus meets setup and hold at both corners. In shift mode every bus
-meets setup by more than 5 ns and hold by at least 10.5 ps.
+meets setup by more than 0.25 ns and hold by at least 7.9 ps.
 
 The port rows (samples, coefficient stream, ``coef_tready``, probe port)
 count their budgets from the mean clock arrival over the registers of both
-levels, 416.8 ps at the slow and 226.0 ps at the fast corner. The top's own
+levels, 431.6 ps at the slow and 235.1 ps at the fast corner. The top's own
 sign-off counts them from the spine's registers alone, so its figures for
-these rows can differ by the gap between the two means, which was 9.4 ps at
-the slow corner on the layouts that both levels had signed off. The scan
-row is timed in the functional mode, where the chains' ends still drive
+these rows can differ by the gap between the two means. The scan row is
+timed in the functional mode, where the chains' ends still drive
 ``scan_out`` against the functional budget of 470 ps.
 
 No path in the table starts or ends at a macro, so none rests on the

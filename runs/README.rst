@@ -27,6 +27,10 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_route_1`_           global route +63.7    0        +10.5     0        n/a   43,189
 `engine_route_1`_           detail route +71.1    0        +9.8      0        0     43,189
 `engine_signoff_1`_         sign-off     +78.2    0        +9.6      0        0     43,189
+`partition_signoff_2`_      sign-off     +17.6    0        +7.9      0        0     5,024
+`engine_route_2`_           detail route +58.3    0        +10.5     0        0     43,104
+`engine_signoff_2`_         sign-off     +61.1    0        +9.6      0        0     43,104
+`flat_timing_2`_            flat timing  +17.6    0        +5.3      n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] Synthesis estimate of the layout (FLOW-040), not a timing of a placement.
@@ -41,3 +45,9 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. _engine_cts_1: engine_cts_1.rst
 .. _engine_route_1: engine_route_1.rst
 .. _engine_signoff_1: engine_signoff_1.rst
+.. _partition_signoff_2: partition_signoff_2.rst
+.. _engine_route_2: engine_route_2.rst
+.. _engine_signoff_2: engine_signoff_2.rst
+.. _flat_timing_2: flat_timing_2.rst
+
+The RTL freeze is recorded in `rtl_freeze.rst <rtl_freeze.rst>`_.
