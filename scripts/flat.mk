@@ -141,6 +141,7 @@ bump-sources-negative:
 # every level to GDS, sign-off, then the project's own checks
 .PHONY: signoff
 signoff:
+	$(MAKE) partition
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition
