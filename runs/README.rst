@@ -50,4 +50,5 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. _engine_signoff_2: engine_signoff_2.rst
 .. _flat_timing_2: flat_timing_2.rst
 
-The RTL freeze is recorded in `rtl_freeze.rst <rtl_freeze.rst>`_.
+The release run of ``make signoff`` from a clean clone is recorded in
+`release_1.rst <release_1.rst>`_, and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
