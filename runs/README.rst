@@ -33,7 +33,8 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `flat_timing_2`_            flat timing  +17.6    0        +5.3      n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
-.. [1] Synthesis estimate of the layout (FLOW-040), not a timing of a placement.
+.. [1] The estimate of the layout that synthesis makes, not a timing of a
+   placement. Its log line is among the log excerpts in the tools folder.
 
 .. _partition_synth_1: partition_synth_1.rst
 .. _partition_place_1: partition_place_1.rst

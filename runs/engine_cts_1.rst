@@ -16,11 +16,12 @@ builder legalizes its buffers outside every band, so the 22 leaves of the
 east strip's 512 output flops stood in the 8 um channel between the east
 pair (y from 97 to 103 um) and drove flops up to 100 um away. The gated
 branches of ``u_probe_combine.word`` and ``u_probe_output.probe_data`` came
-out 50 to 70 ps later than the partial-sum slots that feed them::
-
-    [INFO CTS-0901]  Latency 384.5 - 511.0 ps, skew 126.5 ps, largest slew at a register 152.3 ps, wire 9571 um
-    [INFO RSZ-0046] Found 765 endpoints with hold violations.
-    [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 2835 buffers, ...
+out 50 to 70 ps later than the partial-sum slots that feed them. The tree
+builder reported an insertion delay of 384.5 to 511.0 ps, a skew of
+126.5 ps, a largest slew of 152.3 ps at a register and 9,571 um of clock
+wire. Hold repair then found 765 endpoints with hold violations and stopped
+at its buffer limit after inserting 2,835 buffers (the log excerpts in the
+tools folder).
 
 Of the 621 hold misses before repair, 456 were from ``slot_value`` into
 ``word``, 66 were scan shifts inside ``u_probe_combine`` and 64 were

@@ -12,12 +12,11 @@ Global route
 
 The first routes overflowed on 4,295 gcell edges and the router cleared
 them within its own rounds. The final congestion report after repair has
-no overflow::
-
-    Total          2614180        263675           10.09%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (107.2, 112.9) (109.4, 115.1) um: 93% of what detailed routing can fill; 0.0% of the die is above 100%.
-
-The tightest window is the mouth of the west channel at the table block.
+no overflow, with 10.09% of the capacity in use (263,675 of 2,614,180). Its
+tightest area, from (107.2, 112.9) to (109.4, 115.1) um, is at 93% of what
+detailed routing can fill, and 0.0% of the die is above 100% (the log
+excerpts in the tools folder). This window is the mouth of the west channel
+at the table block.
 Repair on the global routes buffered about 2,200 nets into or over the
 partitions for sharper edges (2,280 buffers, 0.4% of the area) and added
 690 hold buffers. Setup went from +35.8 to +63.7 ps and hold from +8.1 to
@@ -29,11 +28,9 @@ Ports on the straps
 The first detailed route on the estimated view left 25 violations, all of
 them at ports. The pins had been placed before the grid, and pins of
 ``smp_data``, ``coef_tdata`` (M6, west) and ``reg_*`` (M5, north) lay on
-supply straps of their own layer::
-
-    Short net:smp_data[14] net:VSS bbox M6
-    Short net:reg_wdata[6] net:VSS bbox M5
-    Lef58EolKeepOut net:coef_tdata[13] net:VSS bbox M6
+supply straps of their own layer. The router reported, among others,
+shorts to VSS at ``smp_data[14]`` on M6 and at ``reg_wdata[6]`` on M5, and an
+end-of-line keep-out fault against VSS at ``coef_tdata[13]`` on M6.
 
 The tree stage now moves each such pin along its edge by whole tracks
 until it stands one pitch clear of the straps. A clearance of the bare

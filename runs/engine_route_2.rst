@@ -9,11 +9,8 @@ is the only signal layer over the partitions. The top was rebuilt from
 synthesis at commit 518f788, with the reset bypass as two kit cells.
 
 The first try spaced the straps 0.9 um apart, and detailed routing left 187
-spacing markers between VDD and VSS on M8 and M9::
-
-    violation type: Metal Spacing
-        srcs: net:VDD net:VSS
-        bbox = (0.0000, 2.0500) - (272.4840, 2.9500) on Layer M8
+spacing markers between VDD and VSS on M8 and M9. One of them runs the
+width of the die on M8, from (0.0000, 2.0500) to (272.4840, 2.9500) um.
 
 The kit asks 1.0 um between wires wider than 1.0 um over a run of 1.8 um,
 so the straps narrowed to 1.5 um at a 1.0 um spacing. That layout routes
@@ -32,9 +29,9 @@ global route overflow       0            0
 router violations           0            0
 =========================== ============ ============
 
-The global route's tightest window is at the table block, at 91% of what
-detailed routing can fill::
-
-    [INFO GRT-9011] Tightest area (118.6, 55.9) (120.8, 58.1) um: 91% of what detailed routing can fill; 0.0% of the die is above 100%.
+The global route's tightest window is at the table block, from (118.6,
+55.9) to (120.8, 58.1) um, at 91% of what detailed routing can fill, and
+0.0% of the die is above 100%. The log excerpts in the tools folder hold the
+router's lines for this run.
 
 The drop is read in ``engine_signoff_2``.

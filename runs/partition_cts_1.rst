@@ -11,10 +11,11 @@ corners loaded in one session and a hold margin of 5 ps.
 Tree
 ----
 
-The tree has 294 buffers in six to seven levels. The builder reports::
-
-    [INFO CTS-0901]  Latency 284.8 - 291.8 ps, skew 7.0 ps, largest slew at a register 36.5 ps, wire 5279 um
-    [WARNING CTS-0927] clk reaches a clock gate or divider 130.0 ps before its last register.
+The tree has 294 buffers in six to seven levels. The tree builder reports
+an insertion delay of 284.8 to 291.8 ps, a skew of 7.0 ps, a largest slew of
+36.5 ps at a register and 5,279 um of clock wire. It warns that ``clk``
+reaches a clock gate 130.0 ps before its last register (the log excerpts in
+the tools folder).
 
 The clock gates sit a level above the registers they drive, so reports of
 skew that count the gates' clock pins (``report_clock_skew`` gives 174 ps)

@@ -25,8 +25,8 @@ utilization                            58.4%         55.6%
 
 The 92 um core came out at 58.4%, over the 56% of the statement of work, so
 the core was set to 1,741 sites by 348 rows (94.014 x 93.960 um, die 96.174
-x 96.120 um). The placed database reports ``Design area 4913 um^2 56%
-utilization``.
+x 96.120 um). The placed database reports a design area of 4,913 um² at 56%
+utilization.
 
 The delay-line column stands 15 um inside the core's east edge (16.1 um
 inside the die edge), which leaves 13 um of tapped rows outside the macro
@@ -36,12 +36,11 @@ weight-store column, whose west edge lies at x = 49.0 um, in the outer half.
 Placement
 ---------
 
-Timing-driven global placement ended with 7 failing endpoints. The repair
-that follows it sized 3,844 cells (3,258 of them to another flavour), removed
-81 buffers and added 21. The first line of the repair's table::
-
-    Iter | Removed | Resized | Inserted | ... |   WNS   |   TNS   | Viol | Worst
-       0 |       0 |       0 |        0 | ... | -24.112 |   -62.4 |    7 | g_slot\[1\].u_fading.low\[78\]$_DFF_P_/D
+Timing-driven global placement ended with 7 failing endpoints. The first
+row of the repair that follows it gives -24.112 ps of worst slack and
+-62.4 ps in total (the log excerpts in the tools folder). The repair sized
+3,844 cells (3,258 of them to another flavour), removed 81 buffers and
+added 21.
 
 ========================== ============================ ================================
 Figure                     Before repair                After repair and legalization

@@ -12,12 +12,11 @@ Detailed route
 
 The first detailed route ran for 9.5 minutes and stopped with seven
 violations, all at two pins on the west edge of
-``u_weight_store.g_memory[1].u_regfile.u_macro``::
-
-    violation type: Short
-        srcs: net:VSS net:net949
-        bbox = (49.0800, 23.1840) - (49.1160, 23.2080) on Layer M4
-    [WARNING DRT-9910] 7 violations are left after 26 rounds; this layout does not close.
+``u_weight_store.g_memory[1].u_regfile.u_macro``. One of them is a
+short between VSS and ``net949`` on M4, in the box from (49.0800, 23.1840)
+to (49.1160, 23.2080) um, and the router ended with a warning that 7
+violations were left after 26 rounds. The log excerpts in the tools folder
+hold both lines.
 
 The register file's pins lie 0.144 um apart on M4 at its west edge, and its
 supply bars run on M4 from 0.048 um inside that edge every 0.384 um. The
@@ -52,10 +51,9 @@ Global route
 ------------
 
 The final congestion report has no overflow on any layer, with 24.4% of the
-derated capacity in use::
-
-    Total           970618        237073           24.42%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (52.4, 16.0) (54.7, 18.2) um: 96% of what detailed routing can fill; 0.0% of the die is above 100%.
+derated capacity in use (237,073 of 970,618, or 24.42%). Its tightest area,
+from (52.4, 16.0) to (54.7, 18.2) um, is at 96% of what detailed routing can
+fill, and 0.0% of the die is above 100%.
 
 ========================= ================= ==================
 Figure                    Before repair     After repair

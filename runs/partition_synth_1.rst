@@ -23,10 +23,11 @@ the per-cell estimate of the plan, not in missing function.
 Flavours in the netlist: 63.8% RVT, 19.6% LVT, 16.6% SLVT. All 2,619 flops
 are DFFHQN, so every one has an SDFH twin.
 
-The two builds were made with::
-
-    make partition-synth
-    gatesyn tools/synth.tcl ... parameters CLUSTERS=2    (trial, outside the build tree)
+The default build was made with ``make partition-synth``. The trial ran the
+synthesis script by hand outside the build tree, with ``CLUSTERS=2`` as a
+parameter override. The slack is an estimate of the layout made by
+synthesis (wires, clock tree and port buffers). Its log line and the
+trial's command are among the log excerpts in the tools folder.
 
 What was not checked: the trial with ``CLUSTERS`` at 2 was synthesized only,
 and neither build was proved equivalent to the RTL.
