@@ -28,7 +28,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE_CELLS)) SDF*
 
 .PHONY: all partition partition-synth partition-floorplan partition-pdn partition-place partition-cts \
-    partition-groute partition-route partition-gds partition-views partition-timing partition-signoff early clean-partition FORCE
+    partition-groute partition-route partition-gds partition-views partition-picture partition-timing partition-signoff early clean-partition FORCE
 all: partition
 
 # stage inputs by content
@@ -67,7 +67,7 @@ $(partition_timing) $(partition_views): export DESIGN := $(PARTITION)
 $(partition_timing) $(partition_views): export BUILD_DIR := $(P)
 $(partition_timing) $(partition_views): export TYPICAL_LIBS := $(call kit_libs,TT)
 
-partition: partition-gds partition-timing partition-views
+partition: partition-gds partition-timing partition-views partition-picture
 partition-synth: $(P)/synth/netlist.v
 partition-floorplan: $(P)/floorplan/floorplan.odb
 partition-pdn: $(P)/pdn/pdn.odb
@@ -78,6 +78,7 @@ partition-route: $(P)/route/route.odb
 partition-gds: $(P)/final/final.gds
 partition-timing: $(partition_timing)
 partition-views: $(partition_views) $(P)/abstract/$(PARTITION).lef
+partition-picture: $(P)/final/partition_final.png
 
 $(P)/synth/inputs.sha256: private HASHED = $(SYNTH_DONT_USE) $(FLAVOURS)
 $(P)/synth/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
@@ -139,6 +140,10 @@ $(P)/final/final.gds: $(P)/final/gds.sha256
 	$(PYTHON) $(PARTITION_FLOW)/stream.py --def $(P)/final/final.def --top $(PARTITION) \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_MACRO_LEFS) \
 	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(P)/final/stream.log 2>&1
+
+# layout picture: macros, cells, feedthrough buffers and signal pins
+$(P)/final/partition_final.png: $(P)/final/final.def $(PARTITION_FLOW)/picture.py
+	$(PYTHON) $(PARTITION_FLOW)/picture.py --def $< --lef $(CELL_LEFS) $(PARTITION_MACRO_LEFS) --width 700 --out $@ > $(P)/final/picture.log 2>&1
 
 # timing after extraction, one mode and corner a session
 $(P)/timing/func_%/summary.rpt: export MODE := func
