@@ -29,7 +29,10 @@ and the top's endpoints equal the top's (+61.1 ps), so the timing views
 hide no path across the boundary. Hold at the fast corner inside the
 partition is 5.3 ps in the flat run against 7.9 ps alone, because each copy
 now sees the clock arrival of the top's tree at its pin.
-The worst flat hold end is the partition's scan path to ``scan_out[4]``.
+The worst flat hold path runs from the top's ``scan_in[2]`` port into
+``u_partition1/u_combiner.g_slot[2].low[80]`` (func, FF), through the
+scan input of that flop. An earlier version of this record named a scan
+path to ``scan_out[4]``, which the hold report does not show.
 
 The slack of each bus is in the bus plan. The four corners took 13 minutes
 in OpenSTA at eight threads.
