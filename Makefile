@@ -186,3 +186,4 @@ clean-partition:
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/measure.mk

@@ -1,0 +1,147 @@
+set corner $::env(CORNER)
+set top $::env(TOP)
+set partitions $::env(PARTITIONS)
+set report_path $::env(REPORT)
+file mkdir [file dirname $report_path]
+file delete $report_path
+
+proc fail {text} {
+    puts "clock_tree: FAIL, $text"
+    exit 1
+}
+
+# inputs
+set libs $::env(LIBS)
+set sdc constraints/${top}_func.sdc
+set inputs [concat $libs $sdc $::env(TOP_NETLIST) $::env(TOP_SPEF)]
+if {[llength $partitions]} {
+    lappend inputs $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)
+}
+foreach path $inputs {
+    if {![file readable $path]} { fail "missing $path" }
+}
+
+# netlists
+suppress_msg 1212
+foreach lib $libs { read_liberty $lib }
+if {[llength $partitions]} { read_verilog $::env(PARTITION_NETLIST) }
+read_verilog $::env(TOP_NETLIST)
+if {![link_design $top]} { fail "$top does not link" }
+foreach name $partitions {
+    set cell [get_cells -quiet $name]
+    if {$cell eq "" || [get_property $cell ref_name] ne "cluster_partition"} {
+        fail "$name is not linked to the partition's netlist"
+    }
+}
+
+# parasitics
+# Read again after the SDC, whose arrival queries leave reduced wire models behind.
+proc read_parasitics {} {
+    global partitions
+    read_spef $::env(TOP_SPEF)
+    foreach name $partitions { read_spef -path $name $::env(PARTITION_SPEF) }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# annotation
+# Drivers whose net reaches no other pin or port have no wires, and are the only ones allowed
+# without parasitics.
+proc has_load {name} {
+    set objects [get_pins -quiet $name]
+    if {$objects eq ""} { set objects [get_ports -quiet $name] }
+    if {$objects eq ""} { return 1 }
+    set net [get_nets -quiet -of_objects $objects]
+    if {$net eq ""} { return 0 }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} { fail "no parasitic annotation report" }
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    if {[has_load $name]} { lappend missing $name }
+}
+if {[llength $missing]} {
+    fail "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
+}
+
+# sinks by group
+# A sink's insertion delay is the arrival of the rising clock edge at its clock pin, midway
+# between the early and the late arrival, as the port budgets take it.
+if {[llength $partitions]} {
+    set groups [list all "top registers" {*}[lmap name $partitions { string cat "$name registers" }] \
+        "partition SRAMs" "top tables"]
+} else {
+    set groups [list all registers SRAMs]
+}
+
+proc group_of {pin} {
+    global partitions
+    set cell [get_property $pin instance]
+    set macro [string match fake* [get_property $cell ref_name]]
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    if {![llength $partitions]} { return [expr {$macro ? "SRAMs" : "registers"}] }
+    if {$owner in $partitions} { return [expr {$macro ? "partition SRAMs" : "$owner registers"}] }
+    return [expr {$macro ? "top tables" : "top registers"}]
+}
+
+set rows {}
+foreach clock_name {clk reg_clk} {
+    set clock [get_clocks -quiet $clock_name]
+    if {$clock eq ""} {
+        if {[llength $partitions]} { fail "no clock $clock_name in $sdc" }
+        continue
+    }
+    set edge [sta::format_time [lindex [[lindex $clock 0] waveform] 0] 3]
+    set arrivals [dict create]
+    foreach group $groups { dict set arrivals $group {} }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+            fail "no clock arrival at [get_full_name $pin]"
+        }
+        set arrival [expr {($early + $late) / 2 - $edge}]
+        dict lappend arrivals all $arrival
+        dict lappend arrivals [group_of $pin] $arrival
+    }
+    foreach group $groups {
+        set times [dict get $arrivals $group]
+        set required [expr {$clock_name eq "clk" || $group in {all "top registers"}}]
+        if {![llength $times]} {
+            if {$required} { fail "$clock_name reaches no sink in the group $group" }
+            lappend rows [list $clock_name $group 0 - - - -]
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend rows [list $clock_name $group [llength $times] {*}[lmap value [list $low $mean $high [expr {$high - $low}]] {
+            format %.1f $value
+        }]]
+    }
+}
+
+# report
+set report [open $report_path w]
+if {[llength $partitions]} {
+    puts $report "flat, $top with [llength $partitions] copies of cluster_partition, $corner corner"
+} else {
+    puts $report "$top alone, $corner corner"
+}
+puts $report "insertion delay in ps: rising edge at each sink's clock pin from the clock port, midway between early and late"
+foreach path [lrange $inputs [llength $libs] end] {
+    puts $report "input $path"
+}
+puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s" clock group sinks min mean max skew]
+foreach row $rows {
+    puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s" {*}$row]
+}
+close $report
+puts "clock_tree: $top $corner, [llength $rows] groups measured"

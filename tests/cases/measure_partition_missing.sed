@@ -1,0 +1,1 @@
+/cluster_partition u_partition3 /,/);/d
