@@ -187,3 +187,4 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/measure.mk
+include scripts/handoff.mk

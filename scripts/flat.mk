@@ -144,4 +144,5 @@ signoff:
 	$(MAKE) partition
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
-	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition
+	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition clock-tree port-slack
+	$(MAKE) handoff
