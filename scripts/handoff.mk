@@ -79,20 +79,18 @@ $(HANDOFF)/$(ENGINE)/$(ENGINE).lef: $(HANDOFF)/$(ENGINE)/$(ENGINE)_slow.lib
 
 # parasitics of each corner
 # The kit has one set of extraction rules, and sign-off times every corner with it, so each
-# corner's file carries that nominal extraction unscaled. A factor other than 1.0 here would
-# be a guess at the kit's RC spread. The router cannot scale an extraction, so OpenROAD
-# extracts from the final DEF.
-HANDOFF_RC_FACTORS := typical 1.0 slow 1.0 fast 1.0
-
+# corner's file carries that nominal extraction. A scaled file would be a guess at the kit's
+# RC spread. OpenROAD extracts, because the router's own extraction of the top came out a
+# third smaller than sign-off's, whereas OpenROAD's equals it.
 define handoff-extract
-$(HANDOFF_WORK)/$(1)/extract/inputs.sha256: private HASHED = $(HANDOFF_RC_FACTORS) $(HANDOFF_LEFS_$(1))
+$(HANDOFF_WORK)/$(1)/extract/inputs.sha256: private HASHED = $(HANDOFF_CORNERS) $(HANDOFF_LEFS_$(1))
 $(HANDOFF_WORK)/$(1)/extract/inputs.sha256: $(call handoff_taken,$(1),$(2)/final/final.def) $(filter $(HANDOFF)/%,$(HANDOFF_LEFS_$(1))) \
     scripts/handoff_extract.tcl FORCE
 	$$(hash-inputs)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HANDOFF_WORK)/$(1)/extract/inputs.sha256
 	@mkdir -p $(HANDOFF)/$(1)
-	EXTRACT_LEFS="$(HANDOFF_LEFS_$(1))" EXTRACT_DEF=$(2)/final/final.def RC_FACTORS="$(HANDOFF_RC_FACTORS)" \
+	EXTRACT_LEFS="$(HANDOFF_LEFS_$(1))" EXTRACT_DEF=$(2)/final/final.def SPEF_CORNERS="$(HANDOFF_CORNERS)" \
 	    SPEF_PREFIX=$(HANDOFF)/$(1)/$(1) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_extract.tcl \
 	    > $(HANDOFF_WORK)/$(1)/extract/extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/extract/extract.log; exit 1; }
 endef

@@ -15,9 +15,7 @@ foreach {- via kohm} [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resist
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# one file a corner
-# adjust_rc scales the nominal extraction by the factors given, not the last scaled one.
-foreach {corner factor} $::env(RC_FACTORS) {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+# one file a corner, each the nominal extraction
+foreach corner $::env(SPEF_CORNERS) {
     write_spef $::env(SPEF_PREFIX)_$corner.spef
 }
