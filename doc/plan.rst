@@ -132,11 +132,497 @@ top-level ports of their own. Clock gates are the kit's integrated clock
 gate behind the wrapper ``clock_gate``, with ``test_mode`` or ``scan_en`` on
 its test enable.
 
+Size
+----
+
+The statement of work estimates 26,000 cells a partition and 13,000 at the
+top, about 117,000 placed cells in all. ``CLUSTERS`` is 3, the largest value
+that the specification accepts, and at that value the design holds its whole
+function in fewer cells:
+
+=================================== =========== ========== =========== =========================================
+Cells                               Partition   Top        Total       Run
+=================================== =========== ========== =========== =========================================
+statement of work                   26,000      13,000     117,000
+synthesis                           17,677      6,707                  ``partition_signoff_2``, ``engine_signoff_2``
+placed, as sign-off counts them     20,328      13,679     94,991      ``partition_signoff_2``, ``engine_signoff_2``
+=================================== =========== ========== =========== =========================================
+
+The size of Bekasi-CE is therefore 94,991 placed cells and 19 SRAM macros,
+and that figure replaces the estimate. The difference lies in the average
+cell that the estimate assumed, which is smaller than the netlist's, and
+not in missing function (``partition_synth_1``). Every one of the
+2,619 flops of a partition is a scan flop, and the carry chains of the
+multipliers are built of full adders and majority cells
+(``partition_place_1``), so the average placed cell of the partition is
+0.147 um² (2,994.7 um² over 20,328 cells, ``partition_signoff_1``). The
+area that the floorplan was derived from is that of the real netlist, so
+the outline below is not affected. The design is neither padded toward the
+estimate nor cut. With ``CLUSTERS`` at 2, the only other value that the
+specification accepts, synthesis gave 12,140 cells a partition
+(``partition_synth_1``), further from the estimate and with fewer
+multiply-adds per cycle.
+
+Layout adds buffers to both levels, which sign-off counts as placed cells.
+Taps and end caps are not counted. In the final layouts of the current
+build of the frozen RTL, the partition holds 514 feedthrough buffers, 294
+clock buffers and 790 hold buffers, and the top holds 2,239 slew buffers,
+1,872 hold buffers and 514 tie cells on
+the west pair's unused feedthrough inputs.
+
+Floorplan
+---------
+
+Both outlines are fixed before placement, so placement has to fit the
+cells into a known area rather than find the smallest one (Floorplacement,
+section Fixed Outline Floorplanning). The macros are few (four in the
+partition, three tables and four partitions at the top), so the floorplan
+scripts place each of them from the data flow and fix it before any cell is
+placed.
+
+Figures said to come from the current build are read from the layout of the
+frozen RTL that passed sign-off as ``partition_signoff_3`` and
+``engine_signoff_3``. The routed partition is pictured in
+``doc/partition_final.png`` (``make partition-picture``): the two macro
+columns, the cells, the feedthrough buffers at both edges and the signal
+pins, M4 in yellow and M6 in blue.
+
+.. image:: partition_final.png
+   :width: 360
+   :alt: routed partition with its macro columns, feedthrough buffers and pins
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline holds the area that the floorplan stage reports once scan
+flops, taps and feedthrough buffers are counted, at the specification's
+starting utilization of 56%. The figures are those of the floorplan stage of
+the current build of the frozen RTL, equal to the 94 um column of
+``partition_place_1``.
+
+========================================= ==========
+Item                                      Area (um²)
+========================================= ==========
+standard cells from synthesis             2,614.8
+growth of the flops into scan flops       190.9
+feedthrough buffers (514)                 52.5
+taps and end caps                         91.3
+macros (two 256x64, two 128x64)           1,966.3
+total                                     4,915.8
+========================================= ==========
+
+At 56% the core needs 4,915.8 / 0.56 = 8,778 um², a square of 93.7 um. The
+core is set at 348 rows by 1,741 sites (94.014 by 93.960 um), which gives
+55.6%. A margin of 1.08 um on every side makes the die 96.174 by 96.120 um,
+an aspect of 1.001 and an area of 9,244.24 um² (``partition_signoff_2``),
+within the locked goal of 9,250 um². The height also holds the delay-line
+pair stacked with its halos, 87.9 um of the 93.96 um core.
+
+The CI floorplan check holds the placed partition to these rules:
+
+================================= =========================================
+Rule                              Value
+================================= =========================================
+utilization                       54% to 60%
+aspect                            0.95 to 1.05
+macros                            R0, in the east half, at least 3.5 um
+                                  apart
+delay-line macros                 at least 14 um from the east edge
+``probe_in`` and ``probe_out``    west and east edge, M6
+other ports                       west edge, M4 or M6
+================================= =========================================
+
+Partition macros and feedthrough
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In R0 the inner edge, which faces the spine, is the west edge. The macros
+stand in two columns in the outer (east) half, each column centred on the
+middle row. All four are in R0, so that their pins (left edge, M4) face the
+datapath. Positions are those of the final layout of the current build of
+the frozen RTL.
+
+===================================================== ================= =================
+Macro                                                 x (um)            y (um)
+===================================================== ================= =================
+``u_delay_line.g_memory[0].u_sram.u_macro``           63.396 to 80.116  49.968 to 91.968
+``u_delay_line.g_memory[1].u_sram.u_macro``           63.396 to 80.116  4.080 to 46.080
+``u_weight_store.g_memory[0].u_regfile.u_macro``      49.032 to 57.392  49.968 to 83.568
+``u_weight_store.g_memory[1].u_regfile.u_macro``      49.032 to 57.392  12.432 to 46.032
+===================================================== ================= =================
+
+The delay-line column stands 15.0 um inside the core's east edge (16.1 um
+inside the die edge). Less its 2 um halo, that leaves 13 um of tapped rows
+for the 257 output buffers of the feedthrough. The weight-store column
+stands 6.0 um west of it, and the channel between them carries the delay
+line's pin wires, which climb to M5 and M6 to pass over the weight store.
+The weight column's west edge lies 0.9 um east of the middle of the block,
+so the inner half is left to the fading and combining datapath beside its
+pins.
+
+The feedthrough crosses the block straight from the inner edge to the outer
+one. Each bit has one BUFx4 beside each of its pins, held in the row of its
+pin four sites in from the core edge, and its wire runs on M5 and M6 over
+the macros, which block M1 to M4 only.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Pins stand on the west and east edges only. Within each group bit 0 is the
+northernmost, except in the feedthrough, where bit 0 is the southernmost and
+bit 256 carries ``probe_valid`` in ``u_partition2``. The interface pins are
+0.192 um apart, and the feedthrough pins 0.314 um apart, each ``probe_out``
+pin level with its ``probe_in`` pin. The places are those of the final
+layout of the current build, in R0.
+
+====== ===== ======================================================== ==================
+Edge   Layer Pins, north to south                                     y (um)
+====== ===== ======================================================== ==================
+west   M4    ``cfg_valid``, ``cfg_addr``, ``cfg_data``,               61.69 to 48.64
+             ``coef_valid``, ``coef_slot``, ``coef_data``,
+             ``coef_update``
+west   M4    ``clk``, ``rst_n``                                       48.16, 47.96
+west   M4    ``smp_valid``, ``smp_data``, ``psum_valid``,             47.58 to 32.41
+             ``psum_data``, ``scan_en``, ``test_mode``,
+             ``scan_in``, ``scan_out``
+west   M6    ``probe_in[256:0]``                                      88.27 to 7.82
+east   M6    ``probe_out[256:0]``                                     88.27 to 7.82
+====== ===== ======================================================== ==================
+
+Signals route on M2 to M6. M1 carries rails and pin shapes only.
+
+Top outline
+~~~~~~~~~~~
+
+The top is built around the partition's abstract. Across the die stand two
+partitions, the spine and the east strip, and from south to north two
+partitions and the channel between them. The die is therefore
+2 x 96.174 + 76.086 + 4.050 = 272.484 um wide and 2 x 96.120 + 8.1 =
+200.340 um tall.
+
+The die area is 54,589.4 um² (``engine_signoff_2``), within the locked goal
+of 55,000 um². The spine is 76.086 um wide: a west band of 14.040 um, a
+table block of 40.014 um (two table columns of 16.72 um with 6.574 um
+between them) and an east band of 22.032 um. The channel is set at 8.1 um,
+and the placed pairs stand 7.944 um apart in the final layout of the
+current build, under the specification's 10 um. The east strip is 4.050 um wide. The regions and
+their coordinates are tabulated in the Bekasi-CE bus plan, section
+Floorplan. The spine is lightly filled. Its cells, taps and end caps took
+1,634 um² of the 13,400 um² outside the macros (``engine_place_1``), so the
+band widths are set by the table columns and the pins that each band faces,
+not by area.
+
+The west pair is mirrored (MY) and the east pair stands in R0, so the inner
+edge of every partition, with all of its interface pins, faces the spine.
+The west copies' feedthroughs are unused. Their inputs are tied low by tie
+cells beside the pins, and their outputs are left open.
+
+Top units
+~~~~~~~~~
+
+Each unit stands where its data enters or leaves it.
+
+=========================== ================================= ==============================================
+Unit                        Place                             Reason
+=========================== ================================= ==============================================
+sample input register,      west band, mostly at the mouth of samples and the stream enter on the west edge
+coefficient stream, table   the west channel                  through the channel between the west pair
+writes
+tables 0 and 1              west column, R0, north and south  written from the west band, which their pins
+                            of the channel's mouth            face
+table 2                     east column, south half, MY       pins face the east band, beside the broadcast
+                                                              registers of lanes 2 and 3
+register block              east column, north half           beside the register port on the north edge
+partial-sum registers,      east band                         beside the east pair, whose feedthroughs carry
+adder, assembly and word                                      the word to the east edge
+registers
+output register and         east strip                        each bit in line with the ``probe_out`` pin
+``probe_data`` buffers                                        that carries it
+coefficient broadcast       by the partition that each lane   lane 0 at the channel's mouth, lanes 2 and 3
+registers                   serves                            in the east column's south half
+=========================== ================================= ==============================================
+
+The tables stand at these places in the final layout of the current build:
+
+========================== ==================== ================== ======
+Table                      x (um)               y (um)             Orient
+========================== ==================== ================== ======
+``gen_table[0]``           110.214 to 126.934   110.448 to 194.448 R0
+``gen_table[1]``           110.214 to 126.934   5.952 to 89.952    R0
+``gen_table[2]``           133.508 to 150.228   5.952 to 89.952    MY
+========================== ==================== ================== ======
+
+The 20.5 um between tables 0 and 1 at the mouth of the west channel hold the
+sample input registers and the broadcast registers of lane 0.
+
+Top pins
+~~~~~~~~
+
+The pins follow the edges of the specification. Horizontal pins use M4 and
+M6 and vertical pins M5 and M7. Places are those of the final layout of the
+current build.
+
+====== ========== ========================================================= =========================================
+Edge   Layers     Ports                                                     Place (um)
+====== ========== ========================================================= =========================================
+west   M4, M6     ``smp_*``, ``coef_*``                                     y 96.27 to 103.70, the mouth of the west
+                                                                            channel
+north  M5, M7     ``reg_*``                                                 x 133.52 to 172.24, over the register
+                                                                            block and the east band
+south  M5, M7     ``clk``, ``scan_en``, ``test_mode``, ``scan_in``,         x 110.22 to 150.16, under the table block
+                  ``scan_out`` but bit 9
+south  M5         ``rst_n``                                                 x 150.25, the foot of the east band
+south  M7         ``scan_out[9]``                                           x 269.58, the foot of the east strip
+east   M6         ``probe_data``, ``probe_valid``                           y 7.82 to 192.34, each level with the
+                                                                            ``probe_out`` pin that carries it
+====== ========== ========================================================= =========================================
+
+``rst_n`` forces ``coef_tready`` (at the west channel) and ``probe_valid``
+(at the north-east corner) low within one period less their output delays,
+and it enters at the foot of the east band, where the two paths get about
+equal margins. Chain 9 ends in the east strip, so its output leaves at the
+foot of the strip.
+
+Top signals use M2 to M7, with pin access on M1. Over the partitions only
+M7 is free, because the partition abstract blocks M1 to M6 across its
+outline, and M7 runs north to south. M8 and M9 carry power only.
+
 Power
 -----
 
 The IR-drop limit of 3% per rail is shared between the levels, because their
-drops add: 1.0% inside the partition and 2.0% for the top. The top is fed at
-points on its M9 straps under an assumed bump array, each rail's bumps 50 um
-apart. For the analysis each 256-word macro draws 2 mW and each 128-word
-macro 1 mW. SLVT cells are at most 32% of each level's cells.
+drops add: 1.0% inside the partition and 2.0% for the top. The top takes the
+larger share because its path is the longer one. The current of all four
+partitions and the three tables flows from the bumps through M9, M8 and M7
+to the partitions' M6 pins, while each partition's grid carries only its own
+current over less than 100 um from those pins to its rails. For the analysis
+each 256-word macro draws 2 mW and each 128-word macro 1 mW, and each
+partition counts with the power of its own workload run (27.1 mW,
+``partition_signoff_2``). The whole top draws 125.5 mW at TT
+(``engine_signoff_2``). SLVT cells are at most 32% of each level's cells.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+========== ===================================== ========== ============ ===========
+Layer      Use                                   Width (um) Spacing (um) Pitch (um)
+========== ===================================== ========== ============ ===========
+M1, M2     rails along the rows                  0.018                   0.54
+M5         straps over the block and the macros  0.12       0.072        5.4
+M6         straps, the block's supply pins       0.288      0.096        5.4
+M4         the macros' own supply bars, reached
+           from the M5 straps
+========== ===================================== ========== ============ ===========
+
+Each pitch is that of one VDD and VSS pair. The rails connect to the M5
+straps and the M5 straps to the M6 straps. The M5 to M6 vias use a cut
+pitch of 0.078 um, because the generated via arrays pack their cuts closer
+than the sign-off deck allows.
+
+Top grid
+~~~~~~~~
+
+========== ===================================== ========== ============ ===========
+Layer      Use                                   Width (um) Spacing (um) Pitch (um)
+========== ===================================== ========== ============ ===========
+M1, M2     rails along the rows outside the      0.018                   0.54
+           partitions
+M5         straps outside the partitions         0.12       0.072        2.16
+M6         straps outside the partitions         0.288      0.096        4.32
+M7         north-south over the whole die,       0.544      4.856        10.8
+           joined to the partitions' M6 pins
+M8         mesh over the whole die               1.5        1.0          5.0
+M9         mesh over the whole die, fed at the   1.5        1.0          5.0
+           bumps
+M4         the tables' own supply bars, reached
+           from the M5 straps
+========== ===================================== ========== ============ ===========
+
+M7 is the only signal layer over the partitions, so its straps take one
+track pair in about eighteen. M8 and M9 carry no signals, so each is a mesh
+of 1.5 um straps of each rail at a 5 um pitch, 60% of the layer, at the
+1.0 um spacing that the kit asks between wide wires. The kit gives M8 and
+M9 no resistance, so the grid stage sets them from the extraction rules.
+
+The top's sources are points under an assumed bump array, as
+``scripts/bump_sources.py`` writes them into the top's sign-off
+configuration. Each rail's bumps stand on a square grid 50 um apart, the
+two grids half a pitch apart in both directions and centred on the die, and
+a 16 um pad on each bump joins the M9 straps of its rail that run under it.
+Each such strap is fed at three points within the pad. The routed layout
+gives 20 bumps of each rail, with 180 feed points on VDD and 240 on VSS.
+
+Measured drop
+~~~~~~~~~~~~~
+
+=========================== ====== ======== ======== ==================================
+Level                       Share  VDD      VSS      Run
+=========================== ====== ======== ======== ==================================
+partition                   1.0%   0.554%   0.552%   ``partition_signoff_2``
+top                         2.0%   1.676%   1.259%   ``engine_signoff_2``
+both levels added           3.0%   2.231%   1.811%   ``release_1`` (``make ir-sum``)
+=========================== ====== ======== ======== ==================================
+
+The worst node of the top is the centre of a partition (11.7 mV on VDD in
+``u_partition1``, ``engine_signoff_2``). With the earlier M8 and M9 straps
+(1.6 um at a 25 um pitch) the top read 2.24% on VDD and 2.04% on VSS even
+when fed over every M9 strap, and 4.78% and 3.37% under bumps 50 um apart
+(``engine_signoff_1``). The 5 um mesh of ``engine_route_2`` brought it
+within its share.
+
+Clock trees
+-----------
+
+Both levels build the ``clk`` tree with the kit's buffers (BUFx4, BUFx6f,
+BUFx8 and BUFx12, and BUFx12f at the top), a skew limit of 25 ps and clock
+wires estimated on M5. Clock routes use M4 to M6 in the partition and M4 to
+M7 at the top. Clock gates are the kit's ICG behind the ``clock_gate``
+wrapper, one level above the registers they drive: 28 in each partition and
+21 at the top, in the final layouts of the current build of the frozen RTL.
+Skew reports that count the gates' clock pins therefore overstate the skew
+between registers.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The root is the ``clk`` pin in the middle of the inner edge, driving a
+BUFx12. The four SRAM clock pins are taken off the clock net before the tree
+is built, because the builder would otherwise give them a tree of their own
+clocked well before the flops. Each SRAM then gets a BUFx12f of its own, fed
+from the net one level above the nearest leaf of the ungated tree, because
+its clock pins load 25 fF each and would slow a leaf's own registers.
+
+========================================== ============================= ====================
+Figure                                     Value                         Run
+========================================== ============================= ====================
+sinks                                      2,619 flops                   ``partition_cts_1``
+buffers                                    294, of them 218 leaves       ``partition_cts_1``
+levels                                     6 to 7                        ``partition_cts_1``
+latency by the builder, slow               284.8 to 291.8 ps             ``partition_cts_1``
+skew by the builder                        7.0 ps                        ``partition_cts_1``
+registers apart by the timer (all paths,   50 ps                         ``partition_cts_1``
+edges and derates)
+SRAM clock latency, slow                   222 to 262 ps (delay line),   ``partition_cts_1``
+                                           274 to 312 ps (weight store)
+register clock latency, slow               256 to 320 ps                 ``partition_cts_1``
+port skew at sign-off, SS                  10.3 ps                       ``partition_signoff_2``
+largest clock slew at sign-off             24.9 ps                       ``partition_signoff_2``
+========================================== ============================= ====================
+
+The weight store is clocked with its registers and the delay line up to
+45 ps early, which favours hold at its inputs.
+
+The insertion delay of the partition, which the top's tree must balance,
+is given below as the timing views of the current build of the frozen RTL
+state it, from the earliest to the latest sink (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge, 20 ps of slew at ``clk``). The mean
+over the registers is 187.1 ps at TT in the partition's sign-off run of the
+same build. The means at SS and FF are in the measured table at the end of
+this section.
+
+=========== ==============================
+Corner      Range in the views
+=========== ==============================
+SS          214.9 to 277.7 ps
+TT          151.2 to 192.6 ps
+FF          114.4 to 148.2 ps
+=========== ==============================
+
+Top trees
+~~~~~~~~~
+
+The root of ``clk`` is its port on the south edge, under the table block's
+west column (M7, x 116.4 um), driving a BUFx12f. The placement bands are
+removed before the tree is built, because the builder keeps its buffers out
+of every band, and the leaves of the east strip's 512 flops then stood in
+the east channel (``engine_cts_1``).
+
+The four partitions' clock pins are sinks of the same tree as the spine's
+flops. Their insertion delay comes from the partition's timing views, so the
+builder reaches each pin earlier by that amount and the flops inside the
+partitions are balanced against the spine's. In ``engine_cts_1`` the
+partitions' pins were reached at 221 to 231 ps, the views added 271 to
+344 ps inside, and the spine's flops and the tables were clocked at 520 to
+545 ps, all at the slow corner on estimated wires.
+
+The three tables are taken off the clock net before the tree and hung on the
+spine's flop branch after it. Each gets a BUFx12f beside its clock pin, fed
+from the input net of the nearest leaf buffer that drives flops and is
+reached from the port through buffers alone. Only leaves at the most common
+depth are taken, because a shallow leaf beside a table had clocked it
+170 ps ahead of the flops around it (``engine_cts_1``). In the current build
+that depth is 10, which 43 such leaves share.
+
+``reg_clk`` has its own tree, rooted at its port on the north edge beside
+the register block (M5, x 135.8 um). Its 78 sinks are the flops of the
+``reg_clk`` domain.
+
+The trees of the clock-tree stage of the current build of the frozen RTL:
+
+=================================== ============================== ==================
+Figure                              ``clk``                        ``reg_clk``
+=================================== ============================== ==================
+sinks                               2,755 (spine flops and the     78
+                                    four partition pins)
+buffers                             211, of them 150 leaves        7, of them 6 leaves
+levels                              3 to 11                        2
+latency by the builder, slow        192.4 to 484.7 ps              81.9 to 82.7 ps
+largest slew at a register          37.5 ps                        22.9 ps
+wire                                5,292 um                       161 um
+=================================== ============================== ==================
+
+The low end of the ``clk`` latency is the partition pins. Sign-off of the
+routed top (``engine_signoff_2``) reads 10.8 ps of port skew and 24.9 ps
+of clock slew. At TT the top's sign-off run of the current build gives a
+mean arrival of 314.0 ps on ``clk`` and 54.6 ps on ``reg_clk``. The port budgets of both levels count from the mean arrival,
+so the common insertion cancels.
+
+Insertion and skew over both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the clock-tree measurement of ``flat_timing_3``: the final netlists of both levels linked flat with the
+parasitics of their sign-off runs, the partition's under each of its four
+copies, and the partition alone for comparison. Each figure is the rising
+edge at a sink's clock pin, counted from the clock port and taken midway
+between the early and late derates. Skew is the maximum less the minimum.
+
+=============================== ====== ===================================== =====================================
+Sinks                           Count  SS: min, mean, max, skew (ps)         FF: min, mean, max, skew (ps)
+=============================== ====== ===================================== =====================================
+every ``clk`` sink              13,246 388.3, 431.6, 458.9, 70.6             212.2, 235.2, 249.2, 37.0
+spine registers                 2,751  434.1, 445.3, 451.1, 17.0             232.8, 239.4, 244.5, 11.7
+``u_partition0`` registers      2,619  419.8, 425.7, 438.8, 19.1             227.8, 233.1, 237.5, 9.6
+``u_partition1`` registers      2,619  423.7, 429.6, 442.8, 19.1             231.2, 236.4, 240.8, 9.6
+``u_partition2`` registers      2,619  419.0, 424.9, 438.1, 19.1             227.2, 232.4, 236.9, 9.6
+``u_partition3`` registers      2,619  426.2, 432.1, 445.3, 19.1             229.2, 234.4, 238.8, 9.6
+partition SRAMs                 16     388.3, 407.6, 432.1, 43.8             212.2, 227.1, 246.2, 34.0
+cluster tables                  3      452.0, 456.6, 458.9, 7.0              242.6, 247.0, 249.2, 6.6
+``reg_clk`` registers           78     77.4, 78.0, 78.6, 1.2                 40.9, 41.5, 42.1, 1.2
+partition alone, registers      2,619  265.0, 270.9, 284.1, 19.1             134.6, 139.8, 144.2, 9.6
+partition alone, SRAMs          4      234.3, 250.4, 271.0, 36.6             119.5, 132.8, 149.6, 30.1
+=============================== ====== ===================================== =====================================
+
+Inside each copy the skew between registers is that of the block alone, so
+the top's tree adds no skew within a partition. The copies' registers are
+clocked a little before the spine's (means of 424.9 to 432.1 ps against
+445.3 ps at SS), and the tables last. The spread over every ``clk`` sink is
+widened mainly by the partitions' SRAMs, which are clocked early on purpose.
+
+Hold margin at the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's hold repair, after the clock tree and again on the global
+routes, pads hold by 5 ps beyond its constraints (which already carry 8 ps
+of hold uncertainty). The block keeps that margin for its use in the flat
+design. Its constraints time every input port against the mean clock
+arrival with a fixed minimum input delay of 15 ps, but in the flat design the top's tree
+reaches each copy's ``clk`` pin at its own time, and the ports see the real
+wires of the top. Flat timing therefore reads hold at the block's port
+registers worse than the block alone does.
+
+In ``flat_timing_2`` the worst flat hold is +5.3 ps at FF, on the scan path
+from ``scan_in[2]`` into the first flop of chain 0 of ``u_partition1``,
+against +7.9 ps for the partition alone (``partition_signoff_2``). Paths
+wholly inside the copies keep +7.9 ps in the flat run. The top pads its own
+hold by 10 ps, because its first extraction read -3.5 ps on ``coef_tdata``
+into ``u_coef_stream.beat_data`` at FF, where the repair on global routes
+had left +0.4 ps (``engine_cts_1``).

@@ -1,0 +1,469 @@
+Bekasi-CE integration notes
+===========================
+
+Bekasi-CE is the fading and probe-combining engine of one base-station port.
+It takes one complex 12-bit sample every 16 cycles of a 1.0625 GHz core clock
+and returns a 512-bit word of 16 complex probe samples for each one. It is
+delivered as one hard block, the top level ``engine``, which holds the spine
+logic, three cluster-table SRAMs and four copies (``u_partition0`` to
+``u_partition3``) of the hardened partition ``cluster_partition``. The ASIC
+carries eight copies of ``engine``. The ports and registers are defined in
+*Bekasi-CE interface*, and the structure in *Bekasi-CE implementation plan*.
+
+Unless a run is named, layout figures are read from the routed top of the
+current build of the frozen RTL (finish stage), the layout that passed
+sign-off as ``engine_signoff_3``. The slow corner is SS at 0.63 V and
+100 C, the typical corner TT at 0.70 V and 25 C, and the fast corner FF at
+0.77 V and 0 C, as the kit's Liberty files give them.
+
+Outline and pins
+----------------
+
+The die of ``engine`` is 272.484 by 200.340 um (54,589 um², against the
+specification's goal of 55,000 um²), and the core is the whole die. All
+signal pins lie on the die edge.
+
+==================== ============================================ ====== ======== ==================== ==========================
+Group                Ports                                        Edge   Layers   Place on edge (um)   Order
+==================== ============================================ ====== ======== ==================== ==========================
+core clock           ``clk``                                      south  M7       x 116.37
+core reset           ``rst_n``                                    south  M5       x 150.25
+samples              ``smp_valid``, ``smp_data[23:0]``            west   M4, M6   y 99.08 to 103.40    free
+coefficient stream   ``coef_tvalid``, ``coef_tdata[63:0]``,       west   M4, M6   y 96.27 to 103.70    free
+                     ``coef_tlast``, ``coef_tready``
+probe word           ``probe_data[511:0]``, ``probe_valid``       east   M6       y 7.82 to 192.34     bit order, south to north
+register port        ``reg_clk``, ``reg_rst_n``, ``reg_req``,     north  M5, M7   x 133.52 to 140.43   free
+                     ``reg_write``, ``reg_addr[15:0]``,
+                     ``reg_wdata[31:0]``, ``reg_ack``,
+                     ``reg_rdata[31:0]``
+test controls        ``scan_en``, ``test_mode``                   south  M5       x 116.27 to 116.36
+scan                 ``scan_in[10:0]``, ``scan_out[10:0]``        south  M5, M7   x 110.22 to 150.16   free
+==================== ============================================ ====== ======== ==================== ==========================
+
+Two groups have pins outside these ranges. ``reg_wdata[15:10]`` stand at
+x 171.95 to 172.24 on the north edge. They are reserved bits that no
+register reads, and may be tied low. ``scan_out[9]`` leaves at x 269.58 on
+the south edge, below the east strip where chain 9 ends.
+
+The probe word leaves in line with the feedthroughs of the east pair. Bits
+256 to 511 run south to north from y 7.824 to 87.952 um, level with the
+``probe_out`` pins of ``u_partition3``, and bits 0 to 255 from y 111.888 to
+192.016 um, level with those of ``u_partition2``. ``probe_valid`` follows
+at y 192.336 um. The pins are 0.314 um apart on average, on the M6 tracks.
+
+In the groups marked free, the pin placer chose the order that shortens the
+wires inside, so the bits are not in sequence. The clock-tree stage also
+moves twelve or thirteen pins by a few tracks to clear the supply straps,
+and the count depends on the placement (``engine_route_1``). Pin positions
+must therefore be taken from the abstract LEF of the delivered build, not
+from this table.
+
+Partitions
+~~~~~~~~~~
+
+The four copies of the partition are placed inside ``engine`` and need
+nothing from integration. The partition is 96.174 by 96.120 um
+(``partition_place_1``).
+
+================ ================= ============
+Instance         Origin (um)       Orientation
+================ ================= ============
+``u_partition0`` 0, 104.064        MY
+``u_partition1`` 0, 0              MY
+``u_partition2`` 172.260, 104.064  R0
+``u_partition3`` 172.260, 0        R0
+================ ================= ============
+
+The north and south copies of each pair stand 7.944 um apart. In R0 the
+partition's interface pins lie on M4 along the middle of its west edge
+(y 32.41 to 61.69 um), and its feedthrough pins on M6, 257 on each of the
+west and east edges from y 7.824 to 88.272 um. Its supply pins are M6
+straps of 0.288 um at a 5.4 um pitch, and its abstract blocks M1 to M6 over
+the whole outline. *Bekasi-CE bus plan* describes the buses that join the
+copies to the spine.
+
+Routing layers
+--------------
+
+===================== ============= ====================
+Level                 Signal layers Supply layers
+===================== ============= ====================
+``engine``            M1 to M7      M1, M2, M5 to M9
+``cluster_partition`` M1 to M6      M1, M2, M5, M6
+===================== ============= ====================
+
+The top routes its signals on M2 to M7 with pin access on M1, and crosses
+the partitions on M7 alone. M8 and M9 carry no signal wire. They hold a
+supply mesh over the whole die that takes 60% of each layer, and M7 holds
+straps between the top's wires. Integration can therefore route nothing
+across ``engine``. Chip wires run around the outline, and the only
+connection from above is that of the supply to the M9 straps.
+
+Power
+-----
+
+``engine`` has one supply pair, VDD and VSS, in a single domain. Its supply
+pins are the M9 straps, which run the full height of the die.
+
+===== =========== ========== ========== =========== =====================================
+Layer Direction   Width (um) Pitch (um) Offset (um) Use
+===== =========== ========== ========== =========== =====================================
+M7    vertical    0.544      10.8       2.7         joins the partitions' M6 pins to M8
+M8    horizontal  1.5        5.0        1.25        mesh
+M9    vertical    1.5        5.0        1.25        mesh and supply pins
+===== =========== ========== ========== =========== =====================================
+
+The pitch is that of one rail. On M8 and M9 the VDD and VSS straps stand
+1.0 um apart, so their centres alternate every 2.5 um. On M9 the VSS straps
+are centred at x = 1.25 + 5k um (55 straps) and the VDD straps at
+x = 3.75 + 5k um (54 straps). The values are those of the grid script of
+``engine``, and the pins of the final layout agree with them.
+
+Assumed bump array
+~~~~~~~~~~~~~~~~~~
+
+The top's drop was signed off with its supply fed under an assumed bump
+array, whose feed points ``scripts/bump_sources.py`` writes into the
+sign-off configuration of ``engine``. Each rail's bumps stand on a square
+grid of 50 um centred on the die, the VDD grid 12.5 um south-west of the
+centre and the VSS grid 12.5 um north-east of it, so the two grids are half
+a pitch apart.
+Each bump has a 16 um square pad that joins the M9 straps of its rail under
+it, and the analysis holds the supply ideal at three points along each of
+those straps.
+
+===== ===== ========================== ========================== ============== ===========
+Rail  Bumps Centres x (um)             Centres y (um)             Straps per pad Feed points
+===== ===== ========================== ========================== ============== ===========
+VDD   20    23.74 to 223.74, step 50   37.67 to 187.67, step 50   3              180
+VSS   20    48.74 to 248.74, step 50   12.67 to 162.67, step 50   4              240
+===== ===== ========================== ========================== ============== ===========
+
+A real package stays within the signed-off drop when it gives each rail
+bumps no more than 50 um apart in both directions over the whole outline,
+each with a pad of at least 16 um on the M9 straps. The analysis holds the
+pads at the ideal supply, so the drop in the package, the bumps and the
+chip's distribution above M9 must be counted outside the specification's
+3%. At a 5 um pitch a 16 um pad covers at least three straps of its rail
+wherever it lands, but the drop was analyzed only at the phase of the array
+given above. The worst node lies at the centre of a partition
+(``engine_signoff_3``). An array that is sparser or placed differently must
+be analyzed again. ``scripts/bump_sources.py`` takes the bump pitch and the
+pad size as options, and its output replaces the power sources in the
+sign-off configuration.
+
+Current and drop
+~~~~~~~~~~~~~~~~
+
+Power is that of the sustained workload (one sample every 16 cycles) at the
+typical corner, and the drop analysis holds the supply at 0.70 V. The rail
+current is the power over 0.70 V. The row of ``engine`` includes its four
+partitions.
+
+===================== ========== ============ ========== ================= ================= =========================
+Level                 Power (mW) Rail current Drop limit VDD drop          VSS drop          Run
+                                 (mA)
+===================== ========== ============ ========== ================= ================= =========================
+``cluster_partition`` 27.1       38.7         1.0%       0.554% (3.88 mV)  0.552% (3.86 mV)  ``partition_signoff_3``
+``engine``            125.5      179.3        2.0%       1.676% (11.7 mV)  1.259% (8.81 mV)  ``engine_signoff_3``
+both levels added                             3.0%       2.231%            1.811%            ``release_1``
+===================== ========== ============ ========== ================= ================= =========================
+
+The 3% limit of the specification is shared as 1.0% inside the partition and
+2.0% for the top, because the drops of the two levels add. The top counts
+each partition with the power of the partition's sign-off run, and 123.3 mW
+of the 125.5 mW is drawn in the partitions and the tables. Spread over the
+20 bumps of each rail, the current is about 9 mA a bump. The largest
+current in one branch of the grid of ``engine`` is 2.76 mA on VDD and
+2.48 mA on VSS. These figures are from ``engine_signoff_3``.
+
+Clocks
+------
+
+=========== ================ ====== ======== =================== =================
+Clock       Port             Mode   Period   Setup uncertainty   Hold uncertainty
+=========== ================ ====== ======== =================== =================
+``clk``     south, M7        func   941 ps   28 ps               8 ps
+``clk``     south, M7        shift  10 ns    28 ps               8 ps
+``reg_clk`` north, M5        both   10 ns    28 ps               8 ps
+=========== ================ ====== ======== =================== =================
+
+``clk`` runs at 1.0625 GHz and ``reg_clk`` at 100 MHz, and the two are
+asynchronous. All paths between them pass the register port's
+synchronizers or its held data, and are bounded to one core period with no
+hold check, so integration need not relate their phases. Timing takes 5% of
+on-chip variation on cells and nets, early and late, and 10% on the SRAMs'
+own delays. Setup is signed off at the slow corner and hold at the slow and
+fast corners. The chip must keep the jitter of each clock at its pin within
+these uncertainties.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion delay is the arrival of the rising edge at each sink's clock pin,
+counted from the clock port and taken midway between the early and late
+arrivals. The figures are those of the clock-tree measurement of
+``flat_timing_3``, which links both levels' final netlists with the
+parasitics of ``partition_signoff_3`` and ``engine_signoff_3``. Each entry
+gives the mean and, in brackets, the least and greatest arrival, in ps.
+
+============================= ======= ======================== ======================== ========================
+Sinks                         Count   Slow                     Typical                  Fast
+============================= ======= ======================== ======================== ========================
+``clk``, top registers        2,751   445.3 (434.1 to 451.1)   314.0 (306.5 to 319.2)   239.4 (232.8 to 244.5)
+``clk``, partition registers  10,476  428.1 (419.0 to 445.3)   304.5 (297.5 to 313.5)   234.1 (227.2 to 240.8)
+``clk``, partition SRAMs      16      407.6 (388.3 to 432.1)   292.1 (275.8 to 312.3)   227.1 (212.2 to 246.2)
+``clk``, cluster tables       3       456.6 (452.0 to 458.9)   323.0 (318.8 to 325.2)   247.0 (242.6 to 249.2)
+``clk``, all sinks            13,246  431.6 (388.3 to 458.9)   306.4 (275.8 to 325.2)   235.2 (212.2 to 249.2)
+``reg_clk``, top registers    78      78.0 (77.4 to 78.6)      54.6 (54.0 to 55.1)      41.5 (40.9 to 42.1)
+============================= ======= ======================== ======================== ========================
+
+The partition registers' mean is the mean of the four copies' means, which
+lie between 424.9 and 432.1 ps at the slow corner. Measured alone from its
+``clk`` pin, the partition reaches its registers at 270.9 ps (slow),
+187.1 ps (typical) and 139.8 ps (fast), so the tree of ``engine`` reaches
+the partitions' pins about 157, 117 and 94 ps after the ``clk`` port.
+
+The port budgets below count from the mean arrival at the port registers
+of ``engine``, which equals the top registers' mean within 0.1 ps at each
+corner. The chip's clock tree must therefore deliver ``clk`` to the
+neighbours' registers about 445 ps (slow), 314 ps (typical) and 239 ps
+(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 78,
+55 and 42 ps after its pin. The port registers spread 10.8 ps around that
+mean at the slow corner (``engine_signoff_3``), within the 47 ps that
+sign-off allows.
+
+Resets
+------
+
+============= ====== =========== =============== ==========================================
+Reset         Port   Clock       Held low for    First edge that takes a transfer
+============= ====== =========== =============== ==========================================
+``rst_n``     south  ``clk``     4 rising edges  the fifth ``clk`` edge after it rises
+``reg_rst_n`` north  ``reg_clk`` 4 rising edges  the fifth ``reg_clk`` edge after it rises
+============= ====== =========== =============== ==========================================
+
+Both resets are active low and can be asserted at any time, with no timing
+relation to a clock. Each is released through a synchronizer of four flops
+in its clock domain, so its release can also come at any time. The minimum
+of four rising edges holds for ``reg_rst_n`` as for ``rst_n``, so each clock
+must run while its reset is held low.
+
+While ``rst_n`` is low, ``coef_tready`` and ``probe_valid`` are held low,
+samples are ignored, and a register request waits until the core leaves
+reset. The paths from ``rst_n`` to these two outputs are bounded so that a
+receiver held to the port budgets sees both low at any edge that comes one
+core period or more after ``rst_n`` falls. After every core reset the host
+must send one flush beat with ``coef_tlast`` high before the first
+coefficient point, because the stream discards beats up to and including the
+first ``coef_tlast``. The flush beat is not counted as a framing error.
+
+When ``reg_rst_n`` falls, ``reg_ack`` falls through one gate on an untimed
+path, so it can change at any point of the ``reg_clk`` cycle. The transfer
+in progress is abandoned, and the core keeps running with its
+configuration.
+The outcome of each reset alone, and of a register access that meets a core
+reset, is given in *Bekasi-CE interface*, Resets.
+
+Test
+----
+
+The block has full scan with 11 chains, each from ``scan_in[k]`` to
+``scan_out[k]``, and no chain crosses a clock domain. The lengths are those
+of the scan shift simulation on the placed netlists of the current build,
+which passed on all chains. An inverting chain delivers the complement of
+what was shifted in, because the kit's scan flop has only an inverted
+output.
+
+======== ============================================ =========== ====== =========
+Chain    Flops                                        Clock       Length Inverting
+======== ============================================ =========== ====== =========
+2p       chain 0 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,310  no
+2p + 1   chain 1 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,309  yes
+8        spine                                        ``clk``     1,375  yes
+9        spine, ending in the east strip              ``clk``     1,374  no
+10       register port                                ``reg_clk`` 76     no
+======== ============================================ =========== ====== =========
+
+The two flops with asynchronous clear in each reset synchronizer are the
+only flops off the chains.
+
+====== =========== ============= ======================== ================= =================
+Mode   ``scan_en`` ``test_mode`` ``rst_n``, ``reg_rst_n`` ``clk``           ``reg_clk``
+====== =========== ============= ======================== ================= =================
+func   0           0             in use                   941 ps            10 ns
+shift  1           1             1                        10 ns (100 MHz)   10 ns (100 MHz)
+====== =========== ============= ======================== ================= =================
+
+``scan_en`` and ``test_mode`` are static within each mode. In test mode the
+reset synchronizers are bypassed from the ports, and both resets must be
+held high while the chains shift. The bypass may glitch when ``test_mode``
+changes, so both resets should be applied after each change of
+``test_mode`` before functional operation. Both clocks must run to shift,
+since chain 10 shifts on ``reg_clk``. At 100 MHz a full load of the longest
+chain takes 1,375 cycles, or 13.75 us.
+
+Only the two modes above are constrained and signed off. A capture cycle
+with ``test_mode`` high and ``scan_en`` low is not a timed mode.
+
+Latency
+-------
+
+``probe_valid`` rises 28 ``clk`` edges after the edge that accepts a
+sample, for each sample and any programmed delay (*Bekasi-CE interface*,
+Samples and frames). The specification allows at most 34. At 941 ps the
+latency is 26.35 ns.
+
+===================================== ======= ================================
+Measurement                           Cycles  Run
+===================================== ======= ================================
+testbench workload                    28      ``engine_signoff_3``
+simulation of both levels' netlists,  28      ``flat_timing_1``, ``release_1``
+104 words at delays 0 and 1,023
+===================================== ======= ================================
+
+The chamber software subtracts this figure during calibration. No register
+reports it. The ID register (address 0x0000) reads 0x4243_0003 for this
+build, with the number of clusters per partition in its low bits, and reads
+the same in all eight copies.
+
+Port budgets
+------------
+
+Integration must meet these budgets at the ports of ``engine``. An input
+budget is the time after the clock edge, as it arrives at the port
+registers of ``engine``, by which the data must be stable at the pin. An
+output budget is the time that the outside may take from the pin, counted
+back from the next such edge. All minimum delays are 0, so inputs must hold
+until the edge reaches the port registers, and the outside must capture
+outputs with no hold requirement beyond that edge.
+
+======================================================= ===== =========== ============================= ===========
+Ports                                                   Dir   Clock       Budget                        Load
+======================================================= ===== =========== ============================= ===========
+``smp_valid``, ``smp_data``                             in    ``clk``     330 ps
+``coef_tvalid``, ``coef_tdata``, ``coef_tlast``         in    ``clk``     470 ps
+``coef_tready``                                         out   ``clk``     470 ps                        6 fF
+``probe_valid``, ``probe_data``                         out   ``clk``     380 ps                        4 fF
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in    ``reg_clk`` 4.5 ns
+``reg_ack``, ``reg_rdata``                              out   ``reg_clk`` 4.5 ns                        8 fF
+``scan_in[9:0]``, ``test_mode``                         in    ``clk``     470 ps (func), 4.5 ns (shift)
+``scan_out[9:0]``                                       out   ``clk``     470 ps (func), 4.5 ns (shift) 4 fF
+``scan_in[10]``                                         in    ``reg_clk`` 4.5 ns
+``scan_out[10]``                                        out   ``reg_clk`` 4.5 ns                        4 fF
+======================================================= ===== =========== ============================= ===========
+
+All inputs, ``clk``, ``rst_n``, ``reg_clk`` and ``reg_rst_n`` included, are
+assumed to be driven by a BUFx4 of the kit. The sample budget suits an
+abutting front end and the probe budget an abutting combiner, while the
+coefficient stream and its ready get 470 ps each way because the host DMA
+sits across the die. In the functional mode the scan ports carry half of the
+core period, which keeps each chain's first and last flop near its pin.
+
+Each copy of the partition meets the partition's budgets at its pins
+inside ``engine``. They are tabulated in *Bekasi-CE partition port
+budgets*, and integration has nothing to meet there.
+
+Eight engines on the ASIC
+-------------------------
+
+Each of the eight copies serves one base-station port and is complete in
+itself, with its partitions, cluster tables, configuration, scan chains and
+reset synchronizers. No port of one copy is meant to be joined to another
+copy. The copies share one layout, one netlist and one set of views,
+because the block has no parameter that differs between instances. Outside
+the block they meet at the host DMA, which sits across the die and feeds
+their coefficient streams, and at the chamber controller, whose software
+loads each copy's configuration and weights through its register port.
+
+Each copy needs:
+
+- a sample input from the front end that abuts its west edge,
+- a coefficient stream from the host DMA, which sits across the die,
+- a probe-word output to the combiner that abuts its east edge,
+- a register port from the chamber controller, with an address decode at
+  the chip level that tells the copies apart, since their ID registers read
+  alike,
+- ``clk``, ``reg_clk`` and both resets as given above,
+- its 11 scan chains with ``scan_en`` and ``test_mode``, and
+- bumps of both rails over its outline, as dense as the assumed array.
+
+The latency of 28 cycles holds for all copies, so the chamber software
+subtracts one figure for all eight. Eight copies take 436,716 um² of die,
+draw about 1.0 W at the typical corner on the workload, and need 160 bumps
+of each rail at the assumed array. These totals are eight times the figures
+of ``engine_signoff_3`` and carry the same estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their final layouts
+into ``build/handoff/``, with one folder for ``engine`` and one for
+``cluster_partition``. Integration places ``engine`` by its LEF, times it
+by its Liberty views and streams its GDS, which already holds the
+partitions. The partition's folder holds the same set of views for
+``cluster_partition``, which a simulation or flat timing of ``engine`` needs
+with the top's netlist and SPEF.
+
+=========== ============================ ==================================================
+View        Files                        Contents
+=========== ============================ ==================================================
+GDS         ``engine.gds``               the top merged with the partition's layout and
+                                         the kit's cells, with the SRAMs as empty cells
+                                         because the kit has no layout for them
+LEF         ``engine.lef``               abstract with the outline, the 716 signal pins,
+                                         the VDD and VSS straps on M9, and M1 to M9
+                                         blocked over the whole outline
+Liberty     ``engine_slow.lib``,         timing model of the whole block, partitions
+            ``engine_typical.lib``,      included, at the slow, typical and fast corners
+            ``engine_fast.lib``
+netlist     ``engine.v``                 final netlist of the top, with the four
+                                         partitions as instances of
+                                         ``cluster_partition`` (``cluster_partition.v``)
+SPEF        ``engine_slow.spef``,        parasitics of the top at each corner
+            ``engine_typical.spef``,
+            ``engine_fast.spef``
+SDC         ``engine_func.sdc``,         the functional and shift constraints, resolved
+            ``engine_shift.sdc``         on the final layout
+manifest    ``MANIFEST``                 the commit and the sha256 of each view
+=========== ============================ ==================================================
+
+The kit has one set of extraction rules, and sign-off times every corner
+with it. The three SPEF files therefore carry the same nominal extraction,
+equal to that of the sign-off runs. The obstructions of the abstract reach
+0.023 um beyond the south and north edges of the die.
+
+In the hand-off SDC each port budget is written against the clock pin of the
+port register nearest the mean arrival (``u_coef_broadcast.coef_data[23]``
+for ``clk`` and ``u_register_port.request_wdata[18]`` for ``reg_clk``), in
+place of the mean that the project's constraints compute. ``make handoff``
+reads all views back and times the top with them. On the views of the
+current build it meets setup by 49.9 ps at the slow corner and hold by
+9.9 ps at the fast corner, against +61.1 ps and +9.6 ps at sign-off
+(``engine_signoff_3``). The read-back's worst setup path ends at
+``scan_out[4]`` in the functional mode, because its timer takes the early
+clock arrival at an output's reference pin for setup, where sign-off takes
+the mean. The flat run, timed as sign-off times, gives that port group
++95.8 ps (``flat_timing_3``).
+
+Estimates
+---------
+
+The kit's SRAM views are typical-only, and the top's supply is fed under an
+assumed bump array. The following figures rest on one or both, and are
+estimates:
+
+- power and rail current, with each 256-word SRAM taken at 2 mW and each
+  128-word SRAM at 1 mW,
+- the drop of both levels, and the top's drop also through the assumed
+  bumps,
+- the bump requirements of a real package,
+- the insertion delay of the partition SRAMs and the cluster tables, and
+  the timing of paths that start or end at an SRAM, which carry a 10%
+  derate in place of slow and fast views,
+- the slow and fast parasitics of the hand-off, which carry the nominal
+  extraction,
+- the totals for eight copies.
+
+No path through the ports of ``engine`` starts or ends at an SRAM, so the
+port budgets do not rest on these views (*Bekasi-CE bus plan*, Flat slack).
