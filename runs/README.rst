@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Setup slacks are at
 the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the clock
 uncertainty of the functional constraints. Hold is at the slow corner up to
-placement and at the fast corner (FF, 0.77 V, 25 C) from the clock tree on.
+placement and at the fast corner (FF, 0.77 V, 0 C) from the clock tree on.
 Placement rows use estimated wires and ideal clocks, the clock tree and
 global route rows estimated wires and the built tree, and the routed and
 sign-off rows extracted parasitics. Area counts standard cells, taps (after
