@@ -33,7 +33,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `flat_timing_2`_            flat timing  +17.6    0        +5.3      n/a      n/a   n/a
 `partition_signoff_3`_      sign-off     +17.6    0        +7.9      0        0     5,024
 `engine_signoff_3`_         sign-off     +61.1    0        +9.6      0        0     43,104
-`flat_timing_3`_            flat timing  +17.6    0        +5.3      n/a      n/a   n/a
+`flat_timing_3`_            flat timing  n/a      n/a      +5.3      n/a      n/a   n/a
 `handoff_1`_                hand-off     +17.5    0        +7.9      n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
