@@ -13,7 +13,7 @@ database and the partition's view of the same corner, with an SDC that
 drops ``set_driving_cell`` and the case analysis. The partition's views are
 those that the top was built on, made the same way. The hand-off SDC is
 written from a session on the final layout, so that it no longer sources the
-port-budget helper of the sign-off installation, and each budget names the
+port-budget procedures of the sign-off installation, and each budget names the
 clock pin of the port register nearest the mean arrival.
 
 The first build scaled the slow and fast SPEF by 1.11 and 0.89 from the

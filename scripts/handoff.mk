@@ -163,7 +163,7 @@ negative_file_sdc_missing_port := $(PARTITION)_func.sdc
 negative_damage_sdc_missing_port = sed 's/get_ports {psum_valid}/get_ports {psum_ready}/' $(1) > $(2)
 negative_text_sdc_missing_port := SDC func names an object that does not exist: .*psum_ready
 
-# the committed constraints, which source the sign-off helpers
+# the committed constraints, which source the sign-off installation's own procedures
 negative_file_sdc_sourced := $(PARTITION)_func.sdc
 negative_damage_sdc_sourced = cp $(PARTITION_SDC) $(2)
 negative_text_sdc_sourced := does not stand alone
