@@ -35,6 +35,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_signoff_3`_         sign-off     +61.1    0        +9.6      0        0     43,104
 `flat_timing_3`_            flat timing  n/a      n/a      +5.3      n/a      n/a   n/a
 `handoff_1`_                hand-off     +17.5    0        +7.9      n/a      n/a   n/a
+`release_2`_                release      +17.6    0        +5.3      0        0     n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -58,6 +59,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. _engine_signoff_3: signoff_3.rst
 .. _flat_timing_3: flat_timing_3.rst
 .. _handoff_1: handoff_1.rst
+.. _release_2: release_2.rst
 
 The release run of ``make signoff`` from a clean clone is recorded in
 `release_1.rst <release_1.rst>`_, and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
