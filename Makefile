@@ -181,6 +181,7 @@ clean-partition:
 
 # top level
 -include flow/engine/engine.mk
+include scripts/eco.mk
 
 # equivalence and own checks
 include tools/equiv.mk

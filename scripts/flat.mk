@@ -87,7 +87,8 @@ flat-timing-negative: $(FLAT_ENGINE_NETLIST) $(FLAT_PARTITION_NETLIST) $(call fl
 LATENCY_BOUND := 34
 LATENCY_TOP_NETLIST ?= $(E)/final/final.v
 LATENCY_PARTITION_NETLIST ?= $(P)/final/final.v
-LATENCY_NETLIST = scripts/latency_netlist --top $(ENGINE) --macros $(MACRO_MODELS) --bound $(LATENCY_BOUND)
+LATENCY_ARGS ?=
+LATENCY_NETLIST = scripts/latency_netlist --top $(ENGINE) --macros $(MACRO_MODELS) --bound $(LATENCY_BOUND) $(LATENCY_ARGS)
 
 latency-netlist: $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST)
 	$(LATENCY_NETLIST) $(LATENCY_TOP_NETLIST) --block $(PARTITION)=$(LATENCY_PARTITION_NETLIST) --out $(FLAT)/latency
@@ -129,20 +130,27 @@ ir-sum-negative:
 # The top's power sources in signoff/engine.toml must be those that scripts/bump_sources.py
 # gives for the routed layout, and the script must refuse a layout whose straps miss a pad.
 .PHONY: bump-sources bump-sources-negative
-bump-sources: $(E)/final/final.def
+BUMP_DEF ?= $(E)/final/final.def
+BUMP_CONFIG ?= signoff/$(ENGINE).toml
+bump-sources: $(BUMP_DEF)
 	mkdir -p $(FLAT)/ir
-	scripts/bump_sources.py $(E)/final/final.def > $(FLAT)/ir/bump_sources.toml
-	grep -e '^sources\.' -e '^# V' signoff/$(ENGINE).toml | diff - $(FLAT)/ir/bump_sources.toml
+	scripts/bump_sources.py $(BUMP_DEF) > $(FLAT)/ir/bump_sources.toml
+	grep -e '^sources\.' -e '^# V' $(BUMP_CONFIG) | diff - $(FLAT)/ir/bump_sources.toml
 
 bump-sources-negative:
 	mkdir -p $(FLAT)/ir
 	$(call expect-fail,scripts/bump_sources.py tests/cases/bumps_sparse_straps.def,$(FLAT)/ir/bumps_sparse.log,has no M9 strap under its pad)
 
 # every level to GDS, sign-off, then the project's own checks
+# Release 1.0 is built and signed off first, then the LATENCY ECO is applied to its routed top
+# and signed off in turn. The hand-off ships the ECO top.
 .PHONY: signoff
 signoff:
 	$(MAKE) partition
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition clock-tree port-slack
+	$(MAKE) base-unchanged eco-cone
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 	$(MAKE) handoff

@@ -3,6 +3,10 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NEGATIVE := $(BUILD)/handoff-negative
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+
+# release 1.1 ships the top with the LATENCY ECO and the partition of release 1.0
+HANDOFF_RELEASE := 1.1
+HANDOFF_TOP := $(ECO)
 handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)))
@@ -35,7 +39,7 @@ $(call handoff_taken,$(1),$(2)): FORCE
 endef
 $(foreach file,$(addprefix $(P)/final/final.,gds v def odb) $(P)/abstract/$(PARTITION).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(P)/abstract/$(PARTITION)_$(corner).lib),$(eval $(call handoff-take,$(PARTITION),$(file))))
-$(foreach file,$(addprefix $(E)/final/final.,gds v def odb spef),$(eval $(call handoff-take,$(ENGINE),$(file))))
+$(foreach file,$(addprefix $(HANDOFF_TOP)/final/final.,gds v def odb spef),$(eval $(call handoff-take,$(ENGINE),$(file))))
 
 # copies
 define handoff-copy
@@ -48,8 +52,8 @@ $(eval $(call handoff-copy,$(PARTITION),$(P)/final/final.v,$(PARTITION).v))
 $(eval $(call handoff-copy,$(PARTITION),$(P)/abstract/$(PARTITION).lef,$(PARTITION).lef))
 $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff-copy,$(PARTITION),$(P)/abstract/$(PARTITION)_$(corner).lib,$(PARTITION)_$(corner).lib)))
-$(eval $(call handoff-copy,$(ENGINE),$(E)/final/final.gds,$(ENGINE).gds))
-$(eval $(call handoff-copy,$(ENGINE),$(E)/final/final.v,$(ENGINE).v))
+$(eval $(call handoff-copy,$(ENGINE),$(HANDOFF_TOP)/final/final.gds,$(ENGINE).gds))
+$(eval $(call handoff-copy,$(ENGINE),$(HANDOFF_TOP)/final/final.v,$(ENGINE).v))
 
 # timing views of the top, one corner a session
 # The partition's views were written so by its own flow, from an SDC without set_driving_cell.
@@ -58,13 +62,13 @@ $(HANDOFF_WORK)/$(ENGINE)/views.sdc: $(ENGINE_SDC)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
 $(HANDOFF_WORK)/$(ENGINE)/views_%/inputs.sha256: private HASHED = $(call handoff_libs_$(ENGINE),$*) $(HANDOFF_LEFS_$(ENGINE))
-$(HANDOFF_WORK)/$(ENGINE)/views_%/inputs.sha256: $(HANDOFF_WORK)/$(ENGINE)/views.sdc $(call handoff_taken,$(ENGINE),$(E)/final/final.odb) \
-    $(call handoff_taken,$(ENGINE),$(E)/final/final.spef) $(HANDOFF)/$(PARTITION)/$(PARTITION)_%.lib $(HANDOFF)/$(PARTITION)/$(PARTITION).lef \
+$(HANDOFF_WORK)/$(ENGINE)/views_%/inputs.sha256: $(HANDOFF_WORK)/$(ENGINE)/views.sdc $(call handoff_taken,$(ENGINE),$(HANDOFF_TOP)/final/final.odb) \
+    $(call handoff_taken,$(ENGINE),$(HANDOFF_TOP)/final/final.spef) $(HANDOFF)/$(PARTITION)/$(PARTITION)_%.lib $(HANDOFF)/$(PARTITION)/$(PARTITION).lef \
     $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/views.tcl FORCE
 	$(hash-inputs)
 
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export DESIGN := $(ENGINE)
-$(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export BUILD_DIR := $(E)
+$(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export BUILD_DIR := $(HANDOFF_TOP)
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export CORNER = $*
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export TYPICAL_LIBS := $(call kit_libs,TT)
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_%.lib: export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
@@ -95,7 +99,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(HA
 	    > $(HANDOFF_WORK)/$(1)/extract/extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)/extract/extract.log; exit 1; }
 endef
 $(eval $(call handoff-extract,$(PARTITION),$(P)))
-$(eval $(call handoff-extract,$(ENGINE),$(E)))
+$(eval $(call handoff-extract,$(ENGINE),$(HANDOFF_TOP)))
 
 # constraints of each mode, resolved on the final layout
 define handoff-sdc
@@ -116,7 +120,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/sdc_%/inputs.sha256
 	$$(call run-pnr,scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)/sdc_$$*)
 endef
 $(eval $(call handoff-sdc,$(PARTITION),$(P)))
-$(eval $(call handoff-sdc,$(ENGINE),$(E)))
+$(eval $(call handoff-sdc,$(ENGINE),$(HANDOFF_TOP)))
 
 # The stamps of pattern rules are kept, or make would delete them and redo their stages.
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(ENGINE)/views_$(corner)/inputs.sha256) \
@@ -140,13 +144,13 @@ handoff_readbacks := $(foreach level,$(PARTITION) $(ENGINE),$(HANDOFF_WORK)/$(le
 
 # manifest
 $(HANDOFF)/MANIFEST: $(call handoff_files,$(PARTITION)) $(call handoff_files,$(ENGINE)) scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ \
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --out $@ --release $(HANDOFF_RELEASE) \
 	    --level $(PARTITION) $(call handoff_views,$(PARTITION)) --level $(ENGINE) $(call handoff_views,$(ENGINE))
 
 .PHONY: handoff handoff-negative
 handoff: $(HANDOFF)/MANIFEST $(handoff_readbacks)
 	@for summary in $(handoff_readbacks); do echo "$$summary"; sed 's/^/  /' $$summary; done
-	@head -2 $(HANDOFF)/MANIFEST
+	@head -3 $(HANDOFF)/MANIFEST
 
 # damaged views
 # Each case links the partition's good views into a scratch folder and damages one of them.

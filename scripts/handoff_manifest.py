@@ -46,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off views with their checksums and the commit.")
     parser.add_argument("--root", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar=("NAME", "VIEW"))
     args = parser.parse_args()
 
@@ -61,14 +62,14 @@ def main():
         return 1
 
     state = f"uncommitted changes in {len(changes)} paths" if changes else "clean"
-    lines = [f"# commit {commit}", f"# tree {state}"]
+    lines = [f"# release {args.release}", f"# commit {commit}", f"# tree {state}"]
     lines += [f"{sha256(path)}  {path.relative_to(args.root)}" for path in paths]
     text = "\n".join(lines) + "\n"
 
     # the file is rewritten only when it changes
     if not args.out.exists() or args.out.read_text() != text:
         args.out.write_text(text)
-    print(f"handoff_manifest: {len(paths)} views of commit {commit[:12]}, tree {state}")
+    print(f"handoff_manifest: release {args.release}, {len(paths)} views of commit {commit[:12]}, tree {state}")
     return 0
 
 
