@@ -30,3 +30,19 @@ engine,setup_slack_ns,0.06106
 engine,synth_cells,6707
 engine,timed_endpoints,14068
 engine,wire_length_um,147488
+engine_latency,bench_cycles,24339
+engine_latency,bench_cycles_per_word,16
+engine_latency,bench_latency_cycles,28
+engine_latency,cell_area_um2,1914
+engine_latency,core_area_um2,54589.4
+engine_latency,die_area_um2,54589.4
+engine_latency,excepted_endpoints,1055
+engine_latency,exceptions,17
+engine_latency,hold_slack_ns,0.009563
+engine_latency,max_delays_ns,0.941
+engine_latency,period_ns,0.941
+engine_latency,power_mw,125.528
+engine_latency,setup_slack_ns,0.06106
+engine_latency,synth_cells,6771
+engine_latency,timed_endpoints,14068
+engine_latency,wire_length_um,147543
