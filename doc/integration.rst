@@ -320,10 +320,15 @@ Measurement                           Cycles  Run
 testbench workload                    28      ``engine_signoff_3``
 simulation of both levels' netlists,  28      ``flat_timing_1``, ``release_1``
 104 words at delays 0 and 1,023
+``LATENCY`` read in the same          28      ``eco_1``
+simulation of the 1.1 netlists
 ===================================== ======= ================================
 
-The chamber software subtracts this figure during calibration. No register
-reports it. The ID register (address 0x0000) reads 0x4243_0003 for this
+From release 1.1 the engine reports the figure itself. The ``LATENCY``
+register (address 0x0006) reads 28 in bits 7:0, so the chamber software can
+read it from each copy and subtract it during calibration. A release 1.0
+engine reads 0 at that address, and the software then takes the constant 28
+given here. The ID register (address 0x0000) reads 0x4243_0003 for this
 build, with the number of clusters per partition in its low bits, and reads
 the same in all eight copies.
 
@@ -399,7 +404,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their final layouts
 into ``build/handoff/``, with one folder for ``engine`` and one for
-``cluster_partition``. Integration places ``engine`` by its LEF, times it
+``cluster_partition``. Release 1.1 ships the top with the ``LATENCY`` ECO
+(``build/engine_latency``) and the partition of release 1.0, which the ECO
+does not touch. The manifest's first line names the release. Integration places ``engine`` by its LEF, times it
 by its Liberty views and streams its GDS, which already holds the
 partitions. The partition's folder holds the same set of views for
 ``cluster_partition``, which a simulation or flat timing of ``engine`` needs

@@ -218,12 +218,19 @@ Address                      Name         Access  Fields
                                                   [1] PRIMED; [2] RING_FULL; [24:16] ring count
 0x0004                       DROPPED      RO      [15:0] early samples, saturating; any write clears
 0x0005                       FRAMING      RO      [15:0] framing errors, saturating; any write clears
+0x0006                       LATENCY      RO      [7:0] ``LATENCY``, the edges from sample acceptance to
+                                                  ``probe_valid`` (28); writes are ignored. Added in
+                                                  release 1.1
 0x0100 + ``c``, c < ``NC``   DELAY[c]     RW      [9:0] delay of cluster ``c`` in samples; reset 0
 0x1000 + set*256 + k*16 + c  WEIGHT       WO      [9:0] I, [25:16] Q of weight ``w[set][k][c]``, c < ``NC``
 ============================ ============ ======= ========================================================
 
 Unused bits read as zero. Any other address, and a ``WEIGHT`` with
 ``c >= NC``, reads as zero and ignores writes. ``WEIGHT`` reads as zero.
+``LATENCY`` is a constant of the pipeline and needs no reset, so a read
+during a core reset waits like any other and then returns 28. A release 1.0
+engine has no ``LATENCY`` register and reads 0 at 0x0006, which tells the
+two releases apart.
 A counter clear in the same core cycle as an event wins, and a sticky flag
 that is set in the same cycle as its clear stays set.
 

@@ -42,8 +42,8 @@ eco-synth: $(ECO)/synth/netlist.v
 # that they touch are routed again. The partition is not touched.
 ECO_START := $(E)/final/final.odb
 eco_layout := $(ECO)/final/final.def $(ECO)/timing/func/summary.rpt $(ECO)/timing/shift/summary.rpt
-$(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_final.png: export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
-$(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_final.png: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+$(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_eco.png: export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
+$(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_eco.png: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 $(eco_layout): export DESIGN := $(ENGINE)
 $(eco_layout): export BUILD_DIR := $(ECO)
 $(eco_layout): export SDC_FILE := $(ENGINE_SDC)
@@ -70,7 +70,13 @@ $(ECO)/timing/%/inputs.sha256: $(ECO)/final/final.def constraints/$(ENGINE)_%.sd
 $(ECO)/timing/%/summary.rpt: $(ECO)/timing/%/inputs.sha256
 	MODE=$* $(PNR) $(ENGINE_FLOW)/timing.tcl > $(ECO)/timing/$*/timing.log 2>&1
 
-.PHONY: eco-layout eco-gds eco-timing
+# the patch's cells (orange) and wires (yellow) over the register block (light blue)
+$(ECO)/final/engine_latency_eco.png: $(ECO)/final/final.def $(ENGINE_FLOW)/eco_picture.py
+	$(PYTHON) $(ENGINE_FLOW)/eco_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEF) \
+	    --cells 'eco_latency_.*' --nets 'eco_latency_.*' --out $@ > $(ECO)/final/eco_picture.log 2>&1
+
+.PHONY: eco-layout eco-gds eco-timing eco-picture
+eco-picture: $(ECO)/final/engine_latency_eco.png
 eco-layout: $(ECO)/final/final.def
 eco-gds: $(ECO)/final/final.gds
 eco-timing: $(ECO)/timing/func/summary.rpt $(ECO)/timing/shift/summary.rpt

@@ -152,5 +152,5 @@ signoff:
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition clock-tree port-slack
 	$(MAKE) base-unchanged eco-cone
 	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-picture
 	$(MAKE) handoff
