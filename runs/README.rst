@@ -36,10 +36,13 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `flat_timing_3`_            flat timing  n/a      n/a      +5.3      n/a      n/a   n/a
 `handoff_1`_                hand-off     +17.5    0        +7.9      n/a      n/a   n/a
 `release_2`_                release      +17.6    0        +5.3      0        0     n/a
+`eco_1`_                    ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
+`engine_latency_signoff_1`_ sign-off     +61.1    0        +9.6      0        0     +0.8 [2]_
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
    placement. Its log line is among the log excerpts in the tools folder.
+.. [2] The area that the ECO's eight cells add to the routed 1.0 top.
 
 .. _partition_synth_1: partition_synth_1.rst
 .. _partition_place_1: partition_place_1.rst
@@ -60,6 +63,8 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. _flat_timing_3: flat_timing_3.rst
 .. _handoff_1: handoff_1.rst
 .. _release_2: release_2.rst
+.. _eco_1: eco_1.rst
+.. _engine_latency_signoff_1: engine_latency_signoff_1.rst
 
 The release run of ``make signoff`` from a clean clone is recorded in
 `release_1.rst <release_1.rst>`_, and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
