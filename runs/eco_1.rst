@@ -55,11 +55,11 @@ its cell's name::
     ERROR: Cannot add cell `\eco_latency_bit2' because a signal with the same name was already created
 
 The new nets are now named after their cell with ``_out``. That run is the
-signed-off layout. It took 8 s, and its log reads::
+signed-off layout. It took 8 s, the router's own check found no violation,
+and the stage's log reads::
 
     eco: 8 cells added, 28 fillers removed, 2 fillers added
     eco: 19 existing nets rerouted by the patch: _00715_ ... _00730_ _07275_ _07286_ _07295_
-    [INFO DRT-9903] check_drc: 0 violations.
 
 A comparison of the 1.0 and 1.1 DEFs found no component moved or changed,
 28 fillers gone, 10 instances new (the 8 cells and 2 fillers), and wiring
