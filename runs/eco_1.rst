@@ -30,10 +30,9 @@ Cone
 
 ``make eco-cone`` proves the synthesized 1.0 top against the synthesized
 patched RTL. The check found them different, with every register paired by
-name (2,850 on each side), and listed exactly three points::
+name (2,850 on each side), and listed exactly three points, as
+``eco/cone.txt`` expects::
 
-    equiv: exit 1, verdict NOT-EQUIVALENT (exit 1)
-    equiv: 3 points found different, listed in build/eco/cone/points.txt
     u_register_file.core_rdata[2]$_DFFE_PP_:data
     u_register_file.core_rdata[3]$_DFFE_PP_:data
     u_register_file.core_rdata[4]$_DFFE_PP_:data
