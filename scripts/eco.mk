@@ -83,7 +83,7 @@ eco-timing: $(ECO)/timing/func/summary.rpt $(ECO)/timing/shift/summary.rpt
 
 # sign-off of the ECO top; SIGNOFF_ARGS=--record renews its rows in runs/signoff.csv
 .PHONY: eco-signoff eco-checks eco-scan eco-xcheck eco-bench-sim latency-register-negative
-eco-signoff: $(ECO)/final/final.gds $(ECO_SRC)/patched
+eco-signoff: $(ECO)/synth/netlist.v $(ECO)/final/final.gds $(ECO_SRC)/patched
 	signoff run signoff/$(ECO_NAME).toml -j $(THREADS) --out $(BUILD)/signoff-$(ECO_NAME) $(SIGNOFF_ARGS)
 
 # the project's own checks on the ECO top
