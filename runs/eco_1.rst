@@ -141,6 +141,16 @@ the unpatched 1.0 RTL it fails in those five runs, as it must::
     ERROR edge 20630: LATENCY read during a core reset gives 0, the run measures 28 edges
     ERROR edge 26752: LATENCY read in the first reg_clk cycle after a register-port reset gives 0, the run measures 28 edges
 
+The same bench was then run on the 1.0 netlists by sign-off's gatesim
+check, with a copy of ``signoff/engine_latency.toml`` under
+``build/eco/negative/`` whose ``files.synth``, ``def`` and ``gds`` name the
+1.0 top's (``signoff run build/eco/negative/bench_on_1_0.toml --only
+gatesim``). It failed 10 of 24 items: the same five runs on the synthesized
+and on the final 1.0 netlist, from every start::
+
+    FAIL  gatesim      14 of 24 items passed, 103 s
+            fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL (2 errors), after: ERROR edge 15570: LATENCY read after reset gives 0, the run measures 28 edges
+
 The 1.0 bench's arith run read 0x0006 as an unused address. The patched
 bench takes 0x0007 for that test instead. ``make latency-register-negative``
 runs the patched netlist bench on the 1.0 netlists, which read
