@@ -36,6 +36,8 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `flat_timing_3`_            flat timing  n/a      n/a      +5.3      n/a      n/a   n/a
 `handoff_1`_                hand-off     +17.5    0        +7.9      n/a      n/a   n/a
 `release_2`_                release      +17.6    0        +5.3      0        0     n/a
+`eco_1`_ stopped            ECO          n/a      n/a      n/a       n/a      n/a   n/a
+`eco_1`_ net names          ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
 `eco_1`_                    ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
 `engine_latency_signoff_1`_ sign-off     +61.1    0        +9.6      0        0     +0.8 [2]_
 =========================== ============ ======== ======== ========= ======== ===== ============
@@ -43,6 +45,12 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
    placement. Its log line is among the log excerpts in the tools folder.
 .. [2] The area that the ECO's eight cells add to the routed 1.0 top.
+
+Two runs of the ECO failed. The first stopped before placing a cell,
+because the script sorted the fill wrongly and found no room. The second
+placed and routed the cells as the third did, but its new nets bore their
+cells' names, which sign-off could not read. The third, with the nets
+renamed, is the layout that was signed off.
 
 .. _partition_synth_1: partition_synth_1.rst
 .. _partition_place_1: partition_place_1.rst
