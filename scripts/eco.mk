@@ -41,6 +41,7 @@ eco-synth: $(ECO)/synth/netlist.v
 # Only the patch's cells are placed, in the fill beside the register block, and only the nets
 # that they touch are routed again. The partition is not touched.
 ECO_START := $(E)/final/final.odb
+$(ECO_START): $(E)/final/final.def
 eco_layout := $(ECO)/final/final.def $(ECO)/timing/func/summary.rpt $(ECO)/timing/shift/summary.rpt
 $(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_eco.png: export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 $(eco_layout) $(ECO)/final/final.gds $(ECO)/final/engine_latency_eco.png: export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
