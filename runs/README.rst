@@ -40,6 +40,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `eco_1`_ net names          ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
 `eco_1`_                    ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
 `engine_latency_signoff_1`_ sign-off     +61.1    0        +9.6      0        0     +0.8 [2]_
+`release_3`_                release      +17.6    0        +5.3      0        0     n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -73,6 +74,9 @@ renamed, is the layout that was signed off.
 .. _release_2: release_2.rst
 .. _eco_1: eco_1.rst
 .. _engine_latency_signoff_1: engine_latency_signoff_1.rst
+.. _release_3: release_3.rst
 
-The release run of ``make signoff`` from a clean clone is recorded in
-`release_1.rst <release_1.rst>`_, and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
+The release runs of ``make signoff`` from a clean clone are recorded in
+`release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
+1.0) and `release_3.rst <release_3.rst>`_ (release 1.1, all three
+configurations), and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
