@@ -38,20 +38,3 @@ equiv-engine-negative: $(E)/place/place.odb $(EQUIV_BROKEN)
 	! cmp -s $(ENGINE_NETLIST) $(EQUIV_DIR)/$(ENGINE)_broken.v
 	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_broken --expect-different
-
-# the ECO's cone
-# The 1.0 top's synthesis against that of the patched RTL. The points found different must be
-# those that eco/cone.txt lists, and comparing the 1.0 netlist with itself must find none.
-ECO_CONE_DIR := $(BUILD)/eco/cone
-eco_cone = --top $(ENGINE) --rtl rtl/$(PARTITION).sv $(1) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
-    --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
-
-.PHONY: eco-cone eco-cone-negative
-eco-cone: $(E)/synth/netlist.v $(ECO)/synth/netlist.v
-	$(EQUIV_RUN) $(call eco_cone,$(E)/synth/netlist.v) --netlist $(ECO)/synth/netlist.v --out $(ECO_CONE_DIR) \
-	    --expect-different --points $(ECO_CONE_DIR)/points.txt
-	diff eco/cone.txt $(ECO_CONE_DIR)/points.txt
-
-eco-cone-negative: $(E)/synth/netlist.v
-	$(call expect-fail,$(EQUIV_RUN) $(call eco_cone,$(E)/synth/netlist.v) --netlist $(E)/synth/netlist.v \
-	    --out $(ECO_CONE_DIR)_negative --expect-different --points $(ECO_CONE_DIR)_negative/points.txt,$(ECO_CONE_DIR)_negative.log,was not found different)

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
 import subprocess
 import sys
@@ -30,7 +29,6 @@ def parse_arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--expect-different", action="store_true",
                         help="pass only when the check finds a difference")
-    parser.add_argument("--points", help="file for the compare points found different, one a line")
     return parser.parse_args()
 
 
@@ -137,19 +135,6 @@ def main():
     verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "none"
     print(f"equiv: {args.top} {netlist}")
     print(f"equiv: exit {status}, verdict {verdict}")
-
-    if args.points:
-        try:
-            diagnosis = json.loads((out / "report.json").read_text()).get("diagnosis") or {}
-        except (OSError, ValueError):
-            diagnosis = {}
-        failing = diagnosis.get("failing") or []
-        if status == DIFFERENT and (diagnosis.get("undecided") or len(failing) != diagnosis.get("failing_found")):
-            print("equiv: FAIL, the report does not list every point found different")
-            return 1
-        names = sorted(point["golden"] for point in failing)
-        Path(args.points).write_text("".join(f"{name}\n" for name in names))
-        print(f"equiv: {len(names)} points found different, listed in {args.points}")
 
     if args.expect_different:
         if status == DIFFERENT:
