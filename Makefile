@@ -4,6 +4,8 @@ BUILD := build
 include tools/tools.mk
 
 # kit
+# A bare environment gets the install that the sign-off command also falls back on.
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 FLAVOURS := RVT LVT SLVT
@@ -181,7 +183,6 @@ clean-partition:
 
 # top level
 -include flow/engine/engine.mk
-include scripts/eco.mk
 
 # equivalence and own checks
 include tools/equiv.mk

@@ -404,13 +404,12 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their final layouts
 into ``build/handoff/``, with one folder for ``engine`` and one for
-``cluster_partition``. Release 1.1 ships the top with the ``LATENCY`` ECO
-(``build/engine_latency``) and the partition of release 1.0, which the ECO
-does not touch. The manifest's first line names the release. Integration places ``engine`` by its LEF, times it
-by its Liberty views and streams its GDS, which already holds the
-partitions. The partition's folder holds the same set of views for
-``cluster_partition``, which a simulation or flat timing of ``engine`` needs
-with the top's netlist and SPEF.
+``cluster_partition``. The top is the one that the flow builds
+(``build/engine``), and the manifest's first line names the release.
+Integration places ``engine`` by its LEF, times it by its Liberty views and
+streams its GDS, which already holds the partitions. The partition's folder
+holds the same set of views for ``cluster_partition``, which a simulation or
+flat timing of ``engine`` needs with the top's netlist and SPEF.
 
 =========== ============================ ==================================================
 View        Files                        Contents

@@ -627,109 +627,13 @@ hold by 10 ps, because its first extraction read -3.5 ps on ``coef_tdata``
 into ``u_coef_stream.beat_data`` at FF, where the repair on global routes
 had left +0.4 ps (``engine_cts_1``).
 
-Release 1.1 ECO
----------------
+Latency register
+----------------
 
-Release 1.1 adds the ``LATENCY`` register (address 0x0006, *Bekasi-CE
-interface*, Registers) to the signed-off top of release 1.0 as a functional
-ECO. The RTL change is in ``spine_register_file`` alone: the address is
-decoded, and the read value takes 28 in bits 7:0. It stands as a patch in
-``eco/``, and rtl/, tb/ and the model stay as released, so the base flow
-still builds the 1.0 layouts. Both final DEFs rebuilt from the v1.0 tag in
-a fresh clone equal the checksums in ``eco/base_1_0.sha256`` (``eco_1``).
-The partition is not touched.
-
-Cone
-~~~~
-
-``make eco-cone`` compares the synthesized 1.0 top with the synthesized
-patched RTL. Every one of the 2,850 registers pairs by name, and exactly
-three compare points differ: the data inputs of ``core_rdata`` bits 2, 3
-and 4 of the register file, which are the bits set in 28. The patched
-synthesis had rebuilt the register file's read multiplexer (6,771 cells
-against 6,707), so copying its cone would have replaced cells of 1.0. The
-patch keeps the 1.0 multiplexer instead. In the routed netlist each of the
-three flops takes its read value through an AO32 enable mux, and the patch
-ORs the address decode into that read value ahead of the mux. The 1.0 read
-value is zero at 0x0006, so the result equals the patched RTL, and
-sign-off's equivalence check proves the final netlist equal to the patched
-synthesis. The address flops hold the inverted address on QN, so the
-decode is an AND of 14 QN outputs with a NOR of the other two.
-
-Cells and nets
-~~~~~~~~~~~~~~
-
-``flow/engine/eco.tcl`` reads the routed 1.0 database and makes the change
-as one scripted stage. Each new cell takes the nearest run of filler cells
-that is wide enough for it. The decode stands beside the register port's
-address flops, and the final AND and the three ORs beside the enable
-muxes. No other cell moves. The stage removed 28 filler cells and closed
-the two sites left over with two new fillers. Sign-off leaves filler cells
-out of its counts.
-
-========================== ============ ====================================== ===================
-Instance                   Cell         Function                               Origin (um)
-========================== ============ ====================================== ===================
-``eco_latency_high``       AND5x1       address bits 15 to 11 low              136.944, 193.320
-``eco_latency_middle``     AND5x1       address bits 10 to 6 low               136.728, 193.050
-``eco_latency_low``        AND4x1       address bits 5, 4, 3 and 0 low         137.160, 192.510
-``eco_latency_ones``       NOR2x1       address bits 2 and 1 high              136.890, 193.590
-``eco_latency_select``     AND4x1       address is 0x0006                      138.888, 191.970
-``eco_latency_bit2``       OR2x2        read value bit 2                       139.266, 192.510
-``eco_latency_bit3``       OR2x2        read value bit 3                       138.888, 191.700
-``eco_latency_bit4``       OR2x2        read value bit 4                       139.212, 191.700
-========================== ============ ====================================== ===================
-
-``doc/engine_latency_eco.png`` (``make eco-picture``, from the 1.1 DEF)
-shows them in orange with their wires in yellow, over the register block in
-light blue, in a window 6 um beyond the patch.
-
-.. image:: engine_latency_eco.png
-   :width: 400
-   :alt: the ECO's eight cells and their wires beside the register block
-
-The sign-off goals follow from the cone:
-
-================== ===== ===========================================================
-Figure             Goal  Reason
-================== ===== ===========================================================
-``cells_added``    8     the eight cells above
-``cells_removed``  0     the 1.0 read multiplexer stays; displaced fillers are not
-                         counted
-``cells_moved``    0     no cell of 1.0 moves
-``nets_rerouted``  27    16 address nets that gain a load, 3 read-value nets that
-                         move from the mux to the OR, and the 8 new nets
-================== ===== ===========================================================
-
-The router redrew only the nets that the patch touched: the 1.0 and 1.1
-DEFs differ in the wiring of exactly those 27 nets, and its check found no
-violation.
-
-Before and after
-~~~~~~~~~~~~~~~~
-
-================================= ===================== =====================
-Figure                            1.0                   1.1
-================================= ===================== =====================
-sign-off setup, SS (ps)           +61.1                 +61.1
-sign-off hold, FF (ps)            +9.6                  +9.6
-flat func, SS setup / hold (ps)   +17.6 / +21.9         +17.6 / +21.9
-flat func, FF setup / hold (ps)   +259.7 / +5.3         +259.7 / +5.3
-flat shift, SS setup / hold (ps)  +261.9 / +21.9        +235.3 / +21.9
-flat shift, FF setup / hold (ps)  +616.9 / +7.9         +603.1 / +7.9
-power, TT workload (mW)           125.53                125.53
-drop VDD / VSS, top (%)           1.676 / 1.259         1.676 / 1.259
-drop VDD / VSS, both levels (%)   2.231 / 1.811         2.231 / 1.811
-cell area (um²)                   1,913.2               1,914.0
-placed cells                      13,679                13,687
-wire length (um)                  147,488               147,543
-================================= ===================== =====================
-
-The 1.0 column is ``engine_signoff_3`` and ``flat_timing_3``, the 1.1
-column ``engine_latency_signoff_1`` and ``eco_1``. The new logic sits on
-the register port's crossing into ``clk``, which is bounded by a 941 ps
-maximum delay. Its worst path runs from ``request_addr[4]`` through
-``eco_latency_bit3`` into ``core_rdata[3]`` with +235.3 ps at SS, and it is
-the shift mode's worst setup path, which is why that figure moved. The
-OR adds 33 ps to it. Hold through the patch is +72.7 ps at FF. No other
-figure moved, and the stage needed no timing repair.
+The ``LATENCY`` register (address 0x0006, *Bekasi-CE interface*, Registers)
+is in the RTL from release 1.2, decoded in ``spine_register_file`` with the
+other registers, and reads the latency of 28 cycles. Release 1.1 had added
+it to the routed top of release 1.0 as a functional ECO of eight cells. The
+run records ``eco_1`` and ``engine_latency_signoff_1`` keep the account of
+that ECO (its cone, cells, sign-off goals and figures before and after), and
+commit 7c4ba8e still builds its top.

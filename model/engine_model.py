@@ -20,6 +20,7 @@ ADDR_WEIGHT_SET = 0x0002
 ADDR_STATUS = 0x0003
 ADDR_DROPPED = 0x0004
 ADDR_FRAMING = 0x0005
+ADDR_LATENCY = 0x0006
 ADDR_DELAY = 0x0100
 ADDR_WEIGHT = 0x1000
 
@@ -168,6 +169,8 @@ class Engine:
             return self.dropped
         if address == ADDR_FRAMING:
             return self.framing
+        if address == ADDR_LATENCY:
+            return LATENCY & 0xFF
         if ADDR_DELAY <= address < ADDR_DELAY + self.nc:
             return self.delays[address - ADDR_DELAY]
         return 0

@@ -8,6 +8,9 @@ the patched copy with the 1.0 top's script and settings, and
 ``flow/engine/eco.tcl`` (``make eco-layout``) patches the routed 1.0
 database. This record covers the runs from the first stage to the layout
 that ``engine_latency_signoff_1`` signed off, at commits 0295229 to 5ffaafe.
+Release 1.2 applied the patches to the sources and removed ``eco/`` with
+the ECO's scripts and make targets. The files named here stand as they were
+at commit 7c4ba8e.
 
 Base layouts
 ------------
@@ -40,7 +43,7 @@ name (2,850 on each side), and listed exactly three points, as
 The negative case compares the 1.0 netlist with itself, finds it equal and
 fails. The patched synthesis had restructured the read multiplexer (6,771
 cells against 6,707), so the patch adds the difference term instead of
-copying that cone (plan, Release 1.1 ECO).
+copying that cone (plan at 7c4ba8e, Release 1.1 ECO).
 
 Stage runs
 ----------

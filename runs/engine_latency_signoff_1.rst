@@ -7,8 +7,9 @@ sources (``designs/engine_latency.json``), takes the synthesized patched RTL
 as ``files.synth`` and the ECO's DEF and GDS as the layout, and holds a
 frozen table against the routed 1.0 DEF that keeps ports, clock tree,
 placement, pins, pin order and outline. Its goals bound the cells and nets
-that the cone allows (plan, Release 1.1 ECO). The partition's views are
-those of release 1.0.
+that the cone allows (plan at 7c4ba8e, Release 1.1 ECO). The partition's
+views are those of release 1.0. The configuration and its design file left
+the tree in release 1.2 and stand as they were at commit 7c4ba8e.
 
 The whole run at commit 0295229 passed every check but the record, which
 had no row yet for ``engine_latency``. The same layout was then run whole

@@ -30,6 +30,22 @@ slvt-negative:
 	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_over_limit.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/over_limit.log,SLVT 2 of 5 = 40.00%)
 	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_short_components.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/short_components.log,declares 9)
 
+# partition layout as released
+# The partition's RTL and flow are those of releases 1.0 and 1.1, so its final DEF must come out
+# byte for byte as it did there. The layout repeats exactly only at the eight threads that built it.
+PARTITION_DEF_SUM := scripts/partition_final_def.sha256
+
+.PHONY: partition-unchanged partition-unchanged-negative
+partition-unchanged: $(P)/final/final.def
+	sha256sum --check --strict $(PARTITION_DEF_SUM)
+
+# The placed DEF stands in for the final one.
+partition-unchanged-negative: $(P)/place/place.odb
+	mkdir -p $(BUILD)/unchanged
+	sed 's| $(P)/final/final.def$$| $(P)/place/place.def|' $(PARTITION_DEF_SUM) > $(BUILD)/unchanged/placed.sha256
+	! cmp -s $(PARTITION_DEF_SUM) $(BUILD)/unchanged/placed.sha256
+	$(call expect-fail,sha256sum --check --strict $(BUILD)/unchanged/placed.sha256,$(BUILD)/unchanged/placed.log,place.def: FAILED)
+
 # scan shift
 scan-partition: $(P)/place/place.odb
 	scripts/scan_shift_sim $(P)/place/place.v --top $(PARTITION) --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)

@@ -56,13 +56,7 @@ step scan-shift-negative make scan-partition-negative
 step unknowns make xcheck
 step unknowns-negative make xcheck-negative
 step bump-sources-negative make bump-sources-negative
-
-# release 1.1: the patched sources, their model and bench, and the ECO's synthesis and cone
-step eco-source make eco-source
-step eco-model python3 -m pytest -q build/eco/src/model
-step function-eco signoff_step function-eco signoff/engine_latency.toml --only lock,design,bench,coverage,mutants
-step eco-bench-sim make eco-bench-sim
-step eco-unknowns make eco-xcheck
+step partition-unchanged-negative make partition-unchanged-negative
 
 # early sign-off of both levels
 step early-partition signoff_step early-partition signoff/cluster_partition.toml --early build/cluster_partition/place/place.def

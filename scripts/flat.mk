@@ -8,7 +8,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 corner_spef = $(if $(filter slow,$(1)),SS,FF).spef
 
-$(E)/final/final.v: $(E)/final/final.def
+$(E)/final/final.odb $(E)/final/final.v $(E)/final/final.spef: $(E)/final/final.def
 
 # parasitics and netlist of each level
 # A sign-off run is used when it timed the DEF that stands now, by the checksum in its report.
@@ -87,8 +87,7 @@ flat-timing-negative: $(FLAT_ENGINE_NETLIST) $(FLAT_PARTITION_NETLIST) $(call fl
 LATENCY_BOUND := 34
 LATENCY_TOP_NETLIST ?= $(E)/final/final.v
 LATENCY_PARTITION_NETLIST ?= $(P)/final/final.v
-LATENCY_ARGS ?=
-LATENCY_NETLIST = scripts/latency_netlist --top $(ENGINE) --macros $(MACRO_MODELS) --bound $(LATENCY_BOUND) $(LATENCY_ARGS)
+LATENCY_NETLIST = scripts/latency_netlist --top $(ENGINE) --macros $(MACRO_MODELS) --bound $(LATENCY_BOUND)
 
 latency-netlist: $(LATENCY_TOP_NETLIST) $(LATENCY_PARTITION_NETLIST)
 	$(LATENCY_NETLIST) $(LATENCY_TOP_NETLIST) --block $(PARTITION)=$(LATENCY_PARTITION_NETLIST) --out $(FLAT)/latency
@@ -141,16 +140,13 @@ bump-sources-negative:
 	mkdir -p $(FLAT)/ir
 	$(call expect-fail,scripts/bump_sources.py tests/cases/bumps_sparse_straps.def,$(FLAT)/ir/bumps_sparse.log,has no M9 strap under its pad)
 
-# every level to GDS, sign-off, then the project's own checks
-# Release 1.0 is built and signed off first, then the LATENCY ECO is applied to its routed top
-# and signed off in turn. The hand-off ships the ECO top.
+# every level to GDS, sign-off, the project's own checks, then the hand-off
 .PHONY: signoff
 signoff:
 	$(MAKE) partition
+	$(MAKE) partition-unchanged
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
-	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck floorplan-partition clock-tree port-slack
-	$(MAKE) base-unchanged eco-cone
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks eco-picture
+	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck bench-sim \
+	    floorplan-partition clock-tree port-slack
 	$(MAKE) handoff

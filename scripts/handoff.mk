@@ -4,9 +4,8 @@ HANDOFF_NEGATIVE := $(BUILD)/handoff-negative
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-# release 1.1 ships the top with the LATENCY ECO and the partition of release 1.0
-HANDOFF_RELEASE := 1.1
-HANDOFF_TOP := $(ECO)
+HANDOFF_RELEASE := 1.2
+HANDOFF_TOP := $(E)
 handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)))

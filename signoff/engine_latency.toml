@@ -1,149 +1,0 @@
-include = "signoff/engine.limits.toml"
-design = "designs/engine_latency.json"
-
-# the partition's views; CI points them at the placed partition's
-[vars]
-partition_views = "build/cluster_partition/abstract"
-
-[files]
-synth = "build/engine_latency/synth/netlist.v"
-def = "build/engine_latency/final/final.def"
-gds = "build/engine_latency/final/final.gds"
-
-# release 1.1, the LATENCY register as an ECO on the routed 1.0 top
-# The patch adds the address decode and one OR gate for each set bit of the value, placed in
-# the fill. Sign-off leaves filler cells out of its counts, so the 28 fillers that the patch's
-# cells displace are not among the removed cells. The rerouted nets are the 16 address bits
-# and 3 read-data nets that gained or lost a pin, and the patch's 8 new nets.
-[frozen]
-start = "build/engine/final/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 8
-
-[[goal]]
-figure = "nets_rerouted"
-max = 27
-
-[[mode]]
-name = "func"
-sdc = ["constraints/engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/engine_shift.sdc"]
-
-[[macro]]
-name = "cluster_partition"
-lef = "$partition_views/cluster_partition.lef"
-gds = "build/cluster_partition/final/final.gds"
-lib = { slow = "$partition_views/cluster_partition_slow.lib", typical = "$partition_views/cluster_partition_typical.lib", fast = "$partition_views/cluster_partition_fast.lib" }
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
-
-# clock-domain crossings of the register port and the resets
-# The port and the register file exchange a four-phase request and acknowledge,
-# each through a two-flop synchronizer. The address, direction and write data
-# are held from before the request rises until the acknowledge falls, and the
-# read data from before the acknowledge rises until the request falls; the
-# assertions request_held and read_data_held, bound into the RTL from
-# tests/assertions, check that in every run of the bench in the four-state
-# simulator (make bench-sim).
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_port.request", "u_register_file.core_ack"]
-reason = "four-phase request and acknowledge between reg_clk and clk, each through sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
-reason = "request fields held while the request is up; the register file takes them only while its synchronized request is up and before it acknowledges"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_file.core_rdata"]
-reason = "read data written one core edge before the acknowledge rises and held until the next request; the port takes them when its synchronized acknowledge rises"
-
-# The resets are asserted asynchronously and released through reset_sync. In
-# test mode its bypass hands the pin to the logic, so the entries hold for the
-# functional mode only.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "core reset released through u_core_reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-modes = ["func"]
-reason = "register-port reset released through u_port_reset"
-
-# reserved bits of the register write data
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register field of the interface specification (Registers) is wider than bits 9:0 and 25:16, so write-data bits 15:10 and 31:26 are reserved and ignored"
-
-# register-port scan chain
-[[timing.port]]
-name = ["scan_in[10]", "scan_out[10]"]
-modes = ["func", "shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# core scan chains and test mode
-# In the functional mode these ports carry half of the core period, which keeps
-# each chain's first and last flop near its pin.
-[[timing.port]]
-name = ["scan_*", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = ["scan_*", "test_mode"]
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-# power feed points under the assumed bump array: each rail's bumps 50 um apart, the two
-# grids half a pitch apart, a 16 um pad on each bump joining the M9 straps of its rail under it.
-# Generated by scripts/bump_sources.py from the routed layout (make bump-sources checks it).
-[power]
-# VDD: 180 points
-sources.VDD = [["M9", 18.750, 31.670], ["M9", 18.750, 37.670], ["M9", 18.750, 43.670], ["M9", 23.750, 31.670], ["M9", 23.750, 37.670], ["M9", 23.750, 43.670], ["M9", 28.750, 31.670], ["M9", 28.750, 37.670], ["M9", 28.750, 43.670], ["M9", 18.750, 81.670], ["M9", 18.750, 87.670], ["M9", 18.750, 93.670], ["M9", 23.750, 81.670], ["M9", 23.750, 87.670], ["M9", 23.750, 93.670], ["M9", 28.750, 81.670], ["M9", 28.750, 87.670], ["M9", 28.750, 93.670], ["M9", 18.750, 131.670], ["M9", 18.750, 137.670], ["M9", 18.750, 143.670], ["M9", 23.750, 131.670], ["M9", 23.750, 137.670], ["M9", 23.750, 143.670], ["M9", 28.750, 131.670], ["M9", 28.750, 137.670], ["M9", 28.750, 143.670], ["M9", 18.750, 181.670], ["M9", 18.750, 187.670], ["M9", 18.750, 193.670], ["M9", 23.750, 181.670], ["M9", 23.750, 187.670], ["M9", 23.750, 193.670], ["M9", 28.750, 181.670], ["M9", 28.750, 187.670], ["M9", 28.750, 193.670], ["M9", 68.750, 31.670], ["M9", 68.750, 37.670], ["M9", 68.750, 43.670], ["M9", 73.750, 31.670], ["M9", 73.750, 37.670], ["M9", 73.750, 43.670], ["M9", 78.750, 31.670], ["M9", 78.750, 37.670], ["M9", 78.750, 43.670], ["M9", 68.750, 81.670], ["M9", 68.750, 87.670], ["M9", 68.750, 93.670], ["M9", 73.750, 81.670], ["M9", 73.750, 87.670], ["M9", 73.750, 93.670], ["M9", 78.750, 81.670], ["M9", 78.750, 87.670], ["M9", 78.750, 93.670], ["M9", 68.750, 131.670], ["M9", 68.750, 137.670], ["M9", 68.750, 143.670], ["M9", 73.750, 131.670], ["M9", 73.750, 137.670], ["M9", 73.750, 143.670], ["M9", 78.750, 131.670], ["M9", 78.750, 137.670], ["M9", 78.750, 143.670], ["M9", 68.750, 181.670], ["M9", 68.750, 187.670], ["M9", 68.750, 193.670], ["M9", 73.750, 181.670], ["M9", 73.750, 187.670], ["M9", 73.750, 193.670], ["M9", 78.750, 181.670], ["M9", 78.750, 187.670], ["M9", 78.750, 193.670], ["M9", 118.750, 31.670], ["M9", 118.750, 37.670], ["M9", 118.750, 43.670], ["M9", 123.750, 31.670], ["M9", 123.750, 37.670], ["M9", 123.750, 43.670], ["M9", 128.750, 31.670], ["M9", 128.750, 37.670], ["M9", 128.750, 43.670], ["M9", 118.750, 81.670], ["M9", 118.750, 87.670], ["M9", 118.750, 93.670], ["M9", 123.750, 81.670], ["M9", 123.750, 87.670], ["M9", 123.750, 93.670], ["M9", 128.750, 81.670], ["M9", 128.750, 87.670], ["M9", 128.750, 93.670], ["M9", 118.750, 131.670], ["M9", 118.750, 137.670], ["M9", 118.750, 143.670], ["M9", 123.750, 131.670], ["M9", 123.750, 137.670], ["M9", 123.750, 143.670], ["M9", 128.750, 131.670], ["M9", 128.750, 137.670], ["M9", 128.750, 143.670], ["M9", 118.750, 181.670], ["M9", 118.750, 187.670], ["M9", 118.750, 193.670], ["M9", 123.750, 181.670], ["M9", 123.750, 187.670], ["M9", 123.750, 193.670], ["M9", 128.750, 181.670], ["M9", 128.750, 187.670], ["M9", 128.750, 193.670], ["M9", 168.750, 31.670], ["M9", 168.750, 37.670], ["M9", 168.750, 43.670], ["M9", 173.750, 31.670], ["M9", 173.750, 37.670], ["M9", 173.750, 43.670], ["M9", 178.750, 31.670], ["M9", 178.750, 37.670], ["M9", 178.750, 43.670], ["M9", 168.750, 81.670], ["M9", 168.750, 87.670], ["M9", 168.750, 93.670], ["M9", 173.750, 81.670], ["M9", 173.750, 87.670], ["M9", 173.750, 93.670], ["M9", 178.750, 81.670], ["M9", 178.750, 87.670], ["M9", 178.750, 93.670], ["M9", 168.750, 131.670], ["M9", 168.750, 137.670], ["M9", 168.750, 143.670], ["M9", 173.750, 131.670], ["M9", 173.750, 137.670], ["M9", 173.750, 143.670], ["M9", 178.750, 131.670], ["M9", 178.750, 137.670], ["M9", 178.750, 143.670], ["M9", 168.750, 181.670], ["M9", 168.750, 187.670], ["M9", 168.750, 193.670], ["M9", 173.750, 181.670], ["M9", 173.750, 187.670], ["M9", 173.750, 193.670], ["M9", 178.750, 181.670], ["M9", 178.750, 187.670], ["M9", 178.750, 193.670], ["M9", 218.750, 31.670], ["M9", 218.750, 37.670], ["M9", 218.750, 43.670], ["M9", 223.750, 31.670], ["M9", 223.750, 37.670], ["M9", 223.750, 43.670], ["M9", 228.750, 31.670], ["M9", 228.750, 37.670], ["M9", 228.750, 43.670], ["M9", 218.750, 81.670], ["M9", 218.750, 87.670], ["M9", 218.750, 93.670], ["M9", 223.750, 81.670], ["M9", 223.750, 87.670], ["M9", 223.750, 93.670], ["M9", 228.750, 81.670], ["M9", 228.750, 87.670], ["M9", 228.750, 93.670], ["M9", 218.750, 131.670], ["M9", 218.750, 137.670], ["M9", 218.750, 143.670], ["M9", 223.750, 131.670], ["M9", 223.750, 137.670], ["M9", 223.750, 143.670], ["M9", 228.750, 131.670], ["M9", 228.750, 137.670], ["M9", 228.750, 143.670], ["M9", 218.750, 181.670], ["M9", 218.750, 187.670], ["M9", 218.750, 193.670], ["M9", 223.750, 181.670], ["M9", 223.750, 187.670], ["M9", 223.750, 193.670], ["M9", 228.750, 181.670], ["M9", 228.750, 187.670], ["M9", 228.750, 193.670]]
-# VSS: 240 points
-sources.VSS = [["M9", 41.250, 6.670], ["M9", 41.250, 12.670], ["M9", 41.250, 18.670], ["M9", 46.250, 6.670], ["M9", 46.250, 12.670], ["M9", 46.250, 18.670], ["M9", 51.250, 6.670], ["M9", 51.250, 12.670], ["M9", 51.250, 18.670], ["M9", 56.250, 6.670], ["M9", 56.250, 12.670], ["M9", 56.250, 18.670], ["M9", 41.250, 56.670], ["M9", 41.250, 62.670], ["M9", 41.250, 68.670], ["M9", 46.250, 56.670], ["M9", 46.250, 62.670], ["M9", 46.250, 68.670], ["M9", 51.250, 56.670], ["M9", 51.250, 62.670], ["M9", 51.250, 68.670], ["M9", 56.250, 56.670], ["M9", 56.250, 62.670], ["M9", 56.250, 68.670], ["M9", 41.250, 106.670], ["M9", 41.250, 112.670], ["M9", 41.250, 118.670], ["M9", 46.250, 106.670], ["M9", 46.250, 112.670], ["M9", 46.250, 118.670], ["M9", 51.250, 106.670], ["M9", 51.250, 112.670], ["M9", 51.250, 118.670], ["M9", 56.250, 106.670], ["M9", 56.250, 112.670], ["M9", 56.250, 118.670], ["M9", 41.250, 156.670], ["M9", 41.250, 162.670], ["M9", 41.250, 168.670], ["M9", 46.250, 156.670], ["M9", 46.250, 162.670], ["M9", 46.250, 168.670], ["M9", 51.250, 156.670], ["M9", 51.250, 162.670], ["M9", 51.250, 168.670], ["M9", 56.250, 156.670], ["M9", 56.250, 162.670], ["M9", 56.250, 168.670], ["M9", 91.250, 6.670], ["M9", 91.250, 12.670], ["M9", 91.250, 18.670], ["M9", 96.250, 6.670], ["M9", 96.250, 12.670], ["M9", 96.250, 18.670], ["M9", 101.250, 6.670], ["M9", 101.250, 12.670], ["M9", 101.250, 18.670], ["M9", 106.250, 6.670], ["M9", 106.250, 12.670], ["M9", 106.250, 18.670], ["M9", 91.250, 56.670], ["M9", 91.250, 62.670], ["M9", 91.250, 68.670], ["M9", 96.250, 56.670], ["M9", 96.250, 62.670], ["M9", 96.250, 68.670], ["M9", 101.250, 56.670], ["M9", 101.250, 62.670], ["M9", 101.250, 68.670], ["M9", 106.250, 56.670], ["M9", 106.250, 62.670], ["M9", 106.250, 68.670], ["M9", 91.250, 106.670], ["M9", 91.250, 112.670], ["M9", 91.250, 118.670], ["M9", 96.250, 106.670], ["M9", 96.250, 112.670], ["M9", 96.250, 118.670], ["M9", 101.250, 106.670], ["M9", 101.250, 112.670], ["M9", 101.250, 118.670], ["M9", 106.250, 106.670], ["M9", 106.250, 112.670], ["M9", 106.250, 118.670], ["M9", 91.250, 156.670], ["M9", 91.250, 162.670], ["M9", 91.250, 168.670], ["M9", 96.250, 156.670], ["M9", 96.250, 162.670], ["M9", 96.250, 168.670], ["M9", 101.250, 156.670], ["M9", 101.250, 162.670], ["M9", 101.250, 168.670], ["M9", 106.250, 156.670], ["M9", 106.250, 162.670], ["M9", 106.250, 168.670], ["M9", 141.250, 6.670], ["M9", 141.250, 12.670], ["M9", 141.250, 18.670], ["M9", 146.250, 6.670], ["M9", 146.250, 12.670], ["M9", 146.250, 18.670], ["M9", 151.250, 6.670], ["M9", 151.250, 12.670], ["M9", 151.250, 18.670], ["M9", 156.250, 6.670], ["M9", 156.250, 12.670], ["M9", 156.250, 18.670], ["M9", 141.250, 56.670], ["M9", 141.250, 62.670], ["M9", 141.250, 68.670], ["M9", 146.250, 56.670], ["M9", 146.250, 62.670], ["M9", 146.250, 68.670], ["M9", 151.250, 56.670], ["M9", 151.250, 62.670], ["M9", 151.250, 68.670], ["M9", 156.250, 56.670], ["M9", 156.250, 62.670], ["M9", 156.250, 68.670], ["M9", 141.250, 106.670], ["M9", 141.250, 112.670], ["M9", 141.250, 118.670], ["M9", 146.250, 106.670], ["M9", 146.250, 112.670], ["M9", 146.250, 118.670], ["M9", 151.250, 106.670], ["M9", 151.250, 112.670], ["M9", 151.250, 118.670], ["M9", 156.250, 106.670], ["M9", 156.250, 112.670], ["M9", 156.250, 118.670], ["M9", 141.250, 156.670], ["M9", 141.250, 162.670], ["M9", 141.250, 168.670], ["M9", 146.250, 156.670], ["M9", 146.250, 162.670], ["M9", 146.250, 168.670], ["M9", 151.250, 156.670], ["M9", 151.250, 162.670], ["M9", 151.250, 168.670], ["M9", 156.250, 156.670], ["M9", 156.250, 162.670], ["M9", 156.250, 168.670], ["M9", 191.250, 6.670], ["M9", 191.250, 12.670], ["M9", 191.250, 18.670], ["M9", 196.250, 6.670], ["M9", 196.250, 12.670], ["M9", 196.250, 18.670], ["M9", 201.250, 6.670], ["M9", 201.250, 12.670], ["M9", 201.250, 18.670], ["M9", 206.250, 6.670], ["M9", 206.250, 12.670], ["M9", 206.250, 18.670], ["M9", 191.250, 56.670], ["M9", 191.250, 62.670], ["M9", 191.250, 68.670], ["M9", 196.250, 56.670], ["M9", 196.250, 62.670], ["M9", 196.250, 68.670], ["M9", 201.250, 56.670], ["M9", 201.250, 62.670], ["M9", 201.250, 68.670], ["M9", 206.250, 56.670], ["M9", 206.250, 62.670], ["M9", 206.250, 68.670], ["M9", 191.250, 106.670], ["M9", 191.250, 112.670], ["M9", 191.250, 118.670], ["M9", 196.250, 106.670], ["M9", 196.250, 112.670], ["M9", 196.250, 118.670], ["M9", 201.250, 106.670], ["M9", 201.250, 112.670], ["M9", 201.250, 118.670], ["M9", 206.250, 106.670], ["M9", 206.250, 112.670], ["M9", 206.250, 118.670], ["M9", 191.250, 156.670], ["M9", 191.250, 162.670], ["M9", 191.250, 168.670], ["M9", 196.250, 156.670], ["M9", 196.250, 162.670], ["M9", 196.250, 168.670], ["M9", 201.250, 156.670], ["M9", 201.250, 162.670], ["M9", 201.250, 168.670], ["M9", 206.250, 156.670], ["M9", 206.250, 162.670], ["M9", 206.250, 168.670], ["M9", 241.250, 6.670], ["M9", 241.250, 12.670], ["M9", 241.250, 18.670], ["M9", 246.250, 6.670], ["M9", 246.250, 12.670], ["M9", 246.250, 18.670], ["M9", 251.250, 6.670], ["M9", 251.250, 12.670], ["M9", 251.250, 18.670], ["M9", 256.250, 6.670], ["M9", 256.250, 12.670], ["M9", 256.250, 18.670], ["M9", 241.250, 56.670], ["M9", 241.250, 62.670], ["M9", 241.250, 68.670], ["M9", 246.250, 56.670], ["M9", 246.250, 62.670], ["M9", 246.250, 68.670], ["M9", 251.250, 56.670], ["M9", 251.250, 62.670], ["M9", 251.250, 68.670], ["M9", 256.250, 56.670], ["M9", 256.250, 62.670], ["M9", 256.250, 68.670], ["M9", 241.250, 106.670], ["M9", 241.250, 112.670], ["M9", 241.250, 118.670], ["M9", 246.250, 106.670], ["M9", 246.250, 112.670], ["M9", 246.250, 118.670], ["M9", 251.250, 106.670], ["M9", 251.250, 112.670], ["M9", 251.250, 118.670], ["M9", 256.250, 106.670], ["M9", 256.250, 112.670], ["M9", 256.250, 118.670], ["M9", 241.250, 156.670], ["M9", 241.250, 162.670], ["M9", 241.250, 168.670], ["M9", 246.250, 156.670], ["M9", 246.250, 162.670], ["M9", 246.250, 168.670], ["M9", 251.250, 156.670], ["M9", 251.250, 162.670], ["M9", 251.250, 168.670], ["M9", 256.250, 156.670], ["M9", 256.250, 162.670], ["M9", 256.250, 168.670]]
