@@ -1,3 +1,12 @@
+# A unit is a module instance, or a register bus of one with the range of bits that the band
+# takes, such as {u_coef_broadcast.lane 0 255}.
+proc member_of {unit name} {
+    lassign $unit prefix first last
+    if {$first eq ""} { return [string match $prefix.* $name] }
+    if {![regexp {^(.*?)\\?\[(\d+)\\?\]} $name -> bus bit]} { return 0 }
+    expr {$bus eq $prefix && $bit >= $first && $bit <= $last}
+}
+
 proc band {name box units neighbours} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -7,8 +16,9 @@ proc band {name box units neighbours} {
     set group [odb::dbGroup_create $region $name]
     odb::dbStringProperty_create $group neighbours $neighbours
     foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
         foreach unit $units {
-            if {[string match $unit.* [$inst getName]]} {
+            if {[member_of $unit [$inst getName]]} {
                 $group addInst $inst
                 break
             }

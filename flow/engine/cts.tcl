@@ -16,8 +16,9 @@ set block [ord::get_db_block]
 # ports off the straps
 # The pins were placed before the grid, and some lie on or beside an M5, M6 or M7 strap of their
 # own layer, which the router reports as shorts and spacing faults. Each such pin moves along its
-# edge by whole tracks to the nearest place one pitch clear of the straps, since the wide straps
-# need more than the minimum spacing.
+# edge by whole tracks to the nearest place two pitches clear of the straps, since the wide straps
+# and their line ends need more than the minimum spacing. Straps that end one track short of a pin
+# on the east edge left 38 spacing faults on M6 with one pitch.
 proc strap_boxes {block layer} {
     set boxes {}
     foreach net {VDD VSS} {
@@ -57,11 +58,12 @@ foreach bterm [$block getBTerms] {
 set moved 0
 dict for {layer entries} $pins {
     set pitch [$layer getPitch]
+    set margin [expr {2 * $pitch}]
     set spacing [$layer getSpacing]
     set taken [lmap entry $entries { lindex $entry 1 }]
     foreach entry $entries {
         lassign $entry bpin box
-        if {[clear_of $box [dict get $straps $layer] $pitch]} continue
+        if {[clear_of $box [dict get $straps $layer] $margin]} continue
         lassign $box x0 y0 x1 y1
         set along_y [expr {$x0 == [$die_box xMin] || $x1 == [$die_box xMax]}]
         set others [lsearch -all -inline -not -exact $taken $box]
@@ -71,7 +73,7 @@ dict for {layer entries} $pins {
                 set shift [expr {$sign * $step * $pitch}]
                 set candidate [expr {$along_y ? [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
                                               : [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]}]
-                if {[clear_of $candidate [dict get $straps $layer] $pitch] && [clear_of $candidate $others $spacing]} {
+                if {[clear_of $candidate [dict get $straps $layer] $margin] && [clear_of $candidate $others $spacing]} {
                     set found $candidate
                     break
                 }

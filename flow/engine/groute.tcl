@@ -17,6 +17,7 @@ set_dont_use $dont_use
 # their abstracts block M1 to M6 across the whole outline.
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.1
 
 set out $build/groute
 global_route -congestion_report_file $out/congestion.rpt -verbose

@@ -98,12 +98,12 @@ repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
 # second pass
 # Repair buffers join no band, so they are given to the bands they serve and placed again inside
 # them before the last repair.
-foreach name {west_band east_band register_block east_strip} { claim_gates $name }
+foreach group [$block getGroups] { claim_gates [$group getName] }
 global_placement -incremental -density $place_density
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-foreach name {west_band east_band register_block east_strip} { claim_gates $name }
+foreach group [$block getGroups] { claim_gates [$group getName] }
 detailed_placement
 check_placement
 

@@ -11,10 +11,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # floorplan in um
-set partition_channel 8.1
-set west_band 14.04
-set table_block 40.014
-set east_band 22.032
+set partition_channel 5.4
+set west_band 8.1
+set column_gap 2.0
+set east_band 10.26
 set east_strip 4.05
 set macro_halo 1.0
 set table_master fakeram_256x128
