@@ -14,13 +14,19 @@ ENGINE_NETLIST := $(E)/place/place.v
 engine_equiv = --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
     --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
 
-.PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative
+.PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative equiv-engine-final \
+    equiv-engine-final-negative
 
 equiv-partition: $(P)/place/place.odb
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)
 
 equiv-engine: $(E)/place/place.odb
 	$(EQUIV_RUN) $(engine_equiv) --netlist $(ENGINE_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)
+
+# the routed top's netlist, as the hand-off ships it
+ENGINE_FINAL_NETLIST := $(E)/final/final.v
+equiv-engine-final: $(E)/final/final.def
+	$(EQUIV_RUN) $(engine_equiv) --netlist $(ENGINE_FINAL_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)_final
 
 # negative runs
 # The buffer of the valid output becomes an inverter. The check must find
@@ -38,3 +44,10 @@ equiv-engine-negative: $(E)/place/place.odb $(EQUIV_BROKEN)
 	! cmp -s $(ENGINE_NETLIST) $(EQUIV_DIR)/$(ENGINE)_broken.v
 	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_broken --expect-different
+
+equiv-engine-final-negative: $(E)/final/final.def $(EQUIV_BROKEN)
+	mkdir -p $(EQUIV_DIR)
+	sed -f $(EQUIV_BROKEN) $(ENGINE_FINAL_NETLIST) > $(EQUIV_DIR)/$(ENGINE)_final_broken.v
+	! cmp -s $(ENGINE_FINAL_NETLIST) $(EQUIV_DIR)/$(ENGINE)_final_broken.v
+	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
+	    --out $(EQUIV_DIR)/$(ENGINE)_final_broken --expect-different
