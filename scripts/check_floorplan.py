@@ -33,38 +33,49 @@ def read_lef_sizes(paths):
 class Def:
     def __init__(self, path):
         text = read_text(path)
-        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-        die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+
+        def find(pattern, what):
+            match = re.search(pattern, text, re.S | re.M)
+            if not match:
+                raise ValueError(f"{path}: no {what} found")
+            return match
+
+        self.units = int(find(r"UNITS DISTANCE MICRONS (\d+)", "units").group(1))
+        die = find(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", "die area")
         self.die = [int(v) / self.units for v in die.groups()]
         self.rows = []
         for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
             site, x, y, count_x, count_y, step_x, step_y = row.groups()
             self.rows.append((int(x) / self.units, int(y) / self.units, int(count_x) * int(step_x) / self.units))
         self.components = []
-        section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+        section = find(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", "COMPONENTS section")
         for entry in section.group(1).split(";"):
             fields = entry.split()
             if len(fields) < 3 or fields[0] != "-":
                 continue
-            name, master = fields[1], fields[2]
+            name, master = fields[1].replace("\\", ""), fields[2]
             place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry)
             location = None
             if place:
                 location = (int(place.group(2)) / self.units, int(place.group(3)) / self.units, place.group(4))
             self.components.append((name, master, location))
         self.pins = {}
-        section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
+        self.supplies = set()
+        section = find(r"^PINS\s+\d+\s*;(.*?)^END PINS", "PINS section")
         for entry in section.group(1).split(";\n"):
             name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
             if not name:
                 continue
             layer = re.search(r"LAYER\s+(\S+)", entry)
+            use = re.search(r"\+\s+USE\s+(\w+)", entry)
             place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             if place:
                 point = (int(place.group(2)) / self.units, int(place.group(3)) / self.units)
             else:
                 point = None
             self.pins[name.group(1)] = (layer.group(1) if layer else None, point)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                self.supplies.add(name.group(1))
 
 
 def edge_of(point, die, tolerance=1.0):
@@ -98,9 +109,18 @@ def main():
     parser.add_argument("--settings", action="append", default=[])
     args = parser.parse_args()
 
-    targets = tomllib.loads(Path(args.targets).read_text())[args.level]
-    sizes, classes = read_lef_sizes(args.lef)
-    design = Def(args.def_file)
+    # inputs
+    try:
+        targets = tomllib.loads(Path(args.targets).read_text())
+        if args.level not in targets:
+            raise ValueError(f"{args.targets} has no [{args.level}] section")
+        targets = targets[args.level]
+        sizes, classes = read_lef_sizes(args.lef)
+        design = Def(args.def_file)
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        print(f"FAIL  inputs: {error}")
+        print(f"floorplan {args.level}: 0 passed, 1 failed")
+        return 1
     results = []
 
     def judge(name, passed, detail):
@@ -109,9 +129,13 @@ def main():
     # outline and utilization
     x0, y0, x1, y1 = design.die
     width, height = x1 - x0, y1 - y0
-    aspect = width / height
-    low, high = targets["aspect"]
-    judge("aspect", low <= aspect <= high, f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}, bounds {low} to {high}")
+    if "aspect" in targets:
+        aspect = width / height
+        low, high = targets["aspect"]
+        judge("aspect", low <= aspect <= high, f"{width:.2f} x {height:.2f} um, aspect {aspect:.3f}, bounds {low} to {high}")
+    if "die_area_max_um2" in targets:
+        limit = targets["die_area_max_um2"]
+        judge("die_area", width * height <= limit, f"{width:.3f} x {height:.3f} um, {width * height:.1f} um2, at most {limit}")
 
     unknown = sorted({master for _, master, _ in design.components if master not in sizes})
     judge("masters", not unknown, "every master has a LEF size" if not unknown else "no LEF size for " + " ".join(unknown[:5]))
@@ -140,17 +164,49 @@ def main():
         judge("utilization", low <= utilization <= high,
               f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2, {100 * utilization:.1f}%, bounds {100 * low:.0f} to {100 * high:.0f}%")
 
-    # macros
+    # placed macros and partitions
     macros = [(n, m, loc) for n, m, loc in design.components if classes.get(m, "").startswith("BLOCK")]
+    boxes = {n: macro_box(loc, sizes[m]) for n, m, loc in macros if loc}
+
+    def facing(pattern, side):
+        # The die bounds a band from outside, so its edge is the one opposite the side asked.
+        if pattern == "die":
+            return {"west": x1, "east": x0, "south": y1, "north": y0}[side]
+        chosen = [box for name, box in boxes.items() if re.fullmatch(pattern, name)]
+        if not chosen:
+            return None
+        if side in ("east", "north"):
+            return max(box[2 if side == "east" else 3] for box in chosen)
+        return min(box[0 if side == "west" else 1] for box in chosen)
+
+    outside = [n for n, box in boxes.items()
+               if box[0] < x0 - 1e-6 or box[1] < y0 - 1e-6 or box[2] > x1 + 1e-6 or box[3] > y1 + 1e-6]
+    judge("macros_in_die", not outside,
+          f"{len(boxes)} macros inside the die" if not outside else f"{len(outside)} of {len(boxes)} cross the die edge, e.g. {outside[0]}")
+
+    spine = targets.get("spine")
+    if spine:
+        spine_west, spine_east = facing(spine["west"], "east"), facing(spine["east"], "west")
+        if None in (spine_west, spine_east):
+            judge("spine", False, f"no macro matches {spine['west']} or {spine['east']}")
+        else:
+            judge("spine", spine_west < spine_east, f"x {spine_west:.3f} to {spine_east:.3f} um")
+
     for rule in targets.get("macro", []):
-        chosen = [(n, m, loc) for n, m, loc in macros if re.fullmatch(rule["master"], m)]
-        judge(f"macro_count/{rule['master']}", len(chosen) == rule["count"], f"{len(chosen)} placed, {rule['count']} expected")
+        label = rule.get("instance", rule.get("master"))
+        chosen = [(n, m, loc) for n, m, loc in macros
+                  if re.fullmatch(rule.get("master", ".*"), m) and re.fullmatch(rule.get("instance", ".*"), n)]
+        if "count" in rule:
+            judge(f"macro_count/{label}", len(chosen) == rule["count"], f"{len(chosen)} placed, {rule['count']} expected")
+        elif not chosen:
+            judge(f"macro_count/{label}", False, "no macro matches")
         for name, master, location in chosen:
             if location is None:
                 judge(f"macro_placed/{name}", False, "not placed")
                 continue
-            box = macro_box(location, sizes[master])
-            judge(f"macro_orient/{name}", location[2] in rule["orient"], f"{location[2]}, allowed {rule['orient']}")
+            box = boxes[name]
+            if "orient" in rule:
+                judge(f"macro_orient/{name}", location[2] in rule["orient"], f"{location[2]}, allowed {rule['orient']}")
             if "min_from_east_um" in rule:
                 gap = x1 - box[2]
                 judge(f"macro_east_gap/{name}", gap >= rule["min_from_east_um"], f"{gap:.2f} um from the east edge, at least {rule['min_from_east_um']}")
@@ -158,44 +214,47 @@ def main():
                 middle = (box[0] + box[2]) / 2
                 inside = middle > (x0 + x1) / 2 if rule["side"] == "east_half" else middle < (x0 + x1) / 2
                 judge(f"macro_side/{name}", inside, f"centre x {middle:.2f} um, wanted in the {rule['side'].replace('_', ' ')}")
+            if rule.get("in_spine"):
+                inside = spine is not None and None not in (spine_west, spine_east) and spine_west <= box[0] and box[2] <= spine_east
+                judge(f"macro_in_spine/{name}", inside, f"x {box[0]:.3f} to {box[2]:.3f} um")
     halo = targets.get("macro_spacing_um")
     if halo is not None:
-        boxes = [(n, macro_box(loc, sizes[m])) for n, m, loc in macros if loc]
-        for i in range(len(boxes)):
-            for j in range(i + 1, len(boxes)):
-                a, b = boxes[i][1], boxes[j][1]
+        listed = list(boxes.items())
+        for i in range(len(listed)):
+            for j in range(i + 1, len(listed)):
+                a, b = listed[i][1], listed[j][1]
                 gap_x = max(b[0] - a[2], a[0] - b[2])
                 gap_y = max(b[1] - a[3], a[1] - b[3])
                 gap = max(gap_x, gap_y)
-                judge(f"macro_spacing/{boxes[i][0]}/{boxes[j][0]}", gap >= halo, f"{gap:.2f} um apart, at least {halo}")
+                judge(f"macro_spacing/{listed[i][0]}/{listed[j][0]}", gap >= halo, f"{gap:.2f} um apart, at least {halo}")
 
-    # partitions and channels
-    for rule in targets.get("block", []):
-        chosen = {n: loc for n, m, loc in design.components if n == rule["instance"]}
-        if not chosen:
-            judge(f"block/{rule['instance']}", False, "instance missing")
+    # channels and bands
+    tolerance = targets.get("band_tolerance_um", 0.0)
+
+    def judge_width(name, width, rule):
+        judge(f"band/{name}", abs(width - rule["width_um"]) <= tolerance,
+              f"{width:.3f} um, planned {rule['width_um']} to within {tolerance}")
+
+    for rule in targets.get("channel", []):
+        south, north = facing(rule["south"], "north"), facing(rule["north"], "south")
+        if south is None or north is None:
+            judge(f"channel/{rule['name']}", False, f"no macro matches {rule['south']} or {rule['north']}")
             continue
-        location = chosen[rule["instance"]]
-        judge(f"block_orient/{rule['instance']}", location is not None and location[2] in rule["orient"],
-              f"{location[2] if location else 'unplaced'}, allowed {rule['orient']}")
-    if "channel_max_um" in targets:
-        blocks = [(n, macro_box(loc, sizes[m])) for n, m, loc in design.components
-                  if loc and m == targets.get("block_master")]
-        for i in range(len(blocks)):
-            for j in range(i + 1, len(blocks)):
-                a, b = blocks[i][1], blocks[j][1]
-                overlap_y = min(a[3], b[3]) - max(a[1], b[1])
-                overlap_x = min(a[2], b[2]) - max(a[0], b[0])
-                if overlap_y > 0:
-                    gap = max(b[0] - a[2], a[0] - b[2])
-                elif overlap_x > 0:
-                    gap = max(b[1] - a[3], a[1] - b[3])
-                else:
-                    continue
-                if gap > targets.get("channel_consider_um", 20.0):
-                    continue
-                judge(f"channel/{blocks[i][0]}/{blocks[j][0]}", 0 <= gap <= targets["channel_max_um"],
-                      f"{gap:.2f} um, at most {targets['channel_max_um']}")
+        stacked = (min(facing(rule["south"], "east"), facing(rule["north"], "east"))
+                   > max(facing(rule["south"], "west"), facing(rule["north"], "west")))
+        gap = north - south
+        judge(f"channel/{rule['name']}", stacked and 0 <= gap <= targets["channel_max_um"],
+              f"{gap:.3f} um between {rule['south']} and {rule['north']}, at most {targets['channel_max_um']}"
+              + ("" if stacked else ", not in one column"))
+        if "width_um" in rule:
+            judge_width(rule["name"], gap, rule)
+
+    for rule in targets.get("band", []):
+        low, high = facing(rule["west"], "east"), facing(rule["east"], "west")
+        if low is None or high is None:
+            judge(f"band/{rule['name']}", False, f"no macro matches {rule['west']} or {rule['east']}")
+            continue
+        judge_width(rule["name"], high - low, rule)
 
     # pins
     for rule in targets.get("pins", []):
@@ -210,6 +269,9 @@ def main():
               f"{len(chosen)} pins on the {rule['edge']} edge" if not wrong_edge else f"{len(wrong_edge)} of {len(chosen)} off the {rule['edge']} edge, e.g. {wrong_edge[0]}")
         judge(f"pin_layer/{rule['pattern']}", not wrong_layer,
               f"layers {rule['layers']}" if not wrong_layer else f"{len(wrong_layer)} pins on other layers, e.g. {wrong_layer[0]} on {chosen[wrong_layer[0]][0]}")
+    patterns = [re.compile(rule["pattern"]) for rule in targets.get("pins", [])]
+    loose = [n for n in design.pins if n not in design.supplies and not any(p.fullmatch(n) for p in patterns)]
+    judge("pins_covered", not loose, "every signal pin has an edge rule" if not loose else f"{len(loose)} signal pins in no rule, e.g. {loose[0]}")
     unplaced = [n for n, (layer, point) in design.pins.items() if point is None]
     judge("pins_placed", not unplaced, "every pin placed" if not unplaced else f"{len(unplaced)} unplaced, e.g. {unplaced[0]}")
 

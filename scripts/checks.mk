@@ -112,7 +112,7 @@ FLOORPLAN_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fak
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,--lef $(lef))
 FLOORPLAN_CHECK := scripts/check_floorplan.py --targets scripts/floorplan_targets.toml $(FLOORPLAN_LEFS)
 
-.PHONY: floorplan-partition floorplan-partition-negative
+.PHONY: floorplan-partition floorplan-partition-negative floorplan-engine floorplan-engine-negative
 
 floorplan-partition: $(P)/place/place.odb
 	$(FLOORPLAN_CHECK) --level $(PARTITION) --def $(P)/place/place.def --settings $(PARTITION_FLOW)/settings.tcl
@@ -127,6 +127,18 @@ floorplan-partition-negative: $(P)/place/place.odb
 	! cmp -s $(P)/place/place.def $(BUILD)/floorplan/$(PARTITION)_broken.def
 	$(call expect-fail,$(FLOORPLAN_CHECK) --level $(PARTITION) --def $(BUILD)/floorplan/$(PARTITION)_broken.def,$(BUILD)/floorplan/broken.log,FAIL  macro_orient)
 	grep -q 'FAIL  pin_edge/probe_out' $(BUILD)/floorplan/broken.log
+
+floorplan-engine: $(E)/place/place.odb
+	$(FLOORPLAN_CHECK) --lef $(PARTITION_LEF) --level $(ENGINE) --def $(E)/place/place.def
+
+# Table 0 is turned half round and the north-east partition moves north to
+# leave an 11 um channel: the check must fail on both.
+floorplan-engine-negative: $(E)/place/place.odb
+	mkdir -p $(BUILD)/floorplan
+	sed -f tests/cases/floorplan_engine_moved.sed $(E)/place/place.def > $(BUILD)/floorplan/$(ENGINE)_broken.def
+	! cmp -s $(E)/place/place.def $(BUILD)/floorplan/$(ENGINE)_broken.def
+	$(call expect-fail,$(FLOORPLAN_CHECK) --lef $(PARTITION_LEF) --level $(ENGINE) --def $(BUILD)/floorplan/$(ENGINE)_broken.def,$(BUILD)/floorplan/$(ENGINE)_broken.log,FAIL  channel/east_channel: 11.016 um)
+	grep -q 'FAIL  macro_orient/gen_table\[0\]' $(BUILD)/floorplan/$(ENGINE)_broken.log
 
 # placement gate
 # The placed partition must have no constraint that matches nothing, no
