@@ -117,3 +117,24 @@ port-slack-negative: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(ca
 	$(call expect-fail,$(call port_slack,func,slow,$(MEASURE)-negative/missing.rpt,$(MEASURE)-negative/$(ENGINE)_missing.v,$(call measure_partition_spef,slow)),$(MEASURE)-negative/missing.log,u_partition3 is not linked)
 	awk '/^\*D_NET/ { nets++ } nets <= 1000' $(call measure_partition_spef,slow) > $(MEASURE)-negative/$(PARTITION)_cut.spef
 	$(call expect-fail,$(call port_slack,func,slow,$(MEASURE)-negative/cut.rpt,$(MEASURE_ENGINE_NETLIST),$(MEASURE)-negative/$(PARTITION)_cut.spef),$(MEASURE)-negative/cut.log,loaded nets have no parasitics)
+
+# layer shares of the top's buses and places of its stations
+# The DEF is read as it stands and never made from here, because its rule would run the top's flow
+# again. The script fails on a DEF that is missing.
+BUS_LAYERS_DEF ?= $(E)/final/final.def
+BUS_LAYERS = scripts/bus_layers.py $(BUS_LAYERS_DEF) --buses
+
+.PHONY: bus-layers bus-layers-negative
+bus-layers: scripts/bus_layers.py scripts/bus_layers.toml
+	mkdir -p $(MEASURE)
+	$(BUS_LAYERS) scripts/bus_layers.toml > $(MEASURE)/bus_layers.new || { cat $(MEASURE)/bus_layers.new; exit 1; }
+	mv $(MEASURE)/bus_layers.new $(MEASURE)/bus_layers.rpt
+	@cat $(MEASURE)/bus_layers.rpt
+
+# A fifth copy matches nothing, and the west copies' feedthrough outputs are open, so they have no wire.
+bus-layers-negative: scripts/bus_layers.py
+	mkdir -p $(MEASURE)-negative
+	$(call expect-fail,$(BUS_LAYERS) tests/cases/bus_layers_unmatched.toml,$(MEASURE)-negative/bus_layers_unmatched.log,pattern u_partition4/probe_out.* matches no net)
+	sed 's/u_partition4/u_partition0/' tests/cases/bus_layers_unmatched.toml > $(MEASURE)-negative/bus_layers_open.toml
+	! cmp -s tests/cases/bus_layers_unmatched.toml $(MEASURE)-negative/bus_layers_open.toml
+	$(call expect-fail,$(BUS_LAYERS) $(MEASURE)-negative/bus_layers_open.toml,$(MEASURE)-negative/bus_layers_open.log,bus west_feedthrough: its 257 nets have no routed wire)
