@@ -147,13 +147,15 @@ def measure_bus(layout, name, description):
     if not nets:
         raise Fault(f"bus {name} has no pattern")
     lengths = defaultdict(float)
+    repeaters = set()
     for net in nets:
         for layer, length in layout.nets[net][1].items():
             lengths[layer] += length
+        repeaters |= {instance for instance, pin in layout.nets[net][0] if pin == "Y" and layout.repeater(instance)}
     total = sum(lengths.values())
     if total == 0:
         raise Fault(f"bus {name}: its {len(nets)} nets have no routed wire")
-    return len(nets), total, lengths
+    return len(nets), len(repeaters), total, lengths
 
 
 def measure_station(layout, name, patterns):
@@ -191,12 +193,12 @@ def main():
         return 1
 
     print(f"bus_layers: {args.layout}")
-    print(f"{'bus':<24}{'nets':>6}{'length um':>11}" + "".join(f"{layer:>7}" for layer in LAYERS) + "  other")
-    for name, count, total, lengths in buses:
+    print(f"{'bus':<24}{'nets':>6}{'repeaters':>10}{'length um':>11}" + "".join(f"{layer:>7}" for layer in LAYERS) + "  other")
+    for name, count, repeaters, total, lengths in buses:
         shares = "".join(f"{100 * lengths.get(layer, 0) / total:>6.1f}%" for layer in LAYERS)
         other = ", ".join(f"{layer} {100 * length / total:.1f}%" for layer, length in sorted(lengths.items())
                           if layer not in LAYERS and length > 0) or "-"
-        print(f"{name:<24}{count:>6}{total:>11.1f}{shares}  {other}")
+        print(f"{name:<24}{count:>6}{repeaters:>10}{total:>11.1f}{shares}  {other}")
 
     if stations:
         print()
