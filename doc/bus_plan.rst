@@ -10,36 +10,65 @@ all of its pins lie but those of the feedthrough. Samples and coefficients
 enter through the channel between the west pair, and the probe word leaves
 across the east pair through a feedthrough in each of its partitions.
 
+This plan describes the top of release 1.2. The figures come from the
+routed top of ``engine_signoff_4`` and the flat timing and latency of
+``flat_timing_4``, both on the same layout.
+
 Floorplan
 ---------
 
-The die is 272.484 by 200.340 um and each partition 96.174 by 96.120 um.
-The north and south copies of each pair stand 7.944 um apart.
+The die is 250.236 by 197.640 um and each partition 96.174 by 96.120 um.
+The north copy of each pair stands at y 101.376 um, on the partition's
+track grid, so the copies of a pair stand 5.256 um apart. The implementation
+plan derives each width (section Top outline), and the trials that set them
+are recorded in ``engine_floorplan_1``.
 
 ================= =================== ==================================================
 Region            x (um)              Contents
 ================= =================== ==================================================
-west pair         0 to 96.174         ``u_partition0`` (y 104.064 to 200.184),
+west pair         0 to 96.174         ``u_partition0`` (y 101.376 to 197.496),
                                       ``u_partition1`` (y 0 to 96.120), mirrored (MY)
-west band         96.174 to 110.214   sample input register, beat and pair registers of
-                                      the coefficient stream, table writes
-table block       110.214 to 150.228  tables 0 and 1 (west column, R0), table 2 (east
-                                      column, MY, south), register block (north),
-                                      coefficient broadcast
-east band         150.228 to 172.260  partial-sum registers, adder, assembly and word
-                                      registers
-east pair         172.260 to 268.434  ``u_partition2`` (north), ``u_partition3`` (south),
-                                      R0
-east strip        268.434 to 272.484  output register, ``probe_data`` port buffers
+west band, south  96.174 to 104.274   sample input register, coefficient stream and
+                                      table writes, lane registers of table 1,
+                                      broadcast registers of lane 1
+west band, north  96.174 to 104.274   lane registers of table 0, broadcast registers of
+                                      lane 0
+table block       104.274 to 139.714  table 0 (north, flipped MX) and table 1 (south,
+                                      R0) in the west column, x 104.274 to 120.994.
+                                      Table 2 (south, MY) and the register block (north)
+                                      in the east column, x 122.994 to 139.714.
+                                      Broadcast sequencer in the mouth, between tables
+                                      0 and 1
+east band         139.714 to 149.974  partial-sum registers, adder, assembly and word
+                                      registers, lane registers of table 2, broadcast
+                                      registers of lanes 2 and 3
+east pair         149.974 to 246.148  ``u_partition2`` (y 101.376 to 197.496),
+                                      ``u_partition3`` (y 0 to 96.120), R0
+east strip        246.148 to 250.236  output register, ``probe_data`` port buffers
 ================= =================== ==================================================
+
+The west band is split at y 98.82 um, in the mouth of the channel.
+Tables 0 and 1 stand at y 107.736 to 191.736 and 5.952 to 89.952, table 2
+at y 5.952 to 89.952. Table 0 is flipped north to south, so that its
+address and control pins lie at its south end, by the mouth, as those of
+table 1 do.
+
+Every band is a fence for the registers of its units. In release 1.1 the
+coefficient broadcast belonged to no band, and its registers stood in the
+gap between the table columns. That gap is now only the tables' keep-outs
+(2.0 um), so the lane registers are fenced by table, beside its read pins,
+and the broadcast registers by partition, in the band that faces it. The
+broadcast sequencer has a region of its own in the mouth.
 
 The partition's interface pins are on M4 along the middle of its inner edge
 (y 32.4 to 61.7 um in the partition): configuration and coefficient pins
 north of ``clk`` and ``rst_n``, then the sample, partial-sum and scan pins
 south of them. The feedthrough pins are on M6, 257 on each edge at a pitch
 of 0.314 um from y 7.82 to 88.27 um, and each ``probe_out`` pin is level
-with its ``probe_in`` pin. The partition abstract blocks M1 to M6 over the
-whole outline, so top wires cross a partition on M7 alone.
+with its ``probe_in`` pin. The partition abstract blocks M1 to M6
+over the whole outline, so top wires cross a partition on M7 alone. The
+partition's layout is that of release 1.0, and its pins were read from its
+final DEF.
 
 Stations
 --------
@@ -50,38 +79,72 @@ implementation plan. The coefficient and configuration buses are not on
 that path, and their edges count from the spine's register that drives
 them.
 
-========================== ===================================================== ============================ ======
-Station                    Registers                                             Place (um)                   Edge
-========================== ===================================================== ============================ ======
-spine input register       ``u_sample_input.sample_valid``, ``sample_data``      west band, see below         0
-partition input register   ``u_inputs.sample_valid``, ``sample``                 each partition, inner edge   1
-partition output register  ``u_outputs.psum_valid``, ``psum_data``               each partition, inner edge   8
-spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        east band, y 3.0 to 140.4    9
-word register              ``u_probe_combine.word``, ``word_valid``              east band, x 166.9 to 169.8  27
-output register            ``u_probe_output.probe_data``, ``valid``              east strip                   28
-beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          west band, y 95.3 to 125.8   b
-                           ``beat_last``, then ``pair``
-ready register             ``u_coef_stream.ready``                               west band, y 105.8           b
-broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       table block, see below       c
-                           ``coef_update``, ``coef_data``
-partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       each partition               c + 1
-                           ``point``
-configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          register block,              r
-                           ``cfg_data``                                          y 178.2 to 196.0
-partition config registers ``u_inputs.config_valid``, ``config_addr``,           each partition               r + 1
-                           ``config_data``
-========================== ===================================================== ============================ ======
+Places are the range of the registers' origins (lower-left corners) in the
+routed top of ``engine_signoff_4``, as ``make bus-layers`` prints them from
+``build/engine/final/final.def``. The registers that it measures are named
+in ``scripts/bus_layers.toml``. The partition's own stations were not
+measured again, because its layout has not changed since release 1.0.
 
-The 24 ``sample_data`` registers stand at the mouth of the west channel
-(x 96.7 to 99.9, y 98.0 to 105.8), next to their pins. ``sample_valid``
-stands at the north end of the west band (y 191.4), because it also feeds
-the drop counter in the register block, so the valid of the sample
-broadcast travels about 90 um further than its data. The broadcast
-registers belong to no band and stand by the partition that they serve.
-The 32 registers of lane 0 (``u_partition0``) lie at the mouth of the west
-channel, x 90.5 to 114.8 and y 94.2 to 102.1, so some of them stand in the
-channel itself. Lane 1 lies along the west column, lanes 2 and 3 in the
-south half of the table block's east column.
+========================== ===================================================== ============================== ======
+Station                    Registers                                             Place (um)                     Edge
+========================== ===================================================== ============================== ======
+spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.3 to 102.6,               0
+                                                                                 y 69.4 to 95.0
+partition input register   ``u_inputs.sample_valid``, ``sample``                 each partition, inner edge     1
+partition output register  ``u_outputs.psum_valid``, ``psum_data``               each partition, inner edge     8
+spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.8 to 147.5,              9
+                                                                                 y 2.7 to 136.6
+word register              ``u_probe_combine.word``, ``word_valid``              x 144.0 to 147.5,              27
+                                                                                 y 9.7 to 185.5
+output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.6,              28
+                                                                                 y 7.8 to 190.1
+beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.5 to 101.8,               b
+                           ``beat_last``, then ``pair``                          y 57.5 to 97.7
+ready register             ``u_coef_stream.ready``                               x 98.4, y 69.1                 b
+lane registers             ``u_coef_broadcast.lane``                             by table, see below            c - 1
+broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       by partition, see below        c
+                           ``coef_update``, ``coef_data``
+partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       each partition                 c + 1
+                           ``point``
+configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.0 to 133.7,              r
+                           ``cfg_data``                                          y 172.5 to 190.9
+partition config registers ``u_inputs.config_valid``, ``config_addr``,           each partition                 r + 1
+                           ``config_data``
+========================== ===================================================== ============================== ======
+
+The 24 ``sample_data`` registers stand in the south half of the west band
+(x 97.3 to 98.8, y 69.4 to 94.0), between the mouth and ``u_partition1``'s
+sample pins. The fence holds the whole sample input unit, so
+``sample_valid`` now stands with its data at the mouth (x 102.6, y 95.0).
+In release 1.1 it stood at the north end of the band, by the drop counter
+in the register block. The partial-sum registers of the west pair lie at
+x 139.8 to 143.7 and y 2.7 to 109.6, those of the east pair at x 141.6 to
+147.5 and y 35.6 to 136.6.
+
+The lane registers take a table's read data in the cycle after the read,
+and the broadcast registers send one slot a cycle from them, so the lane
+registers are one edge ahead of the broadcast.
+
+===================================== ============================================ ================ ================
+Group                                 Registers                                    x (um)           y (um)
+===================================== ============================================ ================ ================
+lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             99.1 to 102.9    99.6 to 175.5
+lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.7 to 102.9    3.2 to 90.2
+lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 141.6   3.2 to 153.9
+broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               114.7 to 121.0   96.1 to 98.3
+                                      ``coef_update``
+broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.7 to 99.5     99.4 to 122.0
+broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.4    25.7 to 55.6
+broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 142.7   103.4 to 154.7
+broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.1 to 143.0   40.2 to 86.9
+===================================== ============================================ ================ ================
+
+The broadcast control stands in the mouth between tables 0 and 1, about
+equally far from the four lanes. Two of the three slots of each lane
+come from the south tables, so the broadcast registers of lane 0 stand at
+the south end of the north half, 28 to 57 um south of ``u_partition0``'s
+coefficient pins (y 150.0 to 156.7). The lane registers of table 2 reach
+north of the table (to y 153.9) toward the broadcast registers of lane 2.
 
 No bus needs a station beyond these. The probe word crosses the east pair
 within one cycle, from the word register through the feedthrough to the
@@ -90,83 +153,116 @@ output register, so the latency keeps its margin of six cycles.
 Buses
 -----
 
-Layers give the share of each bus's routed wire at the top, from the
-routed DEF. The partition's own wires are counted only for the
-feedthrough.
-
-======================== ======================== ===================================== ============================ ===================
-Bus                      Width                    Path                                  Layers                       Feedthrough pins
-======================== ======================== ===================================== ============================ ===================
-samples                  25 in                    west pins (M4, M6) to the spine       M2 42%, M4 37%, M6 16%       none
+======================== ======================== ===================================== ===================
+Bus                      Width                    Path                                  Feedthrough pins
+======================== ======================== ===================================== ===================
+samples                  25 in                    west pins (M4, M6) to the spine       none
                                                   input register
-coefficient stream       66 in                    west pins (M4, M6) to the beat        M2 40%, M4 40%, M6 18%       none
+coefficient stream       66 in                    west pins (M4, M6) to the beat        none
                                                   registers
-``coef_tready``          1 out                    ready register, forced low by         M2 32%, M4 22%, M6 41%               none
+``coef_tready``          1 out                    ready register, forced low by         none
                                                   ``rst_n``, to the west pin (M4)
-sample broadcast         25, to four partitions   spine input register to the           M2 to M6 12 to 30% each,     none
-                                                  partition input registers, one tree   M7 8%
-coefficient broadcast    36 a partition: 4 shared broadcast registers to the partition  M3, M5 and M6 13 to 40%      none
-                         (valid, slot, update),   point registers                       each, M7 7 to 18%
+sample broadcast         25, to four partitions   spine input register to the           none
+                                                  partition input registers, one tree
+coefficient broadcast    36 a partition: 4 shared broadcast registers to the partition  none
+                         (valid, slot, update),   point registers
                          32 in its own lane
-configuration            33 a partition: 32       configuration registers to the        M3 15%, M5 22%, M6 25%,      none
-                         shared (address, data),  partition config registers            M7 13%
+configuration            33 a partition: 32       configuration registers to the        none
+                         shared (address, data),  partition config registers
                          its own valid
-partial sums             49 from each partition   partition output registers to the     west pair M3 to M6 16 to     none
-                                                  spine partial-sum registers           25% each, east pair M5 34 to
-                                                                                        48%
-probe word               513                      word register to ``u_partition2``     top M2 and M3 to the inner   ``u_partition2``
-                                                  (probes 0 to 7 and the valid) and     pins, M5 and M6 from the     and
-                                                  ``u_partition3`` (probes 8 to 15),    outer pins; inside M6 68%,   ``u_partition3``,
-                                                  through the feedthrough to the        M4 25%                       ``probe_in`` and
-                                                  output register                                                    ``probe_out``
-                                                                                                                     (M6)
-probe port               513 out                  output register to the east pins      M2 43%, M3 49%               none
-                                                  (M6), each level with its
-                                                  ``probe_out`` pin
-======================== ======================== ===================================== ============================ ===================
+partial sums             49 from each partition   partition output registers to the     none
+                                                  spine partial-sum registers
+probe word               513                      word register to ``u_partition2``     ``u_partition2``
+                                                  (probes 0 to 7 and the valid) and     and
+                                                  ``u_partition3`` (probes 8 to 15),    ``u_partition3``,
+                                                  through the feedthrough to the        ``probe_in`` and
+                                                  output register                       ``probe_out`` (M6)
+probe port               513 out                  output register to the east pins      none
+                                                  (M6)
+======================== ======================== ===================================== ===================
 
-Each feedthrough bit has one buffer at each of its pins inside the
-partition, 514 buffers a copy. The west pair's feedthrough inputs are tied
-low at the top and their outputs left open. The sample broadcast and the
-shared configuration fields each leave the spine as one buffered tree for
-all four partitions (230 and about 280 buffers).
+Of the 512 ``probe_data`` pins, 442 stand level with the ``probe_out`` pin
+that carries their bit. The other 70 lie 0.06 to 0.38 um from that level,
+because the clock-tree stage moves pins off the M6 supply straps.
+
+The table below gives each bus's routed wire at the top, from the routed
+DEF of ``engine_signoff_4`` (``make bus-layers``). A bus is made of the nets
+from its driving register or port, through buffers and inverters, to the
+partition pins or the receiving registers. Its count of buffers and
+inverters includes the inverter that follows each register's inverted
+output. Shares are in percent of the bus's length and rounded, and no bus
+has wire on M1.
+
+======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
+Bus                      Nets   Buffers,   Length (um) M2   M3   M4   M5   M6   M7
+                                inverters
+======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
+samples                  122    97         2,972       39   7    26   6    18   4
+coefficient stream       370    304        7,280       36   5    35   4    19   1
+``coef_tready``          3      2          110         14   2    11   2    71   0
+sample broadcast         239    214        5,433       10   21   14   14   28   12
+coefficient broadcast    388    256        4,919       7    29   11   31   9    13
+configuration            288    252        8,041       6    15   13   24   29   13
+partial sums, west pair  363    265        8,993       6    17   20   22   25   10
+partial sums, east pair  323    225        3,558       3    32   11   41   2    11
+probe word, top          1,546  518        3,832       23   26   14   11   27   0
+probe port               1,538  1,025      2,056       36   41   6    3    13   1
+======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
+
+The west pair's partial sums are the longest bus at the top, because they
+cross the table block to the east band, over the tables on M6. The probe
+word reaches the east pair's inner pins from the east band beside them, so
+it uses no M7.
+
+Inside each copy of the partition, the feedthrough takes 25,256 um of wire,
+65% on M6, 28% on M4 and 6% on M2, measured by the same script on the
+partition's final DEF, which is that of release 1.0. Each feedthrough bit
+has one buffer at each of its pins, 514 a copy, and the partition's hold
+repair added 351 more on the feedthrough. The west pair's feedthrough inputs are tied low at the top and
+their outputs left open. The sample broadcast and the shared configuration
+fields each leave the spine as one tree for all four partitions.
 
 Flat slack
 ----------
 
-The slacks below come from the run recorded in ``runs/flat_timing_2.rst``
-(``make flat-timing``): both levels' final netlists linked flat, the
-parasitics of each level from its own sign-off run, every copy of the
-partition annotated under its instance, propagated clocks and the top's
-functional constraints. Setup is at the slow corner, hold at the fast corner
-and, as a second figure, at the slow corner. Each figure is the worst over
-the bus's paths in ps, and for a broadcast the worst over the four copies.
+The slacks below come from ``flat_timing_4`` (``make flat-timing``): both
+levels' final netlists linked flat, the parasitics of each level from its
+own sign-off run, every copy of the partition annotated under its instance,
+propagated clocks and the top's functional constraints. Setup is at the
+slow corner, hold at the fast corner and, as a second figure, at the slow
+corner. Each figure is the worst over the bus's paths in ps, and for a
+broadcast the worst over the four copies.
 
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
 ======================== =========== ============= ============= ==============================================
-samples                  137.8       18.5          49.3          ``smp_valid`` to the ``DROPPED`` counter
-coefficient stream       103.7       17.2          46.8          ``coef_tlast`` to the ready register
-``coef_tready``          171.4       111.1         215.2         reset synchronizer to ``coef_tready``
-sample broadcast         293.4       87.1          191.7         ``sample_valid`` to ``u_partition2``'s
-                                                                 sample clock gate
-coefficient broadcast    371.1       64.6          157.8         ``coef_update`` to ``u_partition3``'s
+samples                  117.6       35.7          89.6          ``smp_valid`` to the ``sample_data[2]``
+                                                                 register
+coefficient stream       113.3       24.4          74.2          ``coef_tlast`` to the ready register
+``coef_tready``          123.8       122.3         232.6         ``rst_n`` to ``coef_tready``
+sample broadcast         327.8       77.7          181.0         ``sample_data[4]`` to ``u_partition2``'s
+                                                                 input register
+coefficient broadcast    398.1       49.9          121.0         ``coef_update`` to ``u_partition3``'s
                                                                  point clock gate
-configuration            241.3       67.6          155.9         ``cfg_addr[10]`` to ``u_partition1``
-partial sums             397.8       42.0          87.2          ``u_partition1`` ``psum_valid`` to the spine
-probe word               177.4       80.8          177.5         ``word_valid`` to the output register's
+configuration            223.4       69.0          137.5         ``cfg_data[9]`` to ``u_partition3``
+partial sums             414.0       59.8          131.7         ``u_partition0`` ``psum_valid`` to the spine
+probe word               190.7       78.8          185.5         ``word_valid`` to the output register's
                                                                  clock gate
-probe port               172.2       54.2          128.3         ``rst_n`` to ``probe_valid``
-core reset               301.8       94.6          191.3         reset synchronizer to ``u_partition1``
-scan                     95.8        5.3           39.0          ``u_partition2`` chain end to ``scan_out[4]``
+probe port               84.2        51.1          115.7         ``rst_n`` to ``probe_valid``
+core reset               334.1       165.7         319.4         reset synchronizer to ``u_partition2``
+scan                     108.2       10.1          48.5          ``u_partition2`` chain end to ``scan_out[4]``
 ======================== =========== ============= ============= ==============================================
 
-Every bus meets setup and hold at both corners. In shift mode every bus
-meets setup by more than 0.25 ns and hold by at least 7.9 ps.
+Every bus meets setup and hold at both corners. The worst flat slacks of
+the whole design, +17.6 ps of setup at SS and +7.9 ps of hold at FF, lie
+inside the partitions and on no bus. In shift mode every bus meets setup by
+more than 5.1 ns and hold by at least 12.7 ps. The core reset and
+``u_partition3``'s feedthrough, which carries data bits only, have no timed
+path in that mode.
 
 The port rows (samples, coefficient stream, ``coef_tready``, probe port)
 count their budgets from the mean clock arrival over the registers of both
-levels, 431.6 ps at the slow and 235.1 ps at the fast corner. The top's own
+levels, 433.5 ps at the slow and 235.7 ps at the fast corner. The top's own
 sign-off counts them from the spine's registers alone, so its figures for
 these rows can differ by the gap between the two means. The scan row is
 timed in the functional mode, where the chains' ends still drive
@@ -179,10 +275,11 @@ Latency
 -------
 
 The latency is measured in a simulation of the final netlists of both
-levels (``make latency-netlist``), with the kit's cell models and the
-project's macro models. After both resets, a flush beat, two coefficient
-points and every weight of set 0, samples arrive at full rate, first with
-every delay at 0 and then while and after every delay is set to 1,023.
+levels (``make latency-netlist``, recorded in ``flat_timing_4``), with the
+kit's cell models and the project's macro models. After both resets, a
+flush beat, two coefficient points and every weight of set 0, samples
+arrive at full rate, first with every delay at 0 and then while and after
+every delay is set to 1,023.
 
 ==================================== ==========
 Figure                               Value
@@ -192,8 +289,9 @@ probe words                          104
 words at delay 0                     24
 words while the delays change        56
 words at delay 1,023                 24
+words with unknown bits              0
 latency, every word (cycles)         28
-``LATENCY`` of the interface         28
+``LATENCY`` read from the register   28
 bound of the specification (cycles)  34
 ==================================== ==========
 
