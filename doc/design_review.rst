@@ -164,3 +164,80 @@ Second review
        underrun. Words before priming are zero, and ``P0`` applies at the
        first sample after priming.
      - ``test=interval`` and ``test=underrun``.
+
+Release 1.2 floorplan review
+----------------------------
+
+The top's new floorplan (plan, sections Top outline, Top units and Top pins)
+was reviewed from the statement of work, the plan, the bus plan and the kit's
+views, by a reviewer who had no part in it. The band widths had been set by
+the trial layouts of ``engine_floorplan_1``, so the review came after those
+trials and before the layout of ``engine_signoff_4`` was accepted. No finding
+changed the layout. The review also worked the die size, the channel limit
+and pin window, the pin edges, the scan pins under the bands, every port
+budget, the broadcasts, the partial-sum returns, the word assembly, the
+configuration bus, the table supplies and the latency, and found that they
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The plan's band areas seemed to leave out the lane and broadcast
+       registers that the new fences move into the bands. Counted in, the
+       east band beside table 2 is at 68 to 74%, over the plan's 55%.
+     - medium
+     - The areas were taken from a routed trial that already had the fences.
+       The routed top measures 64% beside table 2 and 47% north of the mouth,
+       with no overflow or router violation there, so the band was not
+       widened. The plan states both figures.
+     - Band densities of the routed top in ``engine_floorplan_1``; the global
+       route overflow and router violations of ``engine_signoff_4``.
+   * - R2
+     - With table 0 flipped, table 2's address and enable pins, 36 to 40 um
+       across both columns from the stream logic, might still miss setup by
+       33 to 63 ps.
+     - medium
+     - None needed. The routed top meets setup into every table's address
+       pins, by 131.7 ps at table 0 and 191.1 ps at table 2, on the router's
+       timer with extracted wires.
+     - Sign-off's setup check of ``engine_signoff_4`` (+84.2 ps worst).
+   * - R3
+     - No VDD M7 strap lies over the 4.05 um east strip, which is fed through
+       the channel and two 0.12 um M5 straps up to 91 um long.
+     - low
+     - The feed is stated in the plan's Top grid section. The strip's worst
+       cell drops 1.79 mV (0.26%) on VDD.
+     - Sign-off's ir check of ``engine_signoff_4``, read per cell.
+   * - R4
+     - No script holds the placed top to its floorplan.
+     - low
+     - ``make floorplan-engine`` checks the die area, channels, orientations,
+       tables in the spine, pin edges and band widths, and runs in ``make
+       signoff``.
+     - ``make floorplan-engine`` and its negative case.
+   * - R5
+     - The Top pins table gave ``probe_data`` up to y 192.3 um, the place in
+       the 1.1 die.
+     - low
+     - The table gives 7.82 to 189.65 um, read from the routed top.
+     - ``make floorplan-engine`` (pin edges and layers).
+   * - R6
+     - The plan said that flipped table 0 has its address pins at its south
+       end like the others, which have them at their north ends.
+     - low
+     - Reworded: each table has them at the end that faces the mouth.
+     - None needed.
+   * - R7
+     - The bus plan's station places, flat slack and latency were those of
+       release 1.1.
+     - low
+     - Measured again on the 1.2 top (``make bus-layers``, ``make
+       flat-timing``, ``make latency-netlist``).
+     - ``flat_timing_4``.

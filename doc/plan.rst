@@ -293,23 +293,96 @@ Signals route on M2 to M6. M1 carries rails and pin shapes only.
 Top outline
 ~~~~~~~~~~~
 
-The top is built around the partition's abstract. Across the die stand two
-partitions, the spine and the east strip, and from south to north two
-partitions and the channel between them. The die is therefore
-2 x 96.174 + 76.086 + 4.050 = 272.484 um wide and 2 x 96.120 + 8.1 =
-200.340 um tall.
+The top is built around the partition's abstract (96.174 by 96.120 um). In
+release 1.2 the outline is derived again from what each region holds,
+because the locked goal on the die area is now 50,000 um² and the spine of
+release 1.1 (76.086 um) was lightly filled (its cells, taps and end caps took
+1,634 um² of the 13,400 um² outside the macros, ``engine_place_1``). Across
+the die stand the west pair, the spine, the east pair and the east strip.
+From south to north stand a partition, the channel and a partition.
 
-The die area is 54,589.4 um² (``engine_signoff_2``), within the locked goal
-of 55,000 um². The spine is 76.086 um wide: a west band of 14.040 um, a
-table block of 40.014 um (two table columns of 16.72 um with 6.574 um
-between them) and an east band of 22.032 um. The channel is set at 8.1 um,
-and the placed pairs stand 7.944 um apart in the final layout of the
-current build, under the specification's 10 um. The east strip is 4.050 um wide. The regions and
-their coordinates are tabulated in the Bekasi-CE bus plan, section
-Floorplan. The spine is lightly filled. Its cells, taps and end caps took
-1,634 um² of the 13,400 um² outside the macros (``engine_place_1``), so the
-band widths are set by the table columns and the pins that each band faces,
-not by area.
+Band widths count from the partition edges and the table edges, so each band
+includes a 1.0 um keep-out along each macro that it faces. A band is sized
+for about 55% of its rows once the scan flops, clock tree, repair and hold
+buffers are placed, which the trial placements of ``engine_floorplan_1``
+showed to place and route without overflow in a band 8 to 10 um wide. Cell
+areas below are those of the routed top of ``engine_floorplan_1``, in which
+the fences already held the lane and broadcast registers, with the clock tree,
+repair and hold buffers that each band gathered.
+
+============== ========= ================================================== ================================
+Region         Width     Holds                                              Derived from
+============== ========= ================================================== ================================
+west band      8.100     stream and sample logic, table 1's lane registers  south half: 324 um² at 55% over
+                         and the lane 1 broadcast register (south half),    98.8 um is 5.96 um of rows, plus
+                         table 0's lane registers and the lane 0 broadcast  two keep-outs (8.0 um). The
+                         register (north half), 514 tie cells of the west   first try at 7.02 um filled the
+                         pair's feedthrough inputs                          south half to 63% and overflowed
+                                                                            at the mouth
+table columns  2 x 16.72 tables 0 and 1 (west), table 2 and the register    the table's width
+                         block (east)
+column gap     2.000     nothing                                            the two tables' keep-outs. Every
+                                                                            crossing goes over the tables on
+                                                                            M5 to M7, so the gap needs no
+                                                                            rows
+east band      10.260    partial sums, adder, assembly and word registers,  942 um² at 55% over 197.6 um is
+                         table 2's lane registers, lane 2 and 3 broadcast   8.67 um of rows, plus two
+                         registers                                          keep-outs (10.67 um), trimmed to
+                                                                            10.26 um at 54%
+east strip     4.050     output register and ``probe_data`` port buffers    see below
+channel        5.400     repeaters of the west-edge inputs                  see below
+============== ========= ================================================== ================================
+
+The die is therefore 2 x 96.174 + 8.100 + 35.440 + 10.260 + 4.050 = 250.198
+um wide, rounded up to the 0.054 um site (250.236 um), and 2 x 96.120 + 5.400 =
+197.640 um tall. Its area is 49,456.6 um², 543 um² (1.1%) under the goal. The
+placer sets the north pair on the partition's track grid at y 101.376 um, so
+the pairs stand 5.256 um apart, under the specification's 10 um.
+
+Each band also carries the vertical wires of its buses on M3, M5 and M7. The
+table gives the tracks that each offers and the average that the routed top
+uses (``engine_floorplan_1``, routed length over the band's height).
+
+=================== ============ ============ ============ ===================================
+Band                M3 used/free M5 used/free M7 used/free Main vertical buses
+=================== ============ ============ ============ ===================================
+west band, south    88 / 225     73 / 169     53 / 127     table 1's write data and address,
+                                                           lanes to the broadcast registers,
+                                                           sample and stream registers to the
+                                                           west pair
+west band, north    67 / 225     60 / 169     41 / 127     table 0's write data, lane 0
+east band           77 / 285     64 / 214     39 / 160     partial sums to the adder, the sum
+                                                           to the 16 assembly slots, lanes 2
+                                                           and 3, table 2's read data
+=================== ============ ============ ============ ===================================
+
+The west band uses 41% of its vertical tracks in its south half and the east
+band 27%. The east band's load is not even along it. Beside table 2, south of
+the mouth, stand table 2's lane registers, lane 3's broadcast register, the
+partial-sum registers of the south pair and the assembly and word registers of
+probes 8 to 15, which fill 64% of the 751 um² of rows there, against 47% north
+of the mouth. The routed top closes there with no overflow and no router
+violation, so the band was not widened for it. The horizontal buses between the bands (about 550 wires: table 2's
+write data, the lanes that change sides, the partial sums and the
+configuration of the west pair) cross over the tables on M6, which offers
+1,312 tracks over each table, about 1,090 of them clear of the M6 supply
+straps, and carries 309 over table 1 and 181 over table 0.
+
+The channel between each pair takes the 92 west-edge ports (25 of the
+samples, 66 of the coefficient stream and ``coef_tready``) to the spine. Their
+pins stand on M4 and M6, one track apart, in a window 0.5 um inside each
+partition edge, which at 5.256 um holds 88 M4 places and about 53 M6 places
+clear of the two M6 supply straps that cross it. At two
+tracks apart, the 4.4 um window of the first trial held 81 places, too few.
+Through the channel the ports use 91 of the 338 horizontal tracks (M2, M4 and
+M6) on average, and the repeaters take 10% of the channel's rows.
+
+The east strip holds one output register (SDFHx1, 1.35 um) and one port
+buffer (BUFx4, 0.378 um) for each of the 513 bits. The bits stand at the
+feedthrough's pin pitch of 0.314 um, so a row of 0.27 um holds 0.86 of them,
+1.49 um of cells. With the keep-out along the east pair and the taps that
+is 2.6 um, and the rest holds the leaf buffers of the strip's clock tree and
+hold buffers (49% of the rows in the routed top).
 
 The west pair is mirrored (MY) and the east pair stands in R0, so the inner
 edge of every partition, with all of its interface pins, faces the spine.
@@ -319,68 +392,99 @@ cells beside the pins, and their outputs are left open.
 Top units
 ~~~~~~~~~
 
-Each unit stands where its data enters or leaves it.
+Each unit stands where its data enters or leaves it. The floorplan script
+fences the registers of each unit into its band and adds the gates that serve
+that band alone.
 
 =========================== ================================= ==============================================
 Unit                        Place                             Reason
 =========================== ================================= ==============================================
-sample input register,      west band, mostly at the mouth of samples and the stream enter on the west edge
-coefficient stream, table   the west channel                  through the channel between the west pair
-writes
-tables 0 and 1              west column, R0, north and south  written from the west band, which their pins
-                            of the channel's mouth            face
-table 2                     east column, south half, MY       pins face the east band, beside the broadcast
-                                                              registers of lanes 2 and 3
+sample input register,      west band, south half, at the     samples and the stream enter on the west edge
+coefficient stream, table   mouth of the west channel         through the channel between the west pair, and
+writes                                                        all three tables take their address at the
+                                                              mouth
+tables 0 and 1              west column, north and south of   written from the west band, which their pins
+                            the mouth. Table 0 flipped north  face. The macro's address and control pins
+                            to south (MX), table 1 in R0      lie at one end of its pin edge, and flipped,
+                                                              table 0 has them at the mouth like the others
+table 2                     east column, south half, MY       pins face the east band, where its lane
+                                                              registers stand
+lane registers              beside the read pins of their     the read data is registered in the cycle after
+                            table: table 0 in the west band's the read, so each lane register stands at its
+                            north half, table 1 in its south  macro's pins
+                            half, table 2 in the east band
+broadcast registers         in the band that faces the        lanes 0 and 1 in the west band's north and
+(``coef_data``)             partition that each serves        south halves, lanes 2 and 3 in the east band
+broadcast sequencer         the mouth of the table block      its slot select reaches the multiplexers of
+                                                              all four lanes about equally
 register block              east column, north half           beside the register port on the north edge
 partial-sum registers,      east band                         beside the east pair, whose feedthroughs carry
 adder, assembly and word                                      the word to the east edge
 registers
 output register and         east strip                        each bit in line with the ``probe_out`` pin
 ``probe_data`` buffers                                        that carries it
-coefficient broadcast       by the partition that each lane   lane 0 at the channel's mouth, lanes 2 and 3
-registers                   serves                            in the east column's south half
 =========================== ================================= ==============================================
 
-The tables stand at these places in the final layout of the current build:
+Release 1.1 left the coefficient broadcast in no band, and its registers
+stood in the 6.574 um gap between the table columns. With a gap of keep-outs
+alone they crowded into the mouth and the west channel, and the trial placement
+missed setup by 82.4 ps from the broadcast's select to the lane multiplexers
+(``engine_floorplan_1``). The lane and broadcast registers were therefore
+fenced by table and by partition. Table 0 was flipped because its address
+pins at the north end stood 90 um from the stream logic (89.8 ps short).
+
+The tables stand at these places in the routed top of ``engine_floorplan_1``:
 
 ========================== ==================== ================== ======
 Table                      x (um)               y (um)             Orient
 ========================== ==================== ================== ======
-``gen_table[0]``           110.214 to 126.934   110.448 to 194.448 R0
-``gen_table[1]``           110.214 to 126.934   5.952 to 89.952    R0
-``gen_table[2]``           133.508 to 150.228   5.952 to 89.952    MY
+``gen_table[0]``           104.274 to 120.994   107.736 to 191.736 MX
+``gen_table[1]``           104.274 to 120.994   5.952 to 89.952    R0
+``gen_table[2]``           122.994 to 139.714   5.952 to 89.952    MY
 ========================== ==================== ================== ======
 
-The 20.5 um between tables 0 and 1 at the mouth of the west channel hold the
-sample input registers and the broadcast registers of lane 0.
+The 17.8 um between tables 0 and 1 at the mouth of the west channel hold the
+sample input registers, the stream's registers and, between the columns, the
+broadcast sequencer.
 
 Top pins
 ~~~~~~~~
 
 The pins follow the edges of the specification. Horizontal pins use M4 and
-M6 and vertical pins M5 and M7. Places are those of the final layout of the
-current build.
+M6 and vertical pins M5 and M7, one track apart at the least. Places are those
+of the routed top of ``engine_floorplan_1``.
 
 ====== ========== ========================================================= =========================================
 Edge   Layers     Ports                                                     Place (um)
 ====== ========== ========================================================= =========================================
-west   M4, M6     ``smp_*``, ``coef_*``                                     y 96.27 to 103.70, the mouth of the west
+west   M4, M6     ``smp_*``, ``coef_*``                                     y 97.16 to 101.26, the mouth of the west
                                                                             channel
-north  M5, M7     ``reg_*``                                                 x 133.52 to 172.24, over the register
+north  M5, M7     ``reg_*``                                                 x 123.02 to 149.97, over the register
                                                                             block and the east band
-south  M5, M7     ``clk``, ``scan_en``, ``test_mode``, ``scan_in``,         x 110.22 to 150.16, under the table block
-                  ``scan_out`` but bit 9
-south  M5         ``rst_n``                                                 x 150.25, the foot of the east band
-south  M7         ``scan_out[9]``                                           x 269.58, the foot of the east strip
-east   M6         ``probe_data``, ``probe_valid``                           y 7.82 to 192.34, each level with the
-                                                                            ``probe_out`` pin that carries it
+south  M5, M7     ``clk``, ``scan_en``, ``test_mode``, ``scan_in[10:8]``,   x 104.32 to 139.66, under the table block
+                  ``scan_out[8]``, ``scan_out[10]``
+south  M5, M7     ``scan_in[3:0]``, ``scan_out[3:0]`` (the west pair's      x 96.68 to 96.88, under the west band
+                  chains)
+south  M5, M7     ``scan_in[7:4]``, ``scan_out[7:4]`` (the east pair's      x 149.26 to 149.46, under the east band
+                  chains)
+south  M5         ``rst_n``                                                 x 139.73, the foot of the east
+                                                                            band
+south  M7         ``scan_out[9]``                                           the foot of the east strip
+east   M6         ``probe_data``, ``probe_valid``                           y 7.82 to 189.65, each level with the
+                                                                            ``probe_out`` pin that carries it, or
+                                                                            moved off an M6 strap
 ====== ========== ========================================================= =========================================
 
 ``rst_n`` forces ``coef_tready`` (at the west channel) and ``probe_valid``
 (at the north-east corner) low within one period less their output delays,
 and it enters at the foot of the east band, where the two paths get about
 equal margins. Chain 9 ends in the east strip, so its output leaves at the
-foot of the strip.
+foot of the strip. Each partition's chains enter and leave under the band
+that faces it, so that their repeaters stand in the band.
+
+The clock-tree stage moves any pin that lies within two tracks of a supply
+strap of its layer along its edge. With one track, the M6 straps that end
+short of the east edge left 38 spacing faults against ``probe_data`` pins.
 
 Top signals use M2 to M7, with pin access on M1. Over the partitions only
 M7 is free, because the partition abstract blocks M1 to M6 across its
@@ -449,7 +553,12 @@ configuration. Each rail's bumps stand on a square grid 50 um apart, the
 two grids half a pitch apart in both directions and centred on the die, and
 a 16 um pad on each bump joins the M9 straps of its rail that run under it.
 Each such strap is fed at three points within the pad. The routed layout
-gives 20 bumps of each rail, with 180 feed points on VDD and 240 on VSS.
+of release 1.2 gives 180 feed points on each rail.
+
+M7's pitch of 10.8 um puts no VDD strap over the 4.05 um east strip. The
+strip's cells take VDD from the M6 straps of the east channel through the
+strip's M5 straps, and its worst cell drops 1.79 mV (0.26%) on VDD and
+1.37 mV on VSS (``engine_signoff_4``), well inside the top's share.
 
 Measured drop
 ~~~~~~~~~~~~~
@@ -457,13 +566,14 @@ Measured drop
 =========================== ====== ======== ======== ==================================
 Level                       Share  VDD      VSS      Run
 =========================== ====== ======== ======== ==================================
-partition                   1.0%   0.554%   0.552%   ``partition_signoff_2``
-top                         2.0%   1.676%   1.259%   ``engine_signoff_2``
-both levels added           3.0%   2.231%   1.811%   ``release_1`` (``make ir-sum``)
+partition                   1.0%   0.554%   0.552%   ``partition_signoff_4``
+top                         2.0%   1.701%   1.321%   ``engine_signoff_4``
+both levels added           3.0%   2.255%   1.873%   ``flat_timing_4`` (``make ir-sum``)
 =========================== ====== ======== ======== ==================================
 
-The worst node of the top is the centre of a partition (11.7 mV on VDD in
-``u_partition1``, ``engine_signoff_2``). With the earlier M8 and M9 straps
+The worst node of the top is the centre of a partition (11.9 mV on VDD in
+``u_partition3``, ``engine_signoff_4``). The 1.1 top, 9% larger, dropped
+1.676% and 1.259% (``engine_signoff_2``). With the earlier M8 and M9 straps
 (1.6 um at a 25 um pitch) the top read 2.24% on VDD and 2.04% on VSS even
 when fed over every M9 strap, and 4.78% and 3.37% under bumps 50 um apart
 (``engine_signoff_1``). The 5 um mesh of ``engine_route_2`` brought it
