@@ -10,71 +10,81 @@ logic, three cluster-table SRAMs and four copies (``u_partition0`` to
 carries eight copies of ``engine``. The ports and registers are defined in
 *Bekasi-CE interface*, and the structure in *Bekasi-CE implementation plan*.
 
-Unless a run is named, layout figures are read from the routed top of the
-current build of the frozen RTL (finish stage), the layout that passed
-sign-off as ``engine_signoff_3``. The slow corner is SS at 0.63 V and
+These notes describe release 1.2. Unless a run is named, layout figures are
+read from the routed top of release 1.2 (finish stage), the layout that
+passed sign-off as ``engine_signoff_4``. The four partitions carry the
+layout of release 1.0, whose final DEF the partition's flow rebuilds
+unchanged (``partition_signoff_4``). The slow corner is SS at 0.63 V and
 100 C, the typical corner TT at 0.70 V and 25 C, and the fast corner FF at
 0.77 V and 0 C, as the kit's Liberty files give them.
 
 Outline and pins
 ----------------
 
-The die of ``engine`` is 272.484 by 200.340 um (54,589 um², against the
-specification's goal of 55,000 um²), and the core is the whole die. All
-signal pins lie on the die edge.
+The die of ``engine`` is 250.236 by 197.640 um (49,456.6 um², against the
+goal of 50,000 um²), and the core is the whole die. All 716 signal pins lie
+on the die edge.
 
 ==================== ============================================ ====== ======== ==================== ==========================
 Group                Ports                                        Edge   Layers   Place on edge (um)   Order
 ==================== ============================================ ====== ======== ==================== ==========================
-core clock           ``clk``                                      south  M7       x 116.37
-core reset           ``rst_n``                                    south  M5       x 150.25
-samples              ``smp_valid``, ``smp_data[23:0]``            west   M4, M6   y 99.08 to 103.40    free
-coefficient stream   ``coef_tvalid``, ``coef_tdata[63:0]``,       west   M4, M6   y 96.27 to 103.70    free
+core clock           ``clk``                                      south  M7       x 106.32
+core reset           ``rst_n``                                    south  M7       x 139.73
+samples              ``smp_valid``, ``smp_data[23:0]``            west   M4, M6   y 97.87 to 101.26    free
+coefficient stream   ``coef_tvalid``, ``coef_tdata[63:0]``,       west   M4, M6   y 97.16 to 101.20    free
                      ``coef_tlast``, ``coef_tready``
-probe word           ``probe_data[511:0]``, ``probe_valid``       east   M6       y 7.82 to 192.34     bit order, south to north
-register port        ``reg_clk``, ``reg_rst_n``, ``reg_req``,     north  M5, M7   x 133.52 to 140.43   free
+probe word           ``probe_data[511:0]``, ``probe_valid``       east   M6       y 7.82 to 189.65     bit order, south to north
+register port        ``reg_clk``, ``reg_rst_n``, ``reg_req``,     north  M5, M7   x 123.02 to 131.63   free
                      ``reg_write``, ``reg_addr[15:0]``,
                      ``reg_wdata[31:0]``, ``reg_ack``,
                      ``reg_rdata[31:0]``
-test controls        ``scan_en``, ``test_mode``                   south  M5       x 116.27 to 116.36
-scan                 ``scan_in[10:0]``, ``scan_out[10:0]``        south  M5, M7   x 110.22 to 150.16   free
+test controls        ``scan_en``, ``test_mode``                   south  M5, M7   x 112.43 to 112.46
+scan                 ``scan_in[10:0]``, ``scan_out[10:0]``        south  M5, M7   x 96.68 to 149.46    free
 ==================== ============================================ ====== ======== ==================== ==========================
 
-Two groups have pins outside these ranges. ``reg_wdata[15:10]`` stand at
-x 171.95 to 172.24 on the north edge. They are reserved bits that no
-register reads, and may be tied low. ``scan_out[9]`` leaves at x 269.58 on
-the south edge, below the east strip where chain 9 ends.
+Two groups have pins outside these ranges. ``reg_wdata[13:10]`` stand at
+x 149.84 to 149.97 on the north edge. Like ``reg_wdata[15:14]``, they are
+reserved bits that no register reads, and may be tied low.
+``scan_out[9]`` leaves at x 247.40 on the south edge, below the east strip
+where chain 9 ends.
+
+The scan pins of each partition's chains stand under the band that faces
+it: ``scan_in[3:0]`` and ``scan_out[3:0]`` (the west pair) at x 96.68 to
+96.88 um, and ``scan_in[7:4]`` and ``scan_out[7:4]`` (the east pair) at
+x 149.26 to 149.46 um. The spine's chains enter and leave between them, at
+x 104.32 to 139.66 um.
 
 The probe word leaves in line with the feedthroughs of the east pair. Bits
 256 to 511 run south to north from y 7.824 to 87.952 um, level with the
-``probe_out`` pins of ``u_partition3``, and bits 0 to 255 from y 111.888 to
-192.016 um, level with those of ``u_partition2``. ``probe_valid`` follows
-at y 192.336 um. The pins are 0.314 um apart on average, on the M6 tracks.
+``probe_out`` pins of ``u_partition3``, and bits 0 to 255 from y 109.200 to
+189.328 um, level with those of ``u_partition2``. ``probe_valid`` follows
+at y 189.648 um. The pins are 0.314 um apart on average, on the M6 tracks.
 
 In the groups marked free, the pin placer chose the order that shortens the
 wires inside, so the bits are not in sequence. The clock-tree stage also
-moves twelve or thirteen pins by a few tracks to clear the supply straps,
-and the count depends on the placement (``engine_route_1``). Pin positions
-must therefore be taken from the abstract LEF of the delivered build, not
-from this table.
+moves every pin that lies within two tracks of a supply strap of its layer
+along its edge. Of the 512 ``probe_data`` pins, 442 stand level with their
+``probe_out`` pin and 70 lie 0.06 to 0.38 um from it. The moves depend on
+the placement, so pin positions must be taken from the abstract LEF of the
+delivered build, not from this table.
 
 Partitions
 ~~~~~~~~~~
 
 The four copies of the partition are placed inside ``engine`` and need
 nothing from integration. The partition is 96.174 by 96.120 um
-(``partition_place_1``).
+(``partition_signoff_4``).
 
 ================ ================= ============
 Instance         Origin (um)       Orientation
 ================ ================= ============
-``u_partition0`` 0, 104.064        MY
+``u_partition0`` 0, 101.376        MY
 ``u_partition1`` 0, 0              MY
-``u_partition2`` 172.260, 104.064  R0
-``u_partition3`` 172.260, 0        R0
+``u_partition2`` 149.974, 101.376  R0
+``u_partition3`` 149.974, 0        R0
 ================ ================= ============
 
-The north and south copies of each pair stand 7.944 um apart. In R0 the
+The north and south copies of each pair stand 5.256 um apart. In R0 the
 partition's interface pins lie on M4 along the middle of its west edge
 (y 32.41 to 61.69 um), and its feedthrough pins on M6, 257 on each of the
 west and east edges from y 7.824 to 88.272 um. Its supply pins are M6
@@ -115,8 +125,8 @@ M9    vertical    1.5        5.0        1.25        mesh and supply pins
 
 The pitch is that of one rail. On M8 and M9 the VDD and VSS straps stand
 1.0 um apart, so their centres alternate every 2.5 um. On M9 the VSS straps
-are centred at x = 1.25 + 5k um (55 straps) and the VDD straps at
-x = 3.75 + 5k um (54 straps). The values are those of the grid script of
+are centred at x = 1.25 + 5k um (50 straps) and the VDD straps at
+x = 3.75 + 5k um (50 straps). The values are those of the grid script of
 ``engine``, and the pins of the final layout agree with them.
 
 Assumed bump array
@@ -135,8 +145,8 @@ those straps.
 ===== ===== ========================== ========================== ============== ===========
 Rail  Bumps Centres x (um)             Centres y (um)             Straps per pad Feed points
 ===== ===== ========================== ========================== ============== ===========
-VDD   20    23.74 to 223.74, step 50   37.67 to 187.67, step 50   3              180
-VSS   20    48.74 to 248.74, step 50   12.67 to 162.67, step 50   4              240
+VDD   20    12.62 to 212.62, step 50   36.32 to 186.32, step 50   3              180
+VSS   20    37.62 to 237.62, step 50   11.32 to 161.32, step 50   3              180
 ===== ===== ========================== ========================== ============== ===========
 
 A real package stays within the signed-off drop when it gives each rail
@@ -146,8 +156,9 @@ pads at the ideal supply, so the drop in the package, the bumps and the
 chip's distribution above M9 must be counted outside the specification's
 3%. At a 5 um pitch a 16 um pad covers at least three straps of its rail
 wherever it lands, but the drop was analyzed only at the phase of the array
-given above. The worst node lies at the centre of a partition
-(``engine_signoff_3``). An array that is sparser or placed differently must
+given above. The worst node lies near the centre of a partition, of
+``u_partition3`` on VDD and of ``u_partition0`` on VSS
+(``engine_signoff_4``). An array that is sparser or placed differently must
 be analyzed again. ``scripts/bump_sources.py`` takes the bump pitch and the
 pad size as options, and its output replaces the power sources in the
 sign-off configuration.
@@ -164,18 +175,21 @@ partitions.
 Level                 Power (mW) Rail current Drop limit VDD drop          VSS drop          Run
                                  (mA)
 ===================== ========== ============ ========== ================= ================= =========================
-``cluster_partition`` 27.1       38.7         1.0%       0.554% (3.88 mV)  0.552% (3.86 mV)  ``partition_signoff_3``
-``engine``            125.5      179.3        2.0%       1.676% (11.7 mV)  1.259% (8.81 mV)  ``engine_signoff_3``
-both levels added                             3.0%       2.231%            1.811%            ``release_1``
+``cluster_partition`` 27.1       38.7         1.0%       0.554% (3.88 mV)  0.552% (3.86 mV)  ``partition_signoff_4``
+``engine``            125.4      179.2        2.0%       1.701% (11.9 mV)  1.321% (9.25 mV)  ``engine_signoff_4``
+both levels added                             3.0%       2.255%            1.873%            ``flat_timing_4``
 ===================== ========== ============ ========== ================= ================= =========================
 
 The 3% limit of the specification is shared as 1.0% inside the partition and
 2.0% for the top, because the drops of the two levels add. The top counts
 each partition with the power of the partition's sign-off run, and 123.3 mW
-of the 125.5 mW is drawn in the partitions and the tables. Spread over the
+of the 125.4 mW is drawn in the partitions and the tables. Spread over the
 20 bumps of each rail, the current is about 9 mA a bump. The largest
-current in one branch of the grid of ``engine`` is 2.76 mA on VDD and
-2.48 mA on VSS. These figures are from ``engine_signoff_3``.
+current in one branch of the grid of ``engine`` is 3.18 mA on VDD and
+2.41 mA on VSS. These figures are from ``engine_signoff_4``, and the sum
+of both levels from ``make ir-sum`` on the two sign-off runs, recorded in
+``flat_timing_4``. In release 1.1 the top dropped 1.676% on VDD and 1.259%
+on VSS (``engine_latency_signoff_1``).
 
 Clocks
 ------
@@ -203,35 +217,36 @@ Insertion delay
 Insertion delay is the arrival of the rising edge at each sink's clock pin,
 counted from the clock port and taken midway between the early and late
 arrivals. The figures are those of the clock-tree measurement of
-``flat_timing_3``, which links both levels' final netlists with the
-parasitics of ``partition_signoff_3`` and ``engine_signoff_3``. Each entry
+``flat_timing_4``, which links both levels' final netlists with the
+parasitics of ``partition_signoff_4`` and ``engine_signoff_4``. Each entry
 gives the mean and, in brackets, the least and greatest arrival, in ps.
 
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
 ============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,751   445.3 (434.1 to 451.1)   314.0 (306.5 to 319.2)   239.4 (232.8 to 244.5)
-``clk``, partition registers  10,476  428.1 (419.0 to 445.3)   304.5 (297.5 to 313.5)   234.1 (227.2 to 240.8)
-``clk``, partition SRAMs      16      407.6 (388.3 to 432.1)   292.1 (275.8 to 312.3)   227.1 (212.2 to 246.2)
-``clk``, cluster tables       3       456.6 (452.0 to 458.9)   323.0 (318.8 to 325.2)   247.0 (242.6 to 249.2)
-``clk``, all sinks            13,246  431.6 (388.3 to 458.9)   306.4 (275.8 to 325.2)   235.2 (212.2 to 249.2)
-``reg_clk``, top registers    78      78.0 (77.4 to 78.6)      54.6 (54.0 to 55.1)      41.5 (40.9 to 42.1)
+``clk``, top registers        2,751   445.0 (431.2 to 457.0)   315.9 (305.6 to 325.7)   242.5 (233.7 to 250.9)
+``clk``, partition registers  10,476  430.5 (421.5 to 446.0)   305.6 (297.8 to 315.6)   234.0 (225.8 to 241.9)
+``clk``, partition SRAMs      16      410.0 (390.8 to 432.9)   293.2 (276.1 to 314.4)   227.0 (210.7 to 247.3)
+``clk``, cluster tables       3       450.2 (447.8 to 451.6)   320.3 (319.0 to 321.1)   246.2 (245.4 to 246.8)
+``clk``, all sinks            13,246  433.5 (390.8 to 457.0)   307.7 (276.1 to 325.7)   235.8 (210.7 to 250.9)
+``reg_clk``, top registers    78      76.2 (75.8 to 76.9)      53.4 (52.8 to 54.1)      40.7 (40.0 to 41.4)
 ============================= ======= ======================== ======================== ========================
 
 The partition registers' mean is the mean of the four copies' means, which
-lie between 424.9 and 432.1 ps at the slow corner. Measured alone from its
+lie between 427.4 and 432.8 ps at the slow corner. Measured alone from its
 ``clk`` pin, the partition reaches its registers at 270.9 ps (slow),
 187.1 ps (typical) and 139.8 ps (fast), so the tree of ``engine`` reaches
-the partitions' pins about 157, 117 and 94 ps after the ``clk`` port.
+the partitions' pins about 160, 119 and 94 ps after the ``clk`` port.
 
 The port budgets below count from the mean arrival at the port registers
 of ``engine``, which equals the top registers' mean within 0.1 ps at each
 corner. The chip's clock tree must therefore deliver ``clk`` to the
-neighbours' registers about 445 ps (slow), 314 ps (typical) and 239 ps
-(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 78,
-55 and 42 ps after its pin. The port registers spread 10.8 ps around that
-mean at the slow corner (``engine_signoff_3``), within the 47 ps that
-sign-off allows.
+neighbours' registers about 445 ps (slow), 316 ps (typical) and 242 ps
+(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 76,
+53 and 41 ps after its pin. The port registers spread 13.9 ps around that
+mean at the slow corner (``engine_signoff_4``), within the 47 ps that
+sign-off allows. The top of release 1.1 asked for 445, 314 and 239 ps on
+``clk`` (``flat_timing_3``).
 
 Resets
 ------
@@ -317,11 +332,12 @@ latency is 26.35 ns.
 ===================================== ======= ================================
 Measurement                           Cycles  Run
 ===================================== ======= ================================
-testbench workload                    28      ``engine_signoff_3``
-simulation of both levels' netlists,  28      ``flat_timing_1``, ``release_1``
-104 words at delays 0 and 1,023
-``LATENCY`` read in the same          28      ``eco_1``
-simulation of the 1.1 netlists
+testbench workload                    28      ``engine_signoff_4``
+simulation of both levels' final      28      ``flat_timing_4``
+netlists, 104 words at delays 0 and
+1,023
+``LATENCY`` read in the same          28      ``flat_timing_4``
+simulation
 ===================================== ======= ================================
 
 From release 1.1 the engine reports the figure itself. The ``LATENCY``
@@ -365,6 +381,38 @@ coefficient stream and its ready get 470 ps each way because the host DMA
 sits across the die. In the functional mode the scan ports carry half of the
 core period, which keeps each chain's first and last flop near its pin.
 
+Slack at the ports
+~~~~~~~~~~~~~~~~~~
+
+The table gives the worst slack of each port group with these budgets, over
+both levels linked flat with their sign-off parasitics (``flat_timing_4``,
+``make port-slack``). Setup is at the slow corner and hold at the fast
+corner, in ps. The flat run counts each budget from the mean clock arrival
+over the registers of both levels (433.5 ps at the slow corner and
+235.7 ps at the fast one), where sign-off counts from the top's port
+registers alone, so a group's figure can differ from sign-off's by the gap
+between the two means.
+
+============================ ===== ===== ======== ====== ==============================================
+Ports                        Dir   Count Setup    Hold   Worst setup path
+============================ ===== ===== ======== ====== ==============================================
+``smp_*``                    in    25    117.6    35.7   ``smp_valid`` to the ``sample_data[2]`` register
+``coef_*``                   in    66    113.3    24.4   ``coef_tlast`` to the ready register
+``coef_tready``              out   1     123.8    122.3  ``rst_n`` to ``coef_tready``
+``probe_*``                  out   513   84.2     51.1   ``rst_n`` to ``probe_valid``
+``reg_*``                    in    50    5,094.6  11.3   ``reg_req`` to the ``request_wdata[16]`` register
+``reg_*``                    out   33    5,268.3  62.2   the acknowledge register to ``reg_ack``
+``scan_in*``                 in    11    124.7    10.1   ``scan_in[5]`` into ``u_partition2``
+``scan_out*``                out   11    108.2    57.7   ``u_partition2`` chain end to ``scan_out[4]``
+============================ ===== ===== ======== ====== ==============================================
+
+The figures are for the functional mode. In the shift mode the scan inputs
+meet setup by 5,150.9 ps and hold by 12.7 ps, and the scan outputs by
+5,095.8 ps and 104.3 ps. The least setup slack is on the path from
+``rst_n`` to ``probe_valid``, which is bounded so that the outside sees the
+valid low one core period after ``rst_n`` falls (see Resets). Sign-off of
+the top reads the same +84.2 ps on it (``engine_signoff_4``).
+
 Each copy of the partition meets the partition's budgets at its pins
 inside ``engine``. They are tabulated in *Bekasi-CE partition port
 budgets*, and integration has nothing to meet there.
@@ -394,19 +442,24 @@ Each copy needs:
 - bumps of both rails over its outline, as dense as the assumed array.
 
 The latency of 28 cycles holds for all copies, so the chamber software
-subtracts one figure for all eight. Eight copies take 436,716 um² of die,
+subtracts one figure for all eight. Eight copies take 395,653 um² of die,
 draw about 1.0 W at the typical corner on the workload, and need 160 bumps
 of each rail at the assumed array. These totals are eight times the figures
-of ``engine_signoff_3`` and carry the same estimates.
+of ``engine_signoff_4`` and carry the same estimates. With the release 1.1
+top, eight copies took 436,716 um².
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts
 into ``build/handoff/``, with one folder for ``engine`` and one for
-``cluster_partition``. The top is the one that the flow builds
-(``build/engine``), and the manifest's first line names the release.
-Integration places ``engine`` by its LEF, times it by its Liberty views and
+``cluster_partition``, 22 views in all. Release 1.2 ships the top that the
+flow builds (``build/engine``) with the partition of release 1.0. The
+partition's flow rebuilds it in ``build/cluster_partition`` with a final DEF
+equal to that of release 1.0 (``make partition-unchanged``), and the
+hand-off takes the partition's GDS, netlist, abstract and Liberty views from
+there. The SPEF and SDC of both levels are written by the hand-off itself.
+The manifest's first line names release 1.2. Integration places ``engine`` by its LEF, times it by its Liberty views and
 streams its GDS, which already holds the partitions. The partition's folder
 holds the same set of views for ``cluster_partition``, which a simulation or
 flat timing of ``engine`` needs with the top's netlist and SPEF.
@@ -436,21 +489,17 @@ manifest    ``MANIFEST``                 the commit and the sha256 of each view
 
 The kit has one set of extraction rules, and sign-off times every corner
 with it. The three SPEF files therefore carry the same nominal extraction,
-equal to that of the sign-off runs. The obstructions of the abstract reach
-0.023 um beyond the south and north edges of the die.
+equal to that of the sign-off runs.
 
 In the hand-off SDC each port budget is written against the clock pin of the
-port register nearest the mean arrival (``u_coef_broadcast.coef_data[23]``
-for ``clk`` and ``u_register_port.request_wdata[18]`` for ``reg_clk``), in
-place of the mean that the project's constraints compute. ``make handoff``
-reads all views back and times the top with them. On the views of the
-current build it meets setup by 49.9 ps at the slow corner and hold by
-9.9 ps at the fast corner, against +61.1 ps and +9.6 ps at sign-off
-(``engine_signoff_3``). The read-back's worst setup path ends at
-``scan_out[4]`` in the functional mode, because its timer takes the early
-clock arrival at an output's reference pin for setup, where sign-off takes
-the mean. The flat run, timed as sign-off times, gives that port group
-+95.8 ps (``flat_timing_3``).
+port register nearest the mean arrival, which the script finds on the final
+layout, in place of the mean that the project's constraints compute.
+``make handoff`` reads all views back and times the top with them. Its
+timer takes the early clock arrival at an output's reference pin for setup,
+where sign-off takes the mean, so it reads the output groups worse than
+sign-off does. The views of release 1.2 have not yet been built or read
+back. On the views of release 1.1 the read-back met setup by 49.9 ps at the
+slow corner and hold by 9.9 ps at the fast corner (``release_3``).
 
 Estimates
 ---------

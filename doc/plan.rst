@@ -144,11 +144,11 @@ function in fewer cells:
 Cells                               Partition   Top        Total       Run
 =================================== =========== ========== =========== =========================================
 statement of work                   26,000      13,000     117,000
-synthesis                           17,677      6,707                  ``partition_signoff_2``, ``engine_signoff_2``
-placed, as sign-off counts them     20,328      13,679     94,991      ``partition_signoff_2``, ``engine_signoff_2``
+synthesis                           17,677      6,771                  ``partition_signoff_4``, ``engine_signoff_4``
+placed, as sign-off counts them     20,328      13,554     94,866      ``partition_signoff_4``, ``engine_signoff_4``
 =================================== =========== ========== =========== =========================================
 
-The size of Bekasi-CE is therefore 94,991 placed cells and 19 SRAM macros,
+The size of Bekasi-CE is therefore 94,866 placed cells and 19 SRAM macros,
 and that figure replaces the estimate. The difference lies in the average
 cell that the estimate assumed, which is smaller than the netlist's, and
 not in missing function (``partition_synth_1``). Every one of the
@@ -164,11 +164,11 @@ specification accepts, synthesis gave 12,140 cells a partition
 multiply-adds per cycle.
 
 Layout adds buffers to both levels, which sign-off counts as placed cells.
-Taps and end caps are not counted. In the final layouts of the current
-build of the frozen RTL, the partition holds 514 feedthrough buffers, 294
-clock buffers and 790 hold buffers, and the top holds 2,239 slew buffers,
-1,872 hold buffers and 514 tie cells on
-the west pair's unused feedthrough inputs.
+Taps and end caps are not counted. In the final layouts of release 1.2
+(``partition_signoff_4``, ``engine_signoff_4``), the partition holds 514
+feedthrough buffers, 294 clock buffers and 790 hold buffers, and the top
+holds 2,519 slew buffers, 1,347 hold buffers, 182 clock buffers and 514 tie
+cells on the west pair's unused feedthrough inputs.
 
 Floorplan
 ---------
@@ -180,9 +180,10 @@ partition, three tables and four partitions at the top), so the floorplan
 scripts place each of them from the data flow and fix it before any cell is
 placed.
 
-Figures said to come from the current build are read from the layout of the
-frozen RTL that passed sign-off as ``partition_signoff_3`` and
-``engine_signoff_3``. The routed partition is pictured in
+Figures said to come from the current build are read from the layouts of
+release 1.2 that passed sign-off as ``partition_signoff_4`` and
+``engine_signoff_4``. The partition's final DEF is that of release 1.0. The
+routed partition is pictured in
 ``doc/partition_final.png`` (``make partition-picture``): the two macro
 columns, the cells, the feedthrough buffers at both edges and the signal
 pins, M4 in yellow and M6 in blue.
@@ -197,7 +198,7 @@ Partition outline
 The outline holds the area that the floorplan stage reports once scan
 flops, taps and feedthrough buffers are counted, at the specification's
 starting utilization of 56%. The figures are those of the floorplan stage of
-the current build of the frozen RTL, equal to the 94 um column of
+the current build, equal to the 94 um column of
 ``partition_place_1``.
 
 ========================================= ==========
@@ -214,7 +215,7 @@ total                                     4,915.8
 At 56% the core needs 4,915.8 / 0.56 = 8,778 um², a square of 93.7 um. The
 core is set at 348 rows by 1,741 sites (94.014 by 93.960 um), which gives
 55.6%. A margin of 1.08 um on every side makes the die 96.174 by 96.120 um,
-an aspect of 1.001 and an area of 9,244.24 um² (``partition_signoff_2``),
+an aspect of 1.001 and an area of 9,244.24 um² (``partition_signoff_4``),
 within the locked goal of 9,250 um². The height also holds the delay-line
 pair stacked with its halos, 87.9 um of the 93.96 um core.
 
@@ -238,8 +239,7 @@ Partition macros and feedthrough
 In R0 the inner edge, which faces the spine, is the west edge. The macros
 stand in two columns in the outer (east) half, each column centred on the
 middle row. All four are in R0, so that their pins (left edge, M4) face the
-datapath. Positions are those of the final layout of the current build of
-the frozen RTL.
+datapath. Positions are those of the final layout of the current build.
 
 ===================================================== ================= =================
 Macro                                                 x (um)            y (um)
@@ -467,9 +467,9 @@ south  M5, M7     ``scan_in[3:0]``, ``scan_out[3:0]`` (the west pair's      x 96
                   chains)
 south  M5, M7     ``scan_in[7:4]``, ``scan_out[7:4]`` (the east pair's      x 149.26 to 149.46, under the east band
                   chains)
-south  M5         ``rst_n``                                                 x 139.73, the foot of the east
+south  M7         ``rst_n``                                                 x 139.73, the foot of the east
                                                                             band
-south  M7         ``scan_out[9]``                                           the foot of the east strip
+south  M5         ``scan_out[9]``                                           the foot of the east strip
 east   M6         ``probe_data``, ``probe_valid``                           y 7.82 to 189.65, each level with the
                                                                             ``probe_out`` pin that carries it, or
                                                                             moved off an M6 strap
@@ -490,6 +490,61 @@ Top signals use M2 to M7, with pin access on M1. Over the partitions only
 M7 is free, because the partition abstract blocks M1 to M6 across its
 outline, and M7 runs north to south. M8 and M9 carry power only.
 
+Release 1.2 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the function of release 1.1 and the partition of release
+1.0, and lays the top out again in a smaller outline. The table compares
+the two tops. The top of release 1.1 is the layout of ``engine_signoff_3``
+with the eight cells of the ``LATENCY`` ECO, signed off as
+``engine_latency_signoff_1``, whose frozen check kept the outline,
+placement and pins. Setup is in the functional mode at SS, hold at FF and
+power at TT on the testbench's workload.
+
+=============================== ====================== ============================ ====================== =======================
+Figure                          Release 1.1            Run                          Release 1.2            Run
+=============================== ====================== ============================ ====================== =======================
+die (um)                        272.484 x 200.340      ``engine_latency_signoff_1`` 250.236 x 197.640      ``engine_signoff_4``
+die area (um²)                  54,589.4               ``engine_latency_signoff_1`` 49,456.6               ``engine_signoff_4``
+spine width (um)                76.086                 ``engine_signoff_3``         53.800                 ``engine_signoff_4``
+west band, table block, east    14.040, 40.014, 22.032 ``engine_signoff_3``         8.100, 35.440, 10.260  ``engine_signoff_4``
+band (um)
+channel between the pairs (um)  7.944                  ``engine_signoff_3``         5.256                  ``engine_signoff_4``
+top placed cells                13,687                 ``engine_latency_signoff_1`` 13,554                 ``engine_signoff_4``
+top cell area (um²)             1,914.0                ``engine_latency_signoff_1`` 1,904.9                ``engine_signoff_4``
+top wire length (um)            147,543                ``engine_latency_signoff_1`` 149,274                ``engine_signoff_4``
+top setup, SS (ps)              +61.1                  ``engine_latency_signoff_1`` +84.2                  ``engine_signoff_4``
+top hold, FF (ps)               +9.6                   ``engine_latency_signoff_1`` +9.8                   ``engine_signoff_4``
+flat setup, SS (ps)             +17.6                  ``flat_timing_2``            +17.6                  ``flat_timing_4``
+flat hold, FF (ps)              +5.3                   ``flat_timing_2``            +7.9                   ``flat_timing_4``
+power at TT, top with its       125.5                  ``engine_latency_signoff_1`` 125.4                  ``engine_signoff_4``
+partitions (mW)
+IR drop of the top, VDD / VSS   1.676% / 1.259%        ``engine_latency_signoff_1`` 1.701% / 1.321%        ``engine_signoff_4``
+IR drop of both levels, VDD /   2.231% / 1.811%        ``release_3``                2.255% / 1.873%        ``flat_timing_4``
+VSS
+=============================== ====================== ============================ ====================== =======================
+
+The flat figures of release 1.1 were measured on the 1.0 top in
+``flat_timing_2`` and came out the same on the 1.1 top in ``release_3``.
+
+The die lost 22.248 um of width and 2.700 um of height, 5,133 um² (9.4%)
+in all, and the spine took 22.286 um of that width. The lane registers now
+stand beside the read pins of their tables and the broadcast registers in
+the band that faces the partition each serves, with the broadcast
+sequencer in the mouth, because the gap between the table columns, where
+release 1.1 had left the broadcast, shrank to the tables' keep-outs and
+holds no rows. Table 0 was flipped north to south so that its address pins
+face the stream logic at the mouth.
+
+The smaller top holds 133 fewer cells (525 fewer hold buffers and 280 more
+slew buffers than the layout of ``engine_signoff_3``), and its wire is 1.2%
+longer. Its worst setup, now on ``rst_n`` to ``probe_valid``, gained
+23.1 ps. The worst flat hold is no longer at a partition's scan input but
+on a path inside a copy, where it equals the partition alone. The drop of
+the top rose by 0.025 points on VDD and 0.062 on VSS. Each rail still has
+20 bumps over the die, but each VSS pad now meets three M9 straps in place
+of four (180 feed points in place of 240).
+
 Power
 -----
 
@@ -501,8 +556,8 @@ to the partitions' M6 pins, while each partition's grid carries only its own
 current over less than 100 um from those pins to its rails. For the analysis
 each 256-word macro draws 2 mW and each 128-word macro 1 mW, and each
 partition counts with the power of its own workload run (27.1 mW,
-``partition_signoff_2``). The whole top draws 125.5 mW at TT
-(``engine_signoff_2``). SLVT cells are at most 32% of each level's cells.
+``partition_signoff_4``). The whole top draws 125.4 mW at TT
+(``engine_signoff_4``). SLVT cells are at most 32% of each level's cells.
 
 Partition grid
 ~~~~~~~~~~~~~~
@@ -587,7 +642,7 @@ BUFx8 and BUFx12, and BUFx12f at the top), a skew limit of 25 ps and clock
 wires estimated on M5. Clock routes use M4 to M6 in the partition and M4 to
 M7 at the top. Clock gates are the kit's ICG behind the ``clock_gate``
 wrapper, one level above the registers they drive: 28 in each partition and
-21 at the top, in the final layouts of the current build of the frozen RTL.
+21 at the top, in the final layouts of the current build.
 Skew reports that count the gates' clock pins therefore overstate the skew
 between registers.
 
@@ -614,20 +669,19 @@ edges and derates)
 SRAM clock latency, slow                   222 to 262 ps (delay line),   ``partition_cts_1``
                                            274 to 312 ps (weight store)
 register clock latency, slow               256 to 320 ps                 ``partition_cts_1``
-port skew at sign-off, SS                  10.3 ps                       ``partition_signoff_2``
-largest clock slew at sign-off             24.9 ps                       ``partition_signoff_2``
+port skew at sign-off, SS                  10.3 ps                       ``partition_signoff_4``
+largest clock slew at sign-off             24.9 ps                       ``partition_signoff_4``
 ========================================== ============================= ====================
 
 The weight store is clocked with its registers and the delay line up to
 45 ps early, which favours hold at its inputs.
 
 The insertion delay of the partition, which the top's tree must balance,
-is given below as the timing views of the current build of the frozen RTL
-state it, from the earliest to the latest sink (``min_clock_tree_path`` and
+is given below as the partition's timing views of the current build state
+it, from the earliest to the latest sink (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rising edge, 20 ps of slew at ``clk``). The mean
-over the registers is 187.1 ps at TT in the partition's sign-off run of the
-same build. The means at SS and FF are in the measured table at the end of
-this section.
+over the registers is 187.1 ps at TT in ``partition_signoff_4``. The means
+at SS and FF are in the measured table at the end of this section.
 
 =========== ==============================
 Corner      Range in the views
@@ -641,7 +695,7 @@ Top trees
 ~~~~~~~~~
 
 The root of ``clk`` is its port on the south edge, under the table block's
-west column (M7, x 116.4 um), driving a BUFx12f. The placement bands are
+west column (M7, x 106.3 um), driving a BUFx12f. The placement bands are
 removed before the tree is built, because the builder keeps its buffers out
 of every band, and the leaves of the east strip's 512 flops then stood in
 the east channel (``engine_cts_1``).
@@ -649,10 +703,10 @@ the east channel (``engine_cts_1``).
 The four partitions' clock pins are sinks of the same tree as the spine's
 flops. Their insertion delay comes from the partition's timing views, so the
 builder reaches each pin earlier by that amount and the flops inside the
-partitions are balanced against the spine's. In ``engine_cts_1`` the
-partitions' pins were reached at 221 to 231 ps, the views added 271 to
-344 ps inside, and the spine's flops and the tables were clocked at 520 to
-545 ps, all at the slow corner on estimated wires.
+partitions are balanced against the spine's. In ``flat_timing_4``, at the
+slow corner, the tree reaches the four partitions' pins 156 to 162 ps after
+the port, each copy adds a mean of 270.9 ps inside, and the spine's
+registers are clocked at a mean of 445.0 ps.
 
 The three tables are taken off the clock net before the tree and hung on the
 spine's flop branch after it. Each gets a BUFx12f beside its clock pin, fed
@@ -660,62 +714,68 @@ from the input net of the nearest leaf buffer that drives flops and is
 reached from the port through buffers alone. Only leaves at the most common
 depth are taken, because a shallow leaf beside a table had clocked it
 170 ps ahead of the flops around it (``engine_cts_1``). In the current build
-that depth is 10, which 43 such leaves share.
+that depth is 10, which 23 such leaves share.
 
 ``reg_clk`` has its own tree, rooted at its port on the north edge beside
-the register block (M5, x 135.8 um). Its 78 sinks are the flops of the
+the register block (M5, x 127.2 um). Its 78 sinks are the flops of the
 ``reg_clk`` domain.
 
-The trees of the clock-tree stage of the current build of the frozen RTL:
+The trees below are those of the clock-tree stage of the current build, the
+ninth trial of ``engine_floorplan_1``, which ``engine_signoff_4`` signed
+off.
 
 =================================== ============================== ==================
 Figure                              ``clk``                        ``reg_clk``
 =================================== ============================== ==================
 sinks                               2,755 (spine flops and the     78
                                     four partition pins)
-buffers                             211, of them 150 leaves        7, of them 6 leaves
-levels                              3 to 11                        2
-latency by the builder, slow        192.4 to 484.7 ps              81.9 to 82.7 ps
-largest slew at a register          37.5 ps                        22.9 ps
-wire                                5,292 um                       161 um
+buffers                             177, of them 136 leaves        5, of them 4 leaves
+levels                              3 to 12                        2
+latency by the builder, slow        177.3 to 470.0 ps              79.5 to 80.3 ps
+largest slew at a register          45.0 ps                        25.8 ps
+wire                                5,557 um                       112 um
 =================================== ============================== ==================
 
 The low end of the ``clk`` latency is the partition pins. Sign-off of the
-routed top (``engine_signoff_2``) reads 10.8 ps of port skew and 24.9 ps
-of clock slew. At TT the top's sign-off run of the current build gives a
-mean arrival of 314.0 ps on ``clk`` and 54.6 ps on ``reg_clk``. The port budgets of both levels count from the mean arrival,
-so the common insertion cancels.
+routed top (``engine_signoff_4``) reads 13.9 ps of port skew at SS and
+31.2 ps of clock slew at TT. At TT the same run gives a mean arrival of 315.8 ps
+on ``clk`` and 53.4 ps on ``reg_clk``. The port budgets of both levels count
+from the mean arrival, so the common insertion cancels.
 
 Insertion and skew over both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from the clock-tree measurement of ``flat_timing_3``: the final netlists of both levels linked flat with the
-parasitics of their sign-off runs, the partition's under each of its four
-copies, and the partition alone for comparison. Each figure is the rising
-edge at a sink's clock pin, counted from the clock port and taken midway
-between the early and late derates. Skew is the maximum less the minimum.
+The figures below come from the clock-tree measurement of
+``flat_timing_4``: the final netlists of both levels linked flat with the
+parasitics of ``engine_signoff_4`` and ``partition_signoff_4``, the
+partition's under each of its four copies, and the partition alone for
+comparison. Each figure is the rising edge at a sink's clock pin, counted
+from the clock port and taken midway between the early and late derates.
+Skew is the maximum less the minimum.
 
 =============================== ====== ===================================== =====================================
 Sinks                           Count  SS: min, mean, max, skew (ps)         FF: min, mean, max, skew (ps)
 =============================== ====== ===================================== =====================================
-every ``clk`` sink              13,246 388.3, 431.6, 458.9, 70.6             212.2, 235.2, 249.2, 37.0
-spine registers                 2,751  434.1, 445.3, 451.1, 17.0             232.8, 239.4, 244.5, 11.7
-``u_partition0`` registers      2,619  419.8, 425.7, 438.8, 19.1             227.8, 233.1, 237.5, 9.6
-``u_partition1`` registers      2,619  423.7, 429.6, 442.8, 19.1             231.2, 236.4, 240.8, 9.6
-``u_partition2`` registers      2,619  419.0, 424.9, 438.1, 19.1             227.2, 232.4, 236.9, 9.6
-``u_partition3`` registers      2,619  426.2, 432.1, 445.3, 19.1             229.2, 234.4, 238.8, 9.6
-partition SRAMs                 16     388.3, 407.6, 432.1, 43.8             212.2, 227.1, 246.2, 34.0
-cluster tables                  3      452.0, 456.6, 458.9, 7.0              242.6, 247.0, 249.2, 6.6
-``reg_clk`` registers           78     77.4, 78.0, 78.6, 1.2                 40.9, 41.5, 42.1, 1.2
+every ``clk`` sink              13,246 390.8, 433.5, 457.0, 66.2             210.7, 235.8, 250.9, 40.2
+spine registers                 2,751  431.2, 445.0, 457.0, 25.9             233.7, 242.5, 250.9, 17.2
+``u_partition0`` registers      2,619  423.2, 429.0, 442.2, 19.1             226.8, 232.0, 236.4, 9.6
+``u_partition1`` registers      2,619  427.0, 432.8, 446.0, 19.1             232.3, 237.5, 241.9, 9.6
+``u_partition2`` registers      2,619  421.5, 427.4, 440.6, 19.1             225.8, 231.0, 235.4, 9.6
+``u_partition3`` registers      2,619  426.7, 432.6, 445.8, 19.1             230.4, 235.6, 240.0, 9.6
+partition SRAMs                 16     390.8, 410.0, 432.9, 42.1             210.7, 227.0, 247.3, 36.6
+cluster tables                  3      447.8, 450.2, 451.6, 3.8              245.4, 246.2, 246.8, 1.4
+``reg_clk`` registers           78     75.8, 76.2, 76.9, 1.1                 40.0, 40.7, 41.4, 1.4
 partition alone, registers      2,619  265.0, 270.9, 284.1, 19.1             134.6, 139.8, 144.2, 9.6
 partition alone, SRAMs          4      234.3, 250.4, 271.0, 36.6             119.5, 132.8, 149.6, 30.1
 =============================== ====== ===================================== =====================================
 
 Inside each copy the skew between registers is that of the block alone, so
 the top's tree adds no skew within a partition. The copies' registers are
-clocked a little before the spine's (means of 424.9 to 432.1 ps against
-445.3 ps at SS), and the tables last. The spread over every ``clk`` sink is
-widened mainly by the partitions' SRAMs, which are clocked early on purpose.
+clocked a little before the spine's (means of 427.4 to 432.8 ps against
+445.0 ps at SS), and the tables 5.2 ps after the spine's mean. The spread
+over every ``clk`` sink is widened mainly by the partitions' SRAMs, which
+are clocked early on purpose. The spine's registers spread over 25.9 ps at
+SS, against 17.0 ps in release 1.1 (``flat_timing_3``).
 
 Hold margin at the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,14 +786,18 @@ of hold uncertainty). The block keeps that margin for its use in the flat
 design. Its constraints time every input port against the mean clock
 arrival with a fixed minimum input delay of 15 ps, but in the flat design the top's tree
 reaches each copy's ``clk`` pin at its own time, and the ports see the real
-wires of the top. Flat timing therefore reads hold at the block's port
+wires of the top. Flat timing can therefore read hold at the block's port
 registers worse than the block alone does.
 
-In ``flat_timing_2`` the worst flat hold is +5.3 ps at FF, on the scan path
-from ``scan_in[2]`` into the first flop of chain 0 of ``u_partition1``,
-against +7.9 ps for the partition alone (``partition_signoff_2``). Paths
-wholly inside the copies keep +7.9 ps in the flat run. The top pads its own
-hold by 10 ps, because its first extraction read -3.5 ps on ``coef_tdata``
+In ``flat_timing_4`` the worst flat hold is +7.9 ps at FF, on a scan path
+inside ``u_partition1`` from ``u_delay_line.memory_enable[1]`` to
+``u_delay_line.capture_holding``, equal to the partition alone
+(``partition_signoff_4``). The worst hold at a partition's port is
++10.1 ps, on the scan path from ``scan_in[6]`` into chain 0 of
+``u_partition3``, and the top's own endpoints keep +9.8 ps. In release 1.1
+the scan path from ``scan_in[2]`` into ``u_partition1`` had been the worst
+flat hold, at +5.3 ps (``flat_timing_2``). The top pads its own hold by
+10 ps, because its first extraction read -3.5 ps on ``coef_tdata``
 into ``u_coef_stream.beat_data`` at FF, where the repair on global routes
 had left +0.4 ps (``engine_cts_1``).
 
