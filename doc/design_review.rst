@@ -209,10 +209,13 @@ hold.
        timer with extracted wires.
      - Sign-off's setup check of ``engine_signoff_4`` (+84.2 ps worst).
    * - R3
-     - No VDD M7 strap lies over the 4.05 um east strip, which is fed through
-       the channel and two 0.12 um M5 straps up to 91 um long.
-     - low
-     - The feed is stated in the plan's Top grid section. The strip's worst
+     - From the M7 pitch of 10.8 um, no VDD M7 strap would lie over the
+       4.05 um east strip, which would then be fed through the channel and
+       two 0.12 um M5 straps up to 91 um long.
+     - not a fault
+     - The grid stage closes the M7 pattern at the core's edge with one VDD
+       and one VSS strap over the strip (x 247.952 and 248.592 um in the
+       routed DEF). The plan's Top grid section says so. The strip's worst
        cell drops 1.79 mV (0.26%) on VDD.
      - Sign-off's ir check of ``engine_signoff_4``, read per cell.
    * - R4

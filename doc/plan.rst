@@ -610,10 +610,11 @@ a 16 um pad on each bump joins the M9 straps of its rail that run under it.
 Each such strap is fed at three points within the pad. The routed layout
 of release 1.2 gives 180 feed points on each rail.
 
-M7's pitch of 10.8 um puts no VDD strap over the 4.05 um east strip. The
-strip's cells take VDD from the M6 straps of the east channel through the
-strip's M5 straps, and its worst cell drops 1.79 mV (0.26%) on VDD and
-1.37 mV on VSS (``engine_signoff_4``), well inside the top's share.
+The M7 pattern of 10.8 um would leave the 4.05 um east strip without a
+strap, but the grid stage closes it at the core's east edge with one VDD and
+one VSS strap over the strip (x 247.952 and 248.592 um in the routed top).
+The strip's worst cell drops 1.79 mV (0.26%) on VDD and 1.37 mV on VSS
+(``engine_signoff_4``), well inside the top's share.
 
 Measured drop
 ~~~~~~~~~~~~~

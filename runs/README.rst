@@ -41,11 +41,26 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `eco_1`_                    ECO          +58.3    0        +10.5     n/a      0     +0.8 [2]_
 `engine_latency_signoff_1`_ sign-off     +61.1    0        +9.6      0        0     +0.8 [2]_
 `release_3`_                release      +17.6    0        +5.3      0        0     n/a
+`engine_floorplan_1`_ 2     placement    -82.4    -82.4    +27.9     n/a      n/a   42,909
+`engine_floorplan_1`_ 3     placement    -150.6   -3,130.3 +37.4     n/a      n/a   42,929
+`engine_floorplan_1`_ 4     placement    -89.8    -105.0   +31.6     n/a      n/a   42,929
+`engine_floorplan_1`_ 5     global route +49.0    0        +9.1      19       n/a   43,238
+`engine_floorplan_1`_ 9     global route +40.3    0        +10.0     2        n/a   43,226
+`engine_floorplan_1`_ 9     detail route +62.9    0        +10.0     2        0     43,226
+`partition_signoff_4`_      sign-off     +17.6    0        +7.9      0        0     5,024
+`engine_signoff_4`_         sign-off     +84.2    0        +9.8      2        0     43,226
+`flat_timing_4`_            flat timing  +17.6    0        +7.9      n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
    placement. Its log line is among the log excerpts in the tools folder.
 .. [2] The area that the ECO's eight cells add to the routed 1.0 top.
+
+The rows of ``engine_floorplan_1`` are trials of the release 1.2 top,
+numbered as in their record. Trial 1 stopped at pin placement, and trials
+6 to 8 are given in the record alone. The last global route of the layout
+that was signed off left two overflowing edges, which the detailed router
+closed with no violation.
 
 Two runs of the ECO failed. The first stopped before placing a cell,
 because the script sorted the fill wrongly and found no room. The second
@@ -75,6 +90,10 @@ renamed, is the layout that was signed off.
 .. _eco_1: eco_1.rst
 .. _engine_latency_signoff_1: engine_latency_signoff_1.rst
 .. _release_3: release_3.rst
+.. _engine_floorplan_1: engine_floorplan_1.rst
+.. _partition_signoff_4: signoff_4.rst
+.. _engine_signoff_4: signoff_4.rst
+.. _flat_timing_4: flat_timing_4.rst
 
 The release runs of ``make signoff`` from a clean clone are recorded in
 `release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
