@@ -23,11 +23,10 @@ Trials
 ------
 
 The first trial used the 1.1 floorplan script with the new widths (west band
-7.02 um, a column gap of 2.7 um). Pin placement stopped::
-
-    Constraint has 92 pins, but only 81 available slots.
-
-The west-edge pins now stand one track apart on M4 and M6.
+7.02 um, a column gap of 2.7 um). Pin placement stopped, because the window
+in the channel held 81 places for the 92 west-edge pins at two tracks apart.
+The west-edge pins now stand one track apart on M4 and M6. The router's lines
+for the trials are among the log excerpts in the tools folder.
 
 The second trial placed with the 1.1 bands and missed setup by 82.4 ps. The
 coefficient broadcast belonged to no band, and in 1.1 it had stood in the
