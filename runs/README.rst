@@ -50,6 +50,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `partition_signoff_4`_      sign-off     +17.6    0        +7.9      0        0     5,024
 `engine_signoff_4`_         sign-off     +84.2    0        +9.8      2        0     43,226
 `flat_timing_4`_            flat timing  +17.6    0        +7.9      n/a      n/a   n/a
+`release_4`_                release      +17.6    0        +7.9      2        0     n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -94,8 +95,10 @@ renamed, is the layout that was signed off.
 .. _partition_signoff_4: signoff_4.rst
 .. _engine_signoff_4: signoff_4.rst
 .. _flat_timing_4: flat_timing_4.rst
+.. _release_4: release_4.rst
 
 The release runs of ``make signoff`` from a clean clone are recorded in
 `release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
-1.0) and `release_3.rst <release_3.rst>`_ (release 1.1, all three
-configurations), and the RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
+1.0), `release_3.rst <release_3.rst>`_ (release 1.1, all three
+configurations) and `release_4.rst <release_4.rst>`_ (release 1.2), and the
+RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
