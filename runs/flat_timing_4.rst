@@ -6,25 +6,25 @@ partition of release 1.0, with the netlists and parasitics of
 ``engine_signoff_4`` and ``partition_signoff_4``, at commit 0ad77ad. Every
 check passed.
 
-========================================= ====================================================
-Check                                     Result
-========================================= ====================================================
-flat timing (``make flat-timing``)        MET in ``func`` and ``shift`` at SS and FF
-netlist latency (``make latency-netlist``) 28 cycles for all 104 words, no unknown bit,
-                                          ``LATENCY`` read 28
-IR sum (``make ir-sum``)                  2.255% on VDD, 1.873% on VSS, limit 3.0%
-bump feed points (``make bump-sources``)  180 points a rail, equal to the configuration's
-SLVT share (``make slvt-final``)          14.09% of the partition, 5.11% of the top
-scan shift (``make scan-partition``,      11 chains, 0 data errors (1,310 and 1,309 flops a
-``scan-engine``)                          partition chain, 1,375, 1,374 and 76 at the top)
-unknowns after reset (``make xcheck``)    no control output unknown
-four-state bench (``make bench-sim``)     12 runs pass
-floorplan (``make floorplan-partition``,  31 and 38 rules pass
+=========================================== ====================================================
+Check                                       Result
+=========================================== ====================================================
+flat timing (``make flat-timing``)          MET in ``func`` and ``shift`` at SS and FF
+netlist latency (``make latency-netlist``)  28 cycles for all 104 words, no unknown bit,
+                                            ``LATENCY`` read 28
+IR sum (``make ir-sum``)                    2.255% on VDD, 1.873% on VSS, limit 3.0%
+bump feed points (``make bump-sources``)    180 points a rail, equal to the configuration's
+SLVT share (``make slvt-final``)            14.09% of the partition, 5.11% of the top
+scan shift (``make scan-partition``,        11 chains, 0 data errors (1,310 and 1,309 flops a
+``scan-engine``)                            partition chain, 1,375, 1,374 and 76 at the top)
+unknowns after reset (``make xcheck``)      no control output unknown
+four-state bench (``make bench-sim``)       12 runs pass
+floorplan (``make floorplan-partition``,    31 and 38 rules pass
 ``floorplan-engine``)
-equivalence of the routed top             equivalent to the RTL, partitions as boxes
+equivalence of the routed top               equivalent to the RTL, partitions as boxes
 (``make equiv-engine-final``)
-clock insertion, port-group slack         below
-========================================= ====================================================
+clock insertion, port-group slack           below
+=========================================== ====================================================
 
 Flat timing
 -----------

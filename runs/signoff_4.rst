@@ -43,11 +43,14 @@ Figure                           ``engine_latency_signoff_1``   ``engine_signoff
 ================================ ============================== ==================== =======================
 die (um)                         272.484 x 200.340              250.236 x 197.640    96.174 x 96.120
 die area (um²)                   54,589 (≤ 55,000)              49,457 (≤ 50,000)    9,244.2 (≤ 9,250)
+spine width (um)                 76.086                         53.800               n/a
 placed cells                     13,687                         13,554               20,328
 cell area (um²)                  1,914.0                        1,904.9              2,994.7
 wire length (um)                 147,543                        149,274              134,340
 setup, func, SS (ps)             +61.1                          +84.2                +17.6
 hold, FF (ps)                    +9.6                           +9.8                 +7.9
+flat setup / hold, both levels   +17.6 / +5.3                   +17.6 / +7.9         n/a
+                                 (``flat_timing_2``)            (``flat_timing_4``)
 setup, shift, SS (ps)            +235.3                         +137.4               +5,717
 port skew, SS (ps)               10.8                           13.9                 10.3
 clock slew (ps)                  24.9                           31.2                 24.9
