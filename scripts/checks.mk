@@ -30,21 +30,31 @@ slvt-negative:
 	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_over_limit.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/over_limit.log,SLVT 2 of 5 = 40.00%)
 	$(call expect-fail,scripts/slvt_share.py tests/cases/slvt_short_components.def --max-percent $(SLVT_MAX_PERCENT),$(BUILD)/slvt/short_components.log,declares 9)
 
-# partition layout as released
-# The partition's RTL and flow are those of releases 1.0 and 1.1, so its final DEF must come out
-# byte for byte as it did there. The layout repeats exactly only at the eight threads that built it.
-PARTITION_DEF_SUM := scripts/partition_final_def.sha256
+# partition abstract as released
+# The partition's layout may change, but its outline, pins and obstructions
+# must stay those of release 1.2, which the top's floorplan is built around.
+ABSTRACT_LISTING := scripts/partition_abstract.txt
+ABSTRACT_CHECK := $(BUILD)/abstract-check
 
-.PHONY: partition-unchanged partition-unchanged-negative
-partition-unchanged: $(P)/final/final.def
-	sha256sum --check --strict $(PARTITION_DEF_SUM)
+.PHONY: abstract-unchanged abstract-unchanged-negative abstract-listing-negative
+abstract-unchanged: $(P)/abstract/$(PARTITION).lef
+	scripts/abstract_listing.py $< --compare $(ABSTRACT_LISTING)
 
-# The placed DEF stands in for the final one.
-partition-unchanged-negative: $(P)/place/place.odb
-	mkdir -p $(BUILD)/unchanged
-	sed 's| $(P)/final/final.def$$| $(P)/place/place.def|' $(PARTITION_DEF_SUM) > $(BUILD)/unchanged/placed.sha256
-	! cmp -s $(PARTITION_DEF_SUM) $(BUILD)/unchanged/placed.sha256
-	$(call expect-fail,sha256sum --check --strict $(BUILD)/unchanged/placed.sha256,$(BUILD)/unchanged/placed.log,place.def: FAILED)
+# cfg_addr[0] moves one M4 track north
+abstract-unchanged-negative: $(P)/abstract/$(PARTITION).lef
+	mkdir -p $(ABSTRACT_CHECK)
+	sed '/^  PIN cfg_addr\[0\]$$/,/^  END cfg_addr\[0\]$$/s/RECT  0 61.488 0.084 61.512 ;/RECT  0 61.536 0.084 61.56 ;/' \
+	    $< > $(ABSTRACT_CHECK)/pin_moved.lef
+	! cmp -s $< $(ABSTRACT_CHECK)/pin_moved.lef
+	$(call expect-fail,scripts/abstract_listing.py $(ABSTRACT_CHECK)/pin_moved.lef --compare $(ABSTRACT_LISTING),$(ABSTRACT_CHECK)/pin_moved.log,differs from $(ABSTRACT_LISTING) in 2 lines)
+	grep -q '+ pin cfg_addr\[0\] M4 0 61.536 0.084 61.56' $(ABSTRACT_CHECK)/pin_moved.log
+
+# Needs no build, so CI runs it: a listing with one obstruction cut short, and
+# an abstract with a pin statement that the script does not read.
+abstract-listing-negative:
+	mkdir -p $(ABSTRACT_CHECK)
+	$(call expect-fail,scripts/abstract_listing.py --listing tests/cases/abstract_obs_short.txt --compare $(ABSTRACT_LISTING),$(ABSTRACT_CHECK)/obs_short.log,differs from $(ABSTRACT_LISTING) in 2 lines)
+	$(call expect-fail,scripts/abstract_listing.py tests/cases/abstract_unparsed.lef,$(ABSTRACT_CHECK)/unparsed.log,abstract_unparsed.lef:15: unparsed line in PIN clk)
 
 # scan shift
 scan-partition: $(P)/place/place.odb

@@ -56,7 +56,7 @@ step scan-shift-negative make scan-partition-negative
 step unknowns make xcheck
 step unknowns-negative make xcheck-negative
 step bump-sources-negative make bump-sources-negative
-step partition-unchanged-negative make partition-unchanged-negative
+step abstract-listing-negative make abstract-listing-negative
 
 # early sign-off of both levels
 step early-partition signoff_step early-partition signoff/cluster_partition.toml --early build/cluster_partition/place/place.def

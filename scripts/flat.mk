@@ -144,7 +144,7 @@ bump-sources-negative:
 .PHONY: signoff
 signoff:
 	$(MAKE) partition
-	$(MAKE) partition-unchanged
+	$(MAKE) abstract-unchanged abstract-unchanged-negative
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck bench-sim \
