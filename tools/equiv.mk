@@ -15,13 +15,18 @@ engine_equiv = --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)
     --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
 
 .PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative equiv-engine-final \
-    equiv-engine-final-negative
+    equiv-engine-final-negative equiv-partition-final equiv-partition-final-negative
 
 equiv-partition: $(P)/place/place.odb
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)
 
 equiv-engine: $(E)/place/place.odb
 	$(EQUIV_RUN) $(engine_equiv) --netlist $(ENGINE_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)
+
+# the routed partition's netlist, as the hand-off ships it
+PARTITION_FINAL_NETLIST := $(P)/final/final.v
+equiv-partition-final: $(P)/final/final.def
+	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_FINAL_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)_final
 
 # the routed top's netlist, as the hand-off ships it
 ENGINE_FINAL_NETLIST := $(E)/final/final.v
@@ -51,3 +56,10 @@ equiv-engine-final-negative: $(E)/final/final.def $(EQUIV_BROKEN)
 	! cmp -s $(ENGINE_FINAL_NETLIST) $(EQUIV_DIR)/$(ENGINE)_final_broken.v
 	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_final_broken --expect-different
+
+equiv-partition-final-negative: $(P)/final/final.def $(EQUIV_BROKEN)
+	mkdir -p $(EQUIV_DIR)
+	sed -f $(EQUIV_BROKEN) $(PARTITION_FINAL_NETLIST) > $(EQUIV_DIR)/$(PARTITION)_final_broken.v
+	! cmp -s $(PARTITION_FINAL_NETLIST) $(EQUIV_DIR)/$(PARTITION)_final_broken.v
+	$(EQUIV_RUN) $(partition_equiv) --netlist $(EQUIV_DIR)/$(PARTITION)_final_broken.v \
+	    --out $(EQUIV_DIR)/$(PARTITION)_final_broken --expect-different
