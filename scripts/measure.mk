@@ -138,3 +138,17 @@ bus-layers-negative: scripts/bus_layers.py
 	sed 's/u_partition4/u_partition0/' tests/cases/bus_layers_unmatched.toml > $(MEASURE)-negative/bus_layers_open.toml
 	! cmp -s tests/cases/bus_layers_unmatched.toml $(MEASURE)-negative/bus_layers_open.toml
 	$(call expect-fail,$(BUS_LAYERS) $(MEASURE)-negative/bus_layers_open.toml,$(MEASURE)-negative/bus_layers_open.log,bus west_feedthrough: its 257 nets have no routed wire)
+
+# power by class
+# Each level's sign-off run summed by class; the top counts its partitions with their own run.
+.PHONY: power-classes power-classes-negative
+power-classes:
+	mkdir -p $(MEASURE)
+	scripts/power_classes.py $(SIGNOFF_PARTITION) > $(MEASURE)/power_classes_partition.rst
+	scripts/power_classes.py $(SIGNOFF_ENGINE) --partition-run $(SIGNOFF_PARTITION) > $(MEASURE)/power_classes_engine.rst
+	cat $(MEASURE)/power_classes_partition.rst $(MEASURE)/power_classes_engine.rst
+
+# The case's classes sum to 6.8 mW, and its run claims 9.5.
+power-classes-negative:
+	mkdir -p $(MEASURE)
+	$(call expect-fail,scripts/power_classes.py tests/cases/power_mismatch,$(MEASURE)/power_mismatch.log,the run reports 9.500 mW)
