@@ -244,3 +244,81 @@ hold.
      - Measured again on the 1.2 top (``make bus-layers``, ``make
        flat-timing``, ``make latency-netlist``).
      - ``flat_timing_4``.
+
+Release 1.3 clock-gating review
+-------------------------------
+
+The macro clock gates of release 1.3 were reviewed from the specification
+and the changed plan (Memories, Clocks and modes, Scan and clock gating,
+Clock trees, Power) by a reviewer who had no part in the change. The review
+came before the change was committed. It read the RTL edits in the working
+tree and the first trial layout of both levels, which had been built from
+them, and ran the bench in both simulators with edge counters on the macro
+clocks, short mutant probes and a timing session on the trial partition.
+It found no fault in the function. The enables (every one a register or a
+decode of registers, worst setup +202.6 ps at SS, hold at least +245 ps),
+the skew against the macros' paths at SS and FF, each reset alone and the
+first access after it, and a ``WEIGHT`` write that meets the read of its
+word were worked through and found to hold, the last also with the
+collision hold removed (``weight_write`` then fails) and with a read gate
+held open (power only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off's power covered the whole workload, of which the first
+       14.6 us (64%) are register writes, priming and ring fill with the
+       gated macros idle. The trial read 10.7 mW a partition and 51.4 mW for
+       the engine, where the sustained output draws about 14 to 15 and 64
+       to 72 mW.
+     - high
+     - Power is taken from the first probe word (14,651.8 ns) to the last
+       (22,675.7 ns) in both sign-off configurations, which is stricter.
+       The window was read from the workload run with a probe on
+       ``probe_valid``.
+     - The power check of ``partition_signoff_5`` and ``engine_signoff_5``
+       against the goals.
+   * - G2
+     - The plan's power estimate counted nine clock pins in a partition,
+       where there are six, and an eighth of a pin for each table, where the
+       workload's interval of two gives 265 table edges in 24,339 cycles.
+     - low
+     - The plan's Power section takes the rates from the workload.
+     - None needed. The measured table class (0.10 mW) matched the count.
+   * - G3
+     - With an ICGx4 alone driving each macro clock, the pins saw 83 to
+       108 ps of slew at SS in the partition (24.9 ps in release 1.2). The
+       macros' views ignore clock slew, and sign-off's 60 ps limit counts
+       register pins only, so no check saw it.
+     - medium
+     - A BUFx12f behind each macro gate at both levels drives the pin.
+       ``make clock-tree`` gives the largest slew of each group and fails
+       when a macro group is above 60 ps.
+     - ``make clock-tree`` in ``flat_timing_5`` and its negative case.
+   * - G4
+     - The top's mutants are caught at 26 of 30, exactly the bar, so one
+       mutant on a new gate's enable that the proof cannot settle would
+       fail the release.
+     - medium
+     - None in the design. Every gate mutant drawn was caught, and the four
+       survivors are those of release 1.2 (``engine_signoff_2``). The
+       testbench is locked, so no test was added. A second draw
+       (``--seed 2``) measures the margin.
+     - The mutant checks of ``engine_signoff_5`` and the second draw in
+       ``flat_timing_5``.
+   * - G5
+     - In shift and test mode every gate is open, so the scan flops write
+       into the macros, and the delay lines, weights and tables are lost
+       after a scan test, as in release 1.2.
+     - low
+     - The interface specification (Test) tells the host to reset the core
+       and write every weight and delay again after a scan test.
+     - None. Scan shift through the gated macros is covered by ``make
+       scan-partition`` and ``make scan-engine``.

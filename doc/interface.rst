@@ -61,6 +61,12 @@ flops. In the RTL every ``scan_out`` bit is driven low and the chains are
 stitched after synthesis. Functional simulation holds ``scan_en`` and
 ``test_mode`` low.
 
+While ``test_mode`` or ``scan_en`` is high every clock gate is open, the
+SRAM clocks included, and the macros take whatever the scan flops drive
+onto their enables, addresses and data. The delay lines, weight sets and
+cluster tables must therefore be treated as lost after a scan test: the
+host resets the core and writes every weight and delay again.
+
 Arithmetic
 ----------
 

@@ -48,6 +48,39 @@ project's own models (``macros/``) are used in every simulation and named as
 the macros' models for sign-off. Their read data is valid in the cycle after
 the read.
 
+From release 1.3 every macro clock pin is gated in the macro's wrapper
+(``sram_256x64``, ``regfile_128x64``, ``sram_256x128``) by a ``clock_gate``
+whose enable is the pin's own access enable: ``ce_in`` for the clock of a
+single-port macro, ``ren_in`` for the register file's ``rclk`` and
+``wen_in`` for its ``wclk``. The gate's test enable is that of every other
+gate, so each macro clock runs in shift and in test mode. A macro is then
+clocked only in the cycles in which it is accessed:
+
+=================== ======================================= ===================================
+Clock pin           Enabled in                              Workload rate
+=================== ======================================= ===================================
+delay line ``clk``  the pair write (every second sample)    at most 4 of 16 cycles over both
+                    and the reads of the frame's delayed    macros
+                    samples
+weight store        the 16 probe reads of a frame, one      16 of 16 cycles over both macros
+``rclk``            macro at a time (``active_set[3]``)
+weight store        a ``WEIGHT`` write                      register port writes only
+``wclk``
+cluster table       a point read (all three tables) or the  one read an interval, one write a
+``clk``             table's beat of a committed point       committed point
+=================== ======================================= ===================================
+
+Gating changes nothing that the design relies on. The models update
+``rd_out`` and ``rdata_out`` only at a clock edge with the read enabled, so
+a cycle whose edge is removed is the same as one with the enable low. The
+Liberty views have no arc into the read data other than from the clock, and
+state nothing about the read data between reads. The read data is used only
+in the cycle after its read, as before, and is never assumed to hold
+longer. The register file's ``rclk`` and ``wclk`` have gates of their own,
+so a ``WEIGHT`` write that meets the read of its word is still held for one
+cycle by the weight store, and the model still flags a read of the word
+written in the same cycle.
+
 Clocks and modes
 ----------------
 
@@ -58,6 +91,11 @@ Clock       Mode    Period                 Use
 ``clk``     shift   10 ns                  scan shift
 ``reg_clk`` both    10 ns                  register port, asynchronous to ``clk``
 =========== ======= ====================== =========================================
+
+The macro clocks of release 1.3 are gated branches of ``clk``. No clock is
+generated at a gate, so every macro pin is timed against ``clk`` through its
+gate, and the gate's enable is timed by the gate's own setup and hold arcs.
+In shift and test mode the test enable holds every gate open.
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% on-chip
 variation on cells and nets. Setup is signed off at SS, 0.63 V, 100 C and
@@ -131,6 +169,25 @@ ports, and the spine has two ``clk`` chains and one ``reg_clk`` chain, all on
 top-level ports of their own. Clock gates are the kit's integrated clock
 gate behind the wrapper ``clock_gate``, with ``test_mode`` or ``scan_en`` on
 its test enable.
+
+Registers that load once a frame or once an interval have been gated by
+groups since release 1.0: the fading multiplier's stages, the interpolators'
+staged, target and accumulator registers, the delay line's taps and holding
+register, the configuration registers, and at the top the broadcast lanes,
+the assembly slots, the word register and the output register. Release 1.3
+adds the macro gates (six in each partition, three at the top), which is an
+RTL change after freeze. Its reason is the power of release 1.2, of which
+the macros' clock pins took 17.2 of the partition's 27.1 mW and 8.6 of the
+top's own 17.1 mW (``partition_signoff_4``, ``engine_signoff_4``).
+
+The enable of a macro gate must settle before the clock rises at the gate.
+Every enable is a register or a short decode of registers: the delay line's
+``memory_enable`` register, the weight store's ``reading`` and
+``active_set`` for reads and ``write_pending`` less the collision compare
+for writes, and at the top the coefficient stream's beat register and the
+point request. The gate's latch is open while the clock is low, so the
+enable has the cycle less the gate's setup, measured from the gate's own
+clock pin.
 
 Size
 ----
@@ -559,6 +616,47 @@ partition counts with the power of its own workload run (27.1 mW,
 ``partition_signoff_4``). The whole top draws 125.4 mW at TT
 (``engine_signoff_4``). SLVT cells are at most 32% of each level's cells.
 
+Release 1.3 has power goals of 16.0 mW a partition and 72.0 mW for the
+engine at TT on the bench's workload, because the chip carries eight
+engines. The power of release 1.2 by class, summed from the sign-off's
+instance report by ``scripts/power_classes.py``, shows where it goes:
+
+=============================== =========== =========== ======================================
+Class                           Partition   Top's own   Run
+                                (mW)        (mW)
+=============================== =========== =========== ======================================
+SRAM clock pins                 17.17       8.58        ``partition_signoff_4``,
+                                                        ``engine_signoff_4``
+SRAM power assumed by the       6.00        6.00
+specification
+SRAM leakage                    0.52        0.39
+registers                       1.49        0.89
+clock tree                      1.12        0.72
+clock gates                     0.01        0.01
+combinational                   0.73        0.50
+other leakage                   0.04        0.01
+total                           27.08       17.11
+=============================== =========== =========== ======================================
+
+The SRAM clock pins' class is the macros' internal power with the small
+switching of their read data. Hold and repair buffers count as
+combinational. The engine's 125.4 mW is the top's own 17.1 mW and four
+partitions at 27.1 mW.
+
+The sign-off views charge 1.345 pJ on each edge of a macro clock pin
+whatever the enables, which is 2.86 mW a pin at 1.0625 GHz, so each of the
+six clock pins of a partition (two ``clk``, two ``rclk``, two ``wclk``) and
+each table cost that much in release 1.2. With the macro gates of release
+1.3 only the accessed cycles cost it. In the sustained part of the workload
+that is about one ``rclk`` pin's worth for the weight store and a quarter of
+one pin for the delay line. The tables are accessed far less: the workload
+sets an interval of two and sends a beat every eight cycles, which gave 265
+table edges in its 24,339 cycles. These SRAM figures rest on
+abstract, typical-only views. A memory whose power follows its enables would
+charge an idle cycle little even with the clock running, so on such a
+memory the saving would be smaller and the 1.2 figure lower than these
+views say.
+
 Partition grid
 ~~~~~~~~~~~~~~
 
@@ -651,11 +749,17 @@ Partition tree
 ~~~~~~~~~~~~~~
 
 The root is the ``clk`` pin in the middle of the inner edge, driving a
-BUFx12. The four SRAM clock pins are taken off the clock net before the tree
-is built, because the builder would otherwise give them a tree of their own
-clocked well before the flops. Each SRAM then gets a BUFx12f of its own, fed
-from the net one level above the nearest leaf of the ungated tree, because
-its clock pins load 25 fF each and would slow a leaf's own registers.
+BUFx12. The six macro gates are taken off the clock net before the tree is
+built, because the builder would otherwise treat each gated macro clock as a
+branch of its own and balance it only coarsely. After the tree, each gate
+is fed from the input net of the buffer that drives the leaf nearest to its
+macro clock pin, two buffer levels above the flops, and is placed beside
+that leaf. The gate is sized up to ICGx4, and a BUFx12f behind it drives the
+wire to the macro, because a macro clock pin loads 25 fF: with the gate
+alone the pins saw 83 to 108 ps of slew at SS in the first trial. The gate
+and its buffer stand in for the two buffer levels that they skip, so the
+gated macro clocks arrive among the flops. They are a group of their own in
+the clock-tree measurement below, which holds their slew to 60 ps.
 
 ========================================== ============================= ====================
 Figure                                     Value                         Run
@@ -675,7 +779,9 @@ largest clock slew at sign-off             24.9 ps                       ``parti
 ========================================== ============================= ====================
 
 The weight store is clocked with its registers and the delay line up to
-45 ps early, which favours hold at its inputs.
+45 ps early, which favours hold at its inputs. These figures are those of
+release 1.2; the gated macro clocks of release 1.3 are measured in the
+table at the end of this section.
 
 The insertion delay of the partition, which the top's tree must balance,
 is given below as the partition's timing views of the current build state
@@ -709,10 +815,11 @@ slow corner, the tree reaches the four partitions' pins 156 to 162 ps after
 the port, each copy adds a mean of 270.9 ps inside, and the spine's
 registers are clocked at a mean of 445.0 ps.
 
-The three tables are taken off the clock net before the tree and hung on the
-spine's flop branch after it. Each gets a BUFx12f beside its clock pin, fed
-from the input net of the nearest leaf buffer that drives flops and is
-reached from the port through buffers alone. Only leaves at the most common
+The three tables' gates are taken off the clock net before the tree and hung
+on the spine's flop branch after it. Each gate, sized up to ICGx4 and followed by
+a BUFx12f, stands beside its table's clock pin, fed from the input net of
+the nearest leaf buffer that drives flops and is reached from the port
+through buffers alone, where release 1.2 had the BUFx12f alone. Only leaves at the most common
 depth are taken, because a shallow leaf beside a table had clocked it
 170 ps ahead of the flops around it (``engine_cts_1``). In the current build
 that depth is 10, which 23 such leaves share.
