@@ -112,6 +112,7 @@ module cluster_partition #(
   ) u_weight_store (
     .clk          (clk),
     .reset_n      (reset_n[CLUSTERS]),
+    .test_enable  (test_enable),
     .sample_valid (sample_valid),
     .config_valid (config_valid),
     .config_addr  (config_addr),

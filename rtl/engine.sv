@@ -161,12 +161,13 @@ module engine #(
 
   for (genvar s = 0; s < CLUSTERS; s++) begin : gen_table
     sram_256x128 u_table (
-      .clk        (clk),
-      .enable     (table_enable[s]),
-      .write      (table_write[s]),
-      .address    (table_address),
-      .write_data (table_write_data),
-      .read_data  (table_read_data[s])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (table_enable[s]),
+      .write       (table_write[s]),
+      .address     (table_address),
+      .write_data  (table_write_data),
+      .read_data   (table_read_data[s])
     );
   end
 

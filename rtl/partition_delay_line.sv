@@ -148,6 +148,7 @@ module partition_delay_line #(
   for (genvar m = 0; m < 2; m++) begin : g_memory
     sram_256x64 u_sram (
       .clk          (clk),
+      .test_enable  (test_enable),
       .enable       (memory_enable[m]),
       .write_enable (memory_write),
       .address      (memory_address),

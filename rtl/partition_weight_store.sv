@@ -3,6 +3,7 @@ module partition_weight_store #(
 ) (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      test_enable,
   input  logic                      sample_valid,
   input  logic                      config_valid,
   input  logic [11:0]               config_addr,
@@ -85,6 +86,7 @@ module partition_weight_store #(
   for (genvar m = 0; m < 2; m++) begin : g_memory
     regfile_128x64 u_regfile (
       .clk           (clk),
+      .test_enable   (test_enable),
       .read_enable   (reading && active_set[3] == 1'(m)),
       .read_address  ({active_set[2:0], probe}),
       .read_data     (read_data[m]),

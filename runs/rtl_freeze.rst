@@ -19,6 +19,20 @@ levels:
   (``make bench-sim``). They stood in the RTL for one commit, and left it
   again because the gate-level bench starts from drawn states.
 
+Changes after the freeze
+------------------------
+
+=========== ==================================================== =============================================
+Release     Change                                               Reason
+=========== ==================================================== =============================================
+1.2         the ``LATENCY`` register in ``spine_register_file``  the functional ECO of release 1.1
+                                                                 (``eco_1``) taken into the source
+1.3         a clock gate on every SRAM clock pin in the          the macro clock pins took 17.2 of the
+            wrappers ``sram_256x64``, ``regfile_128x64`` and     partition's 27.1 mW and 8.6 of the top's own
+            ``sram_256x128``, and the test enable passed to      17.1 mW (``partition_signoff_4``,
+            them                                                 ``engine_signoff_4``, plan section Power)
+=========== ==================================================== =============================================
+
 Frozen files
 ------------
 
