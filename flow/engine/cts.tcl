@@ -93,15 +93,23 @@ puts "moved $moved pins off the straps"
 # trunks run, and the tree would come out deeper than it needs to be.
 set_wire_rc -clock -layer M5
 
-# table clock pins off the tree
-# Left on the clock net, the tables would get a tree of their own that the builder clocks well
-# ahead of the spine's flops. They are hung on the flop branch once the tree stands.
+# table gates off the tree
+# Left on the clock net, each table's gate would head a branch of its own that the builder
+# balances only coarsely against the spine's flops. The gates are hung on the flop branch once
+# the tree stands.
 set clock_net [[$block findBTerm clk] getNet]
-set table_clock_pins {}
+set table_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $table_master} { lappend table_clock_pins $iterm }
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq $table_master} {
+            dict set table_gates $inst $load
+        }
+    }
 }
-foreach iterm $table_clock_pins { $iterm disconnect }
+dict for {gate pin} $table_gates { [$gate findITerm CLK] disconnect }
+puts "[dict size $table_gates] table gates off the clock net"
 
 # bands off
 # The bands have served placement. Held through the tree, they keep its buffers out of the east
@@ -125,7 +133,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max
 # at the most common depth are taken, because a shallow leaf beside a table can be clocked
 # 150 ps early. Each table gets a buffer of its own beside its pin, fed from the input net of the
 # nearest such leaf, so that it is clocked with that leaf's flops. The clock pin's 25 fF would
-# slow the leaf itself.
+# slow the leaf itself. The table's gate stands beside the pin with that buffer behind it, because
+# the gate alone gave the pin about 90 ps of slew at SS.
 proc free_depth {inst clock_net} {
     set depth 1
     while {[string match BUF* [[$inst getMaster] getName]]} {
@@ -157,7 +166,8 @@ foreach inst [$block getInsts] {
 set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
 puts "leaf buffers of clk by depth: $depths, taking depth $common"
 
-foreach iterm $table_clock_pins {
+set table_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+dict for {gate iterm} $table_gates {
     set table [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
@@ -169,13 +179,17 @@ foreach iterm $table_clock_pins {
             set best $distance
         }
     }
-    $iterm connect [[$nearest findITerm A] getNet]
+    $gate swapMaster $table_gate_master
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
     set facing_east [expr {$pin_x > [[$table getBBox] xMin] + 1000}]
-    set x [expr {[ord::dbu_to_microns $pin_x] + ($facing_east ? $macro_halo + 0.5 : -$macro_halo - 1.5)}]
+    set x [expr {[ord::dbu_to_microns $pin_x] + ($facing_east ? $macro_halo + 0.5 : -$macro_halo - 2.5)}]
     set y [ord::dbu_to_microns $pin_y]
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$table getName]/clk] -location [list $x $y] \
         -buffer_name table_clock -net_name table_clock
-    puts "[$table getName] fed beside [$nearest getName]"
+    puts "[$table getName] gated by [$gate getName], fed beside [$nearest getName]"
 }
 global_connect
 detailed_placement

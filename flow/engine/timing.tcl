@@ -26,3 +26,21 @@ foreach corner {slow fast} {
     report_clock_skew -scenes $corner -digits 1 >> $out/summary.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# table gates and tables
+# The gates' enables, the tables' inputs and their read data, worst of each.
+set gate_enables [get_pins -quiet *u_table.u_gate.u_cell/ENA]
+set tables [get_cells -quiet *u_table.u_macro]
+if {[llength $gate_enables] != 3 || [llength $tables] != 3} {
+    error "found [llength $gate_enables] table gate enables and [llength $tables] tables, expected 3 and 3"
+}
+set report $out/tables.rpt
+file delete $report
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        report_checks -path_delay $delay -scenes $corner -to $gate_enables -group_path_count 3 -endpoint_path_count 1 -digits 1 -format end >> $report
+        report_checks -path_delay $delay -scenes $corner -to $tables -group_path_count 3 -digits 1 -format end >> $report
+        report_checks -path_delay $delay -scenes $corner -from $tables -group_path_count 3 -digits 1 -format end >> $report
+    }
+}
+report_checks -path_delay max -scenes slow -to $gate_enables -digits 1 >> $report

@@ -22,27 +22,34 @@ set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 
-# SRAM clock pins off the clock net
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# before the flops. They are hung on the register tree once it stands.
+# macro gates off the clock net
+# The tree builder would treat each gated SRAM clock as a branch of its own and
+# balance it coarsely against the flops. The gates are hung on the register
+# tree once it stands.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            lappend macro_gates $inst
+            break
+        }
     }
 }
-foreach iterm $macro_clock_pins { $iterm disconnect }
+foreach gate $macro_gates { [$gate findITerm CLK] disconnect }
+puts "[llength $macro_gates] macro gates off the clock net"
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none {*}$::env(CTS_ARGS)
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a strong buffer of its own, fed from the net one level above
-# the nearest leaf of the free tree. Its clock pins take 25 fF each, which would
-# slow the leaf's own registers and come late behind a leaf-sized buffer.
+# macro gates onto the register tree
+# Each gate is fed from the net one level above the leaf nearest to its macro
+# clock pin and placed beside that leaf. A BUFx12f behind it drives the wire to
+# the macro, because even an ICGx4 gave the 25 fF pin up to 108 ps of slew at SS.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -74,12 +81,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set macros {}
-foreach iterm $macro_clock_pins { dict lappend macros [$iterm getInst] $iterm }
-set index 0
-dict for {macro pins} $macros {
-    lassign [pin_centre [lindex $pins 0]] x y
+set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach gate $macro_gates {
+    set macro_pin ""
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { set macro_pin $load }
+    }
+    lassign [pin_centre $macro_pin] x y
     set best ""
     foreach leaf $leaves {
         lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
@@ -88,17 +96,15 @@ dict for {macro pins} $macros {
     }
     set leaf [lindex $best 0]
     set parent [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
-    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$parent findITerm A] getNet]
-    [$copy findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
+    $gate swapMaster $macro_gate_master
+    [$gate findITerm CLK] connect [[$parent findITerm A] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
     lassign [$leaf getLocation] leaf_x leaf_y
-    $copy setLocation $leaf_x $leaf_y
-    $copy setPlacementStatus PLACED
-    puts "[$macro getName] on macro_clock_$index, beside [$leaf getName]"
-    incr index
+    $gate setLocation $leaf_x $leaf_y
+    $gate setPlacementStatus PLACED
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] -buffer_name macro_clock -net_name macro_clock
+    puts "[$gate getName] for [[$macro_pin getInst] getName] [$macro_pin getName], beside [$leaf getName]"
 }
 global_connect
 detailed_placement
