@@ -64,3 +64,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# power over the workload's sustained output, the window of the top's run
+[power]
+from_ns = 14651.0
+to_ns = 22676.0
