@@ -91,6 +91,10 @@ proc group_of {pin} {
     return [expr {$macro ? "top tables" : "top registers"}]
 }
 
+# The macros' timing views ignore clock slew, so their gated clocks are held to the
+# sign-off limit on register clock pins here.
+set macro_slew_limit [expr {[info exists ::env(MACRO_CLOCK_SLEW_PS)] ? $::env(MACRO_CLOCK_SLEW_PS) : 60.0}]
+
 set rows {}
 foreach clock_name {clk reg_clk} {
     set clock [get_clocks -quiet $clock_name]
@@ -100,7 +104,11 @@ foreach clock_name {clk reg_clk} {
     }
     set edge [sta::format_time [lindex [[lindex $clock 0] waveform] 0] 3]
     set arrivals [dict create]
-    foreach group $groups { dict set arrivals $group {} }
+    set slews [dict create]
+    foreach group $groups {
+        dict set arrivals $group {}
+        dict set slews $group 0.0
+    }
     foreach pin [all_registers -clock $clock -clock_pins] {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
@@ -110,21 +118,32 @@ foreach clock_name {clk reg_clk} {
         set arrival [expr {($early + $late) / 2 - $edge}]
         dict lappend arrivals all $arrival
         dict lappend arrivals [group_of $pin] $arrival
+        set slew [get_property $pin slew_max_rise]
+        if {![string is double -strict $slew]} { fail "no clock slew at [get_full_name $pin]" }
+        foreach group [list all [group_of $pin]] {
+            if {$slew > [dict get $slews $group]} { dict set slews $group $slew }
+        }
     }
     foreach group $groups {
         set times [dict get $arrivals $group]
         set required [expr {$clock_name eq "clk" || $group in {all "top registers"}}]
         if {![llength $times]} {
             if {$required} { fail "$clock_name reaches no sink in the group $group" }
-            lappend rows [list $clock_name $group 0 - - - -]
+            lappend rows [list $clock_name $group 0 - - - - -]
             continue
         }
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        lappend rows [list $clock_name $group [llength $times] {*}[lmap value [list $low $mean $high [expr {$high - $low}]] {
+        set slew [dict get $slews $group]
+        lappend rows [list $clock_name $group [llength $times] {*}[lmap value [list $low $mean $high [expr {$high - $low}] $slew] {
             format %.1f $value
         }]]
+        if {[string match *SRAMs $group] || $group eq "top tables"} {
+            if {$slew > $macro_slew_limit} {
+                fail "$clock_name reaches the group $group with [format %.1f $slew] ps of slew, above $macro_slew_limit ps"
+            }
+        }
     }
 }
 
@@ -136,12 +155,13 @@ if {[llength $partitions]} {
     puts $report "$top alone, $corner corner"
 }
 puts $report "insertion delay in ps: rising edge at each sink's clock pin from the clock port, midway between early and late"
+puts $report "slew in ps: the largest rising slew at a sink's clock pin"
 foreach path [lrange $inputs [llength $libs] end] {
     puts $report "input $path"
 }
-puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s" clock group sinks min mean max skew]
+puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s %8s" clock group sinks min mean max skew slew]
 foreach row $rows {
-    puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s" {*}$row]
+    puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s %8s" {*}$row]
 }
 close $report
 puts "clock_tree: $top $corner, [llength $rows] groups measured"

@@ -99,14 +99,15 @@ port-table-negative: $(MEASURE)/port_slack.rpt $(FLAT_PARTITION_DEF)
 	$(call expect-fail,$(PORT_TABLE) --limits $(MEASURE)-negative/limits.toml --out $(MEASURE)-negative/port_budgets.rst,$(MEASURE)-negative/port_table.log,in the constraints and)
 
 # negative cases of the measurements
-# u_partition3 loses its clock pin, so none of its registers is a sink, and then the partition's
-# parasitics are missing.
+# u_partition3 loses its clock pin, so none of its registers is a sink, then the partition's
+# parasitics are missing, and then the macro clocks are held to 1 ps of slew.
 clock-tree-negative: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(call measure_engine_spef,slow) $(call measure_partition_spef,slow)
 	mkdir -p $(MEASURE)-negative
 	sed -f tests/cases/measure_partition_clock_open.sed $(MEASURE_ENGINE_NETLIST) > $(MEASURE)-negative/$(ENGINE)_clock_open.v
 	! cmp -s $(MEASURE_ENGINE_NETLIST) $(MEASURE)-negative/$(ENGINE)_clock_open.v
 	$(call expect-fail,$(call clock_tree_flat,slow,$(MEASURE)-negative/clock_open.rpt,$(MEASURE)-negative/$(ENGINE)_clock_open.v,$(call measure_partition_spef,slow)),$(MEASURE)-negative/clock_open.log,clk reaches no sink in the group u_partition3 registers)
 	$(call expect-fail,$(call clock_tree_flat,slow,$(MEASURE)-negative/no_parasitics.rpt,$(MEASURE_ENGINE_NETLIST),$(MEASURE)-negative/absent.spef),$(MEASURE)-negative/no_parasitics.log,FAIL$(comma) missing $(MEASURE)-negative/absent.spef)
+	$(call expect-fail,MACRO_CLOCK_SLEW_PS=1 $(call clock_tree_flat,slow,$(MEASURE)-negative/macro_slew.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/macro_slew.log,ps of slew$(comma) above 1 ps)
 
 # u_partition3 is missing from the top's netlist, and then the partition's parasitics keep only
 # their first 1,000 nets.

@@ -26,7 +26,7 @@ CLASSES = [
 MACRO = re.compile(r"^fake(ram|regfile)_")
 REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|macro_clock_buffer_|table_clock_buffer_)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|macro_clock|table_clock)")
 PARTITION = "cluster_partition"
 
 
@@ -110,6 +110,8 @@ def main():
     # the assumed macro power is in the figures only
     macro_liberty = sums["SRAM clock pins"] + sums["SRAM leakage"] + sums["partitions"]
     sums["SRAM power assumed by the specification"] = figures["macro_power_mw"] - macro_liberty
+    if sums["SRAM power assumed by the specification"] < -0.01:
+        raise SystemExit("the run's macro power is below the macros' own Liberty power and the partitions'")
     total = sum(sums.values())
     if abs(total - figures["power_mw"]) > 0.01:
         raise SystemExit(f"classes sum to {total:.3f} mW, the run reports {figures['power_mw']:.3f} mW")
