@@ -148,5 +148,5 @@ signoff:
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck bench-sim \
-	    floorplan-partition floorplan-engine equiv-engine-final clock-tree port-slack
+	    floorplan-partition floorplan-engine equiv-partition-final equiv-engine-final clock-tree port-slack power-classes
 	$(MAKE) handoff
