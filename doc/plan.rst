@@ -631,9 +631,9 @@ SRAM power assumed by the       6.00        6.00
 specification
 SRAM leakage                    0.52        0.39
 registers                       1.49        0.89
-clock tree                      1.12        0.72
+clock tree                      1.12        0.78
 clock gates                     0.01        0.01
-combinational                   0.73        0.50
+combinational                   0.73        0.45
 other leakage                   0.04        0.01
 total                           27.08       17.11
 =============================== =========== =========== ======================================

@@ -2,34 +2,34 @@ name,figure,value
 cluster_partition,bench_cycles,24339
 cluster_partition,bench_cycles_per_word,16
 cluster_partition,bench_latency_cycles,28
-cluster_partition,cell_area_um2,2988.64
+cluster_partition,cell_area_um2,2982.6
 cluster_partition,core_area_um2,8833.56
 cluster_partition,die_area_um2,9244.24
 cluster_partition,excepted_endpoints,0
 cluster_partition,exceptions,4
-cluster_partition,hold_slack_ns,0.007437
+cluster_partition,hold_slack_ns,0.006638
 cluster_partition,period_ns,0.941
-cluster_partition,power_mw,14.6285
-cluster_partition,setup_slack_ns,0.016111
+cluster_partition,power_mw,14.6103
+cluster_partition,setup_slack_ns,0.01875
 cluster_partition,synth_cells,17609
 cluster_partition,timed_endpoints,11936
-cluster_partition,wire_length_um,133997
+cluster_partition,wire_length_um,132112
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1921.25
+engine,cell_area_um2,1969.85
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
 engine,excepted_endpoints,1055
 engine,exceptions,17
-engine,hold_slack_ns,0.010061
+engine,hold_slack_ns,0.003769
 engine,max_delays_ns,0.941
 engine,period_ns,0.941
-engine,power_mw,68.4085
-engine,setup_slack_ns,0.06138
-engine,synth_cells,6773
+engine,power_mw,68.5021
+engine,setup_slack_ns,0.067774
+engine,synth_cells,6769
 engine,timed_endpoints,14074
-engine,wire_length_um,149069
+engine,wire_length_um,150709
 engine_latency,bench_cycles,24339
 engine_latency,bench_cycles_per_word,16
 engine_latency,bench_latency_cycles,28

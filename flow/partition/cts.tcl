@@ -48,8 +48,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -appl
 
 # macro gates onto the register tree
 # Each gate is fed from the net one level above the leaf nearest to its macro
-# clock pin and placed beside that leaf. A BUFx12f behind it drives the wire to
-# the macro, because even an ICGx4 gave the 25 fF pin up to 108 ps of slew at SS.
+# clock pin and placed beside that leaf. A BUFx12f beside the pin drives it,
+# because the gate alone gave the 25 fF pin up to 108 ps of slew at SS, and
+# with the buffer at the leaf the wire to the pin still left 62.7 ps.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -102,8 +103,9 @@ foreach gate $macro_gates {
     lassign [$leaf getLocation] leaf_x leaf_y
     $gate setLocation $leaf_x $leaf_y
     $gate setPlacementStatus PLACED
+    set buffer_x [expr {[ord::dbu_to_microns $x] - $macro_halo - 1.0}]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]] \
-        -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] -buffer_name macro_clock -net_name macro_clock
+        -location [list $buffer_x [ord::dbu_to_microns $y]] -buffer_name macro_clock -net_name macro_clock
     puts "[$gate getName] for [[$macro_pin getInst] getName] [$macro_pin getName], beside [$leaf getName]"
 }
 global_connect
