@@ -754,11 +754,12 @@ built, because the builder would otherwise treat each gated macro clock as a
 branch of its own and balance it only coarsely. After the tree, each gate
 is fed from the input net of the buffer that drives the leaf nearest to its
 macro clock pin, two buffer levels above the flops, and is placed beside
-that leaf. The gate is sized up to ICGx4, and a BUFx12f behind it drives the
-wire to the macro, because a macro clock pin loads 25 fF: with the gate
-alone the pins saw 83 to 108 ps of slew at SS in the first trial. The gate
-and its buffer stand in for the two buffer levels that they skip, so the
-gated macro clocks arrive among the flops. They are a group of their own in
+that leaf. The gate is sized up to ICGx4, and a BUFx12f beside the macro
+clock pin drives it, because the pin loads 25 fF. With the gate alone the
+pins saw 83 to 108 ps of slew at SS in the first trial, and with the buffer
+beside the gate the wire to the pin still left 62.7 ps. The gate and its
+buffer stand in for the two buffer levels that they skip, so the gated
+macro clocks arrive among the flops. They are a group of their own in
 the clock-tree measurement below, which holds their slew to 60 ps.
 
 ========================================== ============================= ====================
