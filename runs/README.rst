@@ -51,11 +51,23 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_signoff_4`_         sign-off     +84.2    0        +9.8      2        0     43,226
 `flat_timing_4`_            flat timing  +17.6    0        +7.9      n/a      n/a   n/a
 `release_4`_                release      +17.6    0        +7.9      2        0     n/a
+`partition_signoff_5`_ 1    detail route +10.9    0        +7.3      n/a      0     n/a
+`partition_signoff_5`_ 3    global route +10.1    0        +6.6      2        n/a   5,012
+`partition_signoff_5`_      sign-off     +18.8    0        +6.6      2        0     5,012
+`engine_signoff_5`_ 1       detail route +47.4    0        +11.1     1        0     n/a
+`engine_signoff_5`_ 3       global route +31.2    0        +10.0     1        n/a   43,291
+`engine_signoff_5`_         sign-off     +67.8    0        +3.8      1        0     43,291
+`flat_timing_5`_            flat timing  +18.7    0        +3.8      n/a      n/a   n/a
+`release_5`_                release      +18.7    0        +3.8      1        0     n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
    placement. Its log line is among the log excerpts in the tools folder.
 .. [2] The area that the ECO's eight cells add to the routed 1.0 top.
+
+The rows of ``partition_signoff_5`` and ``engine_signoff_5`` numbered 1
+and 3 are the first and final trials of release 1.3, whose record gives the
+second as well.
 
 The rows of ``engine_floorplan_1`` are trials of the release 1.2 top,
 numbered as in their record. Trial 1 stopped at pin placement, and trials
@@ -96,9 +108,14 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_4: signoff_4.rst
 .. _flat_timing_4: flat_timing_4.rst
 .. _release_4: release_4.rst
+.. _partition_signoff_5: signoff_5.rst
+.. _engine_signoff_5: signoff_5.rst
+.. _flat_timing_5: flat_timing_5.rst
+.. _release_5: release_5.rst
 
 The release runs of ``make signoff`` from a clean clone are recorded in
 `release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
 1.0), `release_3.rst <release_3.rst>`_ (release 1.1, all three
-configurations) and `release_4.rst <release_4.rst>`_ (release 1.2), and the
-RTL freeze in `rtl_freeze.rst <rtl_freeze.rst>`_.
+configurations), `release_4.rst <release_4.rst>`_ (release 1.2) and
+`release_5.rst <release_5.rst>`_ (release 1.3), and the RTL freeze and the
+changes after it in `rtl_freeze.rst <rtl_freeze.rst>`_.

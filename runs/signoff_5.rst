@@ -113,8 +113,16 @@ specification's limits ask. Clock latency is sign-off's mean arrival at the
 registers. The IR drop fell with the power, and each level stays inside its
 share (1% and 2%). The top's worst setup path is the adder of the four
 partial sums in ``u_probe_combine``, whose placement changed with the gated
-tables' netlist. The top holds 610 more placed cells than in release 1.2,
-most of them repair buffers. The same four mutants of the top survive as
+tables' netlist. The top holds 610 more placed cells than in release 1.2. It has 2,012
+hold buffers by the layout's cell names, where the plan counts 1,347 for
+release 1.2. Traced through the final netlist, 532 of their chains end at
+``u_probe_combine.word``, the word register that loads once in 16 cycles
+behind its own clock gate, 102 at the partial-sum register and 56 at the
+combiner's slot registers. Why the top needs more of them than in release
+1.2 was not traced. The partition's timing views clock its registers
+earlier than before (246.5 ps at most at SS against 277.7 ps, with 20 ps of
+slew at ``clk``), and the top's tree moved with them, but no run isolated
+either as the cause. The same four mutants of the top survive as
 in release 1.2.
 
 Power by class
