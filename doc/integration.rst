@@ -10,11 +10,15 @@ logic, three cluster-table SRAMs and four copies (``u_partition0`` to
 carries eight copies of ``engine``. The ports and registers are defined in
 *Bekasi-CE interface*, and the structure in *Bekasi-CE implementation plan*.
 
-These notes describe release 1.2. Unless a run is named, layout figures are
-read from the routed top of release 1.2 (finish stage), the layout that
-passed sign-off as ``engine_signoff_4``. The four partitions carry the
-layout of release 1.0, whose final DEF the partition's flow rebuilds
-unchanged (``partition_signoff_4``). The slow corner is SS at 0.63 V and
+These notes describe release 1.3. Unless a run is named, layout figures are
+read from the routed top of release 1.3 (finish stage), the layout that
+passed sign-off as ``engine_signoff_5``. The four partitions carry the
+partition layout of release 1.3 (``partition_signoff_5``), placed and
+routed anew for its gated macro clocks, with the outline, pins and
+abstract obstructions of releases 1.0 to 1.2, which shared one partition
+layout. Release 1.3 draws about half the power of release 1.2 (section
+Current and drop) and keeps its function, outline, pins, latency and
+budgets. The slow corner is SS at 0.63 V and
 100 C, the typical corner TT at 0.70 V and 25 C, and the fast corner FF at
 0.77 V and 0 C, as the kit's Liberty files give them.
 
@@ -73,7 +77,7 @@ Partitions
 
 The four copies of the partition are placed inside ``engine`` and need
 nothing from integration. The partition is 96.174 by 96.120 um
-(``partition_signoff_4``).
+(``partition_signoff_5``).
 
 ================ ================= ============
 Instance         Origin (um)       Orientation
@@ -158,7 +162,7 @@ chip's distribution above M9 must be counted outside the specification's
 wherever it lands, but the drop was analyzed only at the phase of the array
 given above. The worst node lies near the centre of a partition, of
 ``u_partition3`` on VDD and of ``u_partition0`` on VSS
-(``engine_signoff_4``). An array that is sparser or placed differently must
+(``engine_signoff_5``). An array that is sparser or placed differently must
 be analyzed again. ``scripts/bump_sources.py`` takes the bump pitch and the
 pad size as options, and its output replaces the power sources in the
 sign-off configuration.
@@ -167,7 +171,9 @@ Current and drop
 ~~~~~~~~~~~~~~~~
 
 Power is that of the sustained workload (one sample every 16 cycles) at the
-typical corner, and the drop analysis holds the supply at 0.70 V. The rail
+typical corner, taken over the part of the testbench's workload in which
+probe words leave (14,651.8 to 22,675.7 ns), and the drop analysis holds
+the supply at 0.70 V. The rail
 current is the power over 0.70 V. The row of ``engine`` includes its four
 partitions.
 
@@ -175,21 +181,48 @@ partitions.
 Level                 Power (mW) Rail current Drop limit VDD drop          VSS drop          Run
                                  (mA)
 ===================== ========== ============ ========== ================= ================= =========================
-``cluster_partition`` 27.1       38.7         1.0%       0.554% (3.88 mV)  0.552% (3.86 mV)  ``partition_signoff_4``
-``engine``            125.4      179.2        2.0%       1.701% (11.9 mV)  1.321% (9.25 mV)  ``engine_signoff_4``
-both levels added                             3.0%       2.255%            1.873%            ``flat_timing_4``
+``cluster_partition`` 14.61      20.9         1.0%       0.317% (2.22 mV)  0.316% (2.21 mV)  ``partition_signoff_5``
+``engine``            68.50      97.9         2.0%       0.918% (6.43 mV)  0.713% (4.99 mV)  ``engine_signoff_5``
+both levels added                             3.0%       1.236%            1.029%            ``flat_timing_5``
 ===================== ========== ============ ========== ================= ================= =========================
 
 The 3% limit of the specification is shared as 1.0% inside the partition and
 2.0% for the top, because the drops of the two levels add. The top counts
-each partition with the power of the partition's sign-off run, and 123.3 mW
-of the 125.4 mW is drawn in the partitions and the tables. Spread over the
-20 bumps of each rail, the current is about 9 mA a bump. The largest
-current in one branch of the grid of ``engine`` is 3.18 mA on VDD and
-2.41 mA on VSS. These figures are from ``engine_signoff_4``, and the sum
-of both levels from ``make ir-sum`` on the two sign-off runs, recorded in
-``flat_timing_4``. In release 1.1 the top dropped 1.676% on VDD and 1.259%
-on VSS (``engine_latency_signoff_1``).
+each partition with the power of the partition's sign-off run, and
+65.10 mW of the 68.50 mW is drawn in the partitions and the tables. Spread
+over the 20 bumps of each rail, the current is about 5 mA a bump. The
+largest current in one branch of the grid of ``engine`` is 1.72 mA on VDD
+and 1.30 mA on VSS. These figures are from ``engine_signoff_5``, and the
+sum of both levels from ``make ir-sum`` on the two sign-off runs, recorded
+in ``flat_timing_5``. Release 1.2 drew 29.00 mW a partition and 134.33 mW
+for the engine over the same window (27.1 and 125.4 mW over the whole
+workload) and dropped 1.701% on VDD and 1.321% on VSS at the top
+(``engine_signoff_4``).
+
+For the chip's power budget, each ``engine`` draws 68.5 mW at TT on this
+workload, of which each partition draws 14.6 mW and the top's own logic
+and tables 10.1 mW. The figure includes 6.0 mW a level that the
+specification assumes for the SRAMs (2 mW for each 256-word macro and
+1 mW for each 128-word macro), because the kit's SRAM views are abstract
+and typical-only. Those views charge each clock edge of a macro the same
+energy whatever its enables, so the power of release 1.3 rests on which
+edges reach the macros, and a memory whose power follows its enables
+would change both releases' figures (section Estimates).
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+From release 1.3 every SRAM clock pin is gated in its wrapper by the kit's
+clock gate (ICGx4, with a BUFx12f beside the macro's clock pin), enabled
+by the macro's own access enable for that pin and cycle: the delay line's
+``clk`` in each partition, the weight store's ``rclk`` and ``wclk``, and
+the three tables' ``clk`` at the top, six gates in each partition and three
+at the top. Each gate's test enable is ``test_mode`` or ``scan_en``, so
+every macro clock runs in shift and in test mode. Integration sees no
+new port and no new clock; the gated clocks are measured as groups of
+their own below. A macro's read data is used only in the cycle that the
+plan states, and nothing relies on what a macro's outputs do while its
+clock is stopped.
 
 Clocks
 ------
@@ -217,36 +250,45 @@ Insertion delay
 Insertion delay is the arrival of the rising edge at each sink's clock pin,
 counted from the clock port and taken midway between the early and late
 arrivals. The figures are those of the clock-tree measurement of
-``flat_timing_4``, which links both levels' final netlists with the
-parasitics of ``partition_signoff_4`` and ``engine_signoff_4``. Each entry
+``flat_timing_5``, which links both levels' final netlists with the
+parasitics of ``partition_signoff_5`` and ``engine_signoff_5``. Each entry
 gives the mean and, in brackets, the least and greatest arrival, in ps.
 
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
 ============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,751   445.0 (431.2 to 457.0)   315.9 (305.6 to 325.7)   242.5 (233.7 to 250.9)
-``clk``, partition registers  10,476  430.5 (421.5 to 446.0)   305.6 (297.8 to 315.6)   234.0 (225.8 to 241.9)
-``clk``, partition SRAMs      16      410.0 (390.8 to 432.9)   293.2 (276.1 to 314.4)   227.0 (210.7 to 247.3)
-``clk``, cluster tables       3       450.2 (447.8 to 451.6)   320.3 (319.0 to 321.1)   246.2 (245.4 to 246.8)
-``clk``, all sinks            13,246  433.5 (390.8 to 457.0)   307.7 (276.1 to 325.7)   235.8 (210.7 to 250.9)
-``reg_clk``, top registers    78      76.2 (75.8 to 76.9)      53.4 (52.8 to 54.1)      40.7 (40.0 to 41.4)
+``clk``, top registers        2,751   404.1 (391.4 to 419.8)   283.8 (274.9 to 295.7)   216.2 (207.3 to 227.1)
+``clk``, partition registers  10,476  384.3 (373.9 to 407.6)   271.8 (262.7 to 293.2)   208.1 (199.7 to 228.2)
+``clk``, partition SRAMs,     16      389.3 (368.6 to 408.4)   276.2 (259.2 to 291.2)   212.4 (197.5 to 224.9)
+gated
+``clk``, cluster tables,      3       441.1 (428.5 to 447.5)   308.0 (298.5 to 312.7)   232.8 (225.1 to 236.7)
+gated
+``clk``, all sinks            13,246  388.4 (368.6 to 447.5)   274.3 (259.2 to 312.7)   209.8 (197.5 to 236.7)
+``reg_clk``, top registers    78      67.4 (66.4 to 68.0)      47.2 (46.1 to 47.8)      36.2 (35.1 to 36.9)
 ============================= ======= ======================== ======================== ========================
 
 The partition registers' mean is the mean of the four copies' means, which
-lie between 427.4 and 432.8 ps at the slow corner. Measured alone from its
-``clk`` pin, the partition reaches its registers at 270.9 ps (slow),
-187.1 ps (typical) and 139.8 ps (fast), so the tree of ``engine`` reaches
-the partitions' pins about 160, 119 and 94 ps after the ``clk`` port.
+lie between 381.3 and 386.3 ps at the slow corner. Measured alone from its
+``clk`` pin, the partition reaches its registers at 235.3 ps (slow),
+162.8 ps (typical) and 122.0 ps (fast), so the tree of ``engine`` reaches
+the partitions' pins about 149, 109 and 86 ps after the ``clk`` port. The
+gated SRAM clocks of the partitions arrive among the partitions'
+registers, and the gated tables 37 ps after the top's registers at the
+slow corner; the largest slew at a gated macro clock pin is 31.2 ps at the
+slow corner. Release 1.2 clocked the top's registers at 445.0, 315.9 and
+242.5 ps (``flat_timing_4``).
 
-The port budgets below count from the mean arrival at the port registers
-of ``engine``, which equals the top registers' mean within 0.1 ps at each
-corner. The chip's clock tree must therefore deliver ``clk`` to the
-neighbours' registers about 445 ps (slow), 316 ps (typical) and 242 ps
-(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 76,
-53 and 41 ps after its pin. The port registers spread 13.9 ps around that
-mean at the slow corner (``engine_signoff_4``), within the 47 ps that
-sign-off allows. The top of release 1.1 asked for 445, 314 and 239 ps on
-``clk`` (``flat_timing_3``).
+The port budgets below count from the mean clock arrival at the registers
+of ``engine``. The chip's clock tree must therefore deliver ``clk`` to the
+neighbours' registers about 404 ps (slow), 284 ps (typical) and 216 ps
+(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 67,
+47 and 36 ps after its pin. The port registers spread 15.6 ps around that
+mean at the slow corner (``engine_signoff_5``), within the 47 ps that
+sign-off allows. This is a change from release 1.2, which asked for 445,
+316 and 242 ps on ``clk`` and 76, 53 and 41 ps on ``reg_clk``
+(``flat_timing_4``): a chip that balanced its tree to release 1.2 must
+deliver ``clk`` about 41 ps (slow), 32 ps (typical) and 26 ps (fast)
+earlier for release 1.3.
 
 Resets
 ------
@@ -332,11 +374,11 @@ latency is 26.35 ns.
 ===================================== ======= ================================
 Measurement                           Cycles  Run
 ===================================== ======= ================================
-testbench workload                    28      ``engine_signoff_4``
-simulation of both levels' final      28      ``flat_timing_4``
+testbench workload                    28      ``engine_signoff_5``
+simulation of both levels' final      28      ``flat_timing_5``
 netlists, 104 words at delays 0 and
 1,023
-``LATENCY`` read in the same          28      ``flat_timing_4``
+``LATENCY`` read in the same          28      ``flat_timing_5``
 simulation
 ===================================== ======= ================================
 
@@ -385,33 +427,37 @@ Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port group with these budgets, over
-both levels linked flat with their sign-off parasitics (``flat_timing_4``,
+both levels linked flat with their sign-off parasitics (``flat_timing_5``,
 ``make port-slack``). Setup is at the slow corner and hold at the fast
 corner, in ps. The flat run counts each budget from the mean clock arrival
-over the registers of both levels (433.5 ps at the slow corner and
-235.7 ps at the fast one), where sign-off counts from the top's port
+over the registers of both levels (388.5 ps at the slow corner and
+209.7 ps at the fast one), where sign-off counts from the top's port
 registers alone, so a group's figure can differ from sign-off's by the gap
 between the two means.
 
 ============================ ===== ===== ======== ====== ==============================================
 Ports                        Dir   Count Setup    Hold   Worst setup path
 ============================ ===== ===== ======== ====== ==============================================
-``smp_*``                    in    25    117.6    35.7   ``smp_valid`` to the ``sample_data[2]`` register
-``coef_*``                   in    66    113.3    24.4   ``coef_tlast`` to the ready register
-``coef_tready``              out   1     123.8    122.3  ``rst_n`` to ``coef_tready``
-``probe_*``                  out   513   84.2     51.1   ``rst_n`` to ``probe_valid``
-``reg_*``                    in    50    5,094.6  11.3   ``reg_req`` to the ``request_wdata[16]`` register
-``reg_*``                    out   33    5,268.3  62.2   the acknowledge register to ``reg_ack``
-``scan_in*``                 in    11    124.7    10.1   ``scan_in[5]`` into ``u_partition2``
-``scan_out*``                out   11    108.2    57.7   ``u_partition2`` chain end to ``scan_out[4]``
+``smp_*``                    in    25    104.9    29.5   ``smp_valid`` to the ``dropped[14]`` register
+``coef_*``                   in    66    110.5    20.4   ``coef_tlast`` to the ready register
+``coef_tready``              out   1     125.9    129.1  the reset stage to ``coef_tready``
+``probe_*``                  out   513   156.2    56.0   ``rst_n`` to ``probe_valid``
+``reg_*``                    in    50    5,094.1  10.5   ``reg_req`` to the ``request_addr[1]`` register
+``reg_*``                    out   33    5,272.5  61.8   the acknowledge register to ``reg_ack``
+``scan_in*``                 in    11    111.5    17.8   ``scan_in[9]`` into the combiner's slot register
+``scan_out*``                out   11    68.2     58.4   ``u_partition0`` chain end to ``scan_out[0]``
 ============================ ===== ===== ======== ====== ==============================================
 
 The figures are for the functional mode. In the shift mode the scan inputs
-meet setup by 5,150.9 ps and hold by 12.7 ps, and the scan outputs by
-5,095.8 ps and 104.3 ps. The least setup slack is on the path from
-``rst_n`` to ``probe_valid``, which is bounded so that the outside sees the
-valid low one core period after ``rst_n`` falls (see Resets). Sign-off of
-the top reads the same +84.2 ps on it (``engine_signoff_4``).
+meet setup by 5,142.9 ps and hold by 19.0 ps, and the scan outputs by
+5,095.0 ps and 123.3 ps. The least setup slack is on the path from the end
+of chain 0 in ``u_partition0`` to ``scan_out[0]``, which in the functional
+mode carries half of the core period. The path from ``rst_n`` to
+``probe_valid`` is bounded so that the outside sees the valid low one core
+period after ``rst_n`` falls (see Resets), and meets it by 156.2 ps. In
+release 1.2 the groups read, in the same order, 117.6/35.7, 113.3/24.4,
+123.8/122.3, 84.2/51.1, 5,094.6/11.3, 5,268.3/62.2, 124.7/10.1 and
+108.2/57.7 ps (``flat_timing_4``).
 
 Each copy of the partition meets the partition's budgets at its pins
 inside ``engine``. They are tabulated in *Bekasi-CE partition port
@@ -443,9 +489,10 @@ Each copy needs:
 
 The latency of 28 cycles holds for all copies, so the chamber software
 subtracts one figure for all eight. Eight copies take 395,653 um² of die,
-draw about 1.0 W at the typical corner on the workload, and need 160 bumps
-of each rail at the assumed array. These totals are eight times the figures
-of ``engine_signoff_4`` and carry the same estimates. With the release 1.1
+draw about 548 mW at the typical corner on the workload (about 1.07 W with
+release 1.2 over the same window), and need 160 bumps of each rail at the
+assumed array. These totals are eight times the figures of
+``engine_signoff_5`` and carry the same estimates. With the release 1.1
 top, eight copies took 436,716 um².
 
 Hand-off views
@@ -453,13 +500,13 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from their final layouts
 into ``build/handoff/``, with one folder for ``engine`` and one for
-``cluster_partition``, 22 views in all. Release 1.2 ships the top that the
-flow builds (``build/engine``) with the partition of release 1.0. The
-partition's flow rebuilds it in ``build/cluster_partition`` with a final DEF
-equal to that of release 1.0 (``make partition-unchanged``), and the
-hand-off takes the partition's GDS, netlist, abstract and Liberty views from
-there. The SPEF and SDC of both levels are written by the hand-off itself.
-The manifest's first line names release 1.2. Integration places ``engine`` by its LEF, times it by its Liberty views and
+``cluster_partition``, 22 views in all. Release 1.3 ships the top that the
+flow builds (``build/engine``) with the partition that the flow builds in
+``build/cluster_partition``, whose abstract keeps the pins and
+obstructions of the 1.2 abstract (``make abstract-unchanged``). The
+hand-off takes the partition's GDS, netlist, abstract and Liberty views
+from there. The SPEF and SDC of both levels are written by the hand-off
+itself. The manifest's first line names release 1.3. Integration places ``engine`` by its LEF, times it by its Liberty views and
 streams its GDS, which already holds the partitions. The partition's folder
 holds the same set of views for ``cluster_partition``, which a simulation or
 flat timing of ``engine`` needs with the top's netlist and SPEF.
@@ -497,9 +544,11 @@ layout, in place of the mean that the project's constraints compute.
 ``make handoff`` reads all views back and times the top with them. Its
 timer takes the early clock arrival at an output's reference pin for setup,
 where sign-off takes the mean, so it reads the output groups worse than
-sign-off does. The views of release 1.2 have not yet been built or read
-back. On the views of release 1.1 the read-back met setup by 49.9 ps at the
-slow corner and hold by 9.9 ps at the fast corner (``release_3``).
+sign-off does. On the views of release 1.3 the read-back of the top met
+setup by 33.4 ps at the slow corner and hold by 3.8 ps at the fast corner,
+and that of the partition 18.8 ps and 6.6 ps (``release_5``). On the
+views of release 1.1 the top's read-back had met 49.9 ps and 9.9 ps
+(``release_3``).
 
 Estimates
 ---------

@@ -201,18 +201,18 @@ function in fewer cells:
 Cells                               Partition   Top        Total       Run
 =================================== =========== ========== =========== =========================================
 statement of work                   26,000      13,000     117,000
-synthesis                           17,677      6,771                  ``partition_signoff_4``, ``engine_signoff_4``
-placed, as sign-off counts them     20,328      13,554     94,866      ``partition_signoff_4``, ``engine_signoff_4``
+synthesis                           17,609      6,769                  ``partition_signoff_5``, ``engine_signoff_5``
+placed, as sign-off counts them     20,278      14,164     95,276      ``partition_signoff_5``, ``engine_signoff_5``
 =================================== =========== ========== =========== =========================================
 
-The size of Bekasi-CE is therefore 94,866 placed cells and 19 SRAM macros,
+The size of Bekasi-CE is therefore 95,276 placed cells and 19 SRAM macros,
 and that figure replaces the estimate. The difference lies in the average
 cell that the estimate assumed, which is smaller than the netlist's, and
 not in missing function (``partition_synth_1``). Every one of the
 2,619 flops of a partition is a scan flop, and the carry chains of the
 multipliers are built of full adders and majority cells
 (``partition_place_1``), so the average placed cell of the partition is
-0.147 um² (2,994.7 um² over 20,328 cells, ``partition_signoff_1``). The
+0.147 um² (2,982.6 um² over 20,278 cells, ``partition_signoff_5``). The
 area that the floorplan was derived from is that of the real netlist, so
 the outline below is not affected. The design is neither padded toward the
 estimate nor cut. With ``CLUSTERS`` at 2, the only other value that the
@@ -221,11 +221,19 @@ specification accepts, synthesis gave 12,140 cells a partition
 multiply-adds per cycle.
 
 Layout adds buffers to both levels, which sign-off counts as placed cells.
-Taps and end caps are not counted. In the final layouts of release 1.2
-(``partition_signoff_4``, ``engine_signoff_4``), the partition holds 514
-feedthrough buffers, 294 clock buffers and 790 hold buffers, and the top
-holds 2,519 slew buffers, 1,347 hold buffers, 182 clock buffers and 514 tie
-cells on the west pair's unused feedthrough inputs.
+Taps and end caps are not counted. In the final layouts of release 1.3
+(``partition_signoff_5``, ``engine_signoff_5``), the partition holds 514
+feedthrough buffers, 214 clock-tree buffers, 6 macro clock buffers, 822
+hold buffers, 966 repair buffers and 148 port buffers, and the top holds
+2,500 slew buffers, 2,012 hold buffers, 1,418 repair buffers, 700 port
+buffers, 218 clock-tree buffers, 3 table clock buffers and 518 tie cells.
+In release 1.2 the partition held 294 clock buffers and 790 hold buffers,
+and the top 2,519 slew buffers, 1,347 hold buffers, 182 clock buffers and
+514 tie cells on the west pair's unused feedthrough inputs
+(``partition_signoff_4``, ``engine_signoff_4``). The counts are by the
+names that the layout steps give their cells. Most of the top's hold
+buffers stand ahead of the combiner's word register, and why the top needs
+665 more of them than in release 1.2 was not traced.
 
 Floorplan
 ---------
@@ -238,8 +246,11 @@ scripts place each of them from the data flow and fix it before any cell is
 placed.
 
 Figures said to come from the current build are read from the layouts of
-release 1.2 that passed sign-off as ``partition_signoff_4`` and
-``engine_signoff_4``. The partition's final DEF is that of release 1.0. The
+release 1.3 that passed sign-off as ``partition_signoff_5`` and
+``engine_signoff_5``. The partition's outline, macro places and pins are
+those of release 1.0, and its cells were placed and routed anew for the
+macro gates of release 1.3 (releases 1.0 to 1.2 share one partition
+layout). The outline derivation below is that of release 1.0. The
 routed partition is pictured in
 ``doc/partition_final.png`` (``make partition-picture``): the two macro
 columns, the cells, the feedthrough buffers at both edges and the signal
@@ -272,7 +283,7 @@ total                                     4,915.8
 At 56% the core needs 4,915.8 / 0.56 = 8,778 um², a square of 93.7 um. The
 core is set at 348 rows by 1,741 sites (94.014 by 93.960 um), which gives
 55.6%. A margin of 1.08 um on every side makes the die 96.174 by 96.120 um,
-an aspect of 1.001 and an area of 9,244.24 um² (``partition_signoff_4``),
+an aspect of 1.001 and an area of 9,244.24 um² (``partition_signoff_5``),
 within the locked goal of 9,250 um². The height also holds the delay-line
 pair stacked with its halos, 87.9 um of the 93.96 um core.
 
@@ -612,9 +623,9 @@ partitions and the three tables flows from the bumps through M9, M8 and M7
 to the partitions' M6 pins, while each partition's grid carries only its own
 current over less than 100 um from those pins to its rails. For the analysis
 each 256-word macro draws 2 mW and each 128-word macro 1 mW, and each
-partition counts with the power of its own workload run (27.1 mW,
-``partition_signoff_4``). The whole top draws 125.4 mW at TT
-(``engine_signoff_4``). SLVT cells are at most 32% of each level's cells.
+partition counts with the power of its own workload run (14.61 mW in
+release 1.3, ``partition_signoff_5``). The whole top draws 68.50 mW at TT
+(``engine_signoff_5``). SLVT cells are at most 32% of each level's cells.
 
 Release 1.3 has power goals of 16.0 mW a partition and 72.0 mW for the
 engine at TT on the bench's workload, because the chip carries eight
@@ -641,7 +652,7 @@ total                           27.08       17.11
 The SRAM clock pins' class is the macros' internal power with the small
 switching of their read data. Hold and repair buffers count as
 combinational. The engine's 125.4 mW is the top's own 17.1 mW and four
-partitions at 27.1 mW.
+partitions at 27.1 mW. These figures cover the whole workload run.
 
 The sign-off views charge 1.345 pJ on each edge of a macro clock pin
 whatever the enables, which is 2.86 mW a pin at 1.0625 GHz, so each of the
@@ -651,11 +662,89 @@ each table cost that much in release 1.2. With the macro gates of release
 that is about one ``rclk`` pin's worth for the weight store and a quarter of
 one pin for the delay line. The tables are accessed far less: the workload
 sets an interval of two and sends a beat every eight cycles, which gave 265
-table edges in its 24,339 cycles. These SRAM figures rest on
-abstract, typical-only views. A memory whose power follows its enables would
-charge an idle cycle little even with the clock running, so on such a
-memory the saving would be smaller and the 1.2 figure lower than these
-views say.
+table edges in its 24,339 cycles.
+
+Measured power of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, sign-off takes power over the workload's sustained
+output, from its first probe word (14,651.8 ns) to its last (22,675.7 ns),
+because two thirds of the whole run are register writes, priming and ring
+fill with the macros idle, which would flatter the gated design (review
+finding G1). The release 1.2 layouts were run again through sign-off's power
+check alone over the same window for the comparison. By class, summed by
+``make power-classes``:
+
+=============================== ========== ========== ========== ========== ========== ==========
+Class (mW)                      Partition  Partition  Partition  Top's own  Top's own  Top's own
+                                1.2, whole 1.2,       1.3,       1.2, whole 1.2,       1.3,
+                                run        window     window     run        window     window
+=============================== ========== ========== ========== ========== ========== ==========
+SRAM clock pins                 17.17      17.20      3.18       8.58       8.58       0.27
+SRAM power assumed by the       6.00       6.00       6.00       6.00       6.00       6.00
+specification
+SRAM leakage                    0.52       0.52       0.52       0.39       0.39       0.39
+registers                       1.49       1.99       1.97       0.89       1.24       1.29
+clock tree                      1.12       1.17       0.85       0.78       0.82       0.85
+clock gates                     0.01       0.01       0.02       0.01       0.01       0.01
+combinational                   0.73       2.08       2.04       0.45       1.26       1.25
+other leakage                   0.04       0.03       0.04       0.01       0.01       0.01
+total                           27.08      29.00      14.61      17.11      18.31      10.06
+=============================== ========== ========== ========== ========== ========== ==========
+
+The release 1.2 columns are ``partition_signoff_4`` and
+``engine_signoff_4`` (whole run) and those layouts through the power check
+with the 1.3 window; the release 1.3 columns are ``partition_signoff_5``
+and ``engine_signoff_5``. The engine draws 68.50 mW (the top's own 10.06 mW
+and four partitions at 14.61 mW) against 134.33 mW for release 1.2 over the
+same window, under the goals of 16.0 and 72.0 mW. The gates themselves
+cost 0.01 mW in a partition, and the six BUFx12f behind them count as clock
+tree.
+
+What remains of the SRAM clock pins is about one register-file read clock
+every cycle in the partition (the weight store reads one word a probe) and
+the delay line's four accesses a frame. Registers and combinational logic
+are the datapath's, which works in every cycle of the sustained window,
+and the 6.00 mW that the specification assumes for the macros is a fixed
+share of each level. The register groups that load once a frame or an
+interval were already gated (section Scan and clock gating), so release 1.3
+stops at the macro gates.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================== ================= ================= ================= ================= ============== ==============
+Figure                          Partition 1.2     Partition 1.3     Top 1.2           Top 1.3           Flat 1.2       Flat 1.3
+=============================== ================= ================= ================= ================= ============== ==============
+power, TT, sustained window     29.00 mW          14.61 mW          134.33 mW         68.50 mW
+(engine with partitions)
+setup, func, SS                 +17.6 ps          +18.8 ps          +84.2 ps          +67.8 ps          +17.6 ps       +18.7 ps
+hold, func, FF                  +7.9 ps           +6.6 ps           +9.8 ps           +3.8 ps           +7.9 ps        +3.8 ps
+placed cells                    20,328            20,278            13,554            14,164
+cell area (um²)                 2,994.7           2,982.6           1,904.9           1,969.8
+clock gates                     28                34                21                24
+mean register clock, SS         270.9 ps          235.3 ps          445.0 ps          404.1 ps
+(partition alone; flat spine)
+register skew, SS               19.1 ps           28.7 ps           25.9 ps           28.3 ps
+port skew at sign-off, SS       10.3 ps           5.1 ps            13.9 ps           15.6 ps
+IR drop VDD / VSS               0.554% / 0.552%   0.317% / 0.316%   1.701% / 1.321%   0.918% / 0.713%   2.255% /       1.236% /
+                                                                                                        1.873% (sum)   1.029% (sum)
+=============================== ================= ================= ================= ================= ============== ==============
+
+The columns of release 1.2 are ``partition_signoff_4``, ``engine_signoff_4``
+and ``flat_timing_4``, with power over the 1.3 window as above; those of
+release 1.3 are ``partition_signoff_5``, ``engine_signoff_5`` and
+``flat_timing_5``. The partition's clock gates rose by its six macro gates
+and the top's by its three. The skews are those of the clock-tree
+measurement (section Clock trees).
+
+The SRAM figures rest on the kit's abstract, typical-only views, which
+charge clock-pin energy on every edge and nothing for the enables, so the
+saving is an estimate. A memory whose power follows its enables would
+charge an idle cycle little even with its clock running: on such a memory
+release 1.2 would have read lower, and the gates would have saved less
+than these views say, while the gates' own cost and the clock-tree figures
+would stay as measured.
 
 Partition grid
 ~~~~~~~~~~~~~~
@@ -706,27 +795,31 @@ configuration. Each rail's bumps stand on a square grid 50 um apart, the
 two grids half a pitch apart in both directions and centred on the die, and
 a 16 um pad on each bump joins the M9 straps of its rail that run under it.
 Each such strap is fed at three points within the pad. The routed layout
-of release 1.2 gives 180 feed points on each rail.
+of release 1.3 gives 180 feed points on each rail, as did that of 1.2.
 
 The M7 pattern of 10.8 um would leave the 4.05 um east strip without a
 strap, but the grid stage closes it at the core's east edge with one VDD and
 one VSS strap over the strip (x 247.952 and 248.592 um in the routed top).
-The strip's worst cell drops 1.79 mV (0.26%) on VDD and 1.37 mV on VSS
-(``engine_signoff_4``), well inside the top's share.
+The strip's worst cell drops 0.99 mV (0.14%) on VDD and 0.75 mV on VSS
+(``engine_signoff_5``; 1.79 and 1.37 mV in ``engine_signoff_4``), well
+inside the top's share.
 
 Measured drop
 ~~~~~~~~~~~~~
 
-=========================== ====== ======== ======== ==================================
-Level                       Share  VDD      VSS      Run
-=========================== ====== ======== ======== ==================================
-partition                   1.0%   0.554%   0.552%   ``partition_signoff_4``
-top                         2.0%   1.701%   1.321%   ``engine_signoff_4``
-both levels added           3.0%   2.255%   1.873%   ``flat_timing_4`` (``make ir-sum``)
-=========================== ====== ======== ======== ==================================
+=========================== ====== ================ ================ ================ ================ ==========================================
+Level                       Share  VDD, 1.2         VSS, 1.2         VDD, 1.3         VSS, 1.3         Run (1.2; 1.3)
+=========================== ====== ================ ================ ================ ================ ==========================================
+partition                   1.0%   0.554%           0.552%           0.317%           0.316%           ``partition_signoff_4``;
+                                                                                                       ``partition_signoff_5``
+top                         2.0%   1.701%           1.321%           0.918%           0.713%           ``engine_signoff_4``; ``engine_signoff_5``
+both levels added           3.0%   2.255%           1.873%           1.236%           1.029%           ``flat_timing_4``; ``flat_timing_5``
+                                                                                                       (``make ir-sum``)
+=========================== ====== ================ ================ ================ ================ ==========================================
 
-The worst node of the top is the centre of a partition (11.9 mV on VDD in
-``u_partition3``, ``engine_signoff_4``). The 1.1 top, 9% larger, dropped
+The drop fell with the power. The worst node of the top is the centre of
+a partition (6.43 mV on VDD in ``u_partition3`` and 4.99 mV on VSS in
+``u_partition0``, ``engine_signoff_5``; 11.9 mV on VDD in release 1.2). The 1.1 top, 9% larger, dropped
 1.676% and 1.259% (``engine_signoff_2``). With the earlier M8 and M9 straps
 (1.6 um at a 25 um pitch) the top read 2.24% on VDD and 2.04% on VSS even
 when fed over every M9 strap, and 4.78% and 3.37% under bumps 50 um apart
@@ -740,8 +833,9 @@ Both levels build the ``clk`` tree with the kit's buffers (BUFx4, BUFx6f,
 BUFx8 and BUFx12, and BUFx12f at the top), a skew limit of 25 ps and clock
 wires estimated on M5. Clock routes use M4 to M6 in the partition and M4 to
 M7 at the top. Clock gates are the kit's ICG behind the ``clock_gate``
-wrapper, one level above the registers they drive: 28 in each partition and
-21 at the top, in the final layouts of the current build.
+wrapper, one level above the registers they drive: 34 in each partition and
+24 at the top in release 1.3, of which the macro gates described below are
+six and three (28 and 21 in release 1.2).
 Skew reports that count the gates' clock pins therefore overstate the skew
 between registers.
 
@@ -762,42 +856,51 @@ buffer stand in for the two buffer levels that they skip, so the gated
 macro clocks arrive among the flops. They are a group of their own in
 the clock-tree measurement below, which holds their slew to 60 ps.
 
-========================================== ============================= ====================
-Figure                                     Value                         Run
-========================================== ============================= ====================
-sinks                                      2,619 flops                   ``partition_cts_1``
-buffers                                    294, of them 218 leaves       ``partition_cts_1``
-levels                                     6 to 7                        ``partition_cts_1``
-latency by the builder, slow               284.8 to 291.8 ps             ``partition_cts_1``
-skew by the builder                        7.0 ps                        ``partition_cts_1``
-registers apart by the timer (all paths,   50 ps                         ``partition_cts_1``
-edges and derates)
-SRAM clock latency, slow                   222 to 262 ps (delay line),   ``partition_cts_1``
-                                           274 to 312 ps (weight store)
-register clock latency, slow               256 to 320 ps                 ``partition_cts_1``
-port skew at sign-off, SS                  10.3 ps                       ``partition_signoff_4``
-largest clock slew at sign-off             24.9 ps                       ``partition_signoff_4``
-========================================== ============================= ====================
+================================ ============================= ============================
+Figure                           Release 1.2                   Release 1.3
+================================ ============================= ============================
+sinks of the tree                2,619 flops, with the macro   2,619 flops, the six macro
+                                 clock pins on the same tree   gates hung on after the tree
+buffers                          294, of them 218 leaves       214, of them 179 leaves, and
+                                                               6 macro clock buffers
+latency by the builder, slow     284.8 to 291.8 ps             244.8 to 260.5 ps
+skew by the builder              7.0 ps                        15.8 ps
+registers apart by the timer     50 ps                         54.2 ps
+(all paths, edges and derates)
+largest slew at a register,      not recorded                  37.8 ps
+builder
+port skew at sign-off, SS        10.3 ps                       5.1 ps
+                                 (``partition_signoff_4``)     (``partition_signoff_5``)
+largest clock slew at sign-off,  24.9 ps                       25.7 ps
+TT
+================================ ============================= ============================
 
-The weight store is clocked with its registers and the delay line up to
-45 ps early, which favours hold at its inputs. These figures are those of
-release 1.2; the gated macro clocks of release 1.3 are measured in the
-table at the end of this section.
+The release 1.2 figures are those of the tree that ``partition_cts_1``
+built and release 1.2 kept; the release 1.3 builder figures are from the
+clock-tree stage of the build that ``partition_signoff_5`` signed off. In
+release 1.2 the weight store was clocked with its registers and the delay
+line up to 45 ps early (``partition_cts_1``). In release 1.3 the six
+gated macro clocks are a group of their own in the measurement at the end
+of this section.
 
 The insertion delay of the partition, which the top's tree must balance,
-is given below as the partition's timing views of the current build state
-it, from the earliest to the latest sink (``min_clock_tree_path`` and
-``max_clock_tree_path``, rising edge, 20 ps of slew at ``clk``). The mean
-over the registers is 187.1 ps at TT in ``partition_signoff_4``. The means
-at SS and FF are in the measured table at the end of this section.
+is given below as the partition's timing views state it, from the earliest
+to the latest sink (``min_clock_tree_path`` and ``max_clock_tree_path``,
+rising edge, 20 ps of slew at ``clk``). The means at each corner are in
+the measured table at the end of this section.
 
-=========== ==============================
-Corner      Range in the views
-=========== ==============================
-SS          214.9 to 277.7 ps
-TT          151.2 to 192.6 ps
-FF          114.4 to 148.2 ps
-=========== ==============================
+=========== ============================== ==============================
+Corner      Release 1.2 views              Release 1.3 views
+=========== ============================== ==============================
+SS          214.9 to 277.7 ps              201.6 to 246.5 ps
+TT          151.2 to 192.6 ps              143.0 to 178.5 ps
+FF          114.4 to 148.2 ps              109.2 to 138.6 ps
+=========== ============================== ==============================
+
+The latest sink is 31 ps earlier at SS in release 1.3. Its tree was built
+without the macros' clock pins, and the builder's own latency fell with
+it, as the table above gives. No release 1.3 tree was built with the pins
+kept, so the share of the change that the pins explain is not measured.
 
 Top trees
 ~~~~~~~~~
@@ -811,10 +914,10 @@ the east channel (``engine_cts_1``).
 The four partitions' clock pins are sinks of the same tree as the spine's
 flops. Their insertion delay comes from the partition's timing views, so the
 builder reaches each pin earlier by that amount and the flops inside the
-partitions are balanced against the spine's. In ``flat_timing_4``, at the
-slow corner, the tree reaches the four partitions' pins 156 to 162 ps after
-the port, each copy adds a mean of 270.9 ps inside, and the spine's
-registers are clocked at a mean of 445.0 ps.
+partitions are balanced against the spine's. In ``flat_timing_5``, at the
+slow corner, each copy adds a mean of 235.3 ps inside (270.9 ps in release
+1.2), and the spine's registers are clocked at a mean of 404.1 ps (445.0 ps
+in release 1.2).
 
 The three tables' gates are taken off the clock net before the tree and hung
 on the spine's flop branch after it. Each gate, sized up to ICGx4 and followed by
@@ -823,68 +926,83 @@ the nearest leaf buffer that drives flops and is reached from the port
 through buffers alone, where release 1.2 had the BUFx12f alone. Only leaves at the most common
 depth are taken, because a shallow leaf beside a table had clocked it
 170 ps ahead of the flops around it (``engine_cts_1``). In the current build
-that depth is 10, which 23 such leaves share.
+that depth is 10, which 37 of the tree's leaves share.
 
 ``reg_clk`` has its own tree, rooted at its port on the north edge beside
 the register block (M5, x 127.2 um). Its 78 sinks are the flops of the
 ``reg_clk`` domain.
 
-The trees below are those of the clock-tree stage of the current build, the
-ninth trial of ``engine_floorplan_1``, which ``engine_signoff_4`` signed
-off.
+The trees below are those of the clock-tree stage of the build that
+``engine_signoff_5`` signed off (release 1.3), beside those of the ninth
+trial of ``engine_floorplan_1``, which ``engine_signoff_4`` signed off
+(release 1.2).
 
-=================================== ============================== ==================
-Figure                              ``clk``                        ``reg_clk``
-=================================== ============================== ==================
-sinks                               2,755 (spine flops and the     78
-                                    four partition pins)
-buffers                             177, of them 136 leaves        5, of them 4 leaves
-levels                              3 to 12                        2
-latency by the builder, slow        177.3 to 470.0 ps              79.5 to 80.3 ps
-largest slew at a register          45.0 ps                        25.8 ps
-wire                                5,557 um                       112 um
-=================================== ============================== ==================
+=============================== ====================== ====================== ================ ================
+Figure                          ``clk``, 1.2           ``clk``, 1.3           ``reg_clk``, 1.2 ``reg_clk``, 1.3
+=============================== ====================== ====================== ================ ================
+sinks                           2,755 (spine flops     2,755                  78               78
+                                and the four
+                                partition pins)
+buffers                         177, of them 136       214, of them 144       5, of them 4     4, of them 3
+                                leaves                 leaves                 leaves           leaves
+levels                          3 to 12                3 to 10                2                2
+latency by the builder, slow    177.3 to 470.0 ps      171.9 to 427.4 ps      79.5 to 80.3 ps  70.6 to 71.9 ps
+largest slew at a register      45.0 ps                37.3 ps                25.8 ps          27.9 ps
+wire                            5,557 um               5,502 um               112 um           101 um
+=============================== ====================== ====================== ================ ================
 
 The low end of the ``clk`` latency is the partition pins. Sign-off of the
-routed top (``engine_signoff_4``) reads 13.9 ps of port skew at SS and
-31.2 ps of clock slew at TT. At TT the same run gives a mean arrival of 315.8 ps
-on ``clk`` and 53.4 ps on ``reg_clk``. The port budgets of both levels count
+routed top reads 15.6 ps of port skew at SS and 25.6 ps of clock slew at
+TT (``engine_signoff_5``; 13.9 and 31.2 ps in ``engine_signoff_4``). The port budgets of both levels count
 from the mean arrival, so the common insertion cancels.
 
 Insertion and skew over both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the clock-tree measurement of
-``flat_timing_4``: the final netlists of both levels linked flat with the
-parasitics of ``engine_signoff_4`` and ``partition_signoff_4``, the
+``flat_timing_5``: the final netlists of both levels linked flat with the
+parasitics of ``engine_signoff_5`` and ``partition_signoff_5``, the
 partition's under each of its four copies, and the partition alone for
 comparison. Each figure is the rising edge at a sink's clock pin, counted
 from the clock port and taken midway between the early and late derates.
-Skew is the maximum less the minimum.
+Skew is the maximum less the minimum, and slew the largest rising slew at
+a clock pin of the group. The partition's SRAMs and the top's tables are
+the gated macro clocks, each a group of its own, and the measurement fails
+when a macro group's slew passes 60 ps.
 
-=============================== ====== ===================================== =====================================
-Sinks                           Count  SS: min, mean, max, skew (ps)         FF: min, mean, max, skew (ps)
-=============================== ====== ===================================== =====================================
-every ``clk`` sink              13,246 390.8, 433.5, 457.0, 66.2             210.7, 235.8, 250.9, 40.2
-spine registers                 2,751  431.2, 445.0, 457.0, 25.9             233.7, 242.5, 250.9, 17.2
-``u_partition0`` registers      2,619  423.2, 429.0, 442.2, 19.1             226.8, 232.0, 236.4, 9.6
-``u_partition1`` registers      2,619  427.0, 432.8, 446.0, 19.1             232.3, 237.5, 241.9, 9.6
-``u_partition2`` registers      2,619  421.5, 427.4, 440.6, 19.1             225.8, 231.0, 235.4, 9.6
-``u_partition3`` registers      2,619  426.7, 432.6, 445.8, 19.1             230.4, 235.6, 240.0, 9.6
-partition SRAMs                 16     390.8, 410.0, 432.9, 42.1             210.7, 227.0, 247.3, 36.6
-cluster tables                  3      447.8, 450.2, 451.6, 3.8              245.4, 246.2, 246.8, 1.4
-``reg_clk`` registers           78     75.8, 76.2, 76.9, 1.1                 40.0, 40.7, 41.4, 1.4
-partition alone, registers      2,619  265.0, 270.9, 284.1, 19.1             134.6, 139.8, 144.2, 9.6
-partition alone, SRAMs          4      234.3, 250.4, 271.0, 36.6             119.5, 132.8, 149.6, 30.1
-=============================== ====== ===================================== =====================================
+=============================== ====== ========================================== ==========================================
+Sinks                           Count  SS: min, mean, max, skew, slew (ps)        FF: min, mean, max, skew, slew (ps)
+=============================== ====== ========================================== ==========================================
+every ``clk`` sink              13,246 368.6, 388.4, 447.5, 78.9, 36.7            197.5, 209.8, 236.7, 39.2, 21.3
+spine registers                 2,751  391.4, 404.1, 419.8, 28.3, 36.7            207.3, 216.2, 227.1, 19.8, 20.9
+``u_partition0`` registers      2,619  378.9, 386.3, 407.6, 28.7, 36.1            206.6, 211.0, 228.2, 21.6, 21.3
+``u_partition1`` registers      2,619  378.0, 385.4, 406.7, 28.7, 36.1            206.2, 210.7, 227.8, 21.6, 21.3
+``u_partition2`` registers      2,619  373.9, 381.3, 402.6, 28.7, 36.1            199.7, 204.1, 221.3, 21.6, 21.3
+``u_partition3`` registers      2,619  376.9, 384.3, 405.6, 28.7, 36.1            202.1, 206.6, 223.7, 21.6, 21.3
+partition SRAMs (gated)         16     368.6, 389.3, 408.4, 39.7, 30.7            197.5, 212.4, 224.9, 27.4, 15.7
+cluster tables (gated)          3      428.5, 441.1, 447.5, 18.9, 31.2            225.1, 232.8, 236.7, 11.7, 16.1
+``reg_clk`` registers           78     66.4, 67.4, 68.0, 1.7, 27.3                35.1, 36.2, 36.9, 1.8, 15.8
+partition alone, registers      2,619  227.9, 235.3, 256.6, 28.7, 36.1            117.6, 122.0, 139.2, 21.6, 21.3
+partition alone, SRAMs          4      222.7, 240.3, 257.4, 34.7, 30.7            115.4, 126.4, 135.9, 20.5, 15.7
+=============================== ====== ========================================== ==========================================
 
 Inside each copy the skew between registers is that of the block alone, so
 the top's tree adds no skew within a partition. The copies' registers are
-clocked a little before the spine's (means of 427.4 to 432.8 ps against
-445.0 ps at SS), and the tables 5.2 ps after the spine's mean. The spread
-over every ``clk`` sink is widened mainly by the partitions' SRAMs, which
-are clocked early on purpose. The spine's registers spread over 25.9 ps at
-SS, against 17.0 ps in release 1.1 (``flat_timing_3``).
+clocked 18 to 23 ps before the spine's (means of 381.3 to 386.3 ps against
+404.1 ps at SS). The gated SRAMs of the partitions arrive among their
+registers, where release 1.2 clocked them about 20 ps early, and the gated
+tables 37 ps after the spine's mean (5.2 ps in release 1.2), which their
+paths allow but which was not designed (README, open items). The spine's
+registers spread over 28.3 ps at SS, against 25.9 ps in release 1.2
+(``flat_timing_4``), and each copy's over 28.7 ps against 19.1 ps. At TT
+the spine's registers have a mean arrival of 283.8 ps on ``clk`` and
+47.2 ps on ``reg_clk``.
+
+In release 1.2 (``flat_timing_4``) the same measurement read, at SS: every
+``clk`` sink 390.8 to 457.0 ps (skew 66.2), spine registers 431.2 to
+457.0 (mean 445.0, skew 25.9), the copies' registers means of 427.4 to
+432.8 (skew 19.1), partition SRAMs 390.8 to 432.9 (mean 410.0), tables
+447.8 to 451.6 (mean 450.2) and ``reg_clk`` 75.8 to 76.9 ps.
 
 Hold margin at the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -898,17 +1016,21 @@ reaches each copy's ``clk`` pin at its own time, and the ports see the real
 wires of the top. Flat timing can therefore read hold at the block's port
 registers worse than the block alone does.
 
-In ``flat_timing_4`` the worst flat hold is +7.9 ps at FF, on a scan path
-inside ``u_partition1`` from ``u_delay_line.memory_enable[1]`` to
-``u_delay_line.capture_holding``, equal to the partition alone
-(``partition_signoff_4``). The worst hold at a partition's port is
-+10.1 ps, on the scan path from ``scan_in[6]`` into chain 0 of
-``u_partition3``, and the top's own endpoints keep +9.8 ps. In release 1.1
-the scan path from ``scan_in[2]`` into ``u_partition1`` had been the worst
-flat hold, at +5.3 ps (``flat_timing_2``). The top pads its own hold by
-10 ps, because its first extraction read -3.5 ps on ``coef_tdata``
-into ``u_coef_stream.beat_data`` at FF, where the repair on global routes
-had left +0.4 ps (``engine_cts_1``).
+In ``flat_timing_5`` the worst flat hold is +3.8 ps at FF, the top's own,
+on the scan input of ``u_probe_output.probe_data[224]`` from
+``u_probe_output.valid``, equal to ``engine_signoff_5``. The output
+register's own gated branch reaches that flop 36 ps after ``valid``'s
+leaf, and the repair on global routes had left it the top's 10 ps of
+margin, which the extraction took down to 3.8 ps. Inside the copies the
+worst hold is +6.6 ps, equal to the partition alone
+(``partition_signoff_5``), and the worst hold at a partition's port is
++17.8 ps, on the scan path from ``scan_in[6]`` into chain 0 of
+``u_partition3``. In release 1.2 the worst flat hold was +7.9 ps inside a
+copy (``flat_timing_4``), and in release 1.1 the scan path from
+``scan_in[2]`` into ``u_partition1``, at +5.3 ps (``flat_timing_2``). The
+top pads its own hold by 10 ps, because its first extraction read -3.5 ps
+on ``coef_tdata`` into ``u_coef_stream.beat_data`` at FF, where the repair
+on global routes had left +0.4 ps (``engine_cts_1``).
 
 Latency register
 ----------------
