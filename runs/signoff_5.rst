@@ -108,6 +108,12 @@ mutants caught             96.7%                   96.7%                   86.7%
    alone with the 1.3 window. The engine's figure adds four partitions at
    29.00 mW to the top's own 18.31 mW.
 
+Over both levels linked flat, setup at SS went from +17.6 to +18.7 ps and
+hold at FF from +7.9 to +3.8 ps (``flat_timing_4``, ``flat_timing_5``), the
+drop of both levels added from 2.255% to 1.236% on VDD and from 1.873% to
+1.029% on VSS, and the skew among the spine's registers at SS from 25.9 to
+28.3 ps and among each copy's from 19.1 to 28.7 ps.
+
 The engine's power counts each partition with its own run's power, as the
 specification's limits ask. Clock latency is sign-off's mean arrival at the
 registers. The IR drop fell with the power, and each level stays inside its
