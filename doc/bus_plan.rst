@@ -10,9 +10,13 @@ all of its pins lie but those of the feedthrough. Samples and coefficients
 enter through the channel between the west pair, and the probe word leaves
 across the east pair through a feedthrough in each of its partitions.
 
-This plan describes the top of release 1.2. The figures come from the
-routed top of ``engine_signoff_4`` and the flat timing and latency of
-``flat_timing_4``, both on the same layout.
+This plan describes the top of release 1.3, in which both levels were laid
+out again, the partition with its outline, pins and macro places unchanged
+and the top on its 1.2 floorplan. The figures come from the routed top of
+``engine_signoff_5``, the routed partition of ``partition_signoff_5`` and
+the flat timing and latency of ``flat_timing_5``, all on the same layouts.
+Release 1.2 figures are kept for comparison only for the feedthrough inside
+the partition (section Buses), where they are named as such.
 
 Floorplan
 ---------
@@ -67,8 +71,7 @@ south of them. The feedthrough pins are on M6, 257 on each edge at a pitch
 of 0.314 um from y 7.82 to 88.27 um, and each ``probe_out`` pin is level
 with its ``probe_in`` pin. The partition abstract blocks M1 to M6
 over the whole outline, so top wires cross a partition on M7 alone. The
-partition's layout is that of release 1.0, and its pins were read from its
-final DEF.
+partition's pins were read from its release 1.3 final DEF.
 
 Stations
 --------
@@ -80,46 +83,50 @@ that path, and their edges count from the spine's register that drives
 them.
 
 Places are the range of the registers' origins (lower-left corners) in the
-routed top of ``engine_signoff_4``, as ``make bus-layers`` prints them from
+routed top of ``engine_signoff_5``, as ``make bus-layers`` prints them from
 ``build/engine/final/final.def``. The registers that it measures are named
-in ``scripts/bus_layers.toml``. The partition's own stations were not
-measured again, because its layout has not changed since release 1.0.
+in ``scripts/bus_layers.toml``. The partition's own stations were measured
+by the same script on the routed partition of ``partition_signoff_5``,
+which ``make bus-layers`` does not cover. Their places are in the partition
+in R0, with its inner edge at x 0, and are the same in every copy.
 
 ========================== ===================================================== ============================== ======
 Station                    Registers                                             Place (um)                     Edge
 ========================== ===================================================== ============================== ======
-spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.3 to 102.6,               0
-                                                                                 y 69.4 to 95.0
-partition input register   ``u_inputs.sample_valid``, ``sample``                 each partition, inner edge     1
-partition output register  ``u_outputs.psum_valid``, ``psum_data``               each partition, inner edge     8
-spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.8 to 147.5,              9
-                                                                                 y 2.7 to 136.6
-word register              ``u_probe_combine.word``, ``word_valid``              x 144.0 to 147.5,              27
-                                                                                 y 9.7 to 185.5
-output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.6,              28
-                                                                                 y 7.8 to 190.1
-beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.5 to 101.8,               b
-                           ``beat_last``, then ``pair``                          y 57.5 to 97.7
-ready register             ``u_coef_stream.ready``                               x 98.4, y 69.1                 b
+spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.4 to 100.4,               0
+                                                                                 y 76.1 to 91.8
+partition input register   ``u_inputs.sample_valid``, ``sample``                 partition, x 22.5 to 36.1,     1
+                                                                                 y 44.6 to 50.8
+partition output register  ``u_outputs.psum_valid``, ``psum_data``               partition, x 1.7 to 26.5,      8
+                                                                                 y 13.2 to 40.0
+spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.7 to 147.5,              9
+                                                                                 y 5.7 to 143.6
+word register              ``u_probe_combine.word``, ``word_valid``              x 142.9 to 147.5,              27
+                                                                                 y 10.8 to 185.2
+output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.8,              28
+                                                                                 y 7.8 to 190.4
+beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.4 to 101.8,               b
+                           ``beat_last``, then ``pair``                          y 59.1 to 97.7
+ready register             ``u_coef_stream.ready``                               x 98.0, y 70.7                 b
 lane registers             ``u_coef_broadcast.lane``                             by table, see below            c - 1
 broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       by partition, see below        c
                            ``coef_update``, ``coef_data``
-partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       each partition                 c + 1
-                           ``point``
-configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.0 to 133.7,              r
-                           ``cfg_data``                                          y 172.5 to 190.9
-partition config registers ``u_inputs.config_valid``, ``config_addr``,           each partition                 r + 1
-                           ``config_data``
+partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       partition, x 2.1 to 9.8,       c + 1
+                           ``point``                                             y 51.6 to 62.1
+configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 124.3 to 135.6,              r
+                           ``cfg_data``                                          y 170.6 to 191.2
+partition config registers ``u_inputs.config_valid``, ``config_addr``,           partition, x 2.1 to 9.3,       r + 1
+                           ``config_data``                                       y 53.5 to 60.8
 ========================== ===================================================== ============================== ======
 
 The 24 ``sample_data`` registers stand in the south half of the west band
-(x 97.3 to 98.8, y 69.4 to 94.0), between the mouth and ``u_partition1``'s
+(x 97.4 to 98.9, y 76.1 to 91.8), between the mouth and ``u_partition1``'s
 sample pins. The fence holds the whole sample input unit, so
-``sample_valid`` now stands with its data at the mouth (x 102.6, y 95.0).
-In release 1.1 it stood at the north end of the band, by the drop counter
-in the register block. The partial-sum registers of the west pair lie at
-x 139.8 to 143.7 and y 2.7 to 109.6, those of the east pair at x 141.6 to
-147.5 and y 35.6 to 136.6.
+``sample_valid`` now stands with its data, just south of the mouth
+(x 100.4, y 91.3). In release 1.1 it stood at the north end of the band, by
+the drop counter in the register block. The partial-sum registers of the
+west pair lie at x 139.7 to 144.0 and y 5.7 to 112.6, those of the east
+pair at x 140.6 to 147.5 and y 41.3 to 143.6.
 
 The lane registers take a table's read data in the cycle after the read,
 and the broadcast registers send one slot a cycle from them, so the lane
@@ -128,23 +135,25 @@ registers are one edge ahead of the broadcast.
 ===================================== ============================================ ================ ================
 Group                                 Registers                                    x (um)           y (um)
 ===================================== ============================================ ================ ================
-lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             99.1 to 102.9    99.6 to 175.5
-lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.7 to 102.9    3.2 to 90.2
-lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 141.6   3.2 to 153.9
-broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               114.7 to 121.0   96.1 to 98.3
+lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             99.4 to 102.9    102.3 to 182.0
+lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.1 to 102.9    3.0 to 80.7
+lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 142.2   3.5 to 123.4
+broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               110.3 to 115.2   93.2 to 97.5
                                       ``coef_update``
-broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.7 to 99.5     99.4 to 122.0
-broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.4    25.7 to 55.6
-broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 142.7   103.4 to 154.7
-broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.1 to 143.0   40.2 to 86.9
+broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.5 to 99.5     105.0 to 121.8
+broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.3    25.7 to 38.9
+broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 142.5   35.9 to 146.6
+broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.0 to 143.4   36.5 to 88.6
 ===================================== ============================================ ================ ================
 
-The broadcast control stands in the mouth between tables 0 and 1, about
-equally far from the four lanes. Two of the three slots of each lane
-come from the south tables, so the broadcast registers of lane 0 stand at
-the south end of the north half, 28 to 57 um south of ``u_partition0``'s
-coefficient pins (y 150.0 to 156.7). The lane registers of table 2 reach
-north of the table (to y 153.9) toward the broadcast registers of lane 2.
+The broadcast control stands in the mouth between tables 0 and 1, nearer
+the west pair than the east. The coefficient pins of ``u_partition2`` are
+the farthest from it, and that copy has the broadcast's worst setup path.
+Two of the three slots of each lane come from the south tables, so the
+broadcast registers of lane 0 stand at the south end of the north half,
+28 to 52 um south of ``u_partition0``'s coefficient pins (y 150.0 to
+156.7). The lane registers of table 2 reach north of the table (to
+y 123.4) toward the broadcast registers of lane 2.
 
 No bus needs a station beyond these. The probe word crosses the east pair
 within one cycle, from the word register through the feedthrough to the
@@ -186,7 +195,7 @@ that carries their bit. The other 70 lie 0.06 to 0.38 um from that level,
 because the clock-tree stage moves pins off the M6 supply straps.
 
 The table below gives each bus's routed wire at the top, from the routed
-DEF of ``engine_signoff_4`` (``make bus-layers``). A bus is made of the nets
+DEF of ``engine_signoff_5`` (``make bus-layers``). A bus is made of the nets
 from its driving register or port, through buffers and inverters, to the
 partition pins or the receiving registers. Its count of buffers and
 inverters includes the inverter that follows each register's inverted
@@ -197,35 +206,39 @@ has wire on M1.
 Bus                      Nets   Buffers,   Length (um) M2   M3   M4   M5   M6   M7
                                 inverters
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
-samples                  122    97         2,972       39   7    26   6    18   4
-coefficient stream       370    304        7,280       36   5    35   4    19   1
-``coef_tready``          3      2          110         14   2    11   2    71   0
-sample broadcast         239    214        5,433       10   21   14   14   28   12
-coefficient broadcast    388    256        4,919       7    29   11   31   9    13
-configuration            288    252        8,041       6    15   13   24   29   13
-partial sums, west pair  363    265        8,993       6    17   20   22   25   10
-partial sums, east pair  323    225        3,558       3    32   11   41   2    11
-probe word, top          1,546  518        3,832       23   26   14   11   27   0
-probe port               1,538  1,025      2,056       36   41   6    3    13   1
+samples                  123    98         2,984       37   7    29   5    19   4
+coefficient stream       344    278        7,371       38   6    34   3    17   3
+``coef_tready``          4      3          99          0    2    55   1    42   0
+sample broadcast         243    218        5,479       9    17   14   16   29   15
+coefficient broadcast    371    239        4,730       7    28   12   30   10   13
+configuration            266    230        7,956       6    17   11   22   29   14
+partial sums, west pair  381    283        9,042       5    19   17   20   29   11
+partial sums, east pair  281    183        3,179       3    29   11   40   3    14
+probe word, top          1,545  517        3,997       22   25   15   13   25   0
+probe port               1,538  1,025      2,027       37   40   6    2    14   1
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
 
 The west pair's partial sums are the longest bus at the top, because they
 cross the table block to the east band, over the tables on M6. The probe
 word reaches the east pair's inner pins from the east band beside them, so
-it uses no M7.
+it has only about 4 um of M7.
 
-Inside each copy of the partition, the feedthrough takes 25,256 um of wire,
-65% on M6, 28% on M4 and 6% on M2, measured by the same script on the
-partition's final DEF, which is that of release 1.0. Each feedthrough bit
-has one buffer at each of its pins, 514 a copy, and the partition's hold
-repair added 351 more on the feedthrough. The west pair's feedthrough inputs are tied low at the top and
-their outputs left open. The sample broadcast and the shared configuration
-fields each leave the spine as one tree for all four partitions.
+Inside each copy of the partition, the feedthrough takes 25,207 um of wire,
+63% on M6, 29% on M4 and 7% on M2, measured by the same script on the
+final DEF of ``partition_signoff_5``. Each feedthrough bit has one buffer
+at each of its pins, 514 a copy, and the partition's hold repair added 297
+more on the feedthrough, counted by their instance names in the same DEF.
+For comparison, the partition layout of releases 1.0 to 1.2 had 25,256 um
+of feedthrough wire (65% on M6, 28% on M4 and 6% on M2) and 351 hold
+buffers on it. The west pair's feedthrough inputs are tied low at the top
+and their outputs left open. The sample broadcast and the shared
+configuration fields each leave the spine as one tree for all four
+partitions.
 
 Flat slack
 ----------
 
-The slacks below come from ``flat_timing_4`` (``make flat-timing``): both
+The slacks below come from ``flat_timing_5`` (``make flat-timing``): both
 levels' final netlists linked flat, the parasitics of each level from its
 own sign-off run, every copy of the partition annotated under its instance,
 propagated clocks and the top's functional constraints. Setup is at the
@@ -236,33 +249,35 @@ broadcast the worst over the four copies.
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
 ======================== =========== ============= ============= ==============================================
-samples                  117.6       35.7          89.6          ``smp_valid`` to the ``sample_data[2]``
-                                                                 register
-coefficient stream       113.3       24.4          74.2          ``coef_tlast`` to the ready register
-``coef_tready``          123.8       122.3         232.6         ``rst_n`` to ``coef_tready``
-sample broadcast         327.8       77.7          181.0         ``sample_data[4]`` to ``u_partition2``'s
-                                                                 input register
-coefficient broadcast    398.1       49.9          121.0         ``coef_update`` to ``u_partition3``'s
+samples                  104.9       29.5          59.6          ``smp_valid`` to the drop counter
+                                                                 (``dropped[14]``)
+coefficient stream       110.5       20.4          44.1          ``coef_tlast`` to the ready register
+``coef_tready``          125.9       129.1         246.9         reset synchronizer to ``coef_tready``
+sample broadcast         308.0       74.9          164.9         ``sample_valid`` to ``u_partition2``'s
+                                                                 sample clock gate
+coefficient broadcast    314.5       49.5          113.6         ``coef_valid`` to ``u_partition2``'s
                                                                  point clock gate
-configuration            223.4       69.0          137.5         ``cfg_data[9]`` to ``u_partition3``
-partial sums             414.0       59.8          131.7         ``u_partition0`` ``psum_valid`` to the spine
-probe word               190.7       78.8          185.5         ``word_valid`` to the output register's
+configuration            260.9       63.0          139.3         ``cfg_data[0]`` to ``u_partition1``
+partial sums             424.2       49.2          112.9         ``u_partition1`` ``psum_valid`` to the spine
+probe word               211.5       72.2          166.9         ``word_valid`` to the output register's
                                                                  clock gate
-probe port               84.2        51.1          115.7         ``rst_n`` to ``probe_valid``
-core reset               334.1       165.7         319.4         reset synchronizer to ``u_partition2``
-scan                     108.2       10.1          48.5          ``u_partition2`` chain end to ``scan_out[4]``
+probe port               156.2       56.0          125.8         ``rst_n`` to ``probe_valid``
+core reset               451.4       88.7          185.2         reset synchronizer to ``u_partition3``
+scan                     68.2        17.8          47.1          ``u_partition0`` chain end to ``scan_out[0]``
 ======================== =========== ============= ============= ==============================================
 
-Every bus meets setup and hold at both corners. The worst flat slacks of
-the whole design, +17.6 ps of setup at SS and +7.9 ps of hold at FF, lie
-inside the partitions and on no bus. In shift mode every bus meets setup by
-more than 5.1 ns and hold by at least 12.7 ps. The core reset and
-``u_partition3``'s feedthrough, which carries data bits only, have no timed
-path in that mode.
+Every bus meets setup and hold at both corners. The worst flat setup slack
+of the whole design, +18.7 ps at SS, lies inside the partitions. The worst
+hold, +3.8 ps at FF, is at the top, on the scan input of
+``u_probe_output.probe_data[224]`` from ``u_probe_output.valid``. That path
+joins two flops of the output register and belongs to no bus. In shift
+mode every bus meets setup by more than 5.0 ns and hold by at least
+19.0 ps. The core reset and ``u_partition3``'s feedthrough, which carries
+data bits only, have no timed path in that mode.
 
 The port rows (samples, coefficient stream, ``coef_tready``, probe port)
 count their budgets from the mean clock arrival over the registers of both
-levels, 433.5 ps at the slow and 235.7 ps at the fast corner. The top's own
+levels, 388.5 ps at the slow and 209.7 ps at the fast corner. The top's own
 sign-off counts them from the spine's registers alone, so its figures for
 these rows can differ by the gap between the two means. The scan row is
 timed in the functional mode, where the chains' ends still drive
@@ -275,7 +290,7 @@ Latency
 -------
 
 The latency is measured in a simulation of the final netlists of both
-levels (``make latency-netlist``, recorded in ``flat_timing_4``), with the
+levels (``make latency-netlist``, recorded in ``flat_timing_5``), with the
 kit's cell models and the project's macro models. After both resets, a
 flush beat, two coefficient points and every weight of set 0, samples
 arrive at full rate, first with every delay at 0 and then while and after

@@ -142,6 +142,39 @@ partitions' boundary the scan groups are the tightest, +68.2 ps of setup
 hold or more. The partition's groups are in the
 Bekasi-CE partition port budgets, regenerated from this run.
 
+Second mutant draw
+------------------
+
+Review finding G4 asked how much margin the top's mutant bar has, since the
+sign-off draw catches exactly 26 of 30. A second draw of the top was run on
+the release build with ``signoff run signoff/engine.toml --only mutants
+--seed 2`` (400 s at four threads)::
+
+    PASS  mutants      2 of 2 items passed
+    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Every mutant of that draw on a macro gate's enable was caught. Its three
+survivors are listed as weaknesses, with no test added because the
+testbench is locked:
+
+- 5: ``u_core_reset.functional`` stuck at 1 in the reset bypass. It
+  changes the core reset only while ``test_mode`` is high and ``rst_n`` is
+  low, which the sign-off bench never drives. A scan test that asserts
+  ``rst_n`` in test mode and reads the flops back would catch it, and no
+  such test exists in the project.
+- 32: ``u_partition2.g_slot[2].u_fading.second_valid`` stuck at 1. It only
+  opens the clock gate of the multiplier's output register in every cycle,
+  and that register then reloads the same product, since ``product``
+  changes only one edge before ``second_valid`` loads it. The mutant is
+  argued equivalent from a start of zeros, but the check's proof did not
+  settle it in its time.
+- 106 (control): ``test_mode`` stuck at 0 in the test enable of a delay-line
+  gate. It shows only in a capture cycle (``test_mode`` high, ``scan_en``
+  low), which is not a timed mode, and then changes what the macro reads
+  and writes in that cycle. A scan test would see it and the function
+  never does.
+
 What was not checked
 --------------------
 
