@@ -86,9 +86,10 @@ Places are the range of the registers' origins (lower-left corners) in the
 routed top of ``engine_signoff_5``, as ``make bus-layers`` prints them from
 ``build/engine/final/final.def``. The registers that it measures are named
 in ``scripts/bus_layers.toml``. The partition's own stations were measured
-by the same script on the routed partition of ``partition_signoff_5``,
-which ``make bus-layers`` does not cover. Their places are in the partition
-in R0, with its inner edge at x 0, and are the same in every copy.
+by the same script on the routed partition of ``partition_signoff_5``
+(``make bus-layers-partition``, with ``scripts/bus_layers_partition.toml``).
+Their places are in the partition in R0, with its inner edge at x 0, and
+are the same in every copy.
 
 ========================== ===================================================== ============================== ======
 Station                    Registers                                             Place (um)                     Edge
@@ -225,9 +226,9 @@ it has only about 4 um of M7.
 
 Inside each copy of the partition, the feedthrough takes 25,207 um of wire,
 63% on M6, 29% on M4 and 7% on M2, measured by the same script on the
-final DEF of ``partition_signoff_5``. Each feedthrough bit has one buffer
-at each of its pins, 514 a copy, and the partition's hold repair added 297
-more on the feedthrough, counted by their instance names in the same DEF.
+final DEF of ``partition_signoff_5`` (``make bus-layers-partition``). The
+script counts 811 repeaters on it: one buffer at each pin of each bit, 514
+a copy, and 297 that the partition's hold repair added.
 For comparison, the partition layout of releases 1.0 to 1.2 had 25,256 um
 of feedthrough wire (65% on M6, 28% on M4 and 6% on M2) and 351 hold
 buffers on it. The west pair's feedthrough inputs are tied low at the top

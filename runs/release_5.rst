@@ -32,8 +32,9 @@ those checks had nothing to judge. The rtl check notes that 942 of the
 partition's 8,611 compare points rest on 20,000 random cycles rather than a
 proof, as it did for release 1.0 (940 of 8,605). The commit that carries
 this record is tagged ``v1.3``. It differs from e639762 only in documents,
-records, the tools' log excerpts and the run that ``make port-table``
-names by default, none of which a build stage reads.
+records, the tools' log excerpts, the run that ``make port-table`` names
+by default and the measurement ``make bus-layers-partition``, none of which
+a build stage reads.
 
 Layouts
 -------

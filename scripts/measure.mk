@@ -132,6 +132,14 @@ bus-layers: scripts/bus_layers.py scripts/bus_layers.toml
 	mv $(MEASURE)/bus_layers.new $(MEASURE)/bus_layers.rpt
 	@cat $(MEASURE)/bus_layers.rpt
 
+# the partition's feedthrough and stations, in its own coordinates
+.PHONY: bus-layers-partition
+bus-layers-partition: scripts/bus_layers.py scripts/bus_layers_partition.toml
+	mkdir -p $(MEASURE)
+	scripts/bus_layers.py $(P)/final/final.def --buses scripts/bus_layers_partition.toml > $(MEASURE)/bus_layers_partition.new || { cat $(MEASURE)/bus_layers_partition.new; exit 1; }
+	mv $(MEASURE)/bus_layers_partition.new $(MEASURE)/bus_layers_partition.rpt
+	@cat $(MEASURE)/bus_layers_partition.rpt
+
 # A fifth copy matches nothing, and the west copies' feedthrough outputs are open, so they have no wire.
 bus-layers-negative: scripts/bus_layers.py
 	mkdir -p $(MEASURE)-negative
