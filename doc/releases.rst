@@ -1,0 +1,206 @@
+Releases
+========
+
+A release of Bekasi-CE is one commit at which both levels, the hardened
+partition ``cluster_partition`` and the top ``engine``, sign off. Its
+release run is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
+with an empty build folder. It builds both levels from RTL to GDS, signs
+each level off with the release bars (nothing may be open, and the record
+in ``runs/signoff.csv`` is compared), runs the project's own checks and
+ends with ``make handoff`` and its read-back. The run is recorded in
+``runs/``, and the commit that carries the record is tagged.
+
+======= ================= ====== ======================== ===========================
+Release Commit            Tag    Release run              Result
+======= ================= ====== ======================== ===========================
+1.4     not yet made      none   none                     in progress
+1.3     e639762           v1.3   ``runs/release_5.rst``   signed off, both levels
+1.2     1b2e5fe           v1.2   ``runs/release_4.rst``   signed off, both levels
+1.1     7c4ba8e           v1.1   ``runs/release_3.rst``   signed off, three
+                                                          configurations
+1.0     7c7928d           v1.0   ``runs/release_2.rst``   signed off, both levels
+======= ================= ====== ======================== ===========================
+
+Release 1.4
+-----------
+
+Release 1.4 is in progress. It has no commit, tag, release run or figures
+yet, and none of its aims below is met. Until it is signed off, the README
+gives the figures of release 1.3.
+
+Its aims are these:
+
+- Scan capture (``test_mode`` high, ``scan_en`` low) becomes a timed mode
+  at both levels, on the tester's clock, in sign-off, flat timing,
+  port-group slack and the hand-off views. Capture at speed is not an aim.
+  The limits of release 1.4 add the mode ``capture`` to ``clk`` at both
+  levels and to ``reg_clk`` and every port budget of ``engine``. The power
+  goals stay.
+- The clock trees are built for the gated branches. Every gated group of
+  registers or macros is to arrive with its level's ungated registers, or
+  at a skew chosen from the paths into and out of it. The cause of the
+  top's added hold buffers is to be traced in the trees and removed.
+- Hold at FF returns to the margins of release 1.2 in every mode, while
+  setup and the power goals still hold. The partition keeps the abstract
+  of release 1.2, and the top keeps its 1.2 floorplan and outline.
+- The reset tests become exact. The bench asserts each reset in test mode
+  and in mid-traffic, and checks that the registers reset through the
+  bypass and that no port accepts a transfer while its logic is in reset.
+  The access after each reset is placed in the first cycle of its own
+  domain after the release and must be accepted. The netlist bench reads
+  ``LATENCY`` while traffic runs. The new tests must kill the reset-bypass
+  mutant that survives the second mutant draw of release 1.3.
+- The changed clock plan (clocks and modes, scan and clock gating, clock
+  trees, constraints, resets) is reviewed before the capture constraints
+  or any tree change land, and before the first trial layout.
+
+Release 1.3
+-----------
+
+======================= =====================================================
+Commit                  e639762
+Tag                     ``v1.3``, on the commit that records the release run
+Release run             ``runs/release_5.rst``, 3,472 s (58 minutes) at
+                        eight threads
+Sign-off runs           ``partition_signoff_5`` and ``engine_signoff_5``
+                        (``runs/signoff_5.rst``), on the layouts of d582834
+Own checks              ``flat_timing_5``
+======================= =====================================================
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.3 recovers power and keeps the function of release 1.2, the
+partition's outline, pins and abstract, and the top's outline. Every SRAM
+clock pin is gated in its wrapper by the pin's own access enable, so a
+macro is clocked only in the cycles in which it is read or written (plan,
+sections Memories and Power). A partition draws 14.61 mW at TT over the
+sustained workload, against 29.00 mW for release 1.2 over the same window
+and a goal of 16.0 mW. The engine draws 68.50 mW against 134.33 mW and a
+goal of 72.0 mW (``runs/signoff_5.rst``). The partition's layout changed on
+purpose, and ``make abstract-unchanged`` holds its abstract's pins and
+obstructions to a listing of the 1.2 abstract
+(``scripts/partition_abstract.txt``). The top keeps its 1.2 floorplan
+(49,457 um², goal 50,000 um²).
+
+Both levels were signed off against the locked limits, power goals
+included, first with ``--record`` on the layouts of commit d582834
+(``runs/signoff_5.rst``) and then with the release bars (29 and 30 checks,
+``runs/release_5.rst``). Flat timing across both levels closed in both
+modes at SS and FF, and every own check passed (``runs/flat_timing_5.rst``).
+``tb/pending`` was empty.
+
+The design of release 1.3 is that of commit e639762. ``make signoff`` with
+the release bars, in a fresh clone of it with an empty build folder, gave
+``SIGNOFF PASS`` for ``cluster_partition`` and ``engine``, every own check
+passed, and the hand-off read back clean (``runs/release_5.rst``). The tag
+``v1.3`` is on the commit that records that run. Against e639762 it changes
+only documents, records, the tools' log excerpts, the default run of ``make
+port-table`` and the measurement ``make bus-layers-partition``, none of
+which a build stage reads. The README's status table and the plan's
+figures come from the release run and from the sign-off runs
+``partition_signoff_5`` and ``engine_signoff_5`` of commit d582834. The
+design, constraints and flow of d582834 equal those of e639762, and the
+release run matched its recorded figures.
+
+Release 1.3 builds and signs off from its tag with::
+
+    git checkout v1.3 && make signoff
+
+The clone must stand beside the lock of release 1.3, or beside no lock.
+The limits of release 1.4 time a capture mode that release 1.3 does not
+constrain, so release 1.3 is rebuilt away from the 1.4 lock, as release
+1.2 was rebuilt away from the lock of release 1.3.
+
+Release 1.2
+-----------
+
+======================= =====================================================
+Commit                  1b2e5fe
+Tag                     ``v1.2``
+Release run             ``runs/release_4.rst``, 2,029 s (34 minutes) at
+                        eight threads
+Sign-off runs           ``partition_signoff_4`` and ``engine_signoff_4``
+                        (``runs/signoff_4.rst``)
+Own checks              ``flat_timing_4``
+======================= =====================================================
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.2 laid the top out anew in 49,457 um² (release 1.1: 54,589 um²)
+with the ``LATENCY`` register in the RTL (``runs/release_4.rst``).
+Releases 1.0, 1.1 and 1.2 share one partition layout, whose final DEF the
+1.2 flow rebuilt byte for byte.
+
+Release 1.2 builds and signs off from its tag with::
+
+    git checkout v1.2 && make signoff
+
+A fresh clone of ``v1.2`` in a folder with no lock beside it ran that
+command to the end with exit 0 in 53 minutes at eight threads on this
+machine. It gave ``SIGNOFF PASS`` at both levels (the lock check found
+nothing to compare), the partition's final DEF equal to its checksum, every
+own check passed, and a hand-off that names release 1.2. This rebuild has
+no record of its own in ``runs/``. Beside the lock of release 1.3,
+``signoff lock`` in that checkout reports the two limits files as changed,
+because the 1.3 limits add the power goals. Release 1.2 is therefore
+rebuilt away from that lock.
+
+Release 1.1
+-----------
+
+======================= =====================================================
+Commit                  7c4ba8e
+Tag                     ``v1.1``
+Release run             ``runs/release_3.rst``, 3,185 s (53 minutes) at
+                        eight threads
+ECO and its sign-off    ``runs/eco_1.rst``,
+                        ``runs/engine_latency_signoff_1.rst``
+======================= =====================================================
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS engine_latency: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1 added the ``LATENCY`` register as a functional ECO of eight
+cells on the routed top of release 1.0 (``runs/eco_1.rst``,
+``runs/engine_latency_signoff_1.rst``). Its release run gave ``SIGNOFF
+PASS`` for all three configurations (``runs/release_3.rst``). The 1.1 top
+stays buildable from its commit, where this command repeats the whole
+release run::
+
+    git checkout 7c4ba8e && make signoff
+
+There, ``make partition`` followed by ``make eco-signoff`` builds the
+partition, the 1.0 top and the ECO top, and signs off the ECO top alone.
+
+Release 1.0
+-----------
+
+======================= =====================================================
+Commit                  7c7928d
+Tag                     ``v1.0``
+Release run             ``runs/release_2.rst``, 57 minutes at eight threads
+Sign-off runs           ``partition_signoff_3`` and ``engine_signoff_3``
+                        (``runs/signoff_3.rst``)
+Own checks              ``flat_timing_3``
+======================= =====================================================
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is the first signed-off design, with the partition layout that
+releases 1.1 and 1.2 keep and a top of 54,589 um² (``engine_signoff_3``).
+Both final DEFs of its release run came out byte-identical to those of the
+working build that ``runs/signoff_3.rst`` signed off. An earlier run of
+``make signoff`` from a clean clone, of commit 49b152c, is recorded in
+``runs/release_1.rst``.
