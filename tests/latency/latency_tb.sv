@@ -180,6 +180,9 @@ module latency_tb;
     automatic bit writes_done = 0;
     automatic int register_reads = 0;
     automatic int register_misses = 0;
+    automatic logic [31:0] traffic_value = 0;
+    automatic int words_before_read = 0;
+    automatic int words_during_read = 0;
 
     // both resets
     #1.2;
@@ -227,8 +230,20 @@ module latency_tb;
       end
     join
     current_delay = LONGEST_DELAY;
-    send_samples(SAMPLES_PER_DELAY);
-    sent += SAMPLES_PER_DELAY;
+
+    // LATENCY read while samples go in and words come out
+    fork
+      begin
+        send_samples(SAMPLES_PER_DELAY);
+        sent += SAMPLES_PER_DELAY;
+      end
+      begin
+        repeat (4 * FRAME) @(negedge clk);
+        words_before_read = words;
+        register_read(16'h0006, traffic_value);
+        words_during_read = words - words_before_read;
+      end
+    join
     repeat (60) @(negedge clk);
 
     // LATENCY register, before and after a write to it
@@ -244,6 +259,12 @@ module latency_tb;
       if (value[31:8] !== 24'd0)
         $display("LATENCY register bits 31:8 read %h", value[31:8]);
     end
+
+    // read in traffic, judged against the latency measured over the whole run
+    register_reads++;
+    $display("LATENCY register %0d during traffic, %0d words left during the read", traffic_value[7:0], words_during_read);
+    if (traffic_value[31:8] !== 24'd0 || traffic_value[7:0] !== 8'(latency_max) || words_during_read == 0)
+      register_misses++;
 
     // results
     $display("LATENCY samples %0d words %0d outstanding %0d", sent, words, accepted.size());
