@@ -322,3 +322,119 @@ held open (power only).
        and write every weight and delay again after a scan test.
      - None. Scan shift through the gated macros is covered by ``make
        scan-partition`` and ``make scan-engine``.
+
+Release 1.4 clock and test-mode review
+--------------------------------------
+
+The capture mode, the reset behaviour in test mode and the clock trees of
+release 1.4 were reviewed from the specification and the changed plan
+(sections Clocks and modes, Resets, Scan and clock gating, Timing
+constraints and Clock trees, Gated branches) by a reviewer who had no part in
+them, before any capture constraint or tree change was committed and before
+the first trial layout. The reviewer timed the proposed capture constraints
+on the signed-off release 1.3 netlists and parasitics. Every row was fixed in
+the plan, the interface specification or the flow before the first trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - In capture ``reg_rst_n`` reaches the asynchronous clear of
+       ``u_port_reset.release_stage`` through one buffer. Against its own
+       clock at FF, removal fails by 21.2 ps on the release 1.3 layout; the
+       core synchronizer passes at +73.1 ps.
+     - high
+     - The flow repairs hold in the capture mode as well as func and shift,
+       which pads these removal checks (three buffers cured the 1.3 layout
+       in a trial session). No exception is added.
+     - Slack in capture at FF in the sign-off of both levels and in the
+       flat timing.
+   * - C2
+     - A capture cycle that pulses both clocks lets ``clk`` registers behind
+       the register port (``u_register_file.delay``, ``cfg_data``,
+       ``u_request_sync``) take the value that the same ``reg_clk`` edge
+       launches, at -156 ps of hold at FF, which pattern generation cannot
+       predict. The capture file bounded the crossings as in func without
+       saying why that holds.
+     - high
+     - The tester pulses ``clk`` or ``reg_clk`` in a capture cycle, never
+       both (interface, Test; plan, Clocks and modes). The capture file and
+       the crossing entries give that rule as their reason.
+     - The interface specification's test rules, which bind pattern
+       generation. No simulation of the tester is made.
+   * - C3
+     - ``scan_en`` is held in every mode, so nothing times its tree. The
+       plan's figure (20 times the tree's delay) was wrong, and a change of
+       ``scan_en`` at a clock edge reaches ``u_coef_broadcast.lane[231]``
+       411 ps before that flop's clock at FF.
+     - high
+     - A window for the tester: ``scan_en`` changes with the clocks
+       stopped, at least 1.0 ns after the last edge and 2.0 ns before the
+       next. The tree's latest arrival is 1.22 ns at SS (flat) and the
+       latest clock arrival below 0.5 ns.
+     - The measurement of the ``scan_en`` tree in the flat clock
+       measurement (``make clock-tree``), and the interface's Test table.
+   * - C4
+     - For a macro the tight check is hold into it (18.9 to 24.4 ps at FF),
+       while setup into it keeps 166.8 ps and hold out of it 159 ps. Moving
+       a macro clock to the register mean from early (the delay-line SRAM
+       at -13.2 ps) costs input hold, and 10 ps either side is the wrong
+       target.
+     - medium
+     - Macro groups aim 10 ps before the ungated mean and are held within
+       10 ps of that aim.
+     - ``make clock-tree`` (macro groups against their aim) and the hold at
+       the macro inputs in the timing reports of both levels.
+   * - C5
+     - The plan's count of the top's hold buffers did not add up (1,547 of
+       2,012), missed the 391 before the tables' inputs, and gave the word
+       path's figures loosely.
+     - medium
+     - The plan gives the traced count by sink, the tables' late clocks as a
+       second cause, the word path's figures as measured (parting after the
+       second level, 141 and 172 ps unshared, about 16 ps of derate, +35.1 ps
+       left) and why buffers of the first estimate stay.
+     - The hold-buffer count by sink in the run record of the release 1.4
+       layouts.
+   * - C6
+     - A builder skew limit of 15 ps in the partition asks for 0.8 ps less
+       than release 1.3 already had (15.8 ps), while the timer read 28.7 ps
+       between registers, so it would not reach the 19.1 ps target.
+     - medium
+     - Limits of 8 ps in the partition and 15 ps at the top, from the ratio
+       of the timer's figure to the builder's in releases 1.2 and 1.3. The
+       timer's figure after extraction decides.
+     - ``make clock-tree`` (skew among each level's registers at SS).
+   * - C7
+     - The interface specification did not say what a reset does in test
+       mode; its rules of four edges hold only with ``test_mode`` low.
+     - medium
+     - Rows for both resets in test mode in the interface's Resets table.
+     - The testbench's test-mode reset checks.
+   * - C8
+     - The tester rules that C1 to C3 rest on were written nowhere.
+     - high
+     - A Test section in the interface specification with the modes, the
+       clocks and the timing of inputs, outputs, resets and ``scan_en``.
+     - The capture and shift constraints, which time those budgets.
+   * - C9
+     - The partition's capture file keeps the func budget of ``rst_n`` (15
+       to 270 ps), while the top drives it from a 4.5 ns tester input.
+     - low
+     - The plan says that the func budget is the stricter one and that the
+       top times the real path through the partition's views.
+     - The capture slack of the top, with the partition's views.
+   * - C10
+     - The power headroom was read against the partition's goal, while the
+       engine's binds first: 4 x 16.0 + 10.06 = 74.06 mW over 72.0, so a
+       partition may draw 15.49 mW.
+     - low
+     - The plan budgets the tree's growth against the engine's goal (about
+       200 tree buffers a partition).
+     - The power goals in the sign-off of both levels.

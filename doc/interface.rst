@@ -268,7 +268,58 @@ register-port reset alone the transfer in progress is abandoned, ``reg_ack`` is 
                           the moment ``reg_rst_n`` falls;
                           whether its write was performed is free. The core's
                           configuration is unchanged and the core keeps running.
+core reset in test mode   the synchronizer is bypassed: every core register takes its
+(``test_mode`` high)      reset value at the first ``clk`` edge with ``rst_n`` low, and
+                          the core accepts a sample or a beat again at the first edge
+                          with ``rst_n`` high. ``coef_tready`` and ``probe_valid`` are
+                          low while ``rst_n`` is low.
+register-port reset in    likewise at ``reg_clk`` edges: the port's registers take their
+test mode                 reset values at the first edge with ``reg_rst_n`` low, and a
+                          request is taken again from the first edge with ``reg_rst_n``
+                          high. ``reg_ack`` is low while ``reg_rst_n`` is low.
 ========================= ================================================================
+
+The hold time of four edges and the release at the fourth edge apply with
+``test_mode`` low only.
+
+Test
+----
+
+Two static inputs select the mode. ``test_mode`` is raised before a scan
+test and lowered after it, each time with both resets asserted, and both
+resets are then applied again before functional use, because the reset
+bypass may glitch while ``test_mode`` changes. ``scan_en`` alone changes
+between shift and capture.
+
+======= =========== ============= =============================== ==================================
+Mode    ``scan_en`` ``test_mode`` ``rst_n``, ``reg_rst_n``        Clocks
+======= =========== ============= =============================== ==================================
+shift   1           1             held high                       both at 10 ns or slower; chain 10
+                                                                  shifts on ``reg_clk``
+capture 0           1             driven as inputs of their own   ``clk`` or ``reg_clk`` pulsed,
+                                  clocks through the bypass       never both in one capture cycle
+======= =========== ============= =============================== ==================================
+
+The tester's timing in both modes, with edges counted at the clock ports:
+
+=================================== =============================================================
+Item                                Rule
+=================================== =============================================================
+clock period                        10 ns or longer, ``clk`` and ``reg_clk``
+``scan_in`` and the other inputs    change from the clock edge and settle within 4.5 ns after it
+``scan_out`` and the other outputs  valid from 4.5 ns after the edge until the next edge
+``rst_n``, ``reg_rst_n`` (capture)  change from the edge of their own clock and settle within
+                                    4.5 ns after it
+``scan_en``                         changes with both clocks stopped, no sooner than 1.0 ns
+                                    after the last edge and no later than 2.0 ns before the
+                                    next
+=================================== =============================================================
+
+In capture both clocks are never pulsed in one cycle, because they are
+asynchronous and the register port's crossings would then take values that
+no pattern can predict. With one clock a cycle every crossing takes standing
+data. Every clock gate is open in both modes, and the macros are clocked
+with whatever the scan flops hold, so their contents are lost after a test.
 
 Partition ports
 ---------------

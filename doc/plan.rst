@@ -88,9 +88,44 @@ Clocks and modes
 Clock       Mode    Period                 Use
 =========== ======= ====================== =========================================
 ``clk``     func    941 ps                 datapath, tables, partitions
-``clk``     shift   10 ns                  scan shift
-``reg_clk`` both    10 ns                  register port, asynchronous to ``clk``
+``clk``     shift   10 ns                  scan shift, from the tester
+``clk``     capture 10 ns                  scan capture, from the tester
+``reg_clk`` all     10 ns                  register port, asynchronous to ``clk``
 =========== ======= ====================== =========================================
+
+The three modes are set by the two test inputs, which are static within a
+mode and held in each mode's constraints by case analysis.
+
+======= =========== ============= =================================================
+Mode    ``scan_en`` ``test_mode`` Resets
+======= =========== ============= =================================================
+func    0           0             asynchronous, released through the synchronizers
+shift   1           1             held high by the tester
+capture 0           1             driven by the tester through the bypass, as inputs
+                                  of their own clocks
+======= =========== ============= =================================================
+
+Capture is timed at the tester's 10 ns on both clocks. A capture at the core
+frequency (at-speed test) is not provided and not timed. Going from shift to
+capture and back changes only ``scan_en``, so the reset bypass never switches
+within a test.
+
+In a capture cycle the tester pulses ``clk`` or ``reg_clk``, never both. The
+clocks are asynchronous, and a pulse of both would let a ``clk`` register
+behind the register port's synchronizers take the value that the same
+``reg_clk`` edge launches (about 250 ps apart at SS), which pattern
+generation cannot predict. With one clock a cycle every crossing captures
+data that is standing, and the crossings keep the bound of func with no hold
+check.
+
+``scan_en`` is held by case analysis in every mode, so no mode times its
+tree. The tester changes it only with both clocks stopped, at least 1.0 ns
+after the last edge at the clock ports and at least 2.0 ns before the next.
+The tree reaches its latest scan flop 1.22 ns after the port at SS (late
+derate) on the
+release 1.3 layout (flat, partitions included), and the latest clock arrival
+at any flop is below 0.5 ns at SS, so the window holds on both sides at both
+corners. The same window holds for ``reg_clk`` and chain 10.
 
 The macro clocks of release 1.3 are gated branches of ``clk``. No clock is
 generated at a gate, so every macro pin is timed against ``clk`` through its
@@ -119,13 +154,35 @@ synchronous reset of its domain, so both assertion and release are
 synchronous, and no flop can take a reset that others miss. The raw
 ``rst_n`` only forces ``coef_tready`` and ``probe_valid`` low, next to their
 flops, so that no beat is taken and no word is flagged from the moment the
-reset is asserted. The core leaves reset at the fourth clock edge after
-``rst_n`` rises. In test mode the synchronizer is bypassed from the port.
-The bypass is an AO22 and an inverter of the kit, instantiated in
-``reset_sync`` so that synthesis keeps them: left to synthesis, the
-multiplexer became a glitch-free OA222 whose consensus term passes the raw
-reset even with ``test_mode`` at 0. The bypass may glitch when
-``test_mode`` changes; ``test_mode`` is static in every mode.
+reset is asserted, and the raw ``reg_rst_n`` forces ``reg_ack`` low. The
+core leaves reset at the fourth clock edge after ``rst_n`` rises.
+
+In test mode the synchronizer is bypassed from the port. The bypass is an
+AO22 and an inverter of the kit, instantiated in ``reset_sync`` so that
+synthesis keeps them: left to synthesis, the multiplexer became a
+glitch-free OA222 whose consensus term passes the raw reset even with
+``test_mode`` at 0. The bypass may glitch when ``test_mode`` changes, which
+happens only on entering or leaving test, never between shift and capture.
+
+In shift both resets are held high, so that the chains shift undisturbed.
+In capture the tester drives each reset as an ordinary input of its own
+clock (``rst_n`` with ``clk``, ``reg_rst_n`` with ``reg_clk``) and changes it
+only between capture pulses. The pin then reaches every synchronous reset of
+its domain and the raw gates within one tester period, and the reset logic
+and its tree are tested by the patterns. Holding them inactive in capture
+would leave the bypass, the reset tree and the synchronous reset inputs of
+every flop untested, so both are pulsed, and the capture constraints time
+them as inputs with a delay of up to 4.5 ns from the mean clock arrival. A
+reset asserted in capture acts at the next capture pulse of its own clock,
+and the ports it guards (``coef_tready``, ``probe_valid``, ``reg_ack``) go
+low with the pin. Released, it lets the logic run from the next pulse,
+without the four edges of the synchronizer.
+
+The raw pins also reach the asynchronous clears of the synchronizers' first
+two flops in test mode. Their removal checks against the pin's own clock are
+timed in capture like any other, and the layout's hold repair in capture
+pads them, because ``reg_rst_n`` is buffered less than ``rst_n`` and missed
+removal at ``u_port_reset`` by 21.2 ps at FF on the release 1.3 layout.
 
 Pipeline and latency
 --------------------
@@ -188,6 +245,50 @@ for writes, and at the top the coefficient stream's beat register and the
 point request. The gate's latch is open while the clock is low, so the
 enable has the cycle less the gate's setup, measured from the gate's own
 clock pin.
+
+In shift and capture ``test_mode`` holds every gate open, so every flop and
+every macro takes each tester pulse. A capture pulse therefore also clocks
+the macros with whatever their enables and addresses hold, and their
+contents are lost after a scan test, as the interface document states.
+
+Timing constraints
+------------------
+
+Each level has one constraint file a mode, in ``constraints/``, read by the
+layout's timing steps and by sign-off alike. Every file gives the clocks,
+the uncertainties of 28 ps for setup and 8 ps for hold, 5% early and late
+derates on cells and nets, 10% on the macros' typical-only views, the
+drivers and loads, and the port budgets counted from the mean clock arrival
+at the registers. The modes differ in these lines only.
+
+============================== ========================= ========================= =========================
+Item                           func                      shift                     capture
+============================== ========================= ========================= =========================
+``clk`` period                 941 ps                    10 ns                     10 ns
+``scan_en``, ``test_mode``     0, 0                      1, 1                      0, 1
+``rst_n``, ``reg_rst_n``       bounded at 941 ps from    held at 1                 inputs of ``clk`` and
+                               the port, no hold check                             ``reg_clk``, up to 4.5 ns
+``reg_rst_n`` to ``reg_ack``   false path                held                      timed, 4.5 ns each way
+core scan ports (top)          470 ps each way           4.5 ns each way           4.5 ns each way
+partition scan ports           270 and 175 ps            4.0 ns each way           270 and 175 ps
+crossings ``clk``, ``reg_clk`` 941 ps, no hold check     941 ps, no hold check     941 ps, no hold check
+============================== ========================= ========================= =========================
+
+In capture the crossings rest on the tester's rule of one clock a capture
+cycle (section Clocks and modes).
+
+Every exception has its reason beside it in the file. The crossings of the
+register port are bounded at one core period in every mode, with their hold
+checks removed, because both ends are synchronizers or held data (section
+Clocks and modes). In func the resets carry no clock: they are bounded from
+the port and have no hold check, and the one path from ``reg_rst_n``
+through a gate to ``reg_ack`` is false, since its bound would be taken less
+the 4.5 ns output delay. In capture the resets are tester inputs, so all of
+their paths are timed with setup and hold, that one included. The
+partition's capture file is its func file with the tester's period and
+``test_mode`` at 1. Its ``rst_n`` is the top's reset after the bypass, timed
+against the partition's func budget, which is stricter than the top's
+capture path. The top times that path through the partition's timing views.
 
 Size
 ----
@@ -838,6 +939,122 @@ wrapper, one level above the registers they drive: 34 in each partition and
 six and three (28 and 21 in release 1.2).
 Skew reports that count the gates' clock pins therefore overstate the skew
 between registers.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+A gated group is the set of sinks behind one clock gate. Release 1.3 left
+the register gates on the clock net for the builder to balance and hung the
+macro gates on by a fixed rule after the tree. The flat clock measurement of
+``flat_timing_5`` at SS, grouped by gate, shows where that left them against
+the mean of the level's ungated registers (235.9 ps in the partition alone,
+405.5 ps for the spine):
+
+===================================== ======= ================= ===================================
+Groups                                Gates   Mean offset (ps)  How they were hung
+===================================== ======= ================= ===================================
+partition, interpolator, fading,      24      -5.0 to +1.5      by the tree builder
+inputs and holding register
+partition, delay line taps and phase  6       +5.8 to +17.6     by the tree builder
+partition, delay-line SRAMs           2       -13.2, -3.8       two buffer levels above a leaf
+partition, weight-store SRAMs         2       +13.2, +21.5      two buffer levels above a leaf
+top, lanes, slots, word, output,      21      -10.1 to +7.4     by the tree builder
+configuration
+top, cluster tables                   3       +23.1 to +42.0    input net of a depth-10 leaf
+===================================== ======= ================= ===================================
+
+The fixed rule counted the gate and the buffer beside the macro pin as the
+two buffer levels that they skip, but an ICGx4 driving a BUFx12f with a
+25 fF pin is slower than two tree buffers, so every hung group came out
+late, and the tables by up to 42 ps. The builder balances the small gated
+groups of the delay line coarsely.
+
+The top's 2,012 hold buffers, each followed through its chain to the first
+register or macro pin, end as follows:
+
+=================================================== =======
+Sink                                                Buffers
+=================================================== =======
+word register ``u_probe_combine.word``              1,018
+cluster tables' ``wd_in`` and ``addr_in``           391
+partial-sum registers                               190
+coefficient broadcast and stream                    143
+slot registers                                      67
+shared by more than one of these groups             53
+not followed (bus pins that the trace left)         112
+=================================================== =======
+
+Two causes stand out. The tables' clocks came 23 to 42 ps late, so hold at
+their inputs, the only tight check at a macro, needed 391 buffers. The word
+register's 512 flops sit behind one gate that drives a subtree three buffer
+levels deep and is hung at depth 6, while each slot gate drives 32 flops
+through one buffer from depth 8. On the worst word path at FF (from
+``gen_slot[4].slot_value[8]`` to ``word[136]``) the two clock paths part
+after the second level of the tree, and the 5% early and late derates on the
+141 and 172 ps that they do not share cost about 16 ps of hold, against a
+data path of one clock-to-output and an inverter. The repair then ran twice
+with a 10 ps margin: 1,096 buffers at the tree stage, on a placement
+estimate that put the top's tree 79 ps earlier than extraction (mean 326.8
+against 405.5 ps at SS), and 879 on the global routes. A buffer put in on
+the first estimate is never taken out, so that path ends at +35.1 ps of hold
+at FF, with three buffers where one would give the margin. Release 1.2 had
+the same structure and 847 buffers on the word register.
+
+Release 1.4 hangs every gate where its sinks arrive with the ungated
+registers. The register gates stay on the clock net for the builder, as
+before, and the macro gates are first hung on the nearest leaf as in release
+1.3. A balancing step then runs after the tree at both levels. On the
+placement estimate at SS it takes the mean arrival of each gated group
+against the mean of the level's ungated registers, and for each group 5 ps
+or more off its aim it tries, and times, the nearest settings: the clock
+taken from another net of the free tree (the part reached from the clock
+port through buffers alone) within 40 um of the gate, a buffer beside the
+gate, and the gate's size from ICGx1 to ICGx4. It keeps the setting that
+measures best, over three passes. The gates do not move.
+
+A register group aims at the ungated mean. A macro group aims 10 ps before
+it, because hold into the macro is its only tight check (18.9 to 24.4 ps
+at FF in release 1.3), while setup into the macros keeps 166.8 ps or more at
+SS and hold out of them 159 ps or more at FF. The tables' gates thus move
+earlier by 33 to 52 ps, which is expected to take most of their 391 hold
+buffers.
+
+The builder's skew figure is not the skew that the timer reads between
+registers after routing: release 1.2 reached 19.1 ps at the timer from 7.0 ps
+at the builder, and release 1.3 28.7 ps from 15.8 ps. The limits are
+therefore 8 ps in the partition (25 in release 1.3) and 15 ps at the top
+(25), and the timer's figure after extraction decides.
+
+Hold is repaired in all three modes at both corners at every repair step,
+each mode with its own constraints (``shift`` adds nothing over ``func``
+but the tester period, ``capture`` adds the reset paths through the bypass
+and the removal checks of the synchronizers). The partition pads hold by
+10 ps at the tree and on the global routes (5 ps in release 1.3, which left
++6.6 ps). The top repairs at the tree stage only what fails, because the
+placement estimate is 79 ps off in clock arrival, and pads by 16 ps once, on
+the global routes, where release 1.3 lost 6.2 ps from the global-route
+estimate to extraction on its worst path. That leaves the top's 9.8 ps
+target with no more than the loss of release 1.3 in hand, so the final
+figure decides whether an ECO stage is needed.
+
+Extra tree and hold buffers cost power. At TT over the workload a tree
+buffer draws about 3.9 uW and a hold buffer 0.05 to 0.06 uW. The engine's
+goal binds first: with the top's own 10.06 mW it leaves 15.49 mW a
+partition, against 14.61 mW in release 1.3, so the partition may grow by
+about 200 tree buffers before the engine's goal is at risk.
+
+The targets, measured by ``make clock-tree`` at SS, are:
+
+- each register group's mean arrival within 10 ps of the mean of its
+  level's ungated registers, and each macro group's within 10 ps of its aim
+  10 ps before that mean,
+- the skew among each level's registers at most the release 1.2 figures,
+  19.1 ps in a partition and 25.9 ps in the spine,
+- hold at FF in every mode of at least +7.9 ps in the partition and flat,
+  and +9.8 ps at the top,
+- no more than the 1,347 hold buffers of release 1.2 at the top, or the
+  paths that need more given in the run record,
+- setup met, and both power goals held.
 
 Partition tree
 ~~~~~~~~~~~~~~
