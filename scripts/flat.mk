@@ -4,7 +4,7 @@ SIGNOFF_ENGINE ?= $(BUILD)/signoff-engine
 FLAT_PARTITION_DEF ?= $(P)/final/final.def
 FLAT_ENGINE_DEF ?= $(E)/final/final.def
 FLAT_MACRO_LIBS := $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeram_256x128,$(LIB_DIR)/$(name).lib)
-FLAT_MODES := func shift
+FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
 corner_spef = $(if $(filter slow,$(1)),SS,FF).spef
 

@@ -2,7 +2,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NEGATIVE := $(BUILD)/handoff-negative
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 
 HANDOFF_RELEASE := 1.3
 HANDOFF_TOP := $(E)

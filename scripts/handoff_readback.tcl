@@ -3,7 +3,7 @@ set views $::env(READBACK_DIR)
 set block $::env(BLOCK)
 set out $::env(OUT)
 set corners {slow typical fast}
-set modes {func shift}
+set modes {func shift capture}
 file mkdir $out
 file delete $out/summary.rpt
 set summary {}

@@ -112,7 +112,7 @@ set partition_groups {
 # In shift mode only the scan chains move, so only their groups are measured.
 proc measured {label} {
     global mode
-    expr {$mode eq "func" || [string match scan_* $label]}
+    expr {$mode ne "shift" || [string match scan_* $label]}
 }
 
 proc port_name {object} {

@@ -14,6 +14,10 @@ sdc = ["constraints/cluster_partition_func.sdc"]
 name = "shift"
 sdc = ["constraints/cluster_partition_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/cluster_partition_capture.sdc"]
+
 # port budgets, derived in the plan
 [[timing.port]]
 name = ["scan_in*"]

@@ -18,6 +18,10 @@ sdc = ["constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine_capture.sdc"]
+
 [[macro]]
 name = "cluster_partition"
 lef = "$partition_views/cluster_partition.lef"
@@ -68,6 +72,20 @@ reason = "read data written one core edge before the acknowledge rises and held 
 # The resets are asserted asynchronously and released through reset_sync. In
 # test mode its bypass hands the pin to the logic, so the entries hold for the
 # functional mode only.
+# In capture the tester drives both resets as inputs of their own clocks, and the bypass passes
+# them straight to the logic.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses u_core_reset; the tester drives rst_n as an input of clk, and pulses clk and reg_clk in separate capture cycles"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses u_port_reset; the tester drives reg_rst_n as an input of reg_clk, and pulses clk and reg_clk in separate capture cycles"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -89,7 +107,7 @@ reason = "no register field of the interface specification (Registers) is wider 
 # register-port scan chain
 [[timing.port]]
 name = ["scan_in[10]", "scan_out[10]"]
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
@@ -108,11 +126,18 @@ load_ff = 4.0
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# core reset in capture, driven by the tester like the other inputs of clk
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
 
 # power feed points under the assumed bump array: each rail's bumps 50 um apart, the two
 # grids half a pitch apart, a 16 um pad on each bump joining the M9 straps of its rail under it.

@@ -1,0 +1,84 @@
+# core clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# register-port clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# capture mode: the flops load their functional inputs, test_mode holds every clock gate open
+# and hands each reset pin past its synchronizer
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the cluster tables have a typical view only, so they get twice the derate of the cells
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [get_ports coef_tready]
+set_load 4 [get_ports {probe_valid probe_data[*]}]
+set_load 8 [get_ports {reg_ack reg_rdata[*]}]
+set_load 4 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# samples
+set_input_delay {*}$core -max 330 [get_ports {smp_valid smp_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {smp_valid smp_data[*]}]
+
+# coefficient stream
+set_input_delay {*}$core -max 470 [get_ports {coef_tvalid coef_tdata[*] coef_tlast}]
+set_input_delay {*}$core -min 0 [get_ports {coef_tvalid coef_tdata[*] coef_tlast}]
+set_output_delay {*}$core -max 470 [get_ports coef_tready]
+set_output_delay {*}$core -min 0 [get_ports coef_tready]
+
+# probe word
+set_output_delay {*}$core -max 380 [get_ports {probe_valid probe_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {probe_valid probe_data[*]}]
+
+# register port
+set_input_delay {*}$register_port -max 4500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register_port -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register_port -max 4500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# scan ports
+# chains 0 to 9 on clk and chain 10 on reg_clk, strobed by the tester as in shift
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$core -max 4500 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register_port -max 4500 [get_ports {scan_in[10]}]
+set_input_delay {*}$register_port -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$register_port -max 4500 [get_ports {scan_out[10]}]
+set_output_delay {*}$register_port -min 0 [get_ports {scan_out[10]}]
+
+# clock domain crossings
+# clk and reg_clk are asynchronous, and the tester pulses only one of them in a capture cycle, so
+# every crossing takes data that the other clock launched in an earlier cycle. The paths between
+# the clocks keep the functional bound of one core period and have no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# resets
+# The tester drives each reset like any other input of its own clock and changes it only between
+# capture pulses, so that the reset logic is tested through the bypass. With test_mode high the
+# pin reaches every synchronous reset of its domain, and the raw gates on coef_tready, probe_valid
+# and reg_ack, within one tester period.
+set_input_delay {*}$core -max 4500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register_port -max 4500 [get_ports reg_rst_n]
+set_input_delay {*}$register_port -min 0 [get_ports reg_rst_n]
