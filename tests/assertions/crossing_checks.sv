@@ -1,7 +1,9 @@
 // Assertions of the register crossing, bound into the RTL for the bench runs in
-// the four-state simulator (make bench-sim). They stay out of the RTL because
-// the sign-off bench and gate-level runs start from random states, in which
-// the first cycles' history is not the design's.
+// the four-state simulator (make bench-sim). The sign-off simulator runs them as
+// well, and all twelve runs pass with them bound, but the bind reaches inside
+// dut, which the sign-off bench may not do, so they stay out of its file list.
+// A gate-level run would not see them either, because the netlist has no
+// spine_register_file or spine_register_port to bind into.
 //
 // The register port holds the request's address, direction and data from
 // before it raises the request until the acknowledge has fallen, so they are
