@@ -276,7 +276,9 @@ core reset in test mode   the synchronizer is bypassed: every core register take
 register-port reset in    likewise at ``reg_clk`` edges: the port's registers take their
 test mode                 reset values at the first edge with ``reg_rst_n`` low, and a
                           request is taken again from the first edge with ``reg_rst_n``
-                          high. ``reg_ack`` is low while ``reg_rst_n`` is low.
+                          high. A request seen at an edge with ``reg_rst_n`` low is never
+                          started, so its write is not performed. ``reg_ack`` is low
+                          while ``reg_rst_n`` is low.
 ========================= ================================================================
 
 The hold time of four edges and the release at the fourth edge apply with
@@ -320,6 +322,14 @@ asynchronous and the register port's crossings would then take values that
 no pattern can predict. With one clock a cycle every crossing takes standing
 data. Every clock gate is open in both modes, and the macros are clocked
 with whatever the scan flops hold, so their contents are lost after a test.
+
+These rules concern the device's timing on a tester. The behaviour of the
+resets in test mode does not depend on the clock periods, so a simulation
+without delays may run both clocks at their functional periods and change
+``test_mode`` while they run, as the testbench does. With ``test_mode`` high
+only the reset rows above are specified: every clock gate is open, so the
+probe words, their latency and the memories' contents are undefined, and
+the latency of 28 cycles holds with ``test_mode`` low.
 
 Partition ports
 ---------------
