@@ -96,6 +96,7 @@ proc group_of {pin} {
 set macro_slew_limit [expr {[info exists ::env(MACRO_CLOCK_SLEW_PS)] ? $::env(MACRO_CLOCK_SLEW_PS) : 60.0}]
 
 set rows {}
+set clock_arrivals {}
 foreach clock_name {clk reg_clk} {
     set clock [get_clocks -quiet $clock_name]
     if {$clock eq ""} {
@@ -116,6 +117,7 @@ foreach clock_name {clk reg_clk} {
             fail "no clock arrival at [get_full_name $pin]"
         }
         set arrival [expr {($early + $late) / 2 - $edge}]
+        if {$clock_name eq "clk"} { lappend clock_arrivals $pin $arrival }
         dict lappend arrivals all $arrival
         dict lappend arrivals [group_of $pin] $arrival
         set slew [get_property $pin slew_max_rise]
@@ -147,6 +149,110 @@ foreach clock_name {clk reg_clk} {
     }
 }
 
+# gated groups
+# Each clock gate's sinks are held against the mean of the ungated registers of the same level,
+# the partition copy or the top: a register group within GATED_OFFSET_PS of it, a macro group
+# within GATED_OFFSET_PS of its aim MACRO_CLOCK_AIM_PS before it.
+set offset_limit [expr {[info exists ::env(GATED_OFFSET_PS)] ? $::env(GATED_OFFSET_PS) : 10.0}]
+set macro_aim [expr {[info exists ::env(MACRO_CLOCK_AIM_PS)] ? $::env(MACRO_CLOCK_AIM_PS) : -10.0}]
+
+proc clock_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} { return "" }
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![get_property $candidate is_hierarchical]} { return $candidate }
+    }
+    return ""
+}
+
+# the clock gate that a sink's clock passes, or an empty string for the free tree
+proc gate_of {pin} {
+    global gate_cache
+    set net [get_full_name [get_nets -quiet -of_objects $pin]]
+    if {[info exists gate_cache($net)]} { return $gate_cache($net) }
+    set driver [clock_driver $pin]
+    set gate ""
+    if {$driver ne ""} {
+        set cell [get_property $driver instance]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            set gate [get_full_name $cell]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set gate [gate_of [get_pins [get_full_name $cell]/A]]
+        }
+    }
+    set gate_cache($net) $gate
+    return $gate
+}
+
+proc level_of {pin} {
+    global partitions top
+    set owner [lindex [split [get_full_name $pin] /] 0]
+    expr {$owner in $partitions ? $owner : $top}
+}
+
+set ungated {}
+set gated {}
+set macro_groups {}
+foreach {pin arrival} $clock_arrivals {
+    set level [level_of $pin]
+    set gate [gate_of $pin]
+    set macro [string match fake* [get_property [get_property $pin instance] ref_name]]
+    if {$gate ne ""} {
+        dict lappend gated [list $level $gate] $arrival
+        if {$macro} { dict set macro_groups [list $level $gate] 1 }
+    } elseif {!$macro} {
+        dict lappend ungated $level $arrival
+    }
+}
+set gated_rows {}
+set worst_offset 0.0
+dict for {key times} $gated {
+    lassign $key level gate
+    if {![dict exists $ungated $level]} { fail "no ungated register at the level $level" }
+    set reference [dict get $ungated $level]
+    set level_mean [expr {[tcl::mathop::+ {*}$reference] / [llength $reference]}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offset [expr {$mean - $level_mean}]
+    set aim [expr {[dict exists $macro_groups $key] ? $macro_aim : 0.0}]
+    set local [lindex [split $gate /] end]
+    lappend gated_rows [list $level $local [llength $times] [format %.1f $mean] [format %+.1f $offset] [format %+.1f $aim]]
+    if {abs($offset - $aim) > abs($worst_offset)} { set worst_offset [expr {$offset - $aim}] }
+    if {abs($offset - $aim) > $offset_limit} {
+        fail "the group behind $gate arrives [format %+.1f $offset] ps off the ungated mean of $level, [format %+.1f [expr {$offset - $aim}]] ps from its aim, above $offset_limit ps"
+    }
+}
+if {![llength $gated_rows]} { fail "clk passes no clock gate" }
+
+# scan enable window
+# scan_en is held by case analysis in every mode, so its tree is timed here against the tester's
+# window: it changes SCAN_EN_FROM_PS after the last clock edge at the ports and must reach every
+# scan flop SCAN_EN_SETTLE_PS before the next. Every register's clock must have arrived by then.
+set window_from [expr {[info exists ::env(SCAN_EN_FROM_PS)] ? $::env(SCAN_EN_FROM_PS) : 1000.0}]
+set window_settle [expr {[info exists ::env(SCAN_EN_SETTLE_PS)] ? $::env(SCAN_EN_SETTLE_PS) : 2000.0}]
+set latest_clock [tcl::mathfunc::max {*}[dict values $clock_arrivals]]
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock [get_clocks clk] [get_ports scan_en]
+set scan_enable_pins [get_pins -quiet -hierarchical */SE -filter "direction == input"]
+set scan_flops 0
+set latest_enable 0.0
+foreach pin $scan_enable_pins {
+    if {![string match SDF* [get_property [get_property $pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        fail "scan_en does not reach [get_full_name $pin]"
+    }
+    incr scan_flops
+    if {$arrival > $latest_enable} { set latest_enable $arrival }
+}
+if {!$scan_flops} { fail "scan_en reaches no scan flop" }
+if {$latest_clock > $window_from} {
+    fail "a register's clock arrives [format %.1f $latest_clock] ps after the edge, after the scan enable window opens at $window_from ps"
+}
+if {$latest_enable > $window_settle} {
+    fail "scan_en reaches its latest scan flop [format %.1f $latest_enable] ps after it changes, above $window_settle ps"
+}
+
 # report
 set report [open $report_path w]
 if {[llength $partitions]} {
@@ -163,5 +269,18 @@ puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s %8s" clock group sinks min 
 foreach row $rows {
     puts $report [format "%-8s %-24s %6s %8s %8s %8s %8s %8s" {*}$row]
 }
+puts $report ""
+puts $report "gated groups against the ungated registers of their level, clk"
+dict for {level times} $ungated {
+    puts $report [format "ungated %-16s %6d sinks, mean %.1f ps" $level [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+puts $report [format "%-14s %-58s %6s %8s %8s %8s" level gate sinks mean offset aim]
+foreach row [lsort -index 1 $gated_rows] {
+    puts $report [format "%-14s %-58s %6s %8s %8s %8s" {*}$row]
+}
+puts $report [format "largest distance from an aim %+.1f ps, limit %.1f ps" $worst_offset $offset_limit]
+puts $report ""
+puts $report [format "scan_en reaches %d scan flops, the latest %.1f ps after the port (window %.1f ps)" $scan_flops $latest_enable $window_settle]
+puts $report [format "latest clock arrival at a register %.1f ps (window opens %.1f ps after the edge)" $latest_clock $window_from]
 close $report
-puts "clock_tree: $top $corner, [llength $rows] groups measured"
+puts "clock_tree: $top $corner, [llength $rows] groups and [llength $gated_rows] gated groups measured"
