@@ -50,7 +50,9 @@ PARTITION_FLOW := flow/partition
 PARTITION_RTL := rtl/$(PARTITION).sv $(wildcard rtl/partition_*.sv) rtl/clock_gate.sv rtl/sram_256x64.sv rtl/regfile_128x64.sv
 partition_layout := $(P)/floorplan/floorplan.odb $(P)/pdn/pdn.odb $(P)/place/place.odb $(P)/cts/cts.odb \
     $(P)/groute/groute.odb $(P)/route/route.odb $(P)/final/final.odb
-partition_modes := func shift
+partition_modes := func shift capture
+PARTITION_MODE_SDC := $(foreach mode,$(partition_modes),constraints/$(PARTITION)_$(mode).sdc)
+TREE_SCRIPTS := flow/gated_branches.tcl flow/scenes.tcl
 partition_timing := $(foreach mode,$(partition_modes),$(foreach corner,slow fast,$(P)/timing/$(mode)_$(corner)/summary.rpt))
 partition_views := $(foreach corner,slow typical fast,$(P)/abstract/$(PARTITION)_$(corner).lib)
 
@@ -106,13 +108,13 @@ $(P)/place/place.odb: $(P)/place/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/place.tcl,$(P)/place)
 
 $(P)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(CTS_ARGS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/cts/inputs.sha256: $(P)/place/place.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/cts.tcl FORCE
+$(P)/cts/inputs.sha256: $(P)/place/place.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/cts.tcl $(TREE_SCRIPTS) FORCE
 	$(hash-inputs)
 $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/cts.tcl,$(P)/cts)
 
 $(P)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl FORCE
+$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl FORCE
 	$(hash-inputs)
 $(P)/groute/groute.odb: $(P)/groute/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)
@@ -150,10 +152,11 @@ $(P)/final/partition_final.png: $(P)/final/final.def $(PARTITION_FLOW)/picture.p
 # timing after extraction, one mode and corner a session
 $(P)/timing/func_%/summary.rpt: export MODE := func
 $(P)/timing/shift_%/summary.rpt: export MODE := shift
+$(P)/timing/capture_%/summary.rpt: export MODE := capture
 $(P)/timing/%_slow/summary.rpt: export CORNER := slow
 $(P)/timing/%_fast/summary.rpt: export CORNER := fast
 $(P)/timing/%/summary.rpt: export MODE_SDC = constraints/$(PARTITION)_$(MODE).sdc
-$(P)/timing/%/summary.rpt: $(P)/final/final.odb $(PARTITION_FLOW)/timing.tcl constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc
+$(P)/timing/%/summary.rpt: $(P)/final/final.odb $(PARTITION_FLOW)/timing.tcl $(PARTITION_MODE_SDC)
 	$(call run-pnr,$(PARTITION_FLOW)/timing.tcl,$(P)/timing/$*)
 
 # views for the top, one corner a session

@@ -126,7 +126,7 @@ foreach group [$block getGroups] {
 # The partitions' clock pins are sinks whose insertion delay comes from their timing views, so
 # the tree balances the flops inside them against the spine's.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew 25 -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew $clock_skew_limit -apply_ndr none
 
 # table clock pins onto the flop branch
 # A leaf buffer drives flops and is reached from the clk port through buffers alone. Only leaves
@@ -216,10 +216,18 @@ foreach port [$block getBTerms] {
     }
 }
 
-# port budgets against the built tree
+# gated groups onto the ungated mean
+source [file join [file dirname [info script]] .. gated_branches.tcl]
+balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+report_gated_branches $clock_net $build/cts/gated_branches.rpt
+detailed_placement
+
+# port budgets against the built tree, every mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set scene_slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)]
+set scene_fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_LIB)]
+source [file join [file dirname [info script]] .. scenes.tcl]
 estimate_parasitics -placement
 
 set out $build/cts
@@ -227,10 +235,12 @@ report_clock_skew -digits 1 > $out/skew_before_repair.rpt
 report_worst_slack -max -digits 1 >> $out/skew_before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/skew_before_repair.rpt
 
-# setup at the slow corner, hold at both
+# setup at the slow corner, hold at both, in every mode
+# The placement estimate puts the tree about 80 ps earlier than extraction, so hold is only
+# repaired where it fails here and padded once, on the global routes.
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 10 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -250,5 +260,6 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1 >> $out/summary.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_scenes $out/modes.rpt
 
 write_db $out/cts.odb

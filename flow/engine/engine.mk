@@ -1,6 +1,7 @@
 ENGINE := engine
 E := $(BUILD)/$(ENGINE)
 ENGINE_SDC := constraints/$(ENGINE)_func.sdc
+ENGINE_MODE_SDC := $(foreach mode,func shift capture,constraints/$(ENGINE)_$(mode).sdc)
 ENGINE_FLOW := flow/engine
 ENGINE_RTL := rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
     $(wildcard rtl/spine_*.sv) rtl/$(PARTITION).sv rtl/$(ENGINE).sv
@@ -22,7 +23,7 @@ partition_gds = $(shell sha256sum $(PARTITION_GDS) | cut -c1-64)
 # The reset synchronizers need the flop with asynchronous clear.
 $(E)/synth/netlist.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 engine_layout := $(E)/floorplan/floorplan.odb $(E)/pdn/pdn.odb $(E)/place/place.odb $(E)/cts/cts.odb \
-    $(E)/groute/groute.odb $(E)/route/route.odb $(E)/final/final.def $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
+    $(E)/groute/groute.odb $(E)/route/route.odb $(E)/final/final.def $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
 engine_views := $(engine_layout) $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/final.gds
 $(E)/synth/netlist.v $(engine_views): export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 $(E)/synth/netlist.v $(engine_views): export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -42,7 +43,7 @@ engine-groute: $(E)/groute/groute.odb
 engine-route: $(E)/route/route.odb
 engine-finish: $(E)/final/final.def
 engine-gds: $(E)/final/final.gds
-engine-timing: $(E)/timing/func/summary.rpt $(E)/timing/shift/summary.rpt
+engine-timing: $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
 engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png
 
 $(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
@@ -72,13 +73,13 @@ $(E)/place/place.odb: $(E)/place/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/place.tcl,$(E)/place)
 
 $(E)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
-$(E)/cts/inputs.sha256: $(E)/place/place.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/cts.tcl FORCE
+$(E)/cts/inputs.sha256: $(E)/place/place.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/cts.tcl $(TREE_SCRIPTS) FORCE
 	$(hash-inputs)
 $(E)/cts/cts.odb: $(E)/cts/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/cts.tcl,$(E)/cts)
 
 $(E)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
-$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl FORCE
+$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl flow/scenes.tcl FORCE
 	$(hash-inputs)
 $(E)/groute/groute.odb: $(E)/groute/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/groute.tcl,$(E)/groute)

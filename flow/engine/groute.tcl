@@ -8,7 +8,9 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_L
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set scene_slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_LIB)]
+set scene_fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_LIB)]
+source [file join [file dirname [info script]] .. scenes.tcl]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -30,7 +32,9 @@ report_tns -min -digits 1 >> $out/before_repair.rpt
 # repair on global routes
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 10 {*}$::env(REPAIR_TIMING_ARGS)
+# Hold is padded by 16 ps, because release 1.3 lost 6.2 ps from the global-route estimate to
+# extraction on its worst path, and the top asks for 9.8 ps.
+repair_timing -hold -hold_margin $hold_margin {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/congestion.rpt -verbose
@@ -47,6 +51,7 @@ report_worst_slack -min -digits 1 >> $out/summary.rpt
 report_tns -min -digits 1 >> $out/summary.rpt
 report_design_area >> $out/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_scenes $out/modes.rpt
 
 write_db $out/groute.odb
 write_guides $out/route.guide

@@ -44,7 +44,8 @@ puts "[llength $macro_gates] macro gates off the clock net"
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none {*}$::env(CTS_ARGS)
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_R -apply_ndr none -max_skew $clock_skew_limit \
+    -sink_clustering_max_diameter $sink_cluster_diameter {*}$::env(CTS_ARGS)
 
 # macro gates onto the register tree
 # Each gate is fed from the net one level above the leaf nearest to its macro
@@ -111,10 +112,18 @@ foreach gate $macro_gates {
 global_connect
 detailed_placement
 
-# port budgets against the built tree
+# gated groups onto the ungated mean
+source [file join [file dirname [info script]] .. gated_branches.tcl]
+balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+report_gated_branches $clock_net $build/cts/gated_branches.rpt
+detailed_placement
+
+# port budgets against the built tree, every mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set scene_slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set scene_fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+source [file join [file dirname [info script]] .. scenes.tcl]
 estimate_parasitics -placement
 
 set out $build/cts
@@ -122,12 +131,13 @@ report_clock_skew -digits 1 > $out/skew_before_repair.rpt
 report_worst_slack -max -digits 1 >> $out/skew_before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/skew_before_repair.rpt
 
-# setup at the slow corner, hold at the fast one
-# Hold is padded to 5 ps more than the constraints ask, because flat timing
-# at the top reads hold inside the block 4 to 6 ps worse than the block alone.
+# setup at the slow corner, hold at both, in every mode
+# Hold is padded to 10 ps more than the constraints ask. Flat timing at the top
+# can read hold inside the block 4 to 6 ps worse than the block alone, and a
+# 5 ps pad left +6.6 ps after extraction in release 1.3.
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 5 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin $hold_margin {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -147,5 +157,6 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1 >> $out/summary.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_scenes $out/modes.rpt
 
 write_db $out/cts.odb

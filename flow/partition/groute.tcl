@@ -12,7 +12,9 @@ foreach lib $::env(MACRO_LIBS) {
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set scene_slow_libs [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+set scene_fast_libs [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+source [file join [file dirname [info script]] .. scenes.tcl]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
@@ -49,7 +51,7 @@ report_tns -min -digits 1 >> $out/before_repair.rpt
 # repair on global routes
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-repair_timing -hold -hold_margin 5 {*}$::env(REPAIR_TIMING_ARGS)
+repair_timing -hold -hold_margin $hold_margin {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement
 global_route -congestion_report_file $out/congestion.rpt -verbose
@@ -66,6 +68,7 @@ report_worst_slack -min -digits 1 >> $out/summary.rpt
 report_tns -min -digits 1 >> $out/summary.rpt
 report_design_area >> $out/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_scenes $out/modes.rpt
 
 write_db $out/groute.odb
 write_guides $out/route.guide

@@ -30,6 +30,17 @@ set probe_pin_span 0.84
 set rail_pitch 0.54
 set strap_pitch 5.4
 
+# clock tree and hold
+set clock_skew_limit 8
+set sink_cluster_diameter 20
+set gate_search_radius 40
+set gate_tolerance 5
+set macro_clock_aim -10.0
+set gate_delay_cell BUFx4_ASAP7_75t_R
+set gate_delay_step 45.0
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set hold_margin 10
+
 # placement
 set tap_distance 25
 set place_density 0.62

@@ -1,0 +1,22 @@
+# every mode at both corners
+# The flow builds the tree on the functional constraints alone. After it, each mode's file is read
+# into a mode of its own with a scene at each corner, so that every repair holds all of them.
+foreach mode {func shift capture} {
+    read_sdc -mode $mode constraints/${design}_$mode.sdc
+    define_scene ${mode}_slow -mode $mode -liberty $scene_slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $scene_fast_libs
+}
+set_propagated_clock [all_clocks]
+
+proc report_scenes {path} {
+    set report [open $path w]
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        if {$scene in {slow fast}} continue
+        foreach delay {max min} {
+            with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 1 }
+            puts $report "$scene $delay"
+            puts $report $text
+        }
+    }
+    close $report
+}
