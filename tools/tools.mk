@@ -22,6 +22,6 @@ export REPAIR_DESIGN_ARGS := -case_ports
 export REPAIR_TIMING_ARGS :=
 
 # clock tree options of laypnr's own
-# The tree builder spends skew on setup slack unless -max_skew bounds it.
-# 25 ps keeps the registers at the ports near the mean arrival.
-export CTS_ARGS := -max_skew 25
+# The skew limit is a setting of each level's flow, since the tree builder
+# spends skew on setup slack unless -max_skew bounds it.
+export CTS_ARGS :=
