@@ -2,18 +2,18 @@ name,figure,value
 cluster_partition,bench_cycles,24339
 cluster_partition,bench_cycles_per_word,16
 cluster_partition,bench_latency_cycles,28
-cluster_partition,cell_area_um2,2982.6
+cluster_partition,cell_area_um2,2987.08
 cluster_partition,core_area_um2,8833.56
 cluster_partition,die_area_um2,9244.24
 cluster_partition,excepted_endpoints,0
-cluster_partition,exceptions,4
-cluster_partition,hold_slack_ns,0.006638
+cluster_partition,exceptions,6
+cluster_partition,hold_slack_ns,0.00852
 cluster_partition,period_ns,0.941
-cluster_partition,power_mw,14.6103
-cluster_partition,setup_slack_ns,0.01875
+cluster_partition,power_mw,14.6012
+cluster_partition,setup_slack_ns,0.0265
 cluster_partition,synth_cells,17609
-cluster_partition,timed_endpoints,11936
-cluster_partition,wire_length_um,132112
+cluster_partition,timed_endpoints,17904
+cluster_partition,wire_length_um,131463
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28

@@ -122,6 +122,58 @@ foreach group [$block getGroups] {
     if {$region ne "NULL"} { odb::dbRegion_destroy $region }
 }
 
+# wide gates split by place
+# A gate with hundreds of flops heads a subtree several levels deep and is hung high in the tree,
+# so paths between its flops and their neighbours share little of the clock path, and the
+# derates on the rest cost hold (the word register took 1,018 hold buffers in release 1.3). Each
+# such gate is copied, with its enable and test enable, once for every group of flops that lie
+# together, so that every copy drives a shallow branch like the slot gates around it.
+set wide_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    if {[llength $loads] > $gate_split_above} { lappend wide_gates $inst }
+}
+foreach gate $wide_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    set sinks [lsort -integer -index 2 $sinks]
+    set groups [expr {([llength $sinks] + $gate_split_size - 1) / $gate_split_size}]
+    set per_group [expr {([llength $sinks] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$group"]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set copy_net [odb::dbNet_create $block "[$net getName]_$group"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+    }
+    set members [lrange $sinks 0 [expr {$per_group - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members { incr sum_x [lindex $member 1]; incr sum_y [lindex $member 2] }
+    $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    puts "[$gate getName] split into $groups gates of up to $per_group flops"
+}
+global_connect
+detailed_placement
+
 # clock trees
 # The partitions' clock pins are sinks whose insertion delay comes from their timing views, so
 # the tree balances the flops inside them against the spine's.

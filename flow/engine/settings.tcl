@@ -25,6 +25,8 @@ set signal_layers M2-M7
 
 # clock tree and hold
 set clock_skew_limit 15
+set gate_split_above 96
+set gate_split_size 32
 set gate_search_radius 40
 set gate_tolerance 5
 set macro_clock_aim -10.0
