@@ -32,8 +32,8 @@ report_tns -min -digits 1 >> $out/before_repair.rpt
 # repair on global routes
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
-# Hold is padded by 16 ps, because release 1.3 lost 6.2 ps from the global-route estimate to
-# extraction on its worst path, and the top asks for 9.8 ps.
+# Hold is padded by 12 ps on the global routes. With the wide gates split, 16 ps left +14.2 ps
+# after extraction and 1,380 hold buffers, 12 ps leaves +10.1 ps against the 9.8 ps asked for.
 repair_timing -hold -hold_margin $hold_margin {*}$::env(REPAIR_TIMING_ARGS)
 detailed_placement
 check_placement
