@@ -438,3 +438,57 @@ the plan, the interface specification or the flow before the first trial.
      - The plan budgets the tree's growth against the engine's goal (about
        200 tree buffers a partition).
      - The power goals in the sign-off of both levels.
+
+The split of the top's wide clock gates, added after the second top trial,
+was reviewed the same way on the routed fourth trial, before the release
+layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C11
+     - The project's own equivalence check of the routed top gave no answer
+       on the split top: 48 copied gates had no partner in the RTL. Sign-off's
+       own equivalence and RTL checks passed.
+     - high
+     - The check of the routed top lets registers take copies of the RTL's
+       clock gates (the checker's option for that, which its pass line
+       names). The negative case runs with the same option.
+     - ``make equiv-engine-final`` and ``equiv-engine-final-negative``.
+   * - C12
+     - Balanced on the placement estimate, which is 79 ps early at the top,
+       the gated groups came up to 13.6 ps off their aims after extraction
+       (ten output-register copies, ``gen_table[1]`` at +12.1 ps), so
+       ``make clock-tree`` failed.
+     - medium
+     - The top balances its gated groups again on the global routes, before
+       the repairs there.
+     - ``make clock-tree`` on the release layout.
+   * - C13
+     - Grouped by height alone, lane and broadcast-data copies served flops
+       on both sides of a table column, up to 44 x 63 um, and drove subtrees
+       two levels deep.
+     - low
+     - Flops are grouped first by band (west of, between and east of the
+       table columns), then by height.
+     - The split's log in the tree stage and ``make clock-tree``.
+   * - C14
+     - The split counted the gate's own output among its flops, so a gate of
+       exactly 96 flops would be split.
+     - low
+     - Only the loads are counted. No gate of this design has 96 flops.
+     - None beyond reading the script.
+   * - C15
+     - No check shifted a chain through the routed netlists, which alone
+       hold the copies, and the records and review rows that the plan cited
+       did not exist yet.
+     - low
+     - ``make scan-final`` shifts every chain of both routed netlists and
+       joins ``make signoff``. The records and rows are written.
+     - ``make scan-final``.

@@ -1012,6 +1012,19 @@ port through buffers alone) within 40 um of the gate, a buffer beside the
 gate, and the gate's size from ICGx1 to ICGx4. It keeps the setting that
 measures best, over three passes. The gates do not move.
 
+At the top, every gate of more than 96 flops is split by place before the
+tree into copies of up to 32 flops, each with the gate's own enable and test
+enable. The flops are grouped first by band (west of, between and east of
+the table columns), then by height. The word and output registers get 16 copies each, the lanes 12, the
+configuration registers 5 and the broadcast data 4. Each copy then drives a
+shallow branch like the slot gates beside it, and the clock paths of
+neighbouring flops part low in the tree. This was added after the review,
+once the second top trial had put 973 hold buffers before the word register
+again (``runs/clock_trees_1.rst``), and was reviewed in rows C11 to C15 of
+the review table. Because the placement estimate is 79 ps off at the top,
+the top balances its gated groups a second time on the global routes,
+before the repairs there.
+
 A register group aims at the ungated mean. A macro group aims 10 ps before
 it, because hold into the macro is its only tight check (18.9 to 24.4 ps
 at FF in release 1.3), while setup into the macros keeps 166.8 ps or more at
@@ -1021,9 +1034,14 @@ buffers.
 
 The builder's skew figure is not the skew that the timer reads between
 registers after routing: release 1.2 reached 19.1 ps at the timer from 7.0 ps
-at the builder, and release 1.3 28.7 ps from 15.8 ps. The limits are
-therefore 8 ps in the partition (25 in release 1.3) and 15 ps at the top
-(25), and the timer's figure after extraction decides.
+at the builder, and release 1.3 28.7 ps from 15.8 ps. The limits are 8 ps
+in the partition (25 in release 1.3) and 15 ps at the top (25). The builder
+keeps about 41 ps of any limit back for routing, so the partition's limit
+alone built the tree of release 1.3 again. The partition's spread lay
+between whole leaves that the builder had balanced on the placement
+estimate, and clustering the sinks within 20 um brought it from 25.0 to
+13.5 ps after routing (``runs/clock_trees_1.rst``). The timer's figure after
+extraction decides.
 
 Hold is repaired in all three modes at both corners at every repair step,
 each mode with its own constraints (``shift`` adds nothing over ``func``
@@ -1031,11 +1049,10 @@ but the tester period, ``capture`` adds the reset paths through the bypass
 and the removal checks of the synchronizers). The partition pads hold by
 10 ps at the tree and on the global routes (5 ps in release 1.3, which left
 +6.6 ps). The top repairs at the tree stage only what fails, because the
-placement estimate is 79 ps off in clock arrival, and pads by 16 ps once, on
-the global routes, where release 1.3 lost 6.2 ps from the global-route
-estimate to extraction on its worst path. That leaves the top's 9.8 ps
-target with no more than the loss of release 1.3 in hand, so the final
-figure decides whether an ECO stage is needed.
+placement estimate is 79 ps off in clock arrival, and pads by 12 ps once, on
+the global routes. With the wide gates split, a 16 ps pad left +14.2 ps
+after extraction and 1,380 hold buffers, and the 12 ps of the final flow
+leave +10.1 ps with 1,199 (``runs/clock_trees_1.rst``).
 
 Extra tree and hold buffers cost power. At TT over the workload a tree
 buffer draws about 3.9 uW and a hold buffer 0.05 to 0.06 uW. The engine's

@@ -5,6 +5,9 @@
 # beside it, or changes size, whichever measures best. Gates keep their places, and a tree
 # buffer left without loads is removed.
 
+# wires as placed, or on the global routes once they stand
+set ::gated_estimate -placement
+
 proc clock_sinks {clock_net} {
     set free_nets [list $clock_net]
     set gates {}
@@ -71,7 +74,7 @@ proc group_aim {sinks} {
 
 # offset of one group from its aim, on a fresh estimate
 proc group_offset {clock_net gate} {
-    estimate_parasitics -placement
+    estimate_parasitics $::gated_estimate
     lassign [clock_sinks $clock_net] free_nets free_sinks gates
     set sinks [dict get $gates $gate]
     expr {[mean_arrival $sinks] - [mean_arrival $free_sinks] - [group_aim $sinks]}
@@ -125,7 +128,7 @@ proc undo_setting {gate setting} {
 proc balance_gated_branches {clock_net radius tolerance passes delay_cell delay_step sizes} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        estimate_parasitics -placement
+        estimate_parasitics $::gated_estimate
         lassign [clock_sinks $clock_net] free_nets free_sinks gates
         set target [mean_arrival $free_sinks]
         set off {}
@@ -193,11 +196,11 @@ proc balance_gated_branches {clock_net radius tolerance passes delay_cell delay_
 }
 
 proc report_gated_branches {clock_net path} {
-    estimate_parasitics -placement
+    estimate_parasitics $::gated_estimate
     lassign [clock_sinks $clock_net] free_nets free_sinks gates
     set target [mean_arrival $free_sinks]
     set report [open $path w]
-    puts $report [format "ungated registers %d, mean %.1f ps (late, slow corner, placement estimate)" [llength $free_sinks] $target]
+    puts $report [format "ungated registers %d, mean %.1f ps (late, slow corner, estimate %s)" [llength $free_sinks] $target $::gated_estimate]
     puts $report [format "%-60s %5s %7s %7s" gate sinks offset aim]
     dict for {gate sinks} $gates {
         if {![llength $sinks]} continue

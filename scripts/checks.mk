@@ -11,7 +11,7 @@ $(1) > $(2) 2>&1; status=$$?; cat $(2); test $$status -ne 0 && grep -q '$(3)' $(
 endef
 
 .PHONY: slvt-partition slvt-engine slvt-final slvt-negative scan-partition scan-engine scan-partition-negative \
-    scan-engine-negative xcheck xcheck-negative
+    scan-engine-negative scan-final xcheck xcheck-negative
 
 # SLVT share
 slvt-partition: $(P)/place/place.odb
@@ -64,6 +64,13 @@ scan-engine: $(E)/place/place.odb $(P)/place/place.odb
 	scripts/scan_shift_sim $(E)/place/place.v --top $(ENGINE) --block $(PARTITION)=$(P)/place/place.v \
 	    --macros $(MACRO_MODELS) --exempt $(RESET_SYNCHRONIZERS) --expect $(PARTITION_CHAINS) \
 	    --define SCAN_TOP_ENGINE=1 --out $(BUILD)/scan/$(ENGINE)
+
+# the routed netlists, with the top's copied clock gates
+scan-final: $(E)/final/final.def $(P)/final/final.def
+	scripts/scan_shift_sim $(P)/final/final.v --top $(PARTITION) --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_final
+	scripts/scan_shift_sim $(E)/final/final.v --top $(ENGINE) --block $(PARTITION)=$(P)/final/final.v \
+	    --macros $(MACRO_MODELS) --exempt $(RESET_SYNCHRONIZERS) --expect $(PARTITION_CHAINS) \
+	    --define SCAN_TOP_ENGINE=1 --out $(BUILD)/scan/$(ENGINE)_final
 
 # One flop of the valid output loses its scan enable, which only the shift
 # shows, and the same flop loses its scan input, which breaks the stitching.

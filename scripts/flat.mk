@@ -147,6 +147,6 @@ signoff:
 	$(MAKE) abstract-unchanged abstract-unchanged-negative
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
-	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine xcheck bench-sim \
+	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine scan-final xcheck bench-sim \
 	    floorplan-partition floorplan-engine equiv-partition-final equiv-engine-final clock-tree port-slack power-classes
 	$(MAKE) handoff

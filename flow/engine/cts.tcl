@@ -128,48 +128,64 @@ foreach group [$block getGroups] {
 # derates on the rest cost hold (the word register took 1,018 hold buffers in release 1.3). Each
 # such gate is copied, with its enable and test enable, once for every group of flops that lie
 # together, so that every copy drives a shallow branch like the slot gates around it.
+# The flops are grouped first by the band they stand in, west of, between or east of the table
+# columns, then by height, so that no copy serves flops on both sides of a table.
+set table_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $table_master} { lappend table_edges [[$inst getBBox] xMax] }
+}
 set wide_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set loads [[[$inst findITerm GCLK] getNet] getITerms]
+    set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { $iterm isOutputSignal }] 1]
     if {[llength $loads] > $gate_split_above} { lappend wide_gates $inst }
 }
 foreach gate $wide_gates {
     set net [[$gate findITerm GCLK] getNet]
-    set sinks {}
+    set bands {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
+        set band 0
+        foreach edge $table_edges { if {$x > $edge} { incr band } }
+        dict lappend bands $band [list $iterm $x $y]
     }
-    set sinks [lsort -integer -index 2 $sinks]
-    set groups [expr {([llength $sinks] + $gate_split_size - 1) / $gate_split_size}]
-    set per_group [expr {([llength $sinks] + $groups - 1) / $groups}]
-    for {set group 1} {$group < $groups} {incr group} {
-        set members [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
-        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$group"]
-        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-        set copy_net [odb::dbNet_create $block "[$net getName]_$group"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
+    set groups {}
+    foreach band [lsort -integer [dict keys $bands]] {
+        set sinks [lsort -integer -index 2 [dict get $bands $band]]
+        set count [expr {([llength $sinks] + $gate_split_size - 1) / $gate_split_size}]
+        set size [expr {([llength $sinks] + $count - 1) / $count}]
+        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+            lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
+        }
+    }
+    set index 0
+    foreach members $groups {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set copy_net [odb::dbNet_create $block "[$net getName]_$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
         set sum_x 0
         set sum_y 0
         foreach member $members {
-            lassign $member iterm x y
-            $iterm disconnect
-            $iterm connect $copy_net
-            incr sum_x $x
-            incr sum_y $y
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
         }
         $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
         $copy setPlacementStatus PLACED
+        incr index
     }
-    set members [lrange $sinks 0 [expr {$per_group - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members { incr sum_x [lindex $member 1]; incr sum_y [lindex $member 2] }
-    $gate setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    puts "[$gate getName] split into $groups gates of up to $per_group flops"
+    puts "[$gate getName] split into [llength $groups] gates by band and height"
 }
 global_connect
 detailed_placement

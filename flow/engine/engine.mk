@@ -79,7 +79,7 @@ $(E)/cts/cts.odb: $(E)/cts/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/cts.tcl,$(E)/cts)
 
 $(E)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
-$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl flow/scenes.tcl FORCE
+$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl $(TREE_SCRIPTS) FORCE
 	$(hash-inputs)
 $(E)/groute/groute.odb: $(E)/groute/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/groute.tcl,$(E)/groute)

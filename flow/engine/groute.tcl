@@ -24,6 +24,19 @@ set_global_routing_layer_adjustment M6 0.1
 set out $build/groute
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# gated groups again on the global routes
+# The placement estimate puts the top's tree about 80 ps early, and the gated groups balanced on
+# it came up to 13.6 ps off their aims after extraction. Moved taps keep their placement estimate
+# until the next global route.
+source [file join [file dirname [info script]] .. gated_branches.tcl]
+set ::gated_estimate -global_routing
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+report_gated_branches $clock_net $out/gated_branches.rpt
+detailed_placement
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $out/before_repair.rpt
 report_tns -digits 1 >> $out/before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/before_repair.rpt
