@@ -29,9 +29,10 @@ equiv-partition-final: $(P)/final/final.def
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_FINAL_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)_final
 
 # the routed top's netlist, as the hand-off ships it
+# The layout copies the top's wide clock gates, so its registers may take copies of the RTL's gates.
 ENGINE_FINAL_NETLIST := $(E)/final/final.v
 equiv-engine-final: $(E)/final/final.def
-	$(EQUIV_RUN) $(engine_equiv) --netlist $(ENGINE_FINAL_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)_final
+	$(EQUIV_RUN) $(engine_equiv) --cloned-gates --netlist $(ENGINE_FINAL_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)_final
 
 # negative runs
 # The buffer of the valid output becomes an inverter. The check must find
@@ -54,7 +55,7 @@ equiv-engine-final-negative: $(E)/final/final.def $(EQUIV_BROKEN)
 	mkdir -p $(EQUIV_DIR)
 	sed -f $(EQUIV_BROKEN) $(ENGINE_FINAL_NETLIST) > $(EQUIV_DIR)/$(ENGINE)_final_broken.v
 	! cmp -s $(ENGINE_FINAL_NETLIST) $(EQUIV_DIR)/$(ENGINE)_final_broken.v
-	$(EQUIV_RUN) $(engine_equiv) --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
+	$(EQUIV_RUN) $(engine_equiv) --cloned-gates --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_final_broken --expect-different
 
 equiv-partition-final-negative: $(P)/final/final.def $(EQUIV_BROKEN)

@@ -22,6 +22,8 @@ def parse_arguments():
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs left out of the comparison")
     parser.add_argument("--control-rule", choices=["on", "off"], default="on")
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
+    parser.add_argument("--cloned-gates", action="store_true",
+                        help="registers may take copies of the RTL's clock gates")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE reset inputs")
     parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--wall", type=int, required=True, help="time budget in seconds")
@@ -86,6 +88,8 @@ def write_job(path, args):
         lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.control_rule == "off":
         lines.append("control_rule: off")
+    if args.cloned_gates:
+        lines.append("cloned_gates: allow")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
