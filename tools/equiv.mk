@@ -15,7 +15,7 @@ engine_equiv = --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)
     --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
 
 .PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative equiv-engine-final \
-    equiv-engine-final-negative equiv-partition-final equiv-partition-final-negative
+    equiv-engine-final-negative equiv-partition-final equiv-partition-final-negative equiv-copies-negative
 
 equiv-partition: $(P)/place/place.odb
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)
@@ -29,10 +29,10 @@ equiv-partition-final: $(P)/final/final.def
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(PARTITION_FINAL_NETLIST) --out $(EQUIV_DIR)/$(PARTITION)_final
 
 # the routed top's netlist, as the hand-off ships it
-# The layout copies the top's wide clock gates, so its registers may take copies of the RTL's gates.
+# The layout copies the top's wide clock gates, which are folded back onto the RTL's gates first.
 ENGINE_FINAL_NETLIST := $(E)/final/final.v
 equiv-engine-final: $(E)/final/final.def
-	$(EQUIV_RUN) $(engine_equiv) --cloned-gates --netlist $(ENGINE_FINAL_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)_final
+	$(EQUIV_RUN) $(engine_equiv) --merge-gate-copies --netlist $(ENGINE_FINAL_NETLIST) --out $(EQUIV_DIR)/$(ENGINE)_final
 
 # negative runs
 # The buffer of the valid output becomes an inverter. The check must find
@@ -55,7 +55,7 @@ equiv-engine-final-negative: $(E)/final/final.def $(EQUIV_BROKEN)
 	mkdir -p $(EQUIV_DIR)
 	sed -f $(EQUIV_BROKEN) $(ENGINE_FINAL_NETLIST) > $(EQUIV_DIR)/$(ENGINE)_final_broken.v
 	! cmp -s $(ENGINE_FINAL_NETLIST) $(EQUIV_DIR)/$(ENGINE)_final_broken.v
-	$(EQUIV_RUN) $(engine_equiv) --cloned-gates --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
+	$(EQUIV_RUN) $(engine_equiv) --merge-gate-copies --netlist $(EQUIV_DIR)/$(ENGINE)_final_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_final_broken --expect-different
 
 equiv-partition-final-negative: $(P)/final/final.def $(EQUIV_BROKEN)
@@ -64,3 +64,12 @@ equiv-partition-final-negative: $(P)/final/final.def $(EQUIV_BROKEN)
 	! cmp -s $(PARTITION_FINAL_NETLIST) $(EQUIV_DIR)/$(PARTITION)_final_broken.v
 	$(EQUIV_RUN) $(partition_equiv) --netlist $(EQUIV_DIR)/$(PARTITION)_final_broken.v \
 	    --out $(EQUIV_DIR)/$(PARTITION)_final_broken --expect-different
+
+# One copy of the word register's gate takes scan_en for its enable, and the fold must refuse it.
+EQUIV_COPY_BROKEN := tests/cases/equiv_copy_enable.sed
+equiv-copies-negative: $(E)/final/final.def $(EQUIV_COPY_BROKEN)
+	mkdir -p $(EQUIV_DIR)
+	sed -f $(EQUIV_COPY_BROKEN) $(ENGINE_FINAL_NETLIST) > $(EQUIV_DIR)/$(ENGINE)_copy_broken.v
+	! cmp -s $(ENGINE_FINAL_NETLIST) $(EQUIV_DIR)/$(ENGINE)_copy_broken.v
+	$(call expect-fail,$(EQUIV_RUN) $(engine_equiv) --merge-gate-copies --netlist $(EQUIV_DIR)/$(ENGINE)_copy_broken.v \
+	    --out $(EQUIV_DIR)/$(ENGINE)_copy_broken,$(EQUIV_DIR)/$(ENGINE)_copy_broken.log,is no copy of)

@@ -22,8 +22,8 @@ def parse_arguments():
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs left out of the comparison")
     parser.add_argument("--control-rule", choices=["on", "off"], default="on")
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
-    parser.add_argument("--cloned-gates", action="store_true",
-                        help="registers may take copies of the RTL's clock gates")
+    parser.add_argument("--merge-gate-copies", action="store_true",
+                        help="fold each copy NAME_N of a clock gate NAME back onto it first")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE reset inputs")
     parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--wall", type=int, required=True, help="time budget in seconds")
@@ -62,6 +62,53 @@ def drop_ports(text, top, ports):
     return text
 
 
+# A copy of a clock gate is folded back onto its original when each of its clock, enable and
+# test enable pins reaches the same net as the original's through buffers alone. The copy's
+# output net is then driven by the original's, so the checker sees one gate, as in the RTL.
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+
+
+def merge_gate_copies(text):
+    cells = {}
+    buffer_input = {}
+    for match in CELL.finditer(text):
+        master, name, body = match.groups()
+        pins = dict(PIN.findall(body))
+        cells[name.lstrip("\\")] = (master, pins, match.span())
+        if master.startswith("BUF") and "A" in pins and "Y" in pins:
+            buffer_input[pins["Y"]] = pins["A"]
+
+    def root(net):
+        seen = set()
+        while net in buffer_input and net not in seen:
+            seen.add(net)
+            net = buffer_input[net]
+        return net
+
+    removals = []
+    assigns = []
+    for name, (master, pins, span) in cells.items():
+        found = re.fullmatch(r"(.+)_(\d+)", name)
+        if not master.startswith("ICG") or not found or found.group(1) not in cells:
+            continue
+        original_master, original_pins, _ = cells[found.group(1)]
+        if not original_master.startswith("ICG"):
+            continue
+        for pin in ("CLK", "ENA", "SE"):
+            if root(pins[pin]) != root(original_pins[pin]):
+                raise SystemExit(f"equiv: {name} is no copy of {found.group(1)}: its {pin} reaches "
+                                 f"{root(pins[pin])}, the original's {root(original_pins[pin])}")
+        removals.append(span)
+        assigns.append(f"  assign {pins['GCLK']} = {original_pins['GCLK']};\n")
+    for start, end in sorted(removals, reverse=True):
+        text = text[:start] + text[end:]
+    if assigns:
+        at = text.rindex("endmodule")
+        text = text[:at] + "".join(assigns) + text[at:]
+    return text, len(assigns)
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -88,8 +135,6 @@ def write_job(path, args):
         lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.control_rule == "off":
         lines.append("control_rule: off")
-    if args.cloned_gates:
-        lines.append("cloned_gates: allow")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
@@ -130,7 +175,14 @@ def main():
     if not netlist.is_file():
         print(f"equiv: FAIL, no netlist {netlist}")
         return 1
-    (inputs / "netlist.v").write_text(drop_ports(netlist.read_text(), args.top, args.remove_port))
+    text = drop_ports(netlist.read_text(), args.top, args.remove_port)
+    if args.merge_gate_copies:
+        text, merged = merge_gate_copies(text)
+        print(f"equiv: {merged} copies of clock gates folded onto their originals")
+        if not merged:
+            print("equiv: FAIL, no copy of a clock gate to fold")
+            return 1
+    (inputs / "netlist.v").write_text(text)
 
     # check
     write_job(out / "job.yaml", args)
