@@ -148,5 +148,5 @@ signoff:
 	$(MAKE) partition-signoff
 	$(MAKE) engine-signoff
 	$(MAKE) flat-timing latency-netlist ir-sum bump-sources slvt-final scan-partition scan-engine scan-final xcheck bench-sim \
-	    floorplan-partition floorplan-engine equiv-partition-final equiv-engine-final clock-tree port-slack power-classes
+	    floorplan-partition floorplan-engine equiv-partition-final equiv-engine-final equiv-copies-negative clock-tree port-slack power-classes
 	$(MAKE) handoff
