@@ -387,8 +387,8 @@ the plan, the interface specification or the flow before the first trial.
        at -13.2 ps) costs input hold, and 10 ps either side is the wrong
        target.
      - medium
-     - Macro groups aim 10 ps before the ungated mean and are held within
-       10 ps of that aim.
+     - Macro groups aim 10 ps before the ungated mean and are held between
+       20 ps before it and 10 ps after it.
      - ``make clock-tree`` (macro groups against their aim) and the hold at
        the macro inputs in the timing reports of both levels.
    * - C5

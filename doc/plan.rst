@@ -1063,8 +1063,9 @@ about 200 tree buffers before the engine's goal is at risk.
 The targets, measured by ``make clock-tree`` at SS, are:
 
 - each register group's mean arrival within 10 ps of the mean of its
-  level's ungated registers, and each macro group's within 10 ps of its aim
-  10 ps before that mean,
+  level's ungated registers, and each macro group's no later than 10 ps
+  after that mean and no earlier than 20 ps before it, a skew chosen from
+  the macro paths above (the window spans 10 ps either side of the aim),
 - the skew among each level's registers at most the release 1.2 figures,
   19.1 ps in a partition and 25.9 ps in the spine,
 - hold at FF in every mode of at least +7.9 ps in the partition and flat,

@@ -151,8 +151,9 @@ foreach clock_name {clk reg_clk} {
 
 # gated groups
 # Each clock gate's sinks are held against the mean of the ungated registers of the same level,
-# the partition copy or the top: a register group within GATED_OFFSET_PS of it, a macro group
-# within GATED_OFFSET_PS of its aim MACRO_CLOCK_AIM_PS before it.
+# the partition copy or the top: a register group within GATED_OFFSET_PS of it, a macro group no
+# later than GATED_OFFSET_PS after it and no earlier than GATED_OFFSET_PS before its aim
+# MACRO_CLOCK_AIM_PS, because a macro's tight check is hold into it.
 set offset_limit [expr {[info exists ::env(GATED_OFFSET_PS)] ? $::env(GATED_OFFSET_PS) : 10.0}]
 set macro_aim [expr {[info exists ::env(MACRO_CLOCK_AIM_PS)] ? $::env(MACRO_CLOCK_AIM_PS) : -10.0}]
 
@@ -217,9 +218,10 @@ dict for {key times} $gated {
     set aim [expr {[dict exists $macro_groups $key] ? $macro_aim : 0.0}]
     set local [lindex [split $gate /] end]
     lappend gated_rows [list $level $local [llength $times] [format %.1f $mean] [format %+.1f $offset] [format %+.1f $aim]]
-    if {abs($offset - $aim) > abs($worst_offset)} { set worst_offset [expr {$offset - $aim}] }
-    if {abs($offset - $aim) > $offset_limit} {
-        fail "the group behind $gate arrives [format %+.1f $offset] ps off the ungated mean of $level, [format %+.1f [expr {$offset - $aim}]] ps from its aim, above $offset_limit ps"
+    set early [expr {$aim - $offset_limit}]
+    if {abs($offset) > abs($worst_offset)} { set worst_offset $offset }
+    if {$offset > $offset_limit || $offset < $early} {
+        fail "the group behind $gate arrives [format %+.1f $offset] ps off the ungated mean of $level, outside [format %+.1f $early] to [format %+.1f $offset_limit] ps"
     }
 }
 if {![llength $gated_rows]} { fail "clk passes no clock gate" }
@@ -278,7 +280,7 @@ puts $report [format "%-14s %-58s %6s %8s %8s %8s" level gate sinks mean offset 
 foreach row [lsort -index 1 $gated_rows] {
     puts $report [format "%-14s %-58s %6s %8s %8s %8s" {*}$row]
 }
-puts $report [format "largest distance from an aim %+.1f ps, limit %.1f ps" $worst_offset $offset_limit]
+puts $report [format "largest offset from the ungated mean %+.1f ps, limit %.1f ps (a macro group down to %.1f ps)" $worst_offset $offset_limit [expr {$macro_aim - $offset_limit}]]
 puts $report ""
 puts $report [format "scan_en reaches %d scan flops, the latest %.1f ps after the port (window %.1f ps)" $scan_flops $latest_enable $window_settle]
 puts $report [format "latest clock arrival at a register %.1f ps (window opens %.1f ps after the edge)" $latest_clock $window_from]

@@ -101,7 +101,7 @@ port-table-negative: $(MEASURE)/port_slack.rpt $(FLAT_PARTITION_DEF)
 # negative cases of the measurements
 # u_partition3 loses its clock pin, so none of its registers is a sink, then the partition's
 # parasitics are missing, then the macro clocks are held to 1 ps of slew, the scan enable to a
-# 100 ps window, and the gated groups to 0.1 ps from their aim.
+# 100 ps window, and the gated groups to 0.1 ps from the mean.
 clock-tree-negative: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(call measure_engine_spef,slow) $(call measure_partition_spef,slow)
 	mkdir -p $(MEASURE)-negative
 	sed -f tests/cases/measure_partition_clock_open.sed $(MEASURE_ENGINE_NETLIST) > $(MEASURE)-negative/$(ENGINE)_clock_open.v
@@ -110,7 +110,7 @@ clock-tree-negative: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(ca
 	$(call expect-fail,$(call clock_tree_flat,slow,$(MEASURE)-negative/no_parasitics.rpt,$(MEASURE_ENGINE_NETLIST),$(MEASURE)-negative/absent.spef),$(MEASURE)-negative/no_parasitics.log,FAIL$(comma) missing $(MEASURE)-negative/absent.spef)
 	$(call expect-fail,MACRO_CLOCK_SLEW_PS=1 $(call clock_tree_flat,slow,$(MEASURE)-negative/macro_slew.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/macro_slew.log,ps of slew$(comma) above 1 ps)
 	$(call expect-fail,SCAN_EN_SETTLE_PS=100 $(call clock_tree_flat,slow,$(MEASURE)-negative/scan_enable.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/scan_enable.log,after it changes$(comma) above 100 ps)
-	$(call expect-fail,GATED_OFFSET_PS=0.1 $(call clock_tree_flat,slow,$(MEASURE)-negative/gated_offset.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/gated_offset.log,from its aim$(comma) above 0.1 ps)
+	$(call expect-fail,GATED_OFFSET_PS=0.1 $(call clock_tree_flat,slow,$(MEASURE)-negative/gated_offset.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/gated_offset.log,off the ungated mean of .*$(comma) outside)
 
 # u_partition3 is missing from the top's netlist, and then the partition's parasitics keep only
 # their first 1,000 nets.
