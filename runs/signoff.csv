@@ -17,19 +17,19 @@ cluster_partition,wire_length_um,131463
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1919.69
+engine,cell_area_um2,1877.54
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
 engine,excepted_endpoints,1597
 engine,exceptions,23
-engine,hold_slack_ns,0.010097
+engine,hold_slack_ns,0.010128
 engine,max_delays_ns,0.941
 engine,period_ns,0.941
-engine,power_mw,68.5407
-engine,setup_slack_ns,0.032773
+engine,power_mw,68.5751
+engine,setup_slack_ns,0.02544
 engine,synth_cells,6766
 engine,timed_endpoints,21258
-engine,wire_length_um,147625
+engine,wire_length_um,147454
 engine_latency,bench_cycles,24339
 engine_latency,bench_cycles_per_word,16
 engine_latency,bench_latency_cycles,28
