@@ -232,7 +232,8 @@ Clock       Port             Mode   Period   Setup uncertainty   Hold uncertaint
 =========== ================ ====== ======== =================== =================
 ``clk``     south, M7        func   941 ps   28 ps               8 ps
 ``clk``     south, M7        shift  10 ns    28 ps               8 ps
-``reg_clk`` north, M5        both   10 ns    28 ps               8 ps
+``clk``     south, M7        capt.  10 ns    28 ps               8 ps
+``reg_clk`` north, M5        all    10 ns    28 ps               8 ps
 =========== ================ ====== ======== =================== =================
 
 ``clk`` runs at 1.0625 GHz and ``reg_clk`` at 100 MHz, and the two are
@@ -345,12 +346,14 @@ Chain    Flops                                        Clock       Length Inverti
 The two flops with asynchronous clear in each reset synchronizer are the
 only flops off the chains.
 
-====== =========== ============= ======================== ================= =================
-Mode   ``scan_en`` ``test_mode`` ``rst_n``, ``reg_rst_n`` ``clk``           ``reg_clk``
-====== =========== ============= ======================== ================= =================
-func   0           0             in use                   941 ps            10 ns
-shift  1           1             1                        10 ns (100 MHz)   10 ns (100 MHz)
-====== =========== ============= ======================== ================= =================
+======= =========== ============= ======================== ================= =================
+Mode    ``scan_en`` ``test_mode`` ``rst_n``, ``reg_rst_n`` ``clk``           ``reg_clk``
+======= =========== ============= ======================== ================= =================
+func    0           0             in use                   941 ps            10 ns
+shift   1           1             1                        10 ns (100 MHz)   10 ns (100 MHz)
+capture 0           1             tester inputs            10 ns, one clock  10 ns, one clock
+                                                           a capture cycle   a capture cycle
+======= =========== ============= ======================== ================= =================
 
 ``scan_en`` and ``test_mode`` are static within each mode. In test mode the
 reset synchronizers are bypassed from the ports, and both resets must be
@@ -360,8 +363,14 @@ changes, so both resets should be applied after each change of
 since chain 10 shifts on ``reg_clk``. At 100 MHz a full load of the longest
 chain takes 1,375 cycles, or 13.75 us.
 
-Only the two modes above are constrained and signed off. A capture cycle
-with ``test_mode`` high and ``scan_en`` low is not a timed mode.
+All three modes are constrained and signed off at SS and FF, each with its
+own constraint file for both levels (``constraints/*_capture.sdc`` for
+capture), and the hand-off carries the SDC of each. Capture is timed at the
+tester's 10 ns, not at speed. In capture the tester drives both resets as
+inputs of their own clocks, pulses ``clk`` or ``reg_clk`` in a capture cycle
+but never both, and changes ``scan_en`` only in the window given in
+*Bekasi-CE interface*, Test, which also gives what each reset does with
+``test_mode`` high.
 
 Latency
 -------
