@@ -376,8 +376,8 @@ the plan, the interface specification or the flow before the first trial.
      - high
      - A window for the tester: ``scan_en`` changes with the clocks
        stopped, at least 1.0 ns after the last edge and 2.0 ns before the
-       next. The tree's latest arrival is 1.22 ns at SS (flat) and the
-       latest clock arrival below 0.5 ns.
+       next. The tree's latest arrival is 1.62 ns at SS (flat, release 1.4
+       layout) and the latest clock arrival 0.49 ns.
      - The measurement of the ``scan_en`` tree in the flat clock
        measurement (``make clock-tree``), and the interface's Test table.
    * - C4

@@ -251,45 +251,42 @@ Insertion delay
 Insertion delay is the arrival of the rising edge at each sink's clock pin,
 counted from the clock port and taken midway between the early and late
 arrivals. The figures are those of the clock-tree measurement of
-``flat_timing_5``, which links both levels' final netlists with the
-parasitics of ``partition_signoff_5`` and ``engine_signoff_5``. Each entry
+``flat_timing_6``, which links both levels' final netlists with the
+parasitics of ``partition_signoff_6`` and ``engine_signoff_6``. Each entry
 gives the mean and, in brackets, the least and greatest arrival, in ps.
 
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
 ============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,751   404.1 (391.4 to 419.8)   283.8 (274.9 to 295.7)   216.2 (207.3 to 227.1)
-``clk``, partition registers  10,476  384.3 (373.9 to 407.6)   271.8 (262.7 to 293.2)   208.1 (199.7 to 228.2)
-``clk``, partition SRAMs,     16      389.3 (368.6 to 408.4)   276.2 (259.2 to 291.2)   212.4 (197.5 to 224.9)
+``clk``, top registers        2,751   477.7 (459.0 to 488.4)   340.2 (329.0 to 347.7)   261.3 (252.7 to 267.0)
+``clk``, partition registers  10,476  455.0 (443.8 to 464.9)   323.5 (314.6 to 332.8)   248.5 (239.3 to 257.4)
+``clk``, partition SRAMs,     16      444.6 (439.0 to 449.9)   315.4 (311.7 to 320.0)   242.0 (237.3 to 247.9)
 gated
-``clk``, cluster tables,      3       441.1 (428.5 to 447.5)   308.0 (298.5 to 312.7)   232.8 (225.1 to 236.7)
+``clk``, cluster tables,      3       477.1 (472.8 to 480.9)   339.5 (337.0 to 341.2)   260.5 (258.7 to 261.9)
 gated
-``clk``, all sinks            13,246  388.4 (368.6 to 447.5)   274.3 (259.2 to 312.7)   209.8 (197.5 to 236.7)
-``reg_clk``, top registers    78      67.4 (66.4 to 68.0)      47.2 (46.1 to 47.8)      36.2 (35.1 to 36.9)
+``clk``, all sinks            13,246  459.7 (439.0 to 488.4)   326.9 (311.7 to 347.7)   251.2 (237.3 to 267.0)
+``reg_clk``, top registers    78      66.8 (65.9 to 68.4)      46.8 (45.8 to 48.5)      36.0 (34.9 to 37.7)
 ============================= ======= ======================== ======================== ========================
 
 The partition registers' mean is the mean of the four copies' means, which
-lie between 381.3 and 386.3 ps at the slow corner. Measured alone from its
-``clk`` pin, the partition reaches its registers at 235.3 ps (slow),
-162.8 ps (typical) and 122.0 ps (fast), so the tree of ``engine`` reaches
-the partitions' pins about 149, 109 and 86 ps after the ``clk`` port. The
-gated SRAM clocks of the partitions arrive among the partitions'
-registers, and the gated tables 37 ps after the top's registers at the
-slow corner; the largest slew at a gated macro clock pin is 31.2 ps at the
-slow corner. Release 1.2 clocked the top's registers at 445.0, 315.9 and
-242.5 ps (``flat_timing_4``).
+lie between 450.4 and 458.0 ps at the slow corner. Measured alone from its
+``clk`` pin, the partition reaches its registers at 253.4 ps (slow),
+176.0 ps (typical) and 132.6 ps (fast), so the tree of ``engine`` reaches
+the partitions' pins about 202, 148 and 116 ps after the ``clk`` port. The
+gated SRAM clocks of the partitions arrive about 10 ps before the
+partitions' registers, and the gated tables with the top's registers; the
+largest slew at a gated macro clock pin is 31.1 ps at the slow corner.
 
 The port budgets below count from the mean clock arrival at the registers
 of ``engine``. The chip's clock tree must therefore deliver ``clk`` to the
-neighbours' registers about 404 ps (slow), 284 ps (typical) and 216 ps
+neighbours' registers about 478 ps (slow), 340 ps (typical) and 261 ps
 (fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 67,
-47 and 36 ps after its pin. The port registers spread 15.6 ps around that
-mean at the slow corner (``engine_signoff_5``), within the 47 ps that
-sign-off allows. This is a change from release 1.2, which asked for 445,
-316 and 242 ps on ``clk`` and 76, 53 and 41 ps on ``reg_clk``
-(``flat_timing_4``): a chip that balanced its tree to release 1.2 must
-deliver ``clk`` about 41 ps (slow), 32 ps (typical) and 26 ps (fast)
-earlier for release 1.3.
+47 and 36 ps after its pin. The port registers spread 18.7 ps around that
+mean at the slow corner (``engine_signoff_6``), within the 47 ps that
+sign-off allows. Release 1.3 asked for 404, 284 and 216 ps on ``clk``
+(``flat_timing_5``): a chip that balanced its tree to release 1.3 must
+deliver ``clk`` about 74 ps (slow), 56 ps (typical) and 45 ps (fast) later
+for release 1.4.
 
 Resets
 ------

@@ -121,10 +121,10 @@ check.
 ``scan_en`` is held by case analysis in every mode, so no mode times its
 tree. The tester changes it only with both clocks stopped, at least 1.0 ns
 after the last edge at the clock ports and at least 2.0 ns before the next.
-The tree reaches its latest scan flop 1.22 ns after the port at SS (late
-derate) on the
-release 1.3 layout (flat, partitions included), and the latest clock arrival
-at any flop is below 0.5 ns at SS, so the window holds on both sides at both
+The tree reaches its latest scan flop 1.62 ns after the port at SS (late
+derate, flat, partitions included) on the release 1.4 layout, and 1.22 ns
+on that of release 1.3. The latest clock arrival at any flop is 488 ps at
+SS, so the window holds on both sides at both
 corners. The same window holds for ``reg_clk`` and chain 10.
 
 The macro clocks of release 1.3 are gated branches of ``clk``. No clock is
@@ -1195,49 +1195,43 @@ Insertion and skew over both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from the clock-tree measurement of
-``flat_timing_5``: the final netlists of both levels linked flat with the
-parasitics of ``engine_signoff_5`` and ``partition_signoff_5``, the
+``flat_timing_6``: the final netlists of both levels linked flat with the
+parasitics of ``engine_signoff_6`` and ``partition_signoff_6``, the
 partition's under each of its four copies, and the partition alone for
 comparison. Each figure is the rising edge at a sink's clock pin, counted
 from the clock port and taken midway between the early and late derates.
 Skew is the maximum less the minimum, and slew the largest rising slew at
-a clock pin of the group. The partition's SRAMs and the top's tables are
-the gated macro clocks, each a group of its own, and the measurement fails
-when a macro group's slew passes 60 ps.
+a clock pin of the group.
 
 =============================== ====== ========================================== ==========================================
 Sinks                           Count  SS: min, mean, max, skew, slew (ps)        FF: min, mean, max, skew, slew (ps)
 =============================== ====== ========================================== ==========================================
-every ``clk`` sink              13,246 368.6, 388.4, 447.5, 78.9, 36.7            197.5, 209.8, 236.7, 39.2, 21.3
-spine registers                 2,751  391.4, 404.1, 419.8, 28.3, 36.7            207.3, 216.2, 227.1, 19.8, 20.9
-``u_partition0`` registers      2,619  378.9, 386.3, 407.6, 28.7, 36.1            206.6, 211.0, 228.2, 21.6, 21.3
-``u_partition1`` registers      2,619  378.0, 385.4, 406.7, 28.7, 36.1            206.2, 210.7, 227.8, 21.6, 21.3
-``u_partition2`` registers      2,619  373.9, 381.3, 402.6, 28.7, 36.1            199.7, 204.1, 221.3, 21.6, 21.3
-``u_partition3`` registers      2,619  376.9, 384.3, 405.6, 28.7, 36.1            202.1, 206.6, 223.7, 21.6, 21.3
-partition SRAMs (gated)         16     368.6, 389.3, 408.4, 39.7, 30.7            197.5, 212.4, 224.9, 27.4, 15.7
-cluster tables (gated)          3      428.5, 441.1, 447.5, 18.9, 31.2            225.1, 232.8, 236.7, 11.7, 16.1
-``reg_clk`` registers           78     66.4, 67.4, 68.0, 1.7, 27.3                35.1, 36.2, 36.9, 1.8, 15.8
-partition alone, registers      2,619  227.9, 235.3, 256.6, 28.7, 36.1            117.6, 122.0, 139.2, 21.6, 21.3
-partition alone, SRAMs          4      222.7, 240.3, 257.4, 34.7, 30.7            115.4, 126.4, 135.9, 20.5, 15.7
+every ``clk`` sink              13,246 439.0, 459.7, 488.4, 49.4, 36.0            237.3, 251.2, 267.0, 29.7, 20.9
+spine registers                 2,751  459.0, 477.7, 488.4, 29.4, 34.3            252.7, 261.3, 267.0, 14.3, 20.9
+``u_partition0`` registers      2,619  451.4, 458.0, 464.9, 13.5, 36.0            245.5, 251.9, 257.4, 11.9, 20.2
+``u_partition1`` registers      2,619  443.8, 450.4, 457.3, 13.5, 36.0            240.4, 246.8, 252.3, 11.9, 20.2
+``u_partition2`` registers      2,619  449.1, 455.7, 462.7, 13.5, 36.0            243.2, 249.6, 255.1, 11.9, 20.2
+``u_partition3`` registers      2,619  449.4, 456.0, 462.9, 13.5, 36.0            239.3, 245.7, 251.2, 11.9, 20.2
+partition SRAMs (gated)         16     439.0, 444.6, 449.9, 10.9, 30.8            237.3, 242.0, 247.9, 10.6, 15.7
+cluster tables (gated)          3      472.8, 477.1, 480.9, 8.1, 31.1             258.7, 260.5, 261.9, 3.1, 16.1
+``reg_clk`` registers           78     65.9, 66.8, 68.4, 2.6, 28.6                34.9, 36.0, 37.7, 2.8, 18.3
 =============================== ====== ========================================== ==========================================
 
-Inside each copy the skew between registers is that of the block alone, so
-the top's tree adds no skew within a partition. The copies' registers are
-clocked 18 to 23 ps before the spine's (means of 381.3 to 386.3 ps against
-404.1 ps at SS). The gated SRAMs of the partitions arrive among their
-registers, where release 1.2 clocked them about 20 ps early, and the gated
-tables 37 ps after the spine's mean (5.2 ps in release 1.2), which their
-paths allow but which was not designed (README, open items). The spine's
-registers spread over 28.3 ps at SS, against 25.9 ps in release 1.2
-(``flat_timing_4``), and each copy's over 28.7 ps against 19.1 ps. At TT
-the spine's registers have a mean arrival of 283.8 ps on ``clk`` and
-47.2 ps on ``reg_clk``.
+Every gated group lies within its window at SS, TT and FF: the farthest
+register group is a configuration copy at +9.6 ps and the farthest macro
+group a weight-store SRAM at -9.9 ps at SS (its window reaches -20 ps).
+The partitions' SRAMs arrive about 10 ps before their copy's registers, as
+aimed, and
+the tables with the spine's, where release 1.3 clocked the tables 37 ps
+late. Inside each copy the registers spread over 13.5 ps at SS (release
+1.3: 28.7 ps, release 1.2: 19.1 ps). The spine's registers spread over
+29.4 ps (28.3 and 25.9 ps), which misses the target (``tb/pending``). The
+copies' registers are clocked 20 to 27 ps before the spine's at SS.
 
-In release 1.2 (``flat_timing_4``) the same measurement read, at SS: every
-``clk`` sink 390.8 to 457.0 ps (skew 66.2), spine registers 431.2 to
-457.0 (mean 445.0, skew 25.9), the copies' registers means of 427.4 to
-432.8 (skew 19.1), partition SRAMs 390.8 to 432.9 (mean 410.0), tables
-447.8 to 451.6 (mean 450.2) and ``reg_clk`` 75.8 to 76.9 ps.
+In release 1.3 (``flat_timing_5``) the same measurement read, at SS: spine
+registers 391.4 to 419.8 ps (mean 404.1), the copies' registers means of
+381.3 to 386.3 ps (skew 28.7), partition SRAMs mean 389.3 ps, tables mean
+441.1 ps and ``reg_clk`` 66.4 to 68.0 ps.
 
 Hold margin at the partition boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
