@@ -59,6 +59,11 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_signoff_5`_         sign-off     +67.8    0        +3.8      1        0     43,291
 `flat_timing_5`_            flat timing  +18.7    0        +3.8      n/a      n/a   n/a
 `release_5`_                release      +18.7    0        +3.8      1        0     n/a
+`partition_trial_1`_        sign-off     +17.7    0        +8.3      not read 0     not read
+`partition_signoff_6`_      sign-off     +26.5    0        +8.5      9        0     5,016
+`engine_trial_4`_           sign-off     +32.8    0        +10.1     not read 0     not read
+`engine_signoff_6`_         sign-off     +25.4    0        +10.1     1        0     43,199
+`flat_timing_6`_            flat timing  +25.4    0        +8.5      n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -112,10 +117,18 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_5: signoff_5.rst
 .. _flat_timing_5: flat_timing_5.rst
 .. _release_5: release_5.rst
+.. _partition_trial_1: clock_trees_1.rst
+.. _partition_signoff_6: signoff_6.rst
+.. _engine_trial_4: clock_trees_1.rst
+.. _engine_signoff_6: signoff_6.rst
+.. _flat_timing_6: flat_timing_6.rst
+.. _release_6: release_6.rst
 
 The release runs of ``make signoff`` from a clean clone are recorded in
 `release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
 1.0), `release_3.rst <release_3.rst>`_ (release 1.1, all three
 configurations), `release_4.rst <release_4.rst>`_ (release 1.2) and
-`release_5.rst <release_5.rst>`_ (release 1.3), and the RTL freeze and the
+`release_5.rst <release_5.rst>`_ (release 1.3) and `release_6.rst
+<release_6.rst>`_ (release 1.4), the clock-tree trials of release 1.4 in
+`clock_trees_1.rst <clock_trees_1.rst>`_, and the RTL freeze and the
 changes after it in `rtl_freeze.rst <rtl_freeze.rst>`_.
