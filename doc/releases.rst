@@ -13,7 +13,8 @@ ends with ``make handoff`` and its read-back. The run is recorded in
 ======= ================= ====== ======================== ===========================
 Release Commit            Tag    Release run              Result
 ======= ================= ====== ======================== ===========================
-1.4     not yet made      none   none                     in progress
+1.4     c082318           v1.4   ``runs/release_6.rst``   signed off, both levels;
+                                                          spine skew open
 1.3     e639762           v1.3   ``runs/release_5.rst``   signed off, both levels
 1.2     1b2e5fe           v1.2   ``runs/release_4.rst``   signed off, both levels
 1.1     7c4ba8e           v1.1   ``runs/release_3.rst``   signed off, three
@@ -24,35 +25,52 @@ Release Commit            Tag    Release run              Result
 Release 1.4
 -----------
 
-Release 1.4 is in progress. It has no commit, tag, release run or figures
-yet, and none of its aims below is met. Until it is signed off, the README
-gives the figures of release 1.3.
+======================= =====================================================
+Commit                  c082318
+Tag                     ``v1.4``, on the commit that records the release run
+Release run             ``runs/release_6.rst``
+Sign-off runs           ``partition_signoff_6`` and ``engine_signoff_6``
+                        (``runs/signoff_6.rst``)
+Own checks              ``flat_timing_6``
+Clock-tree trials       ``runs/clock_trees_1.rst``
+======================= =====================================================
 
-Its aims are these:
+The release run gave::
 
-- Scan capture (``test_mode`` high, ``scan_en`` low) becomes a timed mode
-  at both levels, on the tester's clock, in sign-off, flat timing,
-  port-group slack and the hand-off views. Capture at speed is not an aim.
-  The limits of release 1.4 add the mode ``capture`` to ``clk`` at both
-  levels and to ``reg_clk`` and every port budget of ``engine``. The power
-  goals stay.
-- The clock trees are built for the gated branches. Every gated group of
-  registers or macros is to arrive with its level's ungated registers, or
-  at a skew chosen from the paths into and out of it. The cause of the
-  top's added hold buffers is to be traced in the trees and removed.
-- Hold at FF returns to the margins of release 1.2 in every mode, while
-  setup and the power goals still hold. The partition keeps the abstract
-  of release 1.2, and the top keeps its 1.2 floorplan and outline.
-- The reset tests become exact. The bench asserts each reset in test mode
-  and in mid-traffic, and checks that the registers reset through the
-  bypass and that no port accepts a transfer while its logic is in reset.
-  The access after each reset is placed in the first cycle of its own
-  domain after the release and must be accepted. The netlist bench reads
-  ``LATENCY`` while traffic runs. The new tests must kill the reset-bypass
-  mutant that survives the second mutant draw of release 1.3.
-- The changed clock plan (clocks and modes, scan and clock gating, clock
-  trees, constraints, resets) is reviewed before the capture constraints
-  or any tree change land, and before the first trial layout.
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.4 keeps the function, the partition's abstract and the top's
+floorplan of release 1.3, and changes these:
+
+- Scan capture (``test_mode`` high, ``scan_en`` low) is a timed mode at both
+  levels, on the tester's 10 ns, with the resets driven as tester inputs
+  through the bypass. The tester's rules (one clock a capture cycle, the
+  window of ``scan_en``) are in the interface specification, section Test.
+  Capture at speed is not timed.
+- Every gated group is balanced after the tree against its level's ungated
+  registers, a macro group 10 ps before them, and at the top again on the
+  global routes. The top's clock gates of more than 96 flops are split by
+  place into copies of up to 32. The partition clusters its tree's sinks
+  within 20 um. The tables' late clocks and the word register's deep gated
+  subtree, which had taken 1,409 of the top's 2,012 hold buffers, were the
+  traced causes (plan, Clock trees).
+- Hold is repaired in all three modes. Hold at FF is +8.5 ps in the
+  partition and flat and +10.1 ps at the top, the top holds 671 hold
+  buffers, setup is +26.5 and +25.4 ps, and the partition and engine draw
+  14.60 and 68.58 mW.
+- The testbench resets each domain in test mode in mid-traffic, places the
+  access after each reset in its first cycle, and the netlist bench reads
+  ``LATENCY`` while words leave. The reset-bypass mutant of release 1.3's
+  second draw is caught.
+- The clock and test-mode plan was reviewed before any of it was committed
+  and before the first trial (review table, rows C1 to C10), and the gate
+  split afterwards (C11 to C15).
+
+The skew among the spine's registers (29.4 ps at SS) misses the release
+1.2 figure of 25.9 ps and stands in ``tb/pending``. The top's registers are
+clocked about 74 ps later at SS than in release 1.3, which the chip's tree
+must allow for (integration notes, Insertion delay).
 
 Release 1.3
 -----------

@@ -69,6 +69,43 @@ The top's 671 hold buffers are counted by cell name in the final netlist;
 register and 84 before the slot registers. Release 1.2 had 1,347 and
 release 1.3 2,012.
 
+Testbench
+---------
+
+The bench gained checks in three of its twelve runs, none removed or
+weakened: ``core_reset`` ends with core resets of one, two and three edges
+and one of 60 edges in test mode (``test_mode`` high, ``scan_en`` low) in
+mid-traffic, ``register_reset`` with four port resets in test mode, and
+``core_reset_register`` places twelve accesses exactly in the first
+``reg_clk`` cycle after the core leaves reset. The netlist latency bench
+reads ``LATENCY`` while words leave. The twelve runs take 6.6 s together
+under sign-off's simulator (4.7 s before). Each new check was seen to fail
+on a copy of the RTL with the fault it looks for (a bypass stuck in its
+functional setting at either reset, test mode not reaching the
+synchronizers, a register file slow after a reset) or on a copy of the bench
+that places its access one edge early.
+
+================================ ============= ============= =============================
+Draw                             All mutants   Control       Survivors
+================================ ============= ============= =============================
+engine, default seed             26 of 30      19 of 20      6, 8, 10, 19; control 93
+engine, ``--seed 2``             29 of 30      19 of 20      32; control 106
+                                 (1.3: 28)
+cluster_partition, default seed  29 of 30      17 of 20      7; control 90, 92, 105
+================================ ============= ============= =============================
+
+The reset-bypass mutant of release 1.3's second draw (number 5, the core
+bypass stuck in its functional setting) is now caught by ``core_reset``.
+Survivors 32, 90 and 92 were argued equivalent in release 1.3. Survivors
+106 and 7 hold a clock gate's test enable at 0, which shows only in a real
+scan capture. Survivors 19 and 93 act only in the cycles just after a
+reset, and no outcome at the ports that exposes them was found. Survivors
+6, 8, 10 and 105 were not worked through, beyond a brief look at 8 and 10.
+The crossing's handshake assertions run in the four-state bench only: they
+pass under sign-off's simulator when bound, and a register file that
+reloads its read data every cycle fails them, but their bind reaches inside
+the design, which the sign-off bench may not do.
+
 What was not checked
 --------------------
 
