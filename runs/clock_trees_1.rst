@@ -137,6 +137,12 @@ trial 713 of the buffers stood before the ``probe_data`` outputs, whose
 hold counts from the mean clock arrival with the specification's minimum
 output delay of 0. In the fifth trial fewer than 110 stand there.
 
+The second balancing is not converged on its own estimate: after its third
+pass 29 of the top's 72 gated groups stood 5 ps or more off their aims on
+the global routes. After extraction every group lies within its window
+(``make clock-tree``), which decides, but the step's passes move groups back
+and forth as much as they settle them.
+
 The spine's registers still spread over 29.4 ps at SS, against 25.9 ps in
 release 1.2. The spread lies between ungated leaves, from
 ``u_probe_output.valid`` at 459.0 ps to the partial-sum registers at
