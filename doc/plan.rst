@@ -1077,6 +1077,11 @@ The targets, measured by ``make clock-tree`` at SS, are:
 Partition tree
 ~~~~~~~~~~~~~~
 
+The figures of this subsection are those of releases 1.2 and 1.3. Release
+1.4 keeps the roots, buffers and macro hanging described here and adds the
+steps of Gated branches above; its figures are in the measurement below and
+in ``runs/clock_trees_1.rst``.
+
 The root is the ``clk`` pin in the middle of the inner edge, driving a
 BUFx12. The six macro gates are taken off the clock net before the tree is
 built, because the builder would otherwise treat each gated macro clock as a
@@ -1139,6 +1144,11 @@ kept, so the share of the change that the pins explain is not measured.
 
 Top trees
 ~~~~~~~~~
+
+The figures of this subsection are those of releases 1.2 and 1.3. Release
+1.4 keeps the roots, buffers and macro hanging described here and adds the
+steps of Gated branches above; its figures are in the measurement below and
+in ``runs/clock_trees_1.rst``.
 
 The root of ``clk`` is its port on the south edge, under the table block's
 west column (M7, x 106.3 um), driving a BUFx12f. The placement bands are
