@@ -64,6 +64,7 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_trial_4`_           sign-off     +32.8    0        +10.1     not read 0     not read
 `engine_signoff_6`_         sign-off     +25.4    0        +10.1     1        0     43,199
 `flat_timing_6`_            flat timing  +25.4    0        +8.5      n/a      n/a   n/a
+`release_6`_                release      +25.4    0        +8.5      1        0     n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
