@@ -457,10 +457,14 @@ layout was built.
        on the split top: 48 copied gates had no partner in the RTL. Sign-off's
        own equivalence and RTL checks passed.
      - high
-     - The check of the routed top lets registers take copies of the RTL's
-       clock gates (the checker's option for that, which its pass line
-       names). The negative case runs with the same option.
-     - ``make equiv-engine-final`` and ``equiv-engine-final-negative``.
+     - Before the proof, the check of the routed top folds each copied gate
+       onto its RTL gate, once a structural comparison has found that the
+       copy reaches the same clock, enable and test enable nets through
+       buffers alone. The checker's own option for cloned gates gave no
+       answer and is not used.
+     - ``make equiv-engine-final`` and ``equiv-engine-final-negative``, and
+       ``make equiv-copies-negative``, in which one copy takes ``scan_en`` for
+       its enable and the fold refuses it.
    * - C12
      - Balanced on the placement estimate, which is 79 ps early at the top,
        the gated groups came up to 13.6 ps off their aims after extraction
@@ -492,3 +496,148 @@ layout was built.
      - ``make scan-final`` shifts every chain of both routed netlists and
        joins ``make signoff``. The records and rows are written.
      - ``make scan-final``.
+
+Release 1.5 spare-cell and ECO review
+-------------------------------------
+
+The spare cells and the saturation flag ECO of release 1.5 (plan, sections
+Spare cells and Saturation flag ECO, and the ``SATURATED`` text of the
+interface specification) were reviewed from the specification and the plan
+by a reviewer who had no part in them, before any spare-cell or ECO script
+was committed and before the first trial layout. The reviewer replayed the
+release 1.4 placement with a cover of registers, evaluated the 1.4
+netlists cell by cell from the kit's Liberty functions, and tried
+``dont_touch`` and the equivalence check on small cases. One start of the
+partition's placement stage with a draft of the spare script ran before
+the review ended and stopped at the script's own error, before any spare
+was placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The router moves neighbours and clock trunks to make way, and
+       neither a fixed wire type nor ``dont_touch`` holds them. The clock
+       nets of the top run on M4 to M7, so a moved trunk breaks the held
+       layers, and lowering the top routing layer on the routed database
+       reroutes every net above it. The planned stage could only detect
+       this and fail.
+     - high
+     - The changed nets are routed in a scratch session from the DEF in
+       which every other net is special, with its shapes as special wires,
+       so that the router cannot move it. Their wiring is then spliced into
+       the patched DEF. No held net is rerouted.
+     - ``make eco-diff`` (every net, layer by layer, against the base) and
+       ``eco-diff-negative``; ``[frozen]`` with ``layers`` and
+       ``clock_tree`` in ``engine_eco``.
+   * - D2
+     - Several copies of the taps (``is_status``, every write strobe,
+       some ``limit_i`` and core-reset copies) and some spare flops' scan
+       nets are routed on M4 and above. A touched net is routed again in
+       full, so its held-layer wires would change.
+     - medium
+     - The stage takes a tap only from the copies whose base wiring lies on
+       M1 to M3, and a spare flop only if its scan net does. The write
+       strobe, which has no such copy, is built from ``access`` and
+       ``request_write``.
+     - The ECO stage, which lists each touched net's base layers and stops
+       on one above M3; ``make eco-diff``.
+   * - D3
+     - The base netlist has no net for ``limit_q``: synthesis merged the
+       all-zero test into each bit's multiplexer. The patch and its net
+       count were too small.
+     - medium
+     - The patch builds ``limit_q`` from the net for bits 20 to 15 all one,
+       the net for bits 18 to 15 all zero and the QN outputs of bits 19 and
+       20. The net goal is derived from the mapped patch.
+     - ``make eco-taps``, which fails when a function has no net;
+       sign-off's ``frozen`` and its goal on ``nets_rerouted``.
+   * - D4
+     - A ``dont_touch`` spare cannot be disconnected or connected, and a
+       ``dont_touch`` tie net cannot gain or lose a pin.
+     - medium
+     - The stage clears ``dont_touch`` on each spare that it uses and on
+       the tie nets that it edits, and leaves it on every other spare.
+     - The ECO stage; ``make spare-eco`` on the ECO top.
+   * - D5
+     - Registers move after the first placement (up to 68.8 um in the
+       partition), so a cover taken there leaves registers beyond the
+       distance in the routed layout.
+     - medium
+     - The groups are inserted after timing-driven placement and repair,
+       and each spare flop is spliced into the chain at its nearest flop of
+       the same domain.
+     - ``make spare-cells``, which measures the distance on both routed
+       layouts.
+   * - D6
+     - Spares in the partition change its tree and timing views, and so
+       the top's tree, flat timing, port budgets and integration figures.
+       Only the LEF is held.
+     - medium
+     - Release 1.5 rebuilds both levels in full. The partition's LEF stays
+       that of release 1.2, and the sign-offs of both levels, flat timing,
+       the port table and the integration figures are made again.
+     - ``partition_signoff_7``, ``engine_signoff_7``, ``flat_timing_7``;
+       ``make abstract-unchanged``.
+   * - D7
+     - The core acts on ``rst_n`` only at the third ``clk`` edge after it
+       falls, while ``probe_valid`` is forced low at once. A limited word
+       at edge 28 just after ``rst_n`` falls sets the flag without a
+       ``probe_valid``, and a read served before the reset takes effect
+       returns it.
+     - medium
+     - The interface sets the flag at the edge at which the output
+       register takes the word, and states when the core acts on a core
+       reset.
+     - The bench's reset test with the flag (see the ECO record).
+   * - D8
+     - As first written, the read path added the flag to the read data
+       outside a read, so ``core_rdata[3]`` could change before the port
+       took it.
+     - low
+     - The term is ``access && is_status && saturated_flag``.
+     - ``make equiv-eco``.
+   * - D9
+     - The spares' power was given as leakage alone. The spare flops on the
+       ungated tree take about 1.9 uW each in clock power at TT.
+     - low
+     - The plan gives the clock power (about 40 uW a partition and 30 uW
+       at the top), within both goals' margins.
+     - Sign-off power of both levels.
+   * - D10
+     - With only registers random, the reset tap could be the
+       synchronizer's output ahead of the test bypass, which would not
+       reset the flag at the first edge in test mode.
+     - low
+     - Every tap's support holds ``test_mode`` and the reset pins, so the
+       reset tap is ``u_core_reset.u_bypass`` or one of its buffers.
+     - ``make equiv-eco``.
+   * - D11
+     - The plan's track figures for a 50 um ECO net were those of M3, M5
+       and M7, and the net from ``word_limited`` to the flag is about
+       88 um, not 50.
+     - low
+     - Figures corrected. 88 um on M2 and M3 is about 16 fF against the
+       46 fF limit of an x1 cell.
+     - The ECO top's sign-off (slew, capacitance).
+   * - D12
+     - "Every output is left open" contradicts the spare flops' scan
+       connections, so a check as described would fail on every flop.
+     - low
+     - The plan and ``make spare-cells`` treat the flops apart: D on the
+       tie, clock, scan enable, scan input and QN connected.
+     - ``make spare-cells`` and ``spare-negative``.
+   * - D13
+     - "Set at an earlier edge" also holds for a flag that was set and
+       then cleared, and a ``clk`` edge at the same instant as the
+       ``reg_clk`` edge is a simulator's event order, not the device's.
+     - low
+     - The interface says "is set before that edge" and gives the third or
+       fourth edge by the synchronizer.
+     - The bench's ``SATURATED`` tests.

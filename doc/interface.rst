@@ -221,7 +221,9 @@ Address                      Name         Access  Fields
 0x0001                       INTERVAL     RW      [3:0] ``u``; a value above 10 is stored as 10; reset 0
 0x0002                       WEIGHT_SET   RW      [3:0] active weight set; reset 0
 0x0003                       STATUS       RO/W1C  [0] UNDERRUN, sticky, write 1 to clear;
-                                                  [1] PRIMED; [2] RING_FULL; [24:16] ring count
+                                                  [1] PRIMED; [2] RING_FULL; [3] SATURATED,
+                                                  sticky, write 1 to clear (from release
+                                                  1.5); [24:16] ring count
 0x0004                       DROPPED      RO      [15:0] early samples, saturating; any write clears
 0x0005                       FRAMING      RO      [15:0] framing errors, saturating; any write clears
 0x0006                       LATENCY      RO      [7:0] ``LATENCY``, the edges from sample acceptance to
@@ -240,11 +242,28 @@ two releases apart.
 A counter clear in the same core cycle as an event wins, and a sticky flag
 that is set in the same cycle as its clear stays set.
 
+``SATURATED`` is set by every probe word in which ``sat16`` limited the
+real or the imaginary part of any of its 16 probes. It is set at the rising
+edge of ``clk`` at which the output register takes that word, which is the
+edge at which ``probe_valid`` rises with it unless ``rst_n`` is low. The
+core registers the data of a read, and performs a write, at the third
+rising edge of ``clk`` after the ``reg_clk`` edge that starts the transfer,
+or at the fourth where a ``clk`` edge falls within the setup window of the
+request's synchronizer. A read returns ``SATURATED`` set if the flag is set
+before that edge, and a write of 1 to bit 3 clears it at that edge unless a
+limited word sets it there too. The core reset clears the flag, and a
+register-port reset alone keeps it. A release 1.4 engine reads 0 in bit 3
+of ``STATUS``.
+
 Resets
 ------
 
 Each reset is released through synchronizers in its own domain, and must
-be held low for at least four rising edges of its own clock. The core
+be held low for at least four rising edges of its own clock. With
+``test_mode`` low, the core's registers take their reset values at the
+third rising edge of ``clk`` after ``rst_n`` falls. Until then the core
+goes on: a register access can still be performed, and a limited word can
+still set ``SATURATED`` though ``probe_valid`` is already low. The core
 leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises,
 so the fifth edge is the first that can accept a sample or a beat. The
 register port likewise accepts a request from the fifth ``reg_clk`` edge

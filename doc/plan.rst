@@ -336,6 +336,9 @@ names that the layout steps give their cells. Most of the top's hold
 buffers stand ahead of the combiner's word register, and why the top needs
 665 more of them than in release 1.2 was not traced.
 
+The spare cells of release 1.5 are counted apart from these figures, in
+Spare cells below.
+
 Floorplan
 ---------
 
@@ -1271,6 +1274,102 @@ top pads its own hold by 10 ps, because its first extraction read -3.5 ps
 on ``coef_tdata`` into ``u_coef_stream.beat_data`` at FF, where the repair
 on global routes had left +0.4 ps (``engine_cts_1``).
 
+Spare cells
+-----------
+
+From release 1.5 both levels carry spare cells, so that a logic fix found
+after tape-out can be made in the metal layers alone. The kinds follow the
+ECOs that this block can expect. A register-file bit or a sticky status
+flag takes a scan flop, a multiplexer (an AO22 and an inverter) and a few
+gates of decode. A control or status fix takes two-input gates and the
+complex gates AO21 and OA21. A rounding or saturation fix takes an XOR2
+besides those. A buffer drives a long ECO net or serves as a hold delay.
+
+The spares stand in mixed groups. Every group holds the same cells, all in
+the RVT flavour of most of the logic:
+
+=============== ===== ==========================================================
+Cell            Count Use
+=============== ===== ==========================================================
+``SDFHx1``      2     register bit or flag, on the scan chains
+``INVx2``       3     polarity, the multiplexer's select
+``BUFx4``       1     long net, hold delay
+``NAND2x1``     2     control logic
+``NOR2x1``      2     control logic, W1C clear
+``AND3x1``      2     address decode, a qualified set
+``OR3x1``       1     status merge
+``AO21x1``      1     set or hold of a sticky flag, read-data merge
+``OA21x2``      2     flag or accumulator with a synchronous reset
+``AO22x1``      1     multiplexer
+``XOR2x1``      1     rounding or saturation compare
+``TIELOx1``     1     ties every input of the group
+``TIEHIx1``     1     a constant 1 for an ECO that needs one
+=============== ===== ==========================================================
+
+A group is 20 cells and 8.5 um of row, 2.3 um². One sticky flag with a
+synchronous reset, a W1C clear and its read merge takes a flop and six to
+eight gates of these kinds, so a group holds one such ECO and the
+registers of a second. Every input of a spare gate is tied to the group's
+``TIELOx1`` and its output is left open. A spare flop has its D input on
+the tie and is otherwise connected like every other flop: it is clocked
+from the ungated tree of its domain and takes ``scan_en`` for its scan
+enable, so it is a sink of the clock tree and a member of a scan chain. An
+ECO that uses one keeps its clock, scan input and scan output, so full scan
+holds before and after the ECO.
+
+Groups are placed once timing-driven placement and its repair have given
+the registers their places, because registers move by up to 69 um between
+the first placement and that point. Each centre is the placed register that
+covers the most registers not yet covered within a Manhattan distance
+``D``, until every register is covered. ``D`` is 30 um in the partition and
+50 um at the top. The top's registers stand in narrow bands and strips, so
+a group covers a long run of one band. Its clock domain is that of the
+register at its centre. With the registers of the 1.4 placement the cover
+gives the counts below, and the built layouts give the real counts, which
+the run record holds. The distance is measured again on the routed layout
+of each level by ``make spare-cells``.
+
+========================= ================ ======= =========== ============== ============
+Level                     Placed cells 1.4 ``D``   Groups      Spare cells    Share
+========================= ================ ======= =========== ============== ============
+``cluster_partition``     20,275           30 um   10          200            1.0%
+``engine``                13,084           50 um   8           160            1.2%
+========================= ================ ======= =========== ============== ============
+
+No group centre lies within 6 um of the partition's west or east edge, where
+the 514 feedthrough buffers stand in their channels, so the nearest register
+inward is taken instead. At the top a group inside a placement band joins
+that band's fence. The east band is 64% full south of its mouth, and it gets
+only the groups that the cover needs there.
+
+The spare gates, the ties and the tie nets are ``dont_touch``, so no later
+repair resizes, removes or buffers them. The flops cannot be, because a
+``dont_touch`` flop stops the tree builder, so they are left free.
+``make spare-cells`` checks in the routed layout of each level that every
+spare is there with its kind, each gate with its inputs on its tie and its
+output open, and each flop with its D input on the tie and its clock, scan
+enable, scan input and output connected. Cells that an ECO has used are
+only counted. Its negative case takes one spare input off its tie and must
+fail.
+
+Each spare flop joins the scan chain behind the nearest flop of its clock
+domain and takes over that flop's scan successor, so the chains keep their
+order and grow by the spares alone: the partition's two chains by 20 flops
+in all, and the top's chains by 16. No spare becomes the first stage of a
+synchronizer, and no chain crosses a domain.
+
+The spares change the partition's placement, tree and timing views, and so
+the top's tree, flat timing and the port budgets. Release 1.5 therefore
+builds both levels anew and signs both off again. The partition keeps its
+outline, macros, pins and LEF abstract, and the top its 1.2 floorplan. The
+spares add about 23 um² to the partition (0.8% of its cell area) and 18 um²
+to the top. Their gates' leakage at TT is about 1.2 nW a group, but each
+spare flop on the ungated tree takes about 1.9 uW of clock power at TT
+(the clock pin's internal energy with D and SE low, and about 3 fF of pin
+and wire at 0.7 V), about 40 uW a partition and 30 uW at the top, within
+the margins of both power goals. The spare flops are registers of their
+level, so they count in its clock skew.
+
 Latency register
 ----------------
 
@@ -1281,3 +1380,123 @@ it to the routed top of release 1.0 as a functional ECO of eight cells. The
 run records ``eco_1`` and ``engine_latency_signoff_1`` keep the account of
 that ECO (its cone, cells, sign-off goals and figures before and after), and
 commit 7c4ba8e still builds its top.
+
+Saturation flag ECO
+-------------------
+
+Release 1.5 adds ``STATUS.SATURATED`` (bit 3, *Bekasi-CE interface*,
+Registers) to the routed top of the release 1.5 base by a metal-only ECO.
+The base RTL, constraints and flow stay as they are, so that make rebuilds
+the base databases, and the ECO is a scripted stage on the routed base top.
+The changes to the RTL, the testbench and the model are patches in ``eco/``
+that make applies to a copy of the sources. The partition takes no part in
+the ECO.
+
+Function
+~~~~~~~~
+
+A probe word is limited when ``sat16`` limited the real or the imaginary
+part of any of its 16 probes. The flag is sticky, cleared by a write of 1 to
+bit 3 of ``STATUS``, and set at the edge at which the output register takes
+a limited word (edge 28 of that word's sample), which is the edge at which
+``probe_valid`` rises unless ``rst_n`` is low. A set in the cycle of a
+clear leaves it set. The core reset clears it, and a register-port reset
+alone keeps it. Three registers carry it, all on the ungated ``clk`` tree:
+
+============================================ ======= =========================================================
+Register                                     Edge    Next state
+============================================ ======= =========================================================
+``u_probe_combine.limit_seen``               11..26  ``rst_n & ((limit_seen & !assembly_done) |
+                                                     (sum_valid & (limit_i | limit_q)))``
+``u_probe_combine.word_limited``             27      ``rst_n & assembly_done & limit_seen``
+``u_register_file.saturated_flag``           28      ``rst_n & (saturated | (saturated_flag & !clear))``
+============================================ ======= =========================================================
+
+``limit_i`` and ``limit_q`` are the decisions of ``sat16`` on the sum
+registers (bits 20 to 15 not all equal), ``saturated`` is ``word_limited``
+at the register file, and ``clear`` is ``write && is_status &&
+request_wdata[3]``. The word register takes the word at the edge at which
+``word_limited`` takes its flag, so the flag is set by exactly the words
+that the output register takes. The read path adds ``access && is_status
+&& saturated_flag`` to the D input of ``core_rdata[3]``, which reads 0 at
+``STATUS`` in the base.
+
+Patch
+~~~~~
+
+The patch is the difference between the base netlist and the patched RTL,
+written by hand in the spare kinds (``eco/saturation.tcl``): three flops
+and 15 gates in two groups. It reads nets that the base netlist already
+has, which the ECO stage finds by function (``eco/taps.toml``): it
+simulates the routed base netlist with every combination of each tap's
+support (registers, ``test_mode`` and the reset pins) while the rest of the
+design takes random values, and keeps each net whose response equals the
+function or its complement. The base has no net for ``limit_q``, whose
+decision synthesis merged into each bit's multiplexer, so the patch builds
+it from the nets for bits 20 to 15 all one and bits 18 to 15 all zero and
+from the QN outputs of bits 19 and 20. The reset tap is the output of
+``u_core_reset.u_bypass`` or one of its buffers, because the test bypass is
+part of the function.
+
+================= ========= ======================================================================
+Group             Cells     Function
+================= ========= ======================================================================
+nearest to the    2 flops,  ``limit_q``, the limited probe, ``limit_seen`` and ``word_limited``
+sum registers     7 gates
+nearest to the    1 flop,   ``saturated_flag`` with its set, W1C clear and reset, and the read
+read data         8 gates   merge into ``core_rdata[3]``
+================= ========= ======================================================================
+
+The write strobe is built from ``access`` and ``request_write``, because
+every copy of it in the base is routed on M4 or above. A tap whose polarity
+has no copy on M1 to M3 is taken through a spare inverter of the group.
+Every tap lies after the sum registers, so no logic is added to the adder
+path into ``sum_q``, the top's worst setup path.
+
+The stage clears ``dont_touch`` on each spare that it uses and on the tie
+nets that it edits, and leaves it on every other spare. It takes a spare
+flop only if its scan net is routed on M1 to M3. The net from
+``word_limited`` to the flag runs between the two groups, about 90 um on M2
+and M3 (about 16 fF against the 46 fF limit of an x1 cell). Where the hold
+check at FF finds a patch path short, a spare ``BUFx4`` goes in series,
+since no new cell may be added.
+
+Layers and routing
+~~~~~~~~~~~~~~~~~~
+
+The ECO may change M1 to M3 and the vias V1 and V2. M4 and above, and the
+vias V3 and above, are held. M4 carries the partitions' and tables' pins,
+M5 to M9 the power grid, M5 to M7 the buses over the tables and the
+feedthroughs, and the clock nets run on M4 to M7, so holding them keeps
+every pin, strap, bus and trunk of the base.
+
+The router moves the wires of neighbours to make way, clock trunks
+included, and neither a fixed wire type nor ``dont_touch`` holds them.
+The changed nets are therefore routed in a scratch session read from the
+patched DEF, in which every other net is special, its shapes written as
+special wires with the same widths and extensions, so that the router can
+neither move nor reroute it. Only the changed nets are routed there, on M2
+and M3, and their wiring is spliced into the patched DEF, from which the
+final database is read. Every changed net must have its base wiring on M1
+to M3 alone, and the stage stops before editing if one does not.
+``make eco-diff`` compares the routed ECO DEF with the base, cell by cell
+and net by net on every layer, and fails on any change to a cell, a pin,
+the grid or the outline, on a held layer, or on a clock net.
+
+Sign-off and goals
+~~~~~~~~~~~~~~~~~~
+
+``signoff/engine_eco.toml`` includes the locked engine limits unchanged. Its
+``[frozen]`` table starts from the routed base top and keeps its base layers
+(every cell and filler in its place), ports, pins, pin order, outline and
+clock tree, with M4 to M9 and V3 to V9 held. ``files.synth`` is the
+synthesized patched RTL. Its goals are no cell added, removed, moved or
+resized, and the nets rerouted bounded by the patch: the 15 new gate
+outputs, the three flops' scan nets, at most 14 taps, the two groups' tie
+nets and the old D net of ``core_rdata[3]``, 35 in all. No other net may
+change. The ECO top is the shipped top, and the project's own checks run on
+it as on the base: flat timing in all three modes at SS and FF, netlist
+latency and ``LATENCY``, IR drop, SLVT share, scan shift through every
+chain, unknowns after reset, and equivalence of the routed ECO netlist with
+the patched RTL with its negative case. The hand-off views are the ECO
+top's.
