@@ -102,7 +102,8 @@ $(P)/pdn/pdn.odb: $(P)/pdn/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/pdn.tcl,$(P)/pdn)
 
 $(P)/place/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/place/inputs.sha256: $(P)/pdn/pdn.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/scan.tcl $(PARTITION_FLOW)/place.tcl FORCE
+$(P)/place/inputs.sha256: $(P)/pdn/pdn.odb $(PARTITION_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/scan.tcl $(PARTITION_FLOW)/place.tcl \
+    flow/spare_cells.tcl FORCE
 	$(hash-inputs)
 $(P)/place/place.odb: $(P)/place/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/place.tcl,$(P)/place)

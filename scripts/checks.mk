@@ -190,3 +190,32 @@ engine-synth-blackbox:
 
 ci:
 	scripts/ci.sh
+
+# spare cells of each level
+SPARE_ARGS = --kinds flow/spare_cells.tcl --lef $(CELL_LEFS)
+spare_distance = $(shell sed -n 's/^set spare_distance //p' flow/$(1)/settings.tcl)
+
+.PHONY: spare-cells spare-partition spare-engine spare-eco spare-negative spare-placed
+spare-cells: spare-partition spare-engine
+
+# the placed partition, for CI
+spare-placed: $(P)/place/place.odb
+	scripts/spare_cells.py $(P)/place/place.def $(SPARE_ARGS) --distance $(call spare_distance,partition)
+
+spare-partition: $(P)/final/final.def
+	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,partition)
+
+spare-engine: $(E)/final/final.def
+	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,engine)
+
+# The cells that the ECO used are only counted.
+spare-eco: $(ECO)/final/final.def $(ECO)/final/used_spares.txt
+	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,engine) --used $(ECO)/final/used_spares.txt
+
+# One spare NAND2 input loses its tie, and the check must name it.
+spare-negative: $(P)/place/place.odb
+	mkdir -p $(BUILD)/spare
+	awk '/^ *- spare_0_low / { inside = 1 } inside { sub(/ \( spare_0_nand2x1_0 A \)/, "") } inside && /;|\+ ROUTED/ { inside = 0 } { print }' \
+	    $(P)/place/place.def > $(BUILD)/spare/untied.def
+	! cmp -s $(P)/place/place.def $(BUILD)/spare/untied.def
+	$(call expect-fail,scripts/spare_cells.py $(BUILD)/spare/untied.def $(SPARE_ARGS) --distance $(call spare_distance,partition),$(BUILD)/spare/untied.log,spare_0_nand2x1_0/A is)

@@ -67,7 +67,7 @@ $(E)/pdn/pdn.odb: $(E)/pdn/inputs.sha256
 
 $(E)/place/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
 $(E)/place/inputs.sha256: $(E)/pdn/pdn.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/bands.tcl $(ENGINE_FLOW)/place.tcl \
-    $(PARTITION_FLOW)/scan.tcl FORCE
+    $(PARTITION_FLOW)/scan.tcl flow/spare_cells.tcl FORCE
 	$(hash-inputs)
 $(E)/place/place.odb: $(E)/place/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/place.tcl,$(E)/place)
@@ -119,12 +119,12 @@ engine-signoff: $(E)/final/final.gds
 
 # layout picture
 $(E)/place/engine_placed.png: $(E)/place/place.odb $(ENGINE_FLOW)/picture.tcl
-	DEF=$(E)/place/place.def PICTURE=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF=$(E)/place/place.def PICTURE=$@ PICTURE_WIDTH=1600 HIGHLIGHT_CELLS='spare_.*' QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/place/picture.log 2>&1
 
 # the routed top with its supply grid
 $(E)/final/engine_final.png: $(E)/final/final.def $(ENGINE_FLOW)/picture.tcl
-	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=800 SHOW_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
+	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=800 SHOW_SUPPLY=1 HIGHLIGHT_CELLS='spare_.*' QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/final/picture.log 2>&1
 
 clean-engine:

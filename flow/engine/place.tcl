@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. partition scan.tcl]
 source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] .. spare_cells.tcl]
 
 foreach lef $lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
@@ -104,6 +105,10 @@ estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
 foreach group [$block getGroups] { claim_gates [$group getName] }
+
+# spare groups, once the registers have their places
+insert_spare_groups $spare_cover $spare_edge_keepout
+global_connect
 detailed_placement
 check_placement
 

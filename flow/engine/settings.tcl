@@ -38,3 +38,10 @@ set hold_margin 12
 # placement
 set tap_distance 25
 set place_density 0.6
+
+# spare groups: every register within 50 um of a group
+# The cover is taken 5 um tighter, because the tree's legalization still moves registers of the
+# register block after the groups are placed.
+set spare_distance 50
+set spare_cover 45
+set spare_edge_keepout 0

@@ -6,17 +6,19 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-DIE, CELL, FEEDTHROUGH, MACRO, PIN_M4, PIN_M6 = range(6)
+DIE, CELL, FEEDTHROUGH, SPARE, MACRO, PIN_M4, PIN_M6 = range(7)
 STYLE = {
     DIE: 0x909090,
     CELL: 0x4a5f80,
     FEEDTHROUGH: 0xff8c00,
+    SPARE: 0xff40ff,
     MACRO: 0xc8e6a0,
     PIN_M4: 0xffff00,
     PIN_M6: 0x00d8ff,
 }
 SKIPPED = re.compile(r"(FILLER|DECAP|TAPCELL)")
 FEEDTHROUGH_NAME = re.compile(r"probe_(in|out)_buffer")
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 
 def macro_sizes(paths):
@@ -29,7 +31,7 @@ def macro_sizes(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Picture of a routed partition: macros, cells and signal pins.")
+    parser = argparse.ArgumentParser(description="Picture of a routed partition: macros, cells, spare groups and signal pins.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=700)
@@ -55,7 +57,7 @@ def main():
     top.shapes(layers[DIE]).insert(db.Box(*die_box))
 
     # placed cells and macros
-    counts = {CELL: 0, FEEDTHROUGH: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0}
+    counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0}
     placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
     for name, master, x, y, orient in placed.findall(components.group(1)):
         if SKIPPED.match(master):
@@ -69,6 +71,8 @@ def main():
             kind = MACRO
         elif FEEDTHROUGH_NAME.match(name):
             kind = FEEDTHROUGH
+        elif SPARE_NAME.match(name):
+            kind = SPARE
         else:
             kind = CELL
         top.shapes(layers[kind]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. spare_cells.tcl]
 
 foreach lef $lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
@@ -70,6 +71,10 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)
+
+# spare groups, once the registers have their places
+insert_spare_groups $spare_cover $spare_edge_keepout
+global_connect
 foreach pair $feedthrough { [$block findInst [lindex $pair 0]] setPlacementStatus PLACED }
 detailed_placement
 check_placement

@@ -46,3 +46,8 @@ set tap_distance 25
 set place_density 0.62
 set scan_chains 2
 set scan_band 5.4
+
+# spare groups: every register within 30 um of a group, none in a feedthrough channel
+set spare_distance 30
+set spare_cover 30
+set spare_edge_keepout 6
