@@ -146,9 +146,9 @@ $(P)/final/final.gds: $(P)/final/gds.sha256
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(PARTITION_MACRO_LEFS) \
 	    --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(P)/final/stream.log 2>&1
 
-# layout picture: macros, cells, feedthrough buffers and signal pins
-$(P)/final/partition_final.png: $(P)/final/final.def $(PARTITION_FLOW)/picture.py
-	$(PYTHON) $(PARTITION_FLOW)/picture.py --def $< --lef $(CELL_LEFS) $(PARTITION_MACRO_LEFS) --width 700 --out $@ > $(P)/final/picture.log 2>&1
+# layout picture: macros, cells, feedthrough buffers, spare groups and signal pins
+$(P)/final/partition_final.png: $(P)/final/final.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $< --lef $(CELL_LEFS) $(PARTITION_MACRO_LEFS) --width 700 --out $@ > $(P)/final/picture.log 2>&1
 
 # timing after extraction, one mode and corner a session
 $(P)/timing/func_%/summary.rpt: export MODE := func

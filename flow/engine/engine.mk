@@ -44,7 +44,7 @@ engine-route: $(E)/route/route.odb
 engine-finish: $(E)/final/final.def
 engine-gds: $(E)/final/final.gds
 engine-timing: $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
-engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png
+engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/engine_spares.png
 
 $(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
 $(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
@@ -119,13 +119,18 @@ engine-signoff: $(E)/final/final.gds
 
 # layout picture
 $(E)/place/engine_placed.png: $(E)/place/place.odb $(ENGINE_FLOW)/picture.tcl
-	DEF=$(E)/place/place.def PICTURE=$@ PICTURE_WIDTH=1600 HIGHLIGHT_CELLS='spare_.*' QT_QPA_PLATFORM=offscreen \
+	DEF=$(E)/place/place.def PICTURE=$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/place/picture.log 2>&1
 
 # the routed top with its supply grid
 $(E)/final/engine_final.png: $(E)/final/final.def $(ENGINE_FLOW)/picture.tcl
-	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=800 SHOW_SUPPLY=1 HIGHLIGHT_CELLS='spare_.*' QT_QPA_PLATFORM=offscreen \
+	DEF=$(E)/final/final.def PICTURE=$@ PICTURE_WIDTH=800 SHOW_SUPPLY=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(ENGINE_FLOW)/picture.tcl > $(E)/final/picture.log 2>&1
+
+# the routed top's cells and spare groups
+$(E)/final/engine_spares.png: $(E)/final/final.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $< --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_LEF) --width 800 --out $@ \
+	    > $(E)/final/spares_picture.log 2>&1
 
 clean-engine:
 	rm -rf $(E)

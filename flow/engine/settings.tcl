@@ -33,7 +33,9 @@ set macro_clock_aim -10.0
 set gate_delay_cell BUFx4_ASAP7_75t_R
 set gate_delay_step 45.0
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
-set hold_margin 12
+# Extraction takes up to 2.6 ps from the repair's hold estimate on the spare flops' short scan
+# links, so the repair on the global routes aims 14 ps past each hold check.
+set hold_margin 14
 
 # placement
 set tap_distance 25
@@ -45,3 +47,6 @@ set place_density 0.6
 set spare_distance 50
 set spare_cover 45
 set spare_edge_keepout 0
+
+# ECO: the layers that a metal-only change may use, M4 and above held
+set eco_layers M2-M3

@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-DIE, CELL, FEEDTHROUGH, SPARE, MACRO, PIN_M4, PIN_M6 = range(7)
+DIE, CELL, FEEDTHROUGH, SPARE, MACRO, PIN_M4, PIN_M6, WIRE = range(8)
 STYLE = {
     DIE: 0x909090,
     CELL: 0x4a5f80,
@@ -15,6 +15,7 @@ STYLE = {
     MACRO: 0xc8e6a0,
     PIN_M4: 0xffff00,
     PIN_M6: 0x00d8ff,
+    WIRE: 0xffffff,
 }
 SKIPPED = re.compile(r"(FILLER|DECAP|TAPCELL)")
 FEEDTHROUGH_NAME = re.compile(r"probe_(in|out)_buffer")
@@ -31,10 +32,12 @@ def macro_sizes(paths):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Picture of a routed partition: macros, cells, spare groups and signal pins.")
+    parser = argparse.ArgumentParser(description="Picture of a routed level: blocks, macros, cells, spare groups, signal pins and chosen nets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--nets", default="", help="regular expression of nets whose wires are drawn")
+    parser.add_argument("--area", nargs=4, type=float, help="window x0 y0 x1 y1 in um; default the die")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,7 +60,7 @@ def main():
     top.shapes(layers[DIE]).insert(db.Box(*die_box))
 
     # placed cells and macros
-    counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0}
+    counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0, WIRE: 0}
     placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
     for name, master, x, y, orient in placed.findall(components.group(1)):
         if SKIPPED.match(master):
@@ -67,7 +70,7 @@ def main():
         width, height = (round(value * scale) for value in sizes[master])
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if master.startswith("fake"):
+        if master.startswith("fake") or master == "cluster_partition":
             kind = MACRO
         elif FEEDTHROUGH_NAME.match(name):
             kind = FEEDTHROUGH
@@ -102,7 +105,35 @@ def main():
         top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
 
-    if min(counts.values()) == 0:
+    # wires of the chosen nets, drawn 0.2 um wide so that they show at this scale
+    if args.nets:
+        nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+        chosen = re.compile(args.nets)
+        half = scale // 10
+        for statement in nets.group(1).split(";"):
+            found = re.match(r"\s*-\s+(\S+)", statement)
+            if not found or not chosen.fullmatch(found.group(1).replace("\\", "")):
+                continue
+            for segment in re.split(r"\bNEW\b|\+ ROUTED", statement)[1:]:
+                points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", segment)
+                previous = None
+                for x, y in points:
+                    if not re.fullmatch(r"-?\d+|\*", x) or not re.fullmatch(r"-?\d+|\*", y):
+                        continue
+                    x = previous[0] if x == "*" else int(x)
+                    y = previous[1] if y == "*" else int(y)
+                    if previous:
+                        x0, x1 = sorted((previous[0], x))
+                        y0, y1 = sorted((previous[1], y))
+                        top.shapes(layers[WIRE]).insert(db.Box(x0 - half, y0 - half, x1 + half, y1 + half))
+                    previous = (x, y)
+            counts[WIRE] += 1
+    else:
+        del counts[WIRE]
+
+    # a level with no feedthrough or no pins of one layer leaves those groups empty
+    required = [CELL, SPARE, MACRO] + ([WIRE] if args.nets else [])
+    if min(counts[kind] for kind in required) == 0 or counts[PIN_M4] + counts[PIN_M6] == 0:
         sys.exit(f"picture.py: an empty group in {counts}")
 
     # render
@@ -119,8 +150,13 @@ def main():
         properties.dither_pattern = 1 if kind == DIE else 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    height = round(args.width * (die_box[3] - die_box[1]) / (die_box[2] - die_box[0]))
+    if args.area:
+        window = db.DBox(*args.area)
+        view.zoom_box(window)
+        height = round(args.width * window.height() / window.width())
+    else:
+        view.zoom_fit()
+        height = round(args.width * (die_box[3] - die_box[1]) / (die_box[2] - die_box[0]))
     view.save_image(args.out, args.width, height)
     print("picture.py: {} macros, {} cells, {} feedthrough buffers, {} M4 pins, {} M6 pins".format(
         counts[MACRO], counts[CELL], counts[FEEDTHROUGH], counts[PIN_M4], counts[PIN_M6]))
