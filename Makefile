@@ -194,3 +194,4 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/measure.mk
 include scripts/handoff.mk
+include scripts/eco.mk

@@ -36,7 +36,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=700)
-    parser.add_argument("--nets", default="", help="regular expression of nets whose wires are drawn")
+    parser.add_argument("--nets", default="", help="file of the nets whose wires are drawn, one name a line")
     parser.add_argument("--area", nargs=4, type=float, help="window x0 y0 x1 y1 in um; default the die")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -59,7 +59,7 @@ def main():
     layers = {kind: layout.layer(kind, 0) for kind in STYLE}
     top.shapes(layers[DIE]).insert(db.Box(*die_box))
 
-    # placed cells and macros
+    # placed cells and macros, each spare drawn 0.5 um larger all round so that the groups show
     counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0, WIRE: 0}
     placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
     for name, master, x, y, orient in placed.findall(components.group(1)):
@@ -78,7 +78,10 @@ def main():
             kind = SPARE
         else:
             kind = CELL
-        top.shapes(layers[kind]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
+        box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
+        if kind == SPARE:
+            box = box.enlarged(scale // 2, scale // 2)
+        top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
 
     # signal pins, drawn 1 um deep so that they show at this scale
@@ -105,14 +108,14 @@ def main():
         top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
 
-    # wires of the chosen nets, drawn 0.2 um wide so that they show at this scale
+    # wires of the chosen nets, drawn 0.4 um wide so that they show at this scale
     if args.nets:
         nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-        chosen = re.compile(args.nets)
-        half = scale // 10
+        chosen = set(open(args.nets).read().split())
+        half = scale // 5
         for statement in nets.group(1).split(";"):
             found = re.match(r"\s*-\s+(\S+)", statement)
-            if not found or not chosen.fullmatch(found.group(1).replace("\\", "")):
+            if not found or found.group(1).replace("\\", "") not in chosen:
                 continue
             for segment in re.split(r"\bNEW\b|\+ ROUTED", statement)[1:]:
                 points = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", segment)

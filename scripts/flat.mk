@@ -126,11 +126,11 @@ ir-sum-negative:
 	$(call expect-fail,$(IR_SUM) --level $(PARTITION) $(call limit_of,$(PARTITION)) $(FLAT)/ir/$(PARTITION)_not_run.json \
 	    --level $(ENGINE) $(call limit_of,$(ENGINE)) $(FLAT)/ir/$(ENGINE).json,$(FLAT)/ir/not_run.log,no drop for the $(PARTITION) level)
 
-# The top's power sources in signoff/engine.toml must be those that scripts/bump_sources.py
+# The top's power sources in signoff/engine_common.toml must be those that scripts/bump_sources.py
 # gives for the routed layout, and the script must refuse a layout whose straps miss a pad.
 .PHONY: bump-sources bump-sources-negative
 BUMP_DEF ?= $(E)/final/final.def
-BUMP_CONFIG ?= signoff/$(ENGINE).toml
+BUMP_CONFIG ?= signoff/$(ENGINE)_common.toml
 bump-sources: $(BUMP_DEF)
 	mkdir -p $(FLAT)/ir
 	scripts/bump_sources.py $(BUMP_DEF) > $(FLAT)/ir/bump_sources.toml
