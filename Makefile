@@ -188,10 +188,12 @@ clean-partition:
 # top level
 -include flow/engine/engine.mk
 
+# the ECO on the routed top
+include scripts/eco.mk
+
 # equivalence and own checks
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/measure.mk
 include scripts/handoff.mk
-include scripts/eco.mk

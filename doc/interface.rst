@@ -276,7 +276,8 @@ core reset alone          datapath, ring pointers, priming, counters, flags and 
                           configuration register return to reset values; memories are
                           kept. ``coef_tready`` and ``probe_valid`` are low from the
                           moment ``rst_n`` falls. Samples are ignored. ``probe_data``
-                          may change during the reset and is zero after it.
+                          may change until the reset takes effect and then keeps its
+                          last value, which carries no word without ``probe_valid``.
 register request during   it waits, and is served after the core leaves reset, so a read
 a core reset              returns the reset value
 core reset after the      the transfer completes with the data read before the reset
