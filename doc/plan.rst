@@ -1401,50 +1401,57 @@ bit 3 of ``STATUS``, and set at the edge at which the output register takes
 a limited word (edge 28 of that word's sample), which is the edge at which
 ``probe_valid`` rises unless ``rst_n`` is low. A set in the cycle of a
 clear leaves it set. The core reset clears it, and a register-port reset
-alone keeps it. Three registers carry it, all on the ungated ``clk`` tree:
+alone keeps it. Four registers carry it, all on the ungated ``clk`` tree:
 
 ============================================ ======= =========================================================
 Register                                     Edge    Next state
 ============================================ ======= =========================================================
-``u_probe_combine.limit_seen``               11..26  ``rst_n & ((limit_seen & !assembly_done) |
-                                                     (sum_valid & (limit_i | limit_q)))``
-``u_probe_combine.word_limited``             27      ``rst_n & assembly_done & limit_seen``
+``u_probe_combine.limit_seen``               11..25  ``rst_n & !last_probe & (limit_seen | limited)``
+``u_probe_combine.last_limited``             26      ``rst_n & last_probe & (limit_seen | limited)``
+``u_probe_combine.word_limited``             27      ``rst_n & last_limited``
 ``u_register_file.saturated_flag``           28      ``rst_n & (saturated | (saturated_flag & !clear))``
 ============================================ ======= =========================================================
 
-``limit_i`` and ``limit_q`` are the decisions of ``sat16`` on the sum
-registers (bits 20 to 15 not all equal), ``saturated`` is ``word_limited``
-at the register file, and ``clear`` is ``write && is_status &&
-request_wdata[3]``. The word register takes the word at the edge at which
-``word_limited`` takes its flag, so the flag is set by exactly the words
-that the output register takes. The read path adds ``access && is_status
-&& saturated_flag`` to the D input of ``core_rdata[3]``, which reads 0 at
-``STATUS`` in the base.
+``limited`` is ``sum_valid & (limit_i | limit_q)``, where ``limit_i`` and
+``limit_q`` are the decisions of ``sat16`` on the sum registers (bits 20 to
+15 not all equal). ``last_probe`` is ``sum_valid && probe_index == 15``,
+the probe that completes a word, which is the next state of
+``assembly_done``. ``saturated`` is ``word_limited`` at the register file,
+and ``clear`` is ``write && is_status && request_wdata[3]``.
+``word_limited`` is taken at the edge at which the word register takes the
+word, so the flag is set by exactly the words that the output register
+takes, at the edge at which it takes them. The read path adds ``access &&
+is_status && saturated_flag`` to the D input of ``core_rdata[3]``, which
+reads 0 at ``STATUS`` in the base. The registers are chained this way,
+rather than from ``assembly_done``, because every copy of
+``assembly_done`` in the base is routed above M3.
 
 Patch
 ~~~~~
 
 The patch is the difference between the base netlist and the patched RTL,
-written by hand in the spare kinds (``eco/saturation.tcl``): three flops
-and 15 gates in two groups. It reads nets that the base netlist already
-has, which the ECO stage finds by function (``eco/taps.toml``): it
-simulates the routed base netlist with every combination of each tap's
-support (registers, ``test_mode`` and the reset pins) while the rest of the
-design takes random values, and keeps each net whose response equals the
-function or its complement. The base has no net for ``limit_q``, whose
-decision synthesis merged into each bit's multiplexer, so the patch builds
-it from the nets for bits 20 to 15 all one and bits 18 to 15 all zero and
-from the QN outputs of bits 19 and 20. The reset tap is the output of
+written by hand in the spare kinds (``eco/saturation.tcl``): four flops and
+18 gates in two groups. It reads nets that the base netlist already has,
+which the ECO stage finds by function (``eco/taps.toml``): it simulates the
+routed base netlist with every combination of each tap's support
+(registers, ``test_mode`` and the reset pins) while the rest of the design
+takes random values, and keeps each net whose response equals the function
+or its complement. The base has no net for ``limit_q``, whose decision
+synthesis merged into each bit's multiplexer, so the patch builds it from
+the nets for bits 20 to 15 all one and bits 19 to 16 all zero and from the
+QN outputs of bits 20 and 15. The reset tap is the output of
 ``u_core_reset.u_bypass`` or one of its buffers, because the test bypass is
-part of the function.
+part of the function. Which nets carry these functions depends on the
+synthesis of the base, so the stage stops when a function has no net, and
+the patch is then written again for that base.
 
 ================= ========= ======================================================================
 Group             Cells     Function
 ================= ========= ======================================================================
-nearest to the    2 flops,  ``limit_q``, the limited probe, ``limit_seen`` and ``word_limited``
-sum registers     7 gates
-nearest to the    1 flop,   ``saturated_flag`` with its set, W1C clear and reset, and the read
-read data         8 gates   merge into ``core_rdata[3]``
+nearest to the    2 flops,  ``limit_q``, the limited probe, ``limit_seen`` and ``last_limited``
+sum registers     8 gates
+nearest to the    2 flops,  ``word_limited``, ``saturated_flag`` with its set, W1C clear and
+read data         10 gates  reset, and the read merge into ``core_rdata[3]``
 ================= ========= ======================================================================
 
 The write strobe is built from ``access`` and ``request_write``, because
@@ -1456,8 +1463,9 @@ path into ``sum_q``, the top's worst setup path.
 The stage clears ``dont_touch`` on each spare that it uses and on the tie
 nets that it edits, and leaves it on every other spare. It takes a spare
 flop only if its scan net is routed on M1 to M3. The net from
-``word_limited`` to the flag runs between the two groups, about 90 um on M2
-and M3 (about 16 fF against the 46 fF limit of an x1 cell). Where the hold
+``last_limited`` to ``word_limited`` runs between the two groups, up to
+about 90 um on M2 and M3 (about 16 fF against the 46 fF limit of an x1
+cell). Where the hold
 check at FF finds a patch path short, a spare ``BUFx4`` goes in series,
 since no new cell may be added.
 
@@ -1491,9 +1499,9 @@ Sign-off and goals
 (every cell and filler in its place), ports, pins, pin order, outline and
 clock tree, with M4 to M9 and V3 to V9 held. ``files.synth`` is the
 synthesized patched RTL. Its goals are no cell added, removed, moved or
-resized, and the nets rerouted bounded by the patch: the 15 new gate
-outputs, the three flops' scan nets, at most 14 taps, the two groups' tie
-nets and the old D net of ``core_rdata[3]``, 35 in all. No other net may
+resized, and the nets rerouted bounded by the patch: the 18 new gate
+outputs, the four flops' scan nets, at most 15 taps, the two groups' tie
+nets and the old D net of ``core_rdata[3]``, 40 in all. No other net may
 change. The ECO top is the shipped top, and the project's own checks run on
 it as on the base: flat timing in all three modes at SS and FF, netlist
 latency and ``LATENCY``, IR drop, SLVT share, scan shift through every

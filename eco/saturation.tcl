@@ -5,22 +5,26 @@
 # flop, or the net that a base pin is on now.
 set patch_cells {
     limit_seen        combine  SDFHx1  {D {out limit_seen_next}}
-    word_limited      combine  SDFHx1  {D {out word_limited_next}}
+    last_limited      combine  SDFHx1  {D {out last_limited_next}}
+    word_limited      register SDFHx1  {D {out word_limited_next}}
     saturated_flag    register SDFHx1  {D {out flag_next}}
 
     all_zero_q        combine  AND3x1  {A {tap sum_q_20 inverted} B {tap sum_q_15 inverted} C {tap q_middle_zero true}}
     no_limit          combine  OA21x2  {A1 {tap q_all_one true} A2 {out all_zero_q} B {tap limit_i inverted}}
-    limited_probe     combine  NOR2x1  {A {tap sum_valid inverted} B {out no_limit}}
-    seen_kept         combine  NOR2x1  {A {q limit_seen} B {tap assembly_done true}}
-    limit_seen_next   combine  OA21x2  {A1 {out limited_probe} A2 {out seen_kept} B {tap core_rst_n true}}
-    seen              combine  INVx2   {A {q limit_seen}}
-    word_limited_next combine  AND3x1  {A {tap core_rst_n true} B {tap assembly_done true} C {out seen}}
+    probe_clear       combine  OR3x1   {A {tap sum_valid inverted} B {out no_limit}}
+    seen              combine  NAND2x1 {A {q limit_seen} B {out probe_clear}}
+    not_last          combine  INVx2   {A {tap last_probe true}}
+    limit_seen_next   combine  AND3x1  {A {tap core_rst_n true} B {out not_last} C {out seen}}
+    seen_n            combine  INVx2   {A {out seen}}
+    last_limited_next combine  NOR2x1  {A {out not_last} B {out seen_n}}
 
+    last_word         register INVx2   {A {q last_limited}}
+    word_limited_next register AND3x1  {A {out last_word} B {tap core_rst_n true} C {tap core_rst_n true}}
+    limited_word      register INVx2   {A {q word_limited}}
     selected_n        register NAND2x1 {A {tap access true} B {tap is_status true}}
     selected          register INVx2   {A {out selected_n}}
     clear             register AND3x1  {A {out selected} B {tap request_write true} C {tap wdata_3 true}}
     flag_kept         register NOR2x1  {A {q saturated_flag} B {out clear}}
-    limited_word      register INVx2   {A {q word_limited}}
     flag_next         register OA21x2  {A1 {out limited_word} A2 {out flag_kept} B {tap core_rst_n true}}
     flag_read         register NOR2x1  {A {q saturated_flag} B {out selected_n}}
     read_bit          register OR3x1   {A {pin {u_register_file.core_rdata[3]$_DFFE_PP_} D} B {out flag_read}}

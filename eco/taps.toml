@@ -38,10 +38,14 @@ name = "sum_valid"
 support = ["u_probe_combine.sum_valid"]
 function = "v('u_probe_combine.sum_valid')"
 
+# the last probe of a word going into its slot, which is the next state of assembly_done; every
+# copy of assembly_done itself is routed above M3
 [[tap]]
-name = "assembly_done"
-support = ["u_probe_combine.assembly_done"]
-function = "v('u_probe_combine.assembly_done')"
+name = "last_probe"
+support = ["u_probe_combine.sum_valid", "u_probe_combine.probe_index[0]", "u_probe_combine.probe_index[1]",
+           "u_probe_combine.probe_index[2]", "u_probe_combine.probe_index[3]", "u_core_reset.assert_stage[1]",
+           "port:test_mode", "port:rst_n"]
+function = "v('u_probe_combine.sum_valid') & AND(v(f'u_probe_combine.probe_index[{b}]') for b in range(4)) & ((v('test_mode') & v('rst_n')) | (~v('test_mode') & v('u_core_reset.assert_stage[1]')))"
 
 # the core reset after the test bypass
 [[tap]]

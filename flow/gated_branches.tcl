@@ -80,6 +80,19 @@ proc group_offset {clock_net gate} {
     expr {[mean_arrival $sinks] - [mean_arrival $free_sinks] - [group_aim $sinks]}
 }
 
+# the largest offset of any gated group from its aim, on a fresh estimate
+proc worst_offset {clock_net} {
+    estimate_parasitics $::gated_estimate
+    lassign [clock_sinks $clock_net] free_nets free_sinks gates
+    set target [mean_arrival $free_sinks]
+    set worst 0.0
+    dict for {gate sinks} $gates {
+        if {![llength $sinks]} continue
+        set worst [expr {max($worst, abs([mean_arrival $sinks] - $target - [group_aim $sinks]))}]
+    }
+    return $worst
+}
+
 proc remove_unloaded {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
         set driver [$net getFirstOutput]
@@ -186,7 +199,21 @@ proc balance_gated_branches {clock_net radius tolerance passes delay_cell delay_
                 puts [format "pass %d: %s %+.1f ps, kept" $pass [$gate getName] $offset]
                 continue
             }
+
+            # A move that loads a tree net shifts the groups behind it, so it stands only if no
+            # group ends up further off than the worst before it.
+            set before [worst_offset $clock_net]
             apply_setting $gate $setting $delay_cell
+            set after [worst_offset $clock_net]
+            if {$after > max($before, $tolerance) + 0.5} {
+                undo_setting $gate $setting
+                $clock_pin disconnect
+                $clock_pin connect $old
+                $gate swapMaster [[ord::get_db] findMaster $size]
+                puts [format "pass %d: %s %+.1f ps, kept, since the move took the worst group from %.1f to %.1f ps" \
+                    $pass [$gate getName] $offset $before $after]
+                continue
+            }
             if {[lindex $setting 0] ne $old} { remove_unloaded $old }
             lassign $setting tap delays size
             puts [format "pass %d: %s %+.1f ps, now %+.1f ps on %s, %d delay buffers, %s" \

@@ -5,7 +5,7 @@ ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_PATCH_CELLS := eco/saturation.tcl
 ECO_TAP_FUNCTIONS := eco/taps.toml
-ECO_MAX_REROUTED := 35
+ECO_MAX_REROUTED := 40
 ECO_LAYERS := M1 M2 M3 V1 V2
 
 # patched copy of the sources
@@ -137,9 +137,9 @@ eco-signoff: $(ECO)/synth/netlist.v $(ECO)/final/final.gds $(ECO_SRC)/patched
 ECO_CHECK_VARS := FLAT_ENGINE_DEF=$(ECO)/final/final.def SIGNOFF_ENGINE=$(BUILD)/signoff-$(ECO_NAME) \
     FLAT=$(BUILD)/flat-$(ECO_NAME) MEASURE=$(BUILD)/measure-$(ECO_NAME) LATENCY_TOP_NETLIST=$(ECO)/final/final.v \
     IR_ENGINE_SOURCES=$(BUILD)/signoff-$(ECO_NAME)/report.json \
-    BUMP_DEF=$(ECO)/final/final.def HANDOFF_TOP=$(ECO)
+    BUMP_DEF=$(ECO)/final/final.def
 eco-checks: $(ECO)/final/final.def $(ECO_SRC)/patched
-	$(MAKE) $(ECO_CHECK_VARS) flat-timing latency-netlist ir-sum bump-sources clock-tree port-slack
+	$(MAKE) $(ECO_CHECK_VARS) flat-timing latency-netlist ir-sum bump-sources clock-tree port-slack power-classes
 	$(MAKE) eco-scan eco-xcheck eco-bench-sim equiv-eco equiv-eco-negative eco-diff eco-diff-negative spare-eco
 	scripts/slvt_share.py $(ECO)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
 

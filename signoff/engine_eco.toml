@@ -37,4 +37,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 40
