@@ -25,3 +25,6 @@ export REPAIR_TIMING_ARGS :=
 # The skew limit is a setting of each level's flow, since the tree builder
 # spends skew on setup slack unless -max_skew bounds it.
 export CTS_ARGS :=
+
+# procedures of laypnr's own that the layout scripts call where they are defined
+export FLOW_HOOKS := $(abspath tools/hooks.tcl)
