@@ -69,7 +69,7 @@
    "+test=interval",
    "+test=weight_set",
    "+test=weight_write",
-   "+test=arith",
+   "+test=arith,saturated_onset,saturated_clean,saturated_clear,saturated_same_cycle,saturated_resets,saturated_first_access",
    "+test=core_reset",
    "+test=core_reset_register",
    "+test=register_reset"

@@ -595,7 +595,9 @@ was placed.
      - The interface sets the flag at the edge at which the output
        register takes the word, and states when the core acts on a core
        reset.
-     - The bench's reset test with the flag (see the ECO record).
+     - ``test=saturated_resets`` in the ECO's bench: a limited word taken
+       at the first edge after ``rst_n`` falls sets the flag, a read at the
+       second edge returns it, and it reads 0 after the reset.
    * - D8
      - As first written, the read path added the flag to the read data
        outside a read, so ``core_rdata[3]`` could change before the port
@@ -609,7 +611,8 @@ was placed.
      - low
      - The plan gives the clock power (about 40 uW a partition and 30 uW
        at the top), within both goals' margins.
-     - Sign-off power of both levels.
+     - Sign-off power of both levels (``partition_signoff_7``,
+       ``engine_signoff_7``).
    * - D10
      - With only registers random, the reset tap could be the
        synchronizer's output ahead of the test bypass, which would not
@@ -640,4 +643,5 @@ was placed.
      - low
      - The interface says "is set before that edge" and gives the third or
        fourth edge by the synchronizer.
-     - The bench's ``SATURATED`` tests.
+     - ``test=saturated_onset`` and ``saturated_same_cycle`` in the ECO's
+       bench, with reads one edge before, at and after the set edge.

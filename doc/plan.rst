@@ -1352,6 +1352,14 @@ enable, scan input and output connected. Cells that an ECO has used are
 only counted. Its negative case takes one spare input off its tie and must
 fail.
 
+An ECO can reconnect a spare only if the nets that it changes, the
+group's tie and a flop's scan output, lie on the layers that it may change.
+At the top the router is therefore asked to keep the spares' nets on M2 and
+M3 at global and detailed route. In the first 1.5 base the router had put a
+group's tie on M4, which made that whole group useless to the ECO. The
+partition's spare nets are not held so, because no ECO of this release uses
+them, and some of them run above M3.
+
 Each spare flop joins the scan chain behind the nearest flop of its clock
 domain and takes over that flop's scan successor, so the chains keep their
 order and grow by the spares alone: the partition's two chains by 20 flops

@@ -79,13 +79,14 @@ $(E)/cts/cts.odb: $(E)/cts/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/cts.tcl,$(E)/cts)
 
 $(E)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
-$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl $(TREE_SCRIPTS) FORCE
+$(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl $(TREE_SCRIPTS) \
+    $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(E)/groute/groute.odb: $(E)/groute/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/groute.tcl,$(E)/groute)
 
 # detailed routing only after a global route without overflow
-$(E)/route/inputs.sha256: $(E)/groute/groute.odb $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/route.tcl FORCE
+$(E)/route/inputs.sha256: $(E)/groute/groute.odb $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/route.tcl $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(E)/route/route.odb: $(E)/route/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/route.tcl,$(E)/route)

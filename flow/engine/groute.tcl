@@ -21,6 +21,11 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.1
 
+# The spares' ties and scan links stay on M2 and M3, which a metal-only ECO may change, where
+# the router offers a way to ask it.
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
+if {[llength [info procs hold_spare_nets]]} { hold_spare_nets $eco_layers }
+
 set out $build/groute
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
