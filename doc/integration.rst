@@ -288,6 +288,28 @@ sign-off allows. Release 1.3 asked for 404, 284 and 216 ps on ``clk``
 deliver ``clk`` about 74 ps (slow), 56 ps (typical) and 45 ps (fast) later
 for release 1.4.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 both levels carry groups of 20 spare cells: two scan flops,
+three inverters, a buffer and 14 gates (NAND2, NOR2, AND3, OR3, AO21, OA21,
+AO22, XOR2), with a tie-low and a tie-high cell. The partition holds 11
+groups and the top 9, placed so that every register lies within 30 um
+(partition) or 50 um (top) of a spare (*Bekasi-CE implementation plan*,
+Spare cells). Every gate input is tied low and every gate output open. The
+spare flops are clocked from the ungated tree and sit in the scan chains,
+so they count in the chain lengths, the scan patterns and the clock skew.
+They hold 0 after one clock edge in functional mode.
+
+A later fix can reconnect these cells in M1 to M3 alone. Release 1.5 itself
+ships such a change: the top that it delivers is the routed base top with
+23 spares reconnected for ``STATUS.SATURATED``, and the hand-off views are
+those of that top. Every cell, filler and pin, the clock tree and all wires
+and vias on M4 and above are those of the base top. The spares' ties and
+scan links at the top lie on M2 and M3. In the partition 10 of its 44 spare
+nets run above M3, so a fix there could not use those cells without new
+wiring on M4 or above.
+
 Resets
 ------
 

@@ -2,34 +2,50 @@ name,figure,value
 cluster_partition,bench_cycles,24339
 cluster_partition,bench_cycles_per_word,16
 cluster_partition,bench_latency_cycles,28
-cluster_partition,cell_area_um2,2987.08
+cluster_partition,cell_area_um2,3046.86
 cluster_partition,core_area_um2,8833.56
 cluster_partition,die_area_um2,9244.24
 cluster_partition,excepted_endpoints,0
 cluster_partition,exceptions,6
-cluster_partition,hold_slack_ns,0.00852
+cluster_partition,hold_slack_ns,0.011322
 cluster_partition,period_ns,0.941
-cluster_partition,power_mw,14.6012
-cluster_partition,setup_slack_ns,0.0265
+cluster_partition,power_mw,14.7166
+cluster_partition,setup_slack_ns,0.021025
 cluster_partition,synth_cells,17609
-cluster_partition,timed_endpoints,17904
-cluster_partition,wire_length_um,131463
+cluster_partition,timed_endpoints,17970
+cluster_partition,wire_length_um,132368
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1877.54
+engine,cell_area_um2,1951.46
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
 engine,excepted_endpoints,1597
 engine,exceptions,23
-engine,hold_slack_ns,0.010128
+engine,hold_slack_ns,0.012659
 engine,max_delays_ns,0.941
 engine,period_ns,0.941
-engine,power_mw,68.5751
-engine,setup_slack_ns,0.02544
-engine,synth_cells,6766
-engine,timed_endpoints,21258
-engine,wire_length_um,147454
+engine,power_mw,69.1166
+engine,setup_slack_ns,0.030677
+engine,synth_cells,6768
+engine,timed_endpoints,21306
+engine,wire_length_um,152521
+engine_eco,bench_cycles,24339
+engine_eco,bench_cycles_per_word,16
+engine_eco,bench_latency_cycles,28
+engine_eco,cell_area_um2,1951.46
+engine_eco,core_area_um2,49456.6
+engine_eco,die_area_um2,49456.6
+engine_eco,excepted_endpoints,1603
+engine_eco,exceptions,23
+engine_eco,hold_slack_ns,0.012573
+engine_eco,max_delays_ns,0.941
+engine_eco,period_ns,0.941
+engine_eco,power_mw,69.1217
+engine_eco,setup_slack_ns,0.030129
+engine_eco,synth_cells,6834
+engine_eco,timed_endpoints,21318
+engine_eco,wire_length_um,153114
 engine_latency,bench_cycles,24339
 engine_latency,bench_cycles_per_word,16
 engine_latency,bench_latency_cycles,28
