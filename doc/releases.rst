@@ -123,9 +123,9 @@ figures come from the release run and from the sign-off runs
 design, constraints and flow of d582834 equal those of e639762, and the
 release run matched its recorded figures.
 
-Release 1.3 builds and signs off from its tag with::
+Release 1.3 builds and signs off from its design commit with::
 
-    git checkout v1.3 && make signoff
+    git checkout e639762 && make signoff
 
 The clone must stand beside the lock of release 1.3, or beside no lock.
 The limits of release 1.4 time a capture mode that release 1.3 does not
@@ -155,11 +155,11 @@ with the ``LATENCY`` register in the RTL (``runs/release_4.rst``).
 Releases 1.0, 1.1 and 1.2 share one partition layout, whose final DEF the
 1.2 flow rebuilt byte for byte.
 
-Release 1.2 builds and signs off from its tag with::
+Release 1.2 builds and signs off from its design commit with::
 
-    git checkout v1.2 && make signoff
+    git checkout 1b2e5fe && make signoff
 
-A fresh clone of ``v1.2`` in a folder with no lock beside it ran that
+A fresh clone of the tag ``v1.2`` in a folder with no lock beside it ran that
 command to the end with exit 0 in 53 minutes at eight threads on this
 machine. It gave ``SIGNOFF PASS`` at both levels (the lock check found
 nothing to compare), the partition's final DEF equal to its checksum, every

@@ -67,10 +67,53 @@ flow's timer, against the bars of this release (hold at FF at or above
 * A smaller gate split (16 flops) gave 424.8 ps at the tree stage with 190
   hold buffers there and a group at -11.3 ps. Not taken.
 
-Without spares the 1.5 top's placement would differ again, and the spares
-alone moved the top's mean to 453.7 ps (24 ps earlier than release 1.4) by
-a different grouping of the builder, not by design. The integration notes
-give the figure that the chip's tree must meet.
+None of these was taken, and the flow's tree settings are those of release
+1.4. The signed-off 1.5 top nevertheless clocks its registers at a mean of
+394.2 ps at SS, 83.6 ps earlier than release 1.4 and 9.9 ps earlier than
+release 1.3, because the spare groups and the new partition views changed
+the builder's grouping. That gain was not designed, and the next placement
+may lose it. The integration notes give the figure that the chip's tree
+must meet.
+
+Release 1.5 as signed off
+-------------------------
+
+The clock-tree measurement of the ECO top (``make clock-tree`` on the
+parasitics of ``engine_eco_signoff_1`` and ``partition_signoff_7``) reads,
+at SS:
+
+=============================== ====== ======================================= ===================
+Sinks                           Count  min, mean, max, skew, slew (ps)         1.4
+=============================== ====== ======================================= ===================
+top registers                   2,767  367.8, 394.2, 409.3, 41.5, 41.7         459.0, 477.7,
+                                                                               488.4, 29.4, 34.3
+each copy's registers           2,641  381.2 to 397.7, means 387.1 to 389.8,   skew 13.5
+                                       skew 13.8
+=============================== ====== ======================================= ===================
+
+Every gated group of the partition copies lies within -4.1 to +2.2 ps of
+its aim. At the top nine register groups are 17.1 to 21.2 ps early, outside
+their 10 ps window (``u_probe_combine.gen_slot[4].u_slot_gate`` at -21.2 ps,
+slots 1 and 5, word-register copies 10, 12, 13 and 14, lane copy 7 of the
+broadcast and copy 1 of the configuration gate), and the top's registers
+spread over 41.5 ps. The balancing on the global routes had left the same
+groups early on its own estimate (``u_lane_gate.u_cell_7`` at -21.1 ps):
+no tap within reach moved it by a picosecond, one delay buffer (45 ps)
+carried it past its aim, and the one move that helped it took another group
+to 24.3 ps, which the new guard refused. Both misses stand in ``tb/pending``.
+
+One attempt was made to close them: a second, finer delay step (a BUFx2,
+about 20 ps) among the trials of the top's balancing. The tree stage then
+built a different tree, and on the flow's own extraction the slot gate of
+probe 6 came out 35.6 ps early::
+
+    clock_tree: FAIL, the group behind u_probe_combine.gen_slot[6].u_slot_gate.u_cell arrives -35.6 ps off the ungated mean of engine, outside -10.0 to +10.0 ps
+
+The attempt was taken back, and the signed-off layouts were rebuilt from the
+recorded flow. The top's tree builder answers small changes with a
+different grouping, so balancing after it chases a moving target; a tree
+whose gated branches are built by the project rather than balanced after
+the builder is the likely cure, and was not attempted in this release.
 
 Partition balancing that did not settle
 ---------------------------------------
