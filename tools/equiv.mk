@@ -5,13 +5,13 @@ EQUIV_BROKEN := tests/cases/equiv_inverted_valid.sed
 
 # partition against its RTL, macros compared at their pins
 PARTITION_NETLIST := $(P)/place/place.v
-partition_equiv = --top $(PARTITION) --rtl $(PARTITION_RTL) --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk
+partition_equiv = --spares --top $(PARTITION) --rtl $(PARTITION_RTL) --lib $(SLOW_LIBS) $(MACRO_LIBS) --clock clk
 
 # top against its RTL, partitions as black boxes
 # Two clocks need control_rule off, so glitches and crossings are left to
 # the sign-off crossing check.
 ENGINE_NETLIST := $(E)/place/place.v
-engine_equiv = --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
+engine_equiv = --spares --top $(ENGINE) --rtl $(ENGINE_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
     --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
 
 .PHONY: equiv-partition equiv-partition-negative equiv-engine equiv-engine-negative equiv-engine-final \
@@ -80,9 +80,10 @@ engine_equiv_eco = --top $(ENGINE) --rtl $(ECO_RTL) --lib $(SLOW_LIBS) $(LIB_DIR
 
 .PHONY: equiv-eco equiv-eco-negative
 equiv-eco: $(ECO)/final/final.def $(ECO_SRC)/patched
-	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --netlist $(ECO)/final/final.v --out $(EQUIV_DIR)/$(ECO_NAME)
+	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --spares --patch-registers $(ECO)/final/patch_registers.txt \
+	    --netlist $(ECO)/final/final.v --out $(EQUIV_DIR)/$(ECO_NAME)
 
 # The routed base top, which lacks the flag, must differ from the patched RTL.
 equiv-eco-negative: $(E)/final/final.def $(ECO_SRC)/patched
-	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --netlist $(E)/final/final.v \
+	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --spares --netlist $(E)/final/final.v \
 	    --out $(EQUIV_DIR)/$(ECO_NAME)_base --expect-different

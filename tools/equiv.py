@@ -24,6 +24,10 @@ def parse_arguments():
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     parser.add_argument("--merge-gate-copies", action="store_true",
                         help="fold each copy NAME_N of a clock gate NAME back onto it first")
+    parser.add_argument("--spares", action="store_true",
+                        help="leave out the spare flops that no patch uses, which the RTL lacks")
+    parser.add_argument("--patch-registers", default="",
+                        help="file of INSTANCE NAME lines: spare flops that a patch uses, named as the RTL's registers")
     parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE reset inputs")
     parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--wall", type=int, required=True, help="time budget in seconds")
@@ -109,6 +113,35 @@ def merge_gate_copies(text):
     return text, len(assigns)
 
 
+# An unused spare flop is a register that the RTL lacks. It is taken out, and the scan link that
+# it drove, read only with scan_en high, is tied low. A used one takes its RTL register's name.
+def drop_spares(text, used):
+    removals = []
+    assigns = []
+    for match in CELL.finditer(text):
+        master, name, body = match.groups()
+        name = name.lstrip("\\")
+        if not re.fullmatch(r"spare_\d+_sdfhx\d+_\d+", name) or name in used:
+            continue
+        pins = dict(PIN.findall(body))
+        removals.append(match.span())
+        if pins.get("QN"):
+            assigns.append(f"  assign {pins['QN']} = 1'b0;\n")
+    for start, end in sorted(removals, reverse=True):
+        text = text[:start] + text[end:]
+    at = text.rindex("endmodule")
+    return text[:at] + "".join(assigns) + text[at:], len(removals)
+
+
+def rename_registers(text, names):
+    for instance, name in names.items():
+        pattern = re.compile(r"(^\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda found: found.group(1) + "\\" + name + " " + found.group(2), text)
+        if count != 1:
+            raise SystemExit(f"equiv: patch register {instance} found {count} times")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -181,6 +214,20 @@ def main():
         print(f"equiv: {merged} copies of clock gates folded onto their originals")
         if not merged:
             print("equiv: FAIL, no copy of a clock gate to fold")
+            return 1
+    names = {}
+    if args.patch_registers:
+        for line in open(args.patch_registers):
+            if line.split():
+                instance, name = line.split()
+                names[instance] = name
+        text = rename_registers(text, names)
+        print(f"equiv: {len(names)} spare flops named as the patched RTL's registers")
+    if args.spares:
+        text, dropped = drop_spares(text, set(names))
+        print(f"equiv: {dropped} unused spare flops left out")
+        if not dropped:
+            print("equiv: FAIL, no spare flop to leave out")
             return 1
     (inputs / "netlist.v").write_text(text)
 
