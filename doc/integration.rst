@@ -248,6 +248,17 @@ these uncertainties.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
+In release 1.5 the top's registers are clocked at a mean of 394.2 ps at SS
+(367.8 to 409.3 ps), and each partition copy's registers at 387.1 to 389.8
+ps, on the clock-tree measurement of the ECO top with the parasitics of
+``engine_eco_signoff_1`` and ``partition_signoff_7``. ``reg_clk`` reaches
+the top's registers at 65.4 ps. A chip tree balanced for release 1.4 must
+therefore deliver ``clk`` to the neighbours' registers about 84 ps earlier
+at SS. The typical and fast figures of release 1.5 were not measured,
+because the measurement stops at SS on nine gated groups that arrive
+outside their window (README, Open items). The rest of this section gives
+the figures of release 1.4.
+
 Insertion delay is the arrival of the rising edge at each sink's clock pin,
 counted from the clock port and taken midway between the early and late
 arrivals. The figures are those of the clock-tree measurement of

@@ -40,3 +40,11 @@ set patch_anchors {
     combine  {{u_probe_combine.sum_valid$_SDFF_PP0_} {u_probe_combine.assembly_done$_SDFF_PP0_}}
     register {{u_register_file.core_rdata[3]$_DFFE_PP_}}
 }
+
+# the RTL registers that the patch flops implement, for the equivalence check
+set patch_registers {
+    limit_seen     u_probe_combine.limit_seen
+    last_limited   u_probe_combine.last_limited
+    word_limited   u_probe_combine.word_limited
+    saturated_flag u_register_file.saturated_flag
+}

@@ -65,6 +65,14 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_signoff_6`_         sign-off     +25.4    0        +10.1     1        0     43,199
 `flat_timing_6`_            flat timing  +25.4    0        +8.5      n/a      n/a   n/a
 `release_6`_                release      +25.4    0        +8.5      1        0     n/a
+`partition_spares_1`_ first  sign-off     +25.2    0        +8.5      not read 0     not read
+`partition_spares_1`_ guard  sign-off     +20.3    0        +7.8      not read 0     not read
+`partition_signoff_7`_      sign-off     +21.0    0        +11.3     4        0     5,076
+`engine_signoff_7`_         sign-off     +30.7    0        +12.7     2        0     43,273
+`eco_2`_ first base         ECO          n/a      n/a      n/a       n/a      0     +0
+`eco_2`_ second base        ECO          -3.0     n/a      n/a       n/a      not read +0
+`engine_eco_signoff_1`_     sign-off     +30.1    0        +12.6     n/a      0     43,273
+`flat_timing_7`_            flat timing  +21.0    0        +11.3     n/a      n/a   n/a
 =========================== ============ ======== ======== ========= ======== ===== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -124,6 +132,12 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_6: signoff_6.rst
 .. _flat_timing_6: flat_timing_6.rst
 .. _release_6: release_6.rst
+.. _partition_spares_1: spare_cells_1.rst
+.. _partition_signoff_7: signoff_7.rst
+.. _engine_signoff_7: signoff_7.rst
+.. _eco_2: eco_2.rst
+.. _engine_eco_signoff_1: signoff_7.rst
+.. _flat_timing_7: signoff_7.rst
 
 The release runs of ``make signoff`` from a clean clone are recorded in
 `release_1.rst <release_1.rst>`_, `release_2.rst <release_2.rst>`_ (release
@@ -131,5 +145,6 @@ The release runs of ``make signoff`` from a clean clone are recorded in
 configurations), `release_4.rst <release_4.rst>`_ (release 1.2) and
 `release_5.rst <release_5.rst>`_ (release 1.3) and `release_6.rst
 <release_6.rst>`_ (release 1.4), the clock-tree trials of release 1.4 in
-`clock_trees_1.rst <clock_trees_1.rst>`_, and the RTL freeze and the
+`clock_trees_1.rst <clock_trees_1.rst>`_ and of release 1.5 in
+`clock_trees_2.rst <clock_trees_2.rst>`_, and the RTL freeze and the
 changes after it in `rtl_freeze.rst <rtl_freeze.rst>`_.

@@ -306,5 +306,10 @@ close $file
 set file [open $out/used_spares.txt w]
 puts $file [join [lsort $taken] "\n"]
 close $file
+set file [open $out/patch_registers.txt w]
+foreach {label name} $patch_registers {
+    puts $file "[[dict get $assigned $label] getName] $name"
+}
+close $file
 puts "eco: [llength $taken] spares used, [llength $touched] nets touched"
 write_def $out/patched.def
