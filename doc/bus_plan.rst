@@ -162,7 +162,7 @@ of lane 0 stand at the south end of the north half, 33 to 57 um south of
 ``u_partition0``'s coefficient pins (y 150.0 to 156.7). The lane registers
 of table 2 reach north of the table into the mouth (to y 98.0).
 
-Release 1.5 adds nine spare groups to the top (*Bekasi-CE implementation
+Release 1.5 adds eight spare groups to the top (*Bekasi-CE implementation
 plan*, Spare cells). A spare gate has its inputs tied and its output open,
 so no spare cell lies on the path of a bus. Groups stand among the stations in the
 mouth (x 98.5 to 103.6, y 95.9 to 96.9), in the east band and in the east

@@ -305,7 +305,7 @@ Spare cells and metal-only changes
 From release 1.5 both levels carry groups of 20 spare cells: two scan flops,
 three inverters, a buffer and 14 gates (NAND2, NOR2, AND3, OR3, AO21, OA21,
 AO22, XOR2), with a tie-low and a tie-high cell. The partition holds 11
-groups and the top 9, placed so that every register lies within 30 um
+groups and the top 8, placed so that every register lies within 30 um
 (partition) or 50 um (top) of a spare (*Bekasi-CE implementation plan*,
 Spare cells). Every gate input is tied low and every gate output open. The
 spare flops are clocked from the ungated tree and sit in the scan chains,

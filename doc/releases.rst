@@ -48,7 +48,7 @@ Release 1.5 keeps the function, the partition's abstract and the top's
 floorplan, and changes these:
 
 - Both levels carry groups of 20 tied spare cells, 11 in the partition and
-  9 at the top, within 30 and 50 um of every register, their flops on the
+  8 at the top, within 30 and 50 um of every register, their flops on the
   ungated trees and in the scan chains (plan, Spare cells).
 - ``STATUS.SATURATED`` (interface, Registers) is added by a metal-only ECO
   on the routed base top: 23 spares reconnected, 39 nets rerouted on M1 to

@@ -86,7 +86,7 @@ worst setup path moved from the adder into ``sum_i[19]`` (+28.6 ps) to the
 core reset into ``u_coef_stream.write_pointer[7]`` (+22.8 ps), since the
 patch loads one copy of the reset net three times.
 
-The project's own equivalence check leaves out the 14 spare flops that the
+The project's own equivalence check leaves out the 12 spare flops that the
 patch does not use, which the RTL lacks and which only feed scan inputs,
 and names the four that it uses as the patched RTL's registers. Before
 that, the check was inconclusive on every netlist with spares ("registers

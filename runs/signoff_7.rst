@@ -29,7 +29,7 @@ hold, FF, every mode (ps)  +8.5                  +11.3                 +10.1    
 power at TT (mW)           14.60                 14.72                 68.58                69.12                69.12
 cell area (um²)            2,987.1               3,046.9               1,877.5              1,951.5              1,951.5
 placed cells               20,275                20,879                13,084               14,123               14,123
-spare cells                none                  220 (11 groups)       none                 180 (9 groups)       180, 23 used
+spare cells                none                  220 (11 groups)       none                 160 (8 groups)       160, 23 used
 hold buffers               818                   1,146                 671                  1,171                1,171
 port skew, SS (ps)         6.5                   4.3                   18.7                 25.7                 25.8
 clock slew, TT (ps)        25.3                  25.6                  24.9                 30.2                 30.2

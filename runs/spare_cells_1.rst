@@ -15,15 +15,15 @@ Groups
 Level                        Cover (um) Groups     Spare cells  Farthest register Placed cells (1.4 / 1.5)
 ============================ ========== ========== ============ ================= =========================
 ``cluster_partition``        30         11         220          27.8 um           20,275 / 20,879
-``engine``                   45 (50)    9          180          44.2 um           13,084 / 14,123
+``engine``                   45 (50)    8          160          44.3 um           13,084 / 14,123
 ============================ ========== ========== ============ ================= =========================
 
 The farthest register is measured on the routed layouts by ``make
 spare-cells``, from a register to the nearest spare cell. The spares are
-1.1% of the partition's placed cells and 1.3% of the top's, against the
+1.1% of the partition's placed cells and 1.1% of the top's, against the
 plan's estimate of 1.0 and 1.2%: the estimate came from the 1.4 placement,
-and the cover on the built layouts took one group more at each level. The
-partition's two chains grew by 22 flops and the top's three by 18.
+and the cover on the built partition took one group more. The
+partition's two chains grew by 22 flops and the top's by 16.
 
 Trials
 ------
@@ -40,7 +40,8 @@ nearest spare::
     spare: FAIL, u_core_reset.assert_stage[1]$_DFF_P_ lies 53.5 um from the nearest spare, over 50.0 um
 
 The top's cover is now taken at 45 um, so that the tree's legalization
-does not carry a register out of reach. It places nine groups. The
+does not carry a register out of reach. It placed nine groups on one
+build and eight on the signed-off one, as the registers' places came out. The
 partition's cover of 30 um held on the routed layout (27.8 um).
 
 The first routed top with spares read +9.4 ps of hold at FF on the flow's
@@ -76,8 +77,8 @@ Check
     spare: 11 groups, 220 cells, 0 used by an ECO
     spare: farthest register u_combiner.g_slot[0].high[20]$_DFF_P_ at 27.8 um from a spare
     spare: PASS
-    spare: 9 groups, 180 cells, 0 used by an ECO
-    spare: farthest register u_core_reset.assert_stage[1]$_DFF_P_ at 44.2 um from a spare
+    spare: 8 groups, 160 cells, 0 used by an ECO
+    spare: farthest register u_core_reset.assert_stage[1]$_DFF_P_ at 44.3 um from a spare
     spare: PASS
 
 Its negative case takes input A of ``spare_0_nand2x1_0`` off its tie in the
