@@ -1322,7 +1322,9 @@ the registers their places, because registers move by up to 69 um between
 the first placement and that point. Each centre is the placed register that
 covers the most registers not yet covered within a Manhattan distance
 ``D``, until every register is covered. ``D`` is 30 um in the partition and
-50 um at the top. The top's registers stand in narrow bands and strips, so
+50 um at the top, where the cover is taken at 45 um, because the tree's
+legalization still moves registers of the register block after the groups
+are placed. The top's registers stand in narrow bands and strips, so
 a group covers a long run of one band. Its clock domain is that of the
 register at its centre. With the registers of the 1.4 placement the cover
 gives the counts below, and the built layouts give the real counts, which
