@@ -107,6 +107,36 @@ The differential run is no proof, and it found the interface's row on the
 core reset wrong about ``probe_data``, which the RTL keeps after a reset
 and the row said was zero. The row now states what the RTL does.
 
+Own checks on the shipped top
+-----------------------------
+
+The project's own checks ran on the ECO top with the partition, as
+``make signoff`` runs them, on the layouts and parasitics of the three
+sign-off runs (flat timing named ``flat_timing_7``):
+
+============================== ==========================================================
+Check                          Result
+============================== ==========================================================
+flat timing, SS and FF         met in all three modes: setup +21.0 ps (func), hold +11.3
+                               ps (func), +11.8 ps (shift, capture) at FF
+netlist latency                28 cycles on every word, ``LATENCY`` reads 28
+IR drop, both levels added     1.24% VDD, 1.03% VSS (limit 3.0%)
+SLVT share                     5.27% of the ECO top's cells (limit 32%)
+scan shift                     every chain of both routed netlists and the ECO top,
+                               the spare flops and the patch's flops included
+unknowns after reset           none, base and patched RTL
+equivalence                    placed and routed partition, routed base top and routed
+                               ECO top against their RTL, each with its negative case
+spare cells                    both levels and the ECO top, with the negative case
+ECO against its base           39 nets on M1 to M3, no cell, pin or held layer changed
+partition abstract             equal to the release 1.2 listing
+clock tree                     fails: nine top gated groups 17.1 to 21.2 ps early, top
+                               register skew 41.5 ps (``runs/clock_trees_2.rst``)
+============================== ==========================================================
+
+Because ``make clock-tree`` fails, ``make signoff`` stops there, and no
+release run from a clean clone was made.
+
 What was not checked
 --------------------
 
