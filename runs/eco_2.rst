@@ -100,3 +100,13 @@ The ECO's nets were timed on the flow's extraction and by sign-off. The
 tap search proves a tap only on the vectors that it draws; the equivalence
 checks of the routed ECO netlist against the patched RTL, sign-off's and
 the project's own, stand behind it.
+
+Writing the ECO's tests from the interface specification left these points
+open, and the bench treats them as follows: the synchronizer's setup window
+has no stated width (the bench accepts the third or fourth ``clk`` edge when
+one falls within 200 ps of the starting ``reg_clk`` edge); a transfer's
+start edge is taken as exact only after five idle ``reg_clk`` edges; with
+``test_mode`` high the flag is left unchecked, since only the reset rows are
+specified there; and in the two edges after ``rst_n`` falls, which limited
+words set the flag is checked only in the case that ``saturated_resets``
+arranges.
