@@ -115,13 +115,13 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/cts.tcl,$(P)/cts)
 
 $(P)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl FORCE
+$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(P)/groute/groute.odb: $(P)/groute/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)
 
 # detailed routing, reached only when the global route closed without overflow
-$(P)/route/inputs.sha256: $(P)/groute/groute.odb $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/route.tcl FORCE
+$(P)/route/inputs.sha256: $(P)/groute/groute.odb $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/route.tcl $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(P)/route/route.odb: $(P)/route/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/route.tcl,$(P)/route)

@@ -193,24 +193,25 @@ ci:
 
 # spare cells of each level
 SPARE_ARGS = --kinds flow/spare_cells.tcl --lef $(CELL_LEFS)
+SPARE_LAYERS = --layers $(ECO_LAYERS) --tech-lef $(TECH_LEF)
 spare_distance = $(shell sed -n 's/^set spare_distance //p' flow/$(1)/settings.tcl)
 
-.PHONY: spare-cells spare-partition spare-engine spare-eco spare-negative spare-placed
+.PHONY: spare-cells spare-partition spare-engine spare-eco spare-negative spare-layers-negative spare-placed
 spare-cells: spare-partition spare-engine
 
-# the placed partition, for CI
+# the placed partition for CI, which has no wiring to check
 spare-placed: $(P)/place/place.odb
 	scripts/spare_cells.py $(P)/place/place.def $(SPARE_ARGS) --distance $(call spare_distance,partition)
 
 spare-partition: $(P)/final/final.def
-	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,partition)
+	scripts/spare_cells.py $< $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,partition)
 
 spare-engine: $(E)/final/final.def
-	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,engine)
+	scripts/spare_cells.py $< $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,engine)
 
 # The cells that the ECO used are only counted.
 spare-eco: $(ECO)/final/final.def $(ECO)/final/used_spares.txt
-	scripts/spare_cells.py $< $(SPARE_ARGS) --distance $(call spare_distance,engine) --used $(ECO)/final/used_spares.txt
+	scripts/spare_cells.py $< $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,engine) --used $(ECO)/final/used_spares.txt
 
 # One spare NAND2 input loses its tie, and the check must name it.
 spare-negative: $(P)/place/place.odb
@@ -219,3 +220,11 @@ spare-negative: $(P)/place/place.odb
 	    $(P)/place/place.def > $(BUILD)/spare/untied.def
 	! cmp -s $(P)/place/place.def $(BUILD)/spare/untied.def
 	$(call expect-fail,scripts/spare_cells.py $(BUILD)/spare/untied.def $(SPARE_ARGS) --distance $(call spare_distance,partition),$(BUILD)/spare/untied.log,spare_0_nand2x1_0/A is)
+
+# One M3 wire of a spare tie net moves to M4, and the check must name the net and the layer.
+spare-layers-negative: $(P)/final/final.def
+	mkdir -p $(BUILD)/spare
+	awk '/^ *- spare_0_low / { inside = 1 } inside && !moved && /NEW M3 \( .* \) \(/ { sub(/NEW M3/, "NEW M4"); moved = 1 } inside && /;/ { inside = 0 } { print }' \
+	    $< > $(BUILD)/spare/lifted.def
+	! cmp -s $< $(BUILD)/spare/lifted.def
+	$(call expect-fail,scripts/spare_cells.py $(BUILD)/spare/lifted.def $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,partition),$(BUILD)/spare/lifted.log,spare_0_low is routed on M4)

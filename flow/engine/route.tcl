@@ -9,8 +9,9 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock M4-M7
-if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
-if {[llength [info procs hold_spare_nets]]} { hold_spare_nets $eco_layers }
+if {![info exists ::env(FLOW_HOOKS)]} { error "FLOW_HOOKS is not set: the spare nets cannot be held to $eco_layers" }
+source $::env(FLOW_HOOKS)
+hold_spare_nets $eco_layers
 
 # detailed route
 set out $build/route

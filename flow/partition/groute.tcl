@@ -25,6 +25,12 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+# The spares' ties and scan links stay on M2 and M3, which a metal-only ECO may change. The
+# request is a procedure of the flow's hooks, and the stage stops without it.
+if {![info exists ::env(FLOW_HOOKS)]} { error "FLOW_HOOKS is not set: the spare nets cannot be held to $eco_layers" }
+source $::env(FLOW_HOOKS)
+hold_spare_nets $eco_layers
+
 # SRAM pin edges
 # The SRAM pins sit 0.144 um apart on M4 at the west edge, and the macro's own
 # supply bars start 0.048 um inside it. Left to itself the router enters some

@@ -17,6 +17,12 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# The spares' ties and scan links stay on M2 and M3, which a metal-only ECO may change. The
+# request is a procedure of the flow's hooks, and the stage stops without it.
+if {![info exists ::env(FLOW_HOOKS)]} { error "FLOW_HOOKS is not set: the spare nets cannot be held to $eco_layers" }
+source $::env(FLOW_HOOKS)
+hold_spare_nets $eco_layers
+
 # detailed route
 set out $build/route
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1

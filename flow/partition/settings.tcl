@@ -53,3 +53,6 @@ set scan_band 5.4
 set spare_distance 30
 set spare_cover 30
 set spare_edge_keepout 6
+
+# ECO: the layers that a metal-only change may use, M4 and above held
+set eco_layers M2-M3
