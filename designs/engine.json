@@ -72,7 +72,7 @@
    "+test=arith",
    "+test=core_reset",
    "+test=core_reset_register",
-   "+test=register_reset"
+   "+test=register_reset,register_idle"
   ]
  },
  "spec": "doc/interface.rst",

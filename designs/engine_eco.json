@@ -69,10 +69,10 @@
    "+test=interval",
    "+test=weight_set",
    "+test=weight_write",
-   "+test=arith,saturated_onset,saturated_clean,saturated_clear,saturated_same_cycle,saturated_resets,saturated_first_access",
+   "+test=arith,saturated_onset,saturated_clean,saturated_clear,saturated_same_cycle,saturated_resets,saturated_first_access,saturated_test_mode",
    "+test=core_reset",
    "+test=core_reset_register",
-   "+test=register_reset"
+   "+test=register_reset,register_idle"
   ]
  },
  "spec": "doc/interface.rst",

@@ -641,7 +641,8 @@ was placed.
        then cleared, and a ``clk`` edge at the same instant as the
        ``reg_clk`` edge is a simulator's event order, not the device's.
      - low
-     - The interface says "is set before that edge" and gives the third or
-       fourth edge by the synchronizer.
+     - The interface says "is set before that edge" and gives the third
+       edge by the synchronizer, or the second for a ``clk`` edge in the
+       300 ps window before the ``reg_clk`` edge (Register port timing).
      - ``test=saturated_onset`` and ``saturated_same_cycle`` in the ECO's
        bench, with reads one edge before, at and after the set edge.

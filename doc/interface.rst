@@ -207,9 +207,56 @@ and the port is idle. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must
 hold with ``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one
 cycle and carries ``reg_rdata`` for a read. The requester lowers
 ``reg_req`` at the edge at which it sees ``reg_ack``, or changes the other
-inputs there to start the next transfer. A transfer takes about six
-``reg_clk`` cycles because it crosses to ``clk`` and back. Every address is
-acknowledged.
+inputs there to start the next transfer. Every address is acknowledged.
+
+The port is idle at every edge but those from the edge that starts a
+transfer to the third edge after the one at which ``reg_ack`` rises. After
+a register-port reset it is idle from the first edge that may take a
+request (Resets). A request seen while the port is not idle waits, and its
+transfer starts at the first edge at which the port is idle. With
+``test_mode`` low, both clocks at their periods and the core out of reset
+from the start of the transfer to its ``reg_ack``, the edges of a transfer
+that starts at edge ``s`` are:
+
+=============== =============================================================
+``reg_clk``     Event
+edge
+=============== =============================================================
+``s``           the transfer starts
+``s + 3``       ``reg_ack`` rises
+``s + 4``       the requester sees ``reg_ack``
+``s + 7``       the port is idle again
+=============== =============================================================
+
+A burst, whose next request is seen at ``s + 5``, therefore starts a
+transfer every seven edges.
+
+The core takes a transfer, that is, it registers the data of a read or
+performs a write, at the third rising edge of ``clk`` after the ``reg_clk``
+edge that starts it, both edges counted at the ports. A ``clk`` edge that
+comes 300 ps or less before that ``reg_clk`` edge, or with it, lies in the
+window of the request's synchronizer. Such an edge may count as the first,
+and the core then takes the transfer at the second ``clk`` edge after the
+``reg_clk`` edge. With no ``clk`` edge in the window the third edge is
+exact.
+
+The window's width comes from the routed ECO top of the first 1.5 layout (the
+tree of the clock trees record of release 1.5) with 5% OCV. At SS the
+request reaches the synchronizer's first flop 160 to 199 ps after the
+``reg_clk`` edge at its port, and ``clk`` reaches that flop 349 to 400 ps
+after its own port (81 to 98 ps and 190 to 217 ps at FF). A ``clk`` edge up
+to 244 ps before the ``reg_clk`` edge can therefore catch the request, and
+one less than 73 ps before it always does. A simulation without delays
+never counts an edge that comes before or with the ``reg_clk`` edge, so it
+always shows the third edge. No test at the ports can show the second edge
+or measure the width, which rests on the layout's timing alone.
+
+Every run of the testbench checks the ``reg_ack`` edge of each transfer
+made under the conditions above. The run ``register_idle`` presents a
+request at each edge from ``s + 5`` to ``s + 9`` and at the first edge
+after a register-port reset. In the ECO's testbench, ``saturated_onset``
+and ``saturated_same_cycle`` place ``STATUS`` transfers with no ``clk``
+edge in the window and check the third edge through ``SATURATED``.
 
 Registers (core domain)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,15 +292,12 @@ that is set in the same cycle as its clear stays set.
 ``SATURATED`` is set by every probe word in which ``sat16`` limited the
 real or the imaginary part of any of its 16 probes. It is set at the rising
 edge of ``clk`` at which the output register takes that word, which is the
-edge at which ``probe_valid`` rises with it unless ``rst_n`` is low. The
-core registers the data of a read, and performs a write, at the third
-rising edge of ``clk`` after the ``reg_clk`` edge that starts the transfer,
-or at the fourth where a ``clk`` edge falls within the setup window of the
-request's synchronizer. A read returns ``SATURATED`` set if the flag is set
-before that edge, and a write of 1 to bit 3 clears it at that edge unless a
-limited word sets it there too. The core reset clears the flag, and a
-register-port reset alone keeps it. A release 1.4 engine reads 0 in bit 3
-of ``STATUS``.
+edge at which ``probe_valid`` rises with it unless ``rst_n`` is low. A read
+returns ``SATURATED`` set if the flag is set before the edge at which the
+core takes the transfer (Register port), and a write of 1 to bit 3 clears
+it at that edge unless a limited word sets it there too. The core reset
+clears the flag, and a register-port reset alone keeps it. A release 1.4
+engine reads 0 in bit 3 of ``STATUS``.
 
 Resets
 ------
@@ -347,9 +391,17 @@ These rules concern the device's timing on a tester. The behaviour of the
 resets in test mode does not depend on the clock periods, so a simulation
 without delays may run both clocks at their functional periods and change
 ``test_mode`` while they run, as the testbench does. With ``test_mode`` high
-only the reset rows above are specified: every clock gate is open, so the
-probe words, their latency and the memories' contents are undefined, and
-the latency of 28 cycles holds with ``test_mode`` low.
+every clock gate is open, so the probe words, their latency and the
+memories' contents are undefined, and the latency of 28 cycles holds with
+``test_mode`` low. Only the reset rows above, register reads and writes and
+``SATURATED`` are specified there, with ``scan_en`` low. Reads return and
+writes store what they would with ``test_mode`` low. Any word may be
+limited, so ``SATURATED`` may be set at any edge at which ``probe_valid``
+rises, and is set at no other edge. It holds otherwise, a write of 1 to
+bit 3 clears it and a register-port reset keeps it, as with ``test_mode``
+low. A core reset clears it at the first ``clk`` edge with ``rst_n`` low,
+like every core register. The ECO's testbench checks these in
+``saturated_test_mode``.
 
 Partition ports
 ---------------

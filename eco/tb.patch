@@ -1,8 +1,8 @@
 diff --git a/tb/engine_tb.sv b/tb/engine_tb.sv
-index 26540ff..9d3bb97 100644
+index 4d8b9f2..748c644 100644
 --- a/tb/engine_tb.sv
 +++ b/tb/engine_tb.sv
-@@ -378,7 +378,9 @@ module engine_tb;
+@@ -382,7 +382,9 @@ module engine_tb;
          total_im += round_shift(part_im, 5);
        end
        word[32*k +: 32] = pack_pair(sat16(round_shift(total_re, 6)), sat16(round_shift(total_im, 6)));
@@ -12,7 +12,7 @@ index 26540ff..9d3bb97 100644
      return word;
    endfunction
  
-@@ -1404,8 +1406,14 @@ module engine_tb;
+@@ -1429,8 +1431,14 @@ module engine_tb;
      return value;
    endfunction
  
@@ -28,33 +28,16 @@ index 26540ff..9d3bb97 100644
    endtask
  
    task automatic check_counters();
-@@ -2435,6 +2443,7 @@ module engine_tb;
-     longint limit_ns;
-     limit_ns = 100_000;
-     void'($value$plusargs("test=%s", test_name));
-+    limit_ns *= 1 + split_runs();
-     begin
-       int seed;
-       if ($value$plusargs("seed=%d", seed))
-@@ -2449,6 +2458,8 @@ module engine_tb;
-       end
-     join_none
-     case (test_name)
+@@ -2541,6 +2549,8 @@ module engine_tb;
+ 
+   task automatic run_named(string name);
+     case (name)
 +      "saturated_onset", "saturated_clean", "saturated_clear", "saturated_same_cycle", "saturated_resets",
-+          "saturated_first_access": run_saturated(test_name);
++          "saturated_first_access", "saturated_test_mode": run_saturated(name);
        "workload": run_workload();
        "delays": run_delays();
        "stream": run_stream();
-@@ -2463,6 +2474,8 @@ module engine_tb;
-       "register_reset": run_register_reset();
-       default: fail($sformatf("unknown run %s", test_name));
-     endcase
-+    foreach (following_runs[i])
-+      run_saturated(following_runs[i]);
-     wait_edges(LATENCY + 4);
-     if (outstanding.size() != 0)
-       fail("words still outstanding at the end");
-@@ -2480,4 +2493,6 @@ module engine_tb;
+@@ -2597,4 +2607,6 @@ module engine_tb;
      $finish;
    end
  
@@ -63,10 +46,10 @@ index 26540ff..9d3bb97 100644
  endmodule
 diff --git a/tb/engine_tb_saturated.svh b/tb/engine_tb_saturated.svh
 new file mode 100644
-index 0000000..690dfaf
+index 0000000..6786b9d
 --- /dev/null
 +++ b/tb/engine_tb_saturated.svh
-@@ -0,0 +1,710 @@
+@@ -0,0 +1,738 @@
 +  // STATUS.SATURATED in the reference
 +
 +  localparam int FLAG_EDGES = 16384;
@@ -75,12 +58,11 @@ index 0000000..690dfaf
 +  localparam bit [1:0] FLAG_EITHER = 2'b11;
 +  localparam int SET_LIMITING = 0;
 +  localparam int SET_UNLIMITED = 10;
-+  localparam int IDLE_REG_EDGES = 5;
 +  localparam int REG_PERIOD_PS = 10000;
 +
-+  // The setup window of the request's synchronizer has no stated width. A clk edge this close
-+  // after the reg_clk edge that starts a transfer is taken to fall within it.
-+  localparam int SETUP_WINDOW_PS = 200;
++  // a clk edge this far or less before the reg_clk edge that starts a transfer may count as the
++  // first after it
++  localparam int SYNCHRONIZER_WINDOW_PS = 300;
 +
 +  typedef struct {
 +    logic [511:0] word;
@@ -110,7 +92,6 @@ index 0000000..690dfaf
 +  longint clk_rise_edge = 0;
 +  longint clk_period_ps = 0;
 +  longint large_words = 0;
-+  string following_runs[$];
 +
 +  // $realtime goes through a variable, because the two-state simulator rounds it to whole units
 +  // inside this cast
@@ -219,11 +200,7 @@ index 0000000..690dfaf
 +    end else
 +      reset_low_edges = 0;
 +
-+    // nothing is defined in test mode but the resets
-+    if (test_mode && !reset_low_before)
-+      edge_free[i] = 1;
-+
-+    // the word whose probe_valid rose at edge m
++    // the word whose probe_valid rose at edge m; in test mode any word may be limited
 +    if (armed && probe_valid === 1'b1) begin
 +      limited = 0;
 +      unlimited = 0;
@@ -259,19 +236,17 @@ index 0000000..690dfaf
 +    clk_rise_edge = edge_count + 1;
 +  end
 +
-+  // The core takes a request at the third clk edge after the reg_clk edge that starts it, or at
-+  // the fourth when the first falls within the synchronizer's setup window. A request is taken to
-+  // start at the edge where it is seen only when the port has been idle for IDLE_REG_EDGES edges
-+  // and the core is out of reset; otherwise any edge up to reg_ack counts.
++  // The core takes a transfer at the third clk edge after the reg_clk edge that starts it, or at
++  // the second when a clk edge in the synchronizer's window counts as the first. With the core in
++  // reset or leaving it, any edge up to reg_ack counts.
 +  always @(posedge reg_clk) begin
 +    #0.001;
-+    if (reg_busy && reg_edge_count == reg_visible_edge) begin
-+      transfer_core_edge = edge_count + 3;
-+      transfer_last_edge = transfer_core_edge;
-+      if (clk_rise_ps + clk_period_ps - longint'(reg_rise_ns * 1000.0) < SETUP_WINDOW_PS)
-+        transfer_last_edge++;
-+      transfer_exact = reg_rst_n && reg_edge_count >= reg_first_active_edge &&
-+                       reg_edge_count >= reg_idle_edge + IDLE_REG_EDGES && rst_n && edge_count + 1 >= first_active_edge;
++    if (reg_busy && reg_edge_count == reg_start_edge) begin
++      transfer_last_edge = edge_count + 3;
++      transfer_core_edge = transfer_last_edge;
++      if (longint'(reg_rise_ns * 1000.0) - clk_rise_ps <= SYNCHRONIZER_WINDOW_PS)
++        transfer_core_edge--;
++      transfer_exact = reg_rst_n && rst_n && edge_count + 1 >= first_active_edge;
 +    end
 +  end
 +
@@ -290,22 +265,6 @@ index 0000000..690dfaf
 +  always @(negedge reg_rst_n)
 +    if (reg_armed && reg_busy && reg_write && reg_addr == ADDR_STATUS && reg_wdata[3])
 +      apply_clear(transfer_core_edge, edge_count + 4 * FRAME, 0);
-+
-+  // run list
-+
-+  // "+test=first,second,..." runs the first and then each later one after a core reset
-+  function automatic int split_runs();
-+    string names[$];
-+    int start = 0;
-+    for (int i = 0; i <= test_name.len(); i++)
-+      if (i == test_name.len() || test_name[i] == ",") begin
-+        names.push_back(test_name.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+    test_name = names.pop_front();
-+    following_runs = names;
-+    return names.size();
-+  endfunction
 +
 +  // stimulus
 +
@@ -410,22 +369,22 @@ index 0000000..690dfaf
 +    sample_fixed_mode = 1;
 +  endtask
 +
-+  // at least IDLE_REG_EDGES reg_clk edges from the end of the last transfer to the start of the next
++  // a request raised at the next falling edge is seen at an edge where the port is idle
 +  task automatic wait_port_idle();
-+    while (reg_busy || reg_requests.size() > 0 || reg_edge_count < reg_idle_edge + IDLE_REG_EDGES - 1)
++    while (reg_busy || reg_requests.size() > 0 || reg_edge_count + 1 < reg_idle_from)
 +      @(negedge reg_clk);
 +  endtask
 +
 +  // the sample offer whose limited word leaves offset edges before the core takes a STATUS
-+  // transfer seen at reg_clk edge visible_ps, with the stream at full rate and no clk edge within
-+  // SETUP_WINDOW_PS of visible_ps
++  // transfer seen at reg_clk edge visible_ps, with the stream at full rate and no clk edge in the
++  // synchronizer's window
 +  function automatic bit plan_transfer(int offset, output longint offer, output longint visible_ps);
 +    for (int j = 0; j < 400; j++) begin
 +      longint candidate = next_offer_edge + FRAME * j;
 +      longint taken = candidate + LATENCY + offset;
-+      longint edge_ps = reg_edge_ps(clk_edge_ps(taken - 3) + SETUP_WINDOW_PS);
-+      if (candidate - 2 >= edge_count && edge_ps + SETUP_WINDOW_PS <= clk_edge_ps(taken - 2) &&
-+          edge_ps - 15000 > now_ps() + 1000 && reg_edge_index(edge_ps) >= reg_idle_edge + IDLE_REG_EDGES) begin
++      longint edge_ps = reg_edge_ps(clk_edge_ps(taken - 3) + SYNCHRONIZER_WINDOW_PS + 1);
++      if (candidate - 2 >= edge_count && edge_ps < clk_edge_ps(taken - 2) &&
++          edge_ps - 15000 > now_ps() + 1000 && reg_edge_index(edge_ps) >= reg_idle_from) begin
 +        offer = candidate;
 +        visible_ps = edge_ps;
 +        return 1;
@@ -505,7 +464,7 @@ index 0000000..690dfaf
 +  function automatic void judge_saturated(string label, bit intended, logic [31:0] data);
 +    bit [1:0] values = flag_seen(transfer_core_edge, transfer_last_edge);
 +    if (!transfer_exact)
-+      fail($sformatf("stimulus: the STATUS read %s did not start on an idle port", label));
++      fail($sformatf("stimulus: the STATUS read %s started while the core or the port was in reset", label));
 +    else if (values != (intended ? FLAG_HIGH : FLAG_LOW))
 +      fail($sformatf("stimulus: SATURATED %s is not %0d in the reference (edge %0d)", label, intended,
 +                     transfer_core_edge));
@@ -766,8 +725,60 @@ index 0000000..690dfaf
 +    wait_quiet();
 +  endtask
 +
++  // With test_mode high the words are undefined, so the flag is judged only where no probe_valid
++  // has risen since its value was last known.
++  task automatic run_saturated_test_mode();
++    saturated_begin();
++    saturated_prepare(SET_LIMITING, 10, 4);
++    small_samples();
++    start_samples();
++    set_saturated("before test mode");
++    wait_quiet();
++
++    // kept with no word, through a register-port reset and a write of 0 to bit 3
++    enter_test_mode();
++    read_saturated("in test mode with no word since it was set", 1);
++    @(negedge reg_clk);
++    reg_rst_n = 0;
++    repeat (2)
++      @(negedge reg_clk);
++    reg_rst_n = 1;
++    reg_first_active_edge = reg_edge_count + 1;
++    wait_reg_active();
++    read_saturated("after a register-port reset in test mode", 1);
++    write_status(32'h0);
++    read_saturated("after a write of 0 to bit 3 in test mode", 1);
++
++    // a core reset of one edge in test mode clears it
++    core_reset_now(1);
++    wait_core_active();
++    read_saturated("after a core reset of one edge in test mode", 0);
++    leave_test_mode();
++
++    // a write of 1 to bit 3 in test mode clears it
++    saturated_prepare(SET_LIMITING, 10, 4);
++    start_samples();
++    set_saturated("before test mode is entered again");
++    wait_quiet();
++    enter_test_mode();
++    write_status(32'h8);
++    read_saturated("after a write of 1 to bit 3 in test mode", 0);
++
++    // words in test mode, then a clear with none in flight
++    sample_queue.push_back(limiting_sample());
++    sample_queue.push_back(limiting_sample());
++    start_samples();
++    wait_accepted(accepted_count + 6);
++    wait_quiet();
++    write_status(32'h8);
++    read_saturated("after a clear in test mode with no word in flight", 0);
++    leave_test_mode();
++    read_saturated("after test mode and its core reset", 0);
++  endtask
++
 +  task automatic run_saturated(string name);
 +    case (name)
++      "saturated_test_mode": run_saturated_test_mode();
 +      "saturated_onset": run_saturated_onset();
 +      "saturated_clean": run_saturated_clean();
 +      "saturated_clear": run_saturated_clear();
