@@ -195,5 +195,6 @@ include scripts/eco.mk
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/release.mk
 include scripts/measure.mk
 include scripts/handoff.mk

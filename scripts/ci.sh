@@ -64,6 +64,7 @@ step unknowns-negative make xcheck-negative
 step bump-sources-negative make bump-sources-negative
 step abstract-listing-negative make abstract-listing-negative
 step power-classes-negative make power-classes-negative
+step signoff-negative make signoff-negative
 
 # early sign-off of both levels
 step early-partition signoff_step early-partition signoff/cluster_partition.toml --early build/cluster_partition/place/place.def

@@ -139,20 +139,3 @@ bump-sources: $(BUMP_DEF)
 bump-sources-negative:
 	mkdir -p $(FLAT)/ir
 	$(call expect-fail,scripts/bump_sources.py tests/cases/bumps_sparse_straps.def,$(FLAT)/ir/bumps_sparse.log,has no M9 strap under its pad)
-
-# every level to GDS, sign-off of the partition, the base top and the ECO top, the project's own
-# checks on the ECO top, which ships, then the hand-off
-.PHONY: signoff
-signoff:
-	$(MAKE) partition
-	$(MAKE) abstract-unchanged abstract-unchanged-negative
-	$(MAKE) partition-signoff
-	$(MAKE) engine-signoff
-	$(MAKE) eco-source eco-synth eco-taps eco-layout eco-gds eco-picture
-	$(MAKE) eco-signoff
-	$(MAKE) $(ECO_CHECK_VARS) flat-timing latency-netlist ir-sum bump-sources clock-tree port-slack power-classes
-	$(MAKE) slvt-final scan-partition scan-engine scan-final xcheck bench-sim floorplan-partition floorplan-engine \
-	    equiv-partition-final equiv-engine-final equiv-copies-negative spare-cells spare-negative eco-taps-negative
-	$(MAKE) eco-scan eco-xcheck eco-bench-sim equiv-eco equiv-eco-negative eco-diff eco-diff-negative spare-eco
-	scripts/slvt_share.py $(ECO)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
-	$(MAKE) handoff
