@@ -117,6 +117,13 @@ HANDSHAKE_SIM = scripts/bench_sim --rtl $(HANDSHAKE_RTL) --bench tests/assertion
 bench-sim:
 	scripts/bench_sim --macros $(MACRO_MODELS) --out $(BUILD)/bench-sim
 
+# the partition's own bench, for orders of coefficient operations that the spine never sends
+.PHONY: bench-sim-partition
+bench-sim-partition:
+	scripts/bench_sim --design designs/cluster_partition.json --macros $(MACRO_MODELS) \
+	    --bench tb/partition_tb_pkg.sv tb/partition_tb.sv --top partition_tb --checks \
+	    --tests test=spine_order test=stage_order test=stage_random --out $(BUILD)/bench-sim-partition
+
 # The register crossing's assertions fire on fields that change while the far side takes them.
 bench-sim-negative:
 	mkdir -p $(BUILD)/assertions

@@ -36,6 +36,7 @@ scan-engine                   engine                 $(MAKE) scan-engine
 scan-final                    engine                 $(MAKE) scan-final
 xcheck                        -                      $(MAKE) xcheck
 bench-sim                     -                      $(MAKE) bench-sim
+bench-sim-partition           -                      $(MAKE) bench-sim-partition
 floorplan-partition           partition              $(MAKE) floorplan-partition
 floorplan-engine              engine                 $(MAKE) floorplan-engine
 equiv-partition-final         partition              $(MAKE) equiv-partition-final

@@ -1,6 +1,13 @@
 include = "signoff/cluster_partition.limits.toml"
 design = "designs/cluster_partition.json"
 
+# coefficient operations in orders that the spine never sends, which reach the slots' staging
+# gates; it counts for the mutant draw, though not at a release
+[[extra_bench]]
+top = "partition_tb"
+files = ["tb/partition_tb_pkg.sv", "tb/partition_tb.sv"]
+plusargs = ["+test=spine_order", "+test=stage_order", "+test=stage_random +seed=1", "+test=stage_random +seed=2"]
+
 [files]
 synth = "build/cluster_partition/synth/netlist.v"
 def = "build/cluster_partition/final/final.def"
