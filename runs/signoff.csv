@@ -2,18 +2,18 @@ name,figure,value
 cluster_partition,bench_cycles,24339
 cluster_partition,bench_cycles_per_word,16
 cluster_partition,bench_latency_cycles,28
-cluster_partition,cell_area_um2,3046.86
+cluster_partition,cell_area_um2,3046.56
 cluster_partition,core_area_um2,8833.56
 cluster_partition,die_area_um2,9244.24
 cluster_partition,excepted_endpoints,0
 cluster_partition,exceptions,6
-cluster_partition,hold_slack_ns,0.011322
+cluster_partition,hold_slack_ns,0.011243
 cluster_partition,period_ns,0.941
-cluster_partition,power_mw,14.7166
-cluster_partition,setup_slack_ns,0.021025
+cluster_partition,power_mw,14.7206
+cluster_partition,setup_slack_ns,0.020078
 cluster_partition,synth_cells,17609
 cluster_partition,timed_endpoints,17970
-cluster_partition,wire_length_um,132368
+cluster_partition,wire_length_um,132440
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
