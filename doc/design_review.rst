@@ -646,3 +646,233 @@ was placed.
        300 ps window before the ``reg_clk`` edge (Register port timing).
      - ``test=saturated_onset`` and ``saturated_same_cycle`` in the ECO's
        bench, with reads one edge before, at and after the set edge.
+
+Release 1.5 top clock structure review
+--------------------------------------
+
+The top clock structure of release 1.5 (plan, sections Top clock structure,
+Gated branches, Insertion and skew over both levels and Hold margin at the
+partition boundary, with Scan and clock gating, Clocks and modes and Timing
+constraints) was reviewed after its scripts had been written and one layout
+had been built with them and measured. The review read the trunk,
+calibration, tree and global-route scripts against the plan, and took the
+placement and routes of every clock cell and net from the final DEF. That
+layout was timed again in read-only sessions: the top alone on the
+partition's views at SS and FF, and flat with the partition's signed-off
+netlist and parasitics at FF in ``func`` and ``shift``, once on the
+extraction as written and once with the trunk's cells renamed apart from
+their nets. No layout stage was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every net made by the trunk and calibration scripts has the name of
+       the buffer that drives it (``clk_hub``, ``clk_tap_east_south_1``,
+       ``clk_cluster_52``, ``clk_cluster_4_ahead_0``, 184 nets in all). In
+       SPEF an internal node such as ``clk_hub:127`` then reads as a pin of
+       the cell, and the open timer drops it with the warning STA-1652. A
+       flat session on this layout's extraction gives 40,784 of these, and
+       sign-off's own timing logs carry them too (``pin clk_strip_south:20
+       not found``). Read so, the top's registers have a mean late arrival
+       of 343.7 ps at SS against 436.1 ps with the names made distinct
+       (436.0 ps on the flow's timer, which resolves them), the partitions'
+       pins 89.7 against 165.1 ps, and the partition-pin buffers 10.8
+       against 58.0 ps of slew. Sign-off's timing, skew and slew checks and
+       ``make flat-timing`` would judge a tree 92 ps shorter than the one
+       built.
+     - high
+     - Fixed. ``trunk_buffer``, ``delay_ahead`` and the gated leaf give
+       each new net a name of its own (the cell ``clk_hub`` drives the net
+       ``clk_hub_out``), and the table buffers' nets are named apart too.
+       The measurement scripts were not made to fail on an unresolved SPEF
+       node.
+     - ``make net-names`` on both routed levels and the ECO top (no net may
+       share a cell's name), seen to fail on the 184 nets of the reviewed
+       layout, and ``net-names-negative``; ``make flat-timing``.
+   * - E2
+     - The plan's bars on the routed top (the copies' registers within
+       10 ps of the top's ungated mean, the top's register skew at most
+       25.9 ps, no register above 45 ps of slew) are checked nowhere.
+       ``scripts/clock_tree.tcl`` fails on gated groups, macro slew and the
+       scan enable, but on none of these. The delay line, about 34 ps a
+       stage, is set on the placement estimate and kept, while the
+       global-route estimate reads the partitions' registers at -15.6 to
+       -14.1 ps, outside the window.
+       Extraction reads -5.0 ps at SS, so this layout passes, but a
+       placement on which the estimates part by a few ps more would pass
+       the flow unnoticed.
+     - medium
+     - Fixed. ``make clock-tree`` now fails, at each corner, when a copy's
+       register mean lies more than 10 ps from the top's ungated mean, when
+       the top's register skew exceeds 25.9 ps or a copy's 19.1 ps, or when
+       a top register sees more than 45 ps of slew. A failing case for
+       each joins ``clock-tree-negative``. The delay line is still set on
+       the placement estimate alone.
+     - ``make clock-tree`` at SS, TT and FF; ``make clock-tree-negative``.
+   * - E3
+     - The trunk's cells are fixed before the builder runs for ``reg_clk``,
+       but their routes are left to the global router with every other
+       net, at minimum width and spacing. In this layout the strip's feed
+       runs 98.7 um on M6 through the channel between ``u_partition2`` and
+       ``u_partition3``, not on M7 over the east pair as the plan says, and
+       the hub's net runs 101.9 um on M6 and 101.4 um on M7. About 1.2 mm
+       of trunk above the taps can change layer whenever it is routed
+       again, while the delay line that balances the partitions against
+       the top was sized on the placement estimate and is never sized
+       again (E2).
+     - medium
+     - Not done in this release. The trunk's routes are left to the global
+       router, and the plan says so and corrects the strip feed's layer.
+       The bars of E2, measured on every routed layout, hold the result.
+     - ``make clock-tree``.
+   * - E4
+     - The slew limit of 45 ps is judged only during the size trials. After
+       the last pass on the global routes, ``clk_cluster_79`` (BUFx8, 32
+       flops, BUFx12f at 31.2 ps at the tree stage) gives 48.5 ps, and
+       extraction reads 45.7 ps at the top's registers at SS. The trunk has
+       no limit at all. The root's 114 um reaches the hub with 53.0 ps, the
+       hub's 203 um reaches the partition-pin buffers with 58.0 ps, and tap
+       ``clk_tap_east_south_1`` (BUFx16f, 15 loads, 65 um) gives 48.8 ps at
+       its gates' clock pins, all at SS.
+     - low
+     - Partly. The registers' slew is a bar of ``make clock-tree`` (E2),
+       40.3 ps at SS on the layout that was signed off. The trunk nets and
+       gate clock pins have no limit of their own, which stays open.
+     - ``make clock-tree`` with the slew bar of E2; sign-off's clock slew
+       check.
+   * - E5
+     - The partitions' registers land within the window at every corner:
+       -5.0 ps at SS, -2.6 ps at TT and -2.0 ps at FF (copies' means 399.5
+       to 400.2 ps against 404.9 ps at SS, 219.4 to 220.0 against 221.7 ps
+       at FF). The delay line of cells and the partition's tree scale alike
+       (the paths below the root buffer fall to about 0.56 of their SS
+       delay at FF on both sides), so the gap drifts only 3 ps, although
+       the line is set at SS alone. The rule itself stops one stage past
+       the crossing. Three stages read +1.3 ps on the estimate and four
+       -32.2 ps, and the last stage's sizes can only bring that to -7.4 ps
+       (BUFx12f), so the result always lies on the early side, by up to
+       the last stage's range.
+     - low
+     - Fixed at SS. The last step compares every size of the last stage,
+       with the line as it ends and one stage shorter, and keeps the
+       smallest gap. The FF gap is not part of the choice. On the layout
+       that was signed off three stages were kept (+1.3 ps on the
+       estimate, +0.8 ps flat at SS).
+     - ``make clock-tree`` at SS, TT and FF with the bar of E2.
+   * - E6
+     - The earliest register group, ``u_coef_broadcast.u_lane_gate.u_cell_4``
+       (8 flops, ICGx4, BUFx4 leaf, 14.1 um from its tap), reads -7.9 ps at
+       the tree stage, -8.4 ps on the global routes, -6.6 ps at SS and
+       -2.4 ps at FF. A delay buffer goes ahead only for a group more than
+       8 ps early in the third pass, so such a group keeps 2 ps of the
+       window for the estimate's error, which reached 5.0 ps on
+       ``u_coef_broadcast.u_data_gate.u_cell_1`` (2.0 ps rms over 79
+       groups). The latest, ``u_probe_combine.gen_slot[12].u_slot_gate.u_cell``
+       (32 flops over 17.3 um, ICGx3, BUFx12f leaf), reads +2.0, +5.9,
+       +4.0 and +4.4 ps. Its gate stands 21.3 um from
+       ``clk_tap_east_south_1`` and sees 48.7 ps of slew, its leaf is at
+       the largest size, and the rule has no step for a late group. Both
+       lie in the window, as do the tables (-8.9 to -7.0 ps at SS, aim
+       -10 ps).
+     - low
+     - Partly. The delay buffer now goes ahead at 4 ps early and a leaf
+       may take a BUFx16f. The tap load and distance limits were not
+       added.
+     - ``make clock-tree`` (gated groups at each corner).
+   * - E7
+     - The 20 spare flops of the top are clocked and scan-connected as the
+       plan says: 18 on ungated ``clk`` clusters and 2 on the ``reg_clk``
+       tree, whose 80 sinks the builder spreads over 1.8 ps. The
+       clustering leaves runs that are too small or too wide. Only a band's
+       last short run joins its neighbour, and the strip's taps stand 49 um
+       apart, beyond the 40 um reach, so ``clk_cluster_13``, ``_69`` and
+       ``_95`` drive two spare flops each and ``clk_cluster_100`` one
+       register, with 12 buffers for 7 flops once the buffers ahead are
+       counted. The span is bounded along one axis only, and
+       ``clk_cluster_26`` (4 registers, 2 spares) spans 47 um, its spares
+       18 and 21 um from the leaf. No cluster leaves the window
+       (``clk_cluster_26`` +0.7 ps on the global routes). Gate copies of 2
+       and 4 flops remain (``u_coef_broadcast.u_data_gate.u_cell_5`` and
+       ``u_cell_3``).
+     - low
+     - Not done. The small and wide runs stay, and the groups' offsets
+       are held by the bars of E2.
+     - ``make spare-cells``; ``make clock-tree``.
+   * - E8
+     - A top register and a partition register now share only the root
+       buffer. At FF the reconvergence credit on a path across the boundary
+       is 2.4 ps, and the derates on the roughly 200 ps of each clock path
+       that the two do not share cost about 20 ps. With the names of E1 made
+       distinct, flat hold at FF across the boundary is +15.3 ps at worst
+       (``scan_in[2]`` into ``u_partition1``, ``func``), +50.9 ps from a
+       top register into a copy (``coef_data[105]`` to ``u_inputs.point[9]``
+       of ``u_partition3``) and +54.3 ps out of one (``psum_data[4]`` to
+       ``u_probe_combine.partial[148]``, ``shift``). The top alone reads
+       +58.7 ps on that last path in ``shift``, because the 141.7 ps inside the
+       partition's view is not derated. The worst flat hold is +11.2 ps in
+       ``func`` and +11.8 ps in ``shift``, both inside the copies.
+     - low
+     - No fix is needed. Flat timing runs in the release run on the
+       layouts that are signed off.
+     - ``make flat-timing`` after E1.
+   * - E9
+     - Scan shift runs through the same tree. Every register gate keeps its
+       test enable on each copy, so in ``shift`` the gates pass the clock.
+       The flow's shift reports read hold +13.2 ps at FF on
+       ``u_probe_output.probe_data[386]`` to ``probe_data[380]``, the same
+       path and figure as ``func``, and setup +196.8 ps at SS. Chains hop
+       between leaves of different taps (``u_probe_combine.word[329]`` to
+       ``gen_slot[10].slot_value[0]``, +13.5 ps with 25.7 ps of
+       reconvergence credit), and the scan enable reaches its latest flop
+       1,722.6 ps after the port at SS (window 2,000 ps). Chains stay
+       within one clock, so no lockup latch is needed.
+     - low
+     - No fix is needed.
+     - Shift timing in sign-off; ``make scan-final``.
+   * - E10
+     - The gate farthest from its tap is
+       ``u_coef_broadcast.u_lane_gate.u_cell_3``, 25.7 um from
+       ``clk_tap_west_south_0``. It stands beside the west band's south
+       half buffer, and the other tap is 24.3 um away. Its clock arrives at
+       358.2 ps late at SS with 32.8 ps of slew, and its group reads +0.6 ps
+       at SS and +2.3 ps at FF. Each gate is clocked at its tap, about
+       100 ps before the registers, so its enable loses that against a
+       register path. The worst enable setup is still +133.6 ps at SS
+       (``u_probe_output.u_data_gate.u_cell`` from
+       ``u_probe_combine.word_valid``), and the worst enable hold +91.0 ps
+       at FF (``u_probe_combine.u_word_gate.u_cell_10``).
+     - low
+     - No fix is needed.
+     - Setup and hold in sign-off.
+   * - E11
+     - ``clk`` has 191 buffers (102 BUFx12f, 4 BUFx16f, 19 BUFx8, 10 BUFx4,
+       4 BUFx6f, 2 BUFx3, 50 BUFx2) and 79 gates, against the builder's 261
+       buffers in release 1.5. Of these, 47 BUFx2 (27 delay buffers of
+       ungated clusters and 20 ahead) serve only as delay, and 77 of the 103
+       leaves are BUFx12f. The plan's 3.9 uW a tree buffer was measured on
+       the builder's mix, and this tree's clock power has not been
+       measured.
+     - low
+     - The sign-off power of the top is given in the plan and the run
+       record against release 1.5. The tree's own share was not measured
+       apart.
+     - Sign-off power of ``engine``.
+   * - E12
+     - The plan does not match the layout in four places. The strip's feed
+       runs on M6 in the channel, not on M7 over the east pair. A table's
+       buffer is sized from BUFx6f to BUFx16f (``table_clock3409`` is a
+       BUFx8), not a BUFx12f. Twenty groups sit three cells below their
+       tap, not two. Gated branches still reasons that the placement
+       estimate is 79 ps early, while it now reads the tree about 9 ps late
+       (445.1 ps late at the tree stage, 436 ps on extraction).
+     - low
+     - The plan's section Top clock structure is corrected. The older
+       text of Gated branches is marked as that of releases 1.3 and 1.4.
+     - None (text).

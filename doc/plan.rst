@@ -946,6 +946,11 @@ between registers.
 Gated branches
 ~~~~~~~~~~~~~~
 
+This subsection holds for the partition in every release and for the top
+in releases 1.3 and 1.4. From release 1.5 the top's gated groups are built
+by the structure of Top clock structure below, and the balancing described
+here runs in the partition alone.
+
 A gated group is the set of sinks behind one clock gate. Release 1.3 left
 the register gates on the clock net for the builder to balance and hung the
 macro gates on by a fixed rule after the tree. The flat clock measurement of
@@ -1204,6 +1209,134 @@ routed top reads 15.6 ps of port skew at SS and 25.6 ps of clock slew at
 TT (``engine_signoff_5``; 13.9 and 31.2 ps in ``engine_signoff_4``). The port budgets of both levels count
 from the mean arrival, so the common insertion cancels.
 
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the top builds its own tree for ``clk``. The builder
+answered small changes in the placement with a different grouping, and the
+balancing after it chased a moving target (``runs/clock_trees_2.rst``), so
+the gated groups and the spine's skew missed their targets. The structure
+below follows the floorplan, and every figure that it needs is read from
+the floorplan by query: the partitions' and tables' outlines, the die and
+the port.
+
+``clk`` enters on the south edge at x 106.3 um, under table 1. A root
+buffer (BUFx12f) stands in the rows below the tables and drives a trunk
+north over table 1, about 116 um to the mouth between tables 0 and 1
+(x 122.0, y 98.8 um, midway between the table columns and between the west
+column's tables). There the trunk splits:
+
+- The hub (BUFx12f) drives a buffer (BUFx8) beside each partition's ``clk``
+  pin. The pins lie on the partitions' inner edges at y 48.2 and 149.5 um,
+  76.5 um from the hub on the west and 78.6 um on the east, so the four
+  branches differ by 2 um of wire and reach their pins within 0.4 ps of each
+  other on the placement estimate at SS.
+- A delay line of BUFx4 stages beside the hub leads to the spine buffer
+  (BUFx12f), which drives the root of each region: the west band (x 100.2),
+  the east band (x 144.8), the column between the tables (x 122.0, the mouth
+  and the register block north of it) and the east strip (x 248.2). The
+  strip's root is fed by a buffer at the east band's edge, which takes the
+  spine buffer's input, so that it and its 98 um of wire to the strip stand
+  in for the spine buffer.
+- Each band root drives two half buffers, at a quarter and three quarters
+  of the die's height (y 49.4 and 148.2 um), and each half two taps at the
+  eighths (y 24.7, 74.1, 123.5 and 172.9 um). In the column the mouth is the
+  south half, with a tap west and east of the column gap, and the register
+  block the north half at x 131.4 um. Every tap thus stands three buffer
+  levels below the spine buffer, fed over wires of 22 to 27 um, 49 um and
+  25 um, and the bands' taps differ only by the wire between the spine and
+  their root.
+
+Below a tap every register sits behind two cells:
+
+- A gated group has its gate, then a leaf buffer beside the gate, which
+  drives at most 32 flops. Gates are copied, with the gate's enable and test
+  enable, for every run of at most 32 flops within 16 um along their band
+  (the word and output registers 16 copies each, the lanes 16, the
+  broadcast data 7, the configuration 5), and each copy stands at its flops'
+  centroid.
+- An ungated register is clustered with the others nearest its tap, in runs
+  of at most 32 over at most 16 um, behind a delay buffer (BUFx2) and a
+  leaf buffer. The delay buffer stands in for the gate. A tap with fewer
+  than 8 ungated registers gives them to the nearest tap within 40 um. The
+  spare flops are ungated registers of their group's clock.
+- A table's gate (ICG) stands beside its macro's clock pin, with a buffer
+  behind it that drives the pin, and takes its clock from the nearest tap,
+  so that gate and buffer stand in for a cluster's two cells.
+
+Each leaf group is matched by drive strength, not by moving a tap. On the
+estimate at SS each tap takes the size (BUFx6f to BUFx16f) that brings its
+loads onto the taps' mean arrival. Each leaf buffer then takes the size
+(BUFx2 to BUFx16f) that brings its registers onto the median of the gated
+groups, a table's buffer (BUFx6f to BUFx16f) 10 ps before it. A size that
+leaves a register with more than 45 ps of slew is not taken. A gate whose
+group is more than 2 ps off after that is sized too (ICGx1 to ICGx4). A
+group still more than 4 ps early at its weakest leaf buffer gets one more
+BUFx2 ahead of it, once, in the third of four passes, so that some groups
+sit three cells below their tap (26 of the 103 leaf groups in the current
+layout). The trunk above the taps keeps its sizes.
+
+The partitions' registers are brought onto the top's by the delay line.
+Each partition's insertion comes from its slow view, as the latest sink at
+the pin's slew (261.0 ps at 20 ps at SS, 141.7 ps at FF), because the
+partition's registers arrive within 3 ps of its latest sink (263.7 ps
+alone, ``partition_signoff_8``) and its SRAMs earlier. The delay line grows
+by a stage while the partitions' registers lie after the top's ungated
+registers. Every size of its last stage (BUFx2 to BUFx12f) is then tried
+with the line as it ends and one stage shorter, and the smallest gap is
+kept. On the current placement three stages are kept, about 34 ps each at
+SS, with the partitions' registers 1.8 ps before the top's on the estimate.
+
+The tree is calibrated twice. At the tree stage the placement estimate sets
+the delay line and the sizes. On the global routes the sizes are set again
+with the global-route estimate, which read the gated groups of the first
+routed trial within 5 ps rms of extraction (6.9 ps for the placement
+estimate), while the delay line is kept, because the placement estimate read
+the partitions' registers against the top's within 1 ps of extraction and
+the global-route estimate 8 ps off. ``reg_clk`` keeps a tree of the
+builder's, which is built after the ``clk`` tree's cells are legalized and
+fixed in place. No net may take the name of its driver, because the
+parasitics would then name the net's inner nodes like the cell's pins and
+sign-off's timer would drop them (``make net-names``).
+
+The trunk's nets are routed by the global router with the other clock nets
+on M4 to M7, and are not routed or fixed apart beforehand. The router takes
+the strip's feed through the channel between the east pair on M6 rather
+than over the pair on M7. The structure therefore depends on estimates made
+before routing, and the bars below are measured on every routed layout.
+
+The delays of the levels on the placement estimate, as built for the
+current layout:
+
+================================ ============== ========== ==========
+Point                            Cell           SS (ps)    FF (ps)
+================================ ============== ========== ==========
+root buffer output               BUFx12f        36.8       15.4
+hub output                       BUFx12f        104.1      51.2
+partition pins                   BUFx8          174.7      88.9
+delay line, first stage          BUFx4          103.2      54.4
+delay line, third stage          BUFx4          185.9      91.4
+spine buffer output              BUFx12f        227.0      108.8
+band roots (west, east, column)  BUFx12f        262.1 to   124.7 to
+                                                266.5      126.9
+strip root                       BUFx12f        285.6      141.4
+halves                           BUFx12f        297.7 to   143.3 to
+                                                327.5      162.3
+taps                             BUFx6f to x16f 332.9 to   156.8 to
+                                                363.3      178.8
+registers (leaf target)                         439.6
+================================ ============== ========== ==========
+
+The designed insertion of the top's registers, measured by ``make
+clock-tree`` on extraction, is 401.5 ps at SS, 284.6 ps at TT and 218.3 ps
+at FF (mean of the ungated registers), each within 10 ps, the window of the
+gated groups. The chip's tree must give ``clk`` to the port with that
+allowance. ``make clock-tree`` holds the routed top to these bars at every
+corner: each gated group within the window of the top's ungated mean, the
+top's register skew at most 25.9 ps, each copy's registers within 10 ps of
+the top's ungated mean and their skew at most 19.1 ps, and no top register
+above 45 ps of slew.
+
 Insertion and skew over both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1356,11 +1489,12 @@ fail.
 
 An ECO can reconnect a spare only if the nets that it changes, the
 group's tie and a flop's scan output, lie on the layers that it may change.
-At the top the router is therefore asked to keep the spares' nets on M2 and
-M3 at global and detailed route. In the first 1.5 base the router had put a
-group's tie on M4, which made that whole group useless to the ECO. The
-partition's spare nets are not held so, because no ECO of this release uses
-them, and some of them run above M3.
+The router is therefore asked to keep the spares' nets on M2 and M3 at
+global and detailed route, at both levels. In the first 1.5 base the router
+had put a group's tie on M4, which made that whole group useless to the
+ECO, and in the first 1.5 partition 10 of the 44 spare nets ran above M3.
+``make spare-cells`` reads the layers of every spare net's wiring and fails
+on any wire or via above M3.
 
 Each spare flop joins the scan chain behind the nearest flop of its clock
 domain and takes over that flop's scan successor, so the chains keep their
