@@ -32,7 +32,7 @@ proc clock_sinks {clock_net} {
                 lappend pending [list $out $gate]
             } elseif {[$master isSequential] || [$master isBlock]} {
                 if {$gate eq ""} {
-                    if {[$master isSequential]} { lappend free_sinks $iterm }
+                    if {[$master isSequential] && ![$master isBlock]} { lappend free_sinks $iterm }
                 } else {
                     dict lappend gates $gate $iterm
                 }

@@ -235,3 +235,18 @@ spare-layers-negative: $(P)/final/final.def
 	    $< > $(BUILD)/spare/lifted.def
 	! cmp -s $< $(BUILD)/spare/lifted.def
 	$(call expect-fail,scripts/spare_cells.py $(BUILD)/spare/lifted.def $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,partition),$(BUILD)/spare/lifted.log,spare_0_low is routed on M4)
+
+# No net may share its driver's name: the parasitics would then name the net's inner nodes like
+# the cell's pins, and sign-off's timer drops them.
+.PHONY: net-names net-names-negative
+net-names: $(P)/final/final.def $(E)/final/final.def
+	scripts/net_names.py $(P)/final/final.def
+	scripts/net_names.py $(E)/final/final.def
+
+# The tie net of the first spare group takes its cell's name, and the check must name it.
+net-names-negative: $(P)/final/final.def
+	mkdir -p $(BUILD)/net-names
+	awk '/^NETS / { inside = 1 } inside && /^ *- spare_0_low / { sub(/- spare_0_low /, "- spare_0_tielox1_0 ") } { print }' \
+	    $(P)/final/final.def > $(BUILD)/net-names/shared.def
+	! cmp -s $(P)/final/final.def $(BUILD)/net-names/shared.def
+	$(call expect-fail,scripts/net_names.py $(BUILD)/net-names/shared.def,$(BUILD)/net-names/shared.log,the net spare_0_tielox1_0 has the name of a cell)

@@ -226,6 +226,28 @@ dict for {key times} $gated {
 }
 if {![llength $gated_rows]} { fail "clk passes no clock gate" }
 
+# skew among each level's registers, and each copy's registers against the top's ungated mean
+set top_skew_limit [expr {[info exists ::env(TOP_SKEW_PS)] ? $::env(TOP_SKEW_PS) : 25.9}]
+set partition_skew_limit [expr {[info exists ::env(PARTITION_SKEW_PS)] ? $::env(PARTITION_SKEW_PS) : 19.1}]
+set copy_limit [expr {[info exists ::env(PARTITION_OFFSET_PS)] ? $::env(PARTITION_OFFSET_PS) : $offset_limit}]
+set top_slew_limit [expr {[info exists ::env(TOP_SLEW_PS)] ? $::env(TOP_SLEW_PS) : 45.0}]
+foreach row $rows {
+    lassign $row clock_name group count low mean high skew slew
+    if {$clock_name ne "clk" || ![string match *registers $group]} continue
+    set limit [expr {$group eq "top registers" ? $top_skew_limit : $partition_skew_limit}]
+    if {$skew > $limit} { fail "the $group spread over $skew ps, above $limit ps" }
+    if {$group eq "top registers" && $slew > $top_slew_limit} {
+        fail "the $group see up to $slew ps of slew, above $top_slew_limit ps"
+    }
+    if {[llength $partitions] && $group ne "top registers"} {
+        set reference [dict get $ungated $top]
+        set offset [expr {$mean - [tcl::mathop::+ {*}$reference] / [llength $reference]}]
+        if {abs($offset) > $copy_limit} {
+            fail "the $group arrive [format %+.1f $offset] ps off the ungated mean of $top, outside -$copy_limit to +$copy_limit ps"
+        }
+    }
+}
+
 # scan enable window
 # scan_en is held by case analysis in every mode, so its tree is timed here against the tester's
 # window: it changes SCAN_EN_FROM_PS after the last clock edge at the ports and must reach every

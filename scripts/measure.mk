@@ -110,6 +110,9 @@ clock-tree-negative: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(ca
 	$(call expect-fail,$(call clock_tree_flat,slow,$(MEASURE)-negative/no_parasitics.rpt,$(MEASURE_ENGINE_NETLIST),$(MEASURE)-negative/absent.spef),$(MEASURE)-negative/no_parasitics.log,FAIL$(comma) missing $(MEASURE)-negative/absent.spef)
 	$(call expect-fail,MACRO_CLOCK_SLEW_PS=1 $(call clock_tree_flat,slow,$(MEASURE)-negative/macro_slew.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/macro_slew.log,ps of slew$(comma) above 1 ps)
 	$(call expect-fail,SCAN_EN_SETTLE_PS=100 $(call clock_tree_flat,slow,$(MEASURE)-negative/scan_enable.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/scan_enable.log,after it changes$(comma) above 100 ps)
+	$(call expect-fail,TOP_SKEW_PS=1 $(call clock_tree_flat,slow,$(MEASURE)-negative/top_skew.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/top_skew.log,the top registers spread over)
+	$(call expect-fail,TOP_SLEW_PS=1 $(call clock_tree_flat,slow,$(MEASURE)-negative/top_slew.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/top_slew.log,ps of slew$(comma) above 1 ps)
+	$(call expect-fail,PARTITION_OFFSET_PS=0.1 $(call clock_tree_flat,slow,$(MEASURE)-negative/copy_offset.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/copy_offset.log,u_partition0 registers arrive)
 	$(call expect-fail,GATED_OFFSET_PS=0.1 $(call clock_tree_flat,slow,$(MEASURE)-negative/gated_offset.rpt,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,slow)),$(MEASURE)-negative/gated_offset.log,off the ungated mean of .*$(comma) outside)
 
 # u_partition3 is missing from the top's netlist, and then the partition's parasitics keep only

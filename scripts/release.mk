@@ -45,6 +45,8 @@ equiv-copies-negative         engine                 $(MAKE) equiv-copies-negati
 spare-cells                   engine                 $(MAKE) spare-cells
 spare-negative                partition              $(MAKE) spare-negative
 spare-layers-negative         partition              $(MAKE) spare-layers-negative
+net-names                     engine                 $(MAKE) net-names
+net-names-negative            partition              $(MAKE) net-names-negative
 eco-taps-negative             engine                 $(MAKE) eco-taps-negative
 
 eco-scan                      eco-layout             $(MAKE) eco-scan
@@ -55,6 +57,7 @@ equiv-eco-negative            engine,eco-source      $(MAKE) equiv-eco-negative
 eco-diff                      eco-layout             $(MAKE) eco-diff
 eco-diff-negative             eco-layout             $(MAKE) eco-diff-negative
 spare-eco                     eco-layout             $(MAKE) spare-eco
+net-names-eco                 eco-layout             scripts/net_names.py $(ECO)/final/final.def
 slvt-eco                      eco-layout             scripts/slvt_share.py $(ECO)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
 
 handoff                       eco-gds                $(MAKE) handoff

@@ -130,15 +130,44 @@ foreach group [$block getGroups] {
 # together, so that every copy drives a shallow branch like the slot gates around it.
 # The flops are grouped first by the band they stand in, west of, between or east of the table
 # columns, then by height, so that no copy serves flops on both sides of a table.
+# runs of members sorted along one axis, each with at most size members over at most span,
+# a short last run joining the one before it
+proc chunks {members axis size span least} {
+    set runs {}
+    set current {}
+    foreach member $members {
+        if {[llength $current] && ([llength $current] >= $size || [lindex $member $axis] - [lindex $current 0 $axis] > $span)} {
+            lappend runs $current
+            set current {}
+        }
+        lappend current $member
+    }
+    if {[llength $runs] && [llength $current] < $least} {
+        lset runs end [concat [lindex $runs end] $current]
+    } else {
+        lappend runs $current
+    }
+    return $runs
+}
+
 set table_edges {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $table_master} { lappend table_edges [[$inst getBBox] xMax] }
 }
+# A gate whose flops spread further than gate_split_span along the band is split as well, because
+# the gate drives its flops without a buffer between.
 set wide_gates {}
+set span [ord::microns_to_dbu $gate_split_span]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { $iterm isOutputSignal }] 1]
-    if {[llength $loads] > $gate_split_above} { lappend wide_gates $inst }
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $table_gates $inst]} continue
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend ys [lindex [$iterm getAvgXY] 2]
+    }
+    if {[llength $ys] > $gate_split_above || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span} {
+        lappend wide_gates $inst
+    }
 }
 foreach gate $wide_gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -152,12 +181,7 @@ foreach gate $wide_gates {
     }
     set groups {}
     foreach band [lsort -integer [dict keys $bands]] {
-        set sinks [lsort -integer -index 2 [dict get $bands $band]]
-        set count [expr {([llength $sinks] + $gate_split_size - 1) / $gate_split_size}]
-        set size [expr {([llength $sinks] + $count - 1) / $count}]
-        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
-            lappend groups [lrange $sinks $first [expr {$first + $size - 1}]]
-        }
+        lappend groups {*}[chunks [lsort -integer -index 2 [dict get $bands $band]] 2 $gate_split_size $span $gate_split_least]
     }
     set index 0
     foreach members $groups {
@@ -191,76 +215,16 @@ global_connect
 detailed_placement
 
 # clock trees
-# The partitions' clock pins are sinks whose insertion delay comes from their timing views, so
-# the tree balances the flops inside them against the spine's.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew $clock_skew_limit -apply_ndr none
-
-# table clock pins onto the flop branch
-# A leaf buffer drives flops and is reached from the clk port through buffers alone. Only leaves
-# at the most common depth are taken, because a shallow leaf beside a table can be clocked
-# 150 ps early. Each table gets a buffer of its own beside its pin, fed from the input net of the
-# nearest such leaf, so that it is clocked with that leaf's flops. The clock pin's 25 fF would
-# slow the leaf itself. The table's gate stands beside the pin with that buffer behind it, because
-# the gate alone gave the pin about 90 ps of slew at SS.
-proc free_depth {inst clock_net} {
-    set depth 1
-    while {[string match BUF* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm A] getNet]
-        if {$net eq $clock_net} { return $depth }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-        incr depth
-    }
-    return 0
-}
-
-set leaves {}
-set depths {}
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set drives_flops 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isSequential]} { set drives_flops 1 }
-    }
-    set depth [free_depth $inst $clock_net]
-    if {!$drives_flops || $depth == 0} continue
-    dict lappend leaves $depth $inst
-    dict incr depths $depth
-}
-set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depths] 0]
-puts "leaf buffers of clk by depth: $depths, taking depth $common"
-
-set table_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-dict for {gate iterm} $table_gates {
-    set table [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    foreach leaf [dict get $leaves $common] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    $gate swapMaster $table_gate_master
-    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
-    [[$gate findITerm GCLK] getNet] setSigType CLOCK
-    set facing_east [expr {$pin_x > [[$table getBBox] xMin] + 1000}]
-    set x [expr {[ord::dbu_to_microns $pin_x] + ($facing_east ? $macro_halo + 0.5 : -$macro_halo - 2.5)}]
-    set y [ord::dbu_to_microns $pin_y]
-    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $gate setPlacementStatus PLACED
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$table getName]/clk] -location [list $x $y] \
-        -buffer_name table_clock -net_name table_clock
-    puts "[$table getName] gated by [$gate getName], fed beside [$nearest getName]"
-}
+# clk gets the designed tree, and the builder builds the tree of reg_clk alone.
+source [file join [file dirname [info script]] .. gated_branches.tcl]
+source [file join [file dirname [info script]] clock_calibration.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 global_connect
 detailed_placement
+hold_tree_cells FIRM
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -clk_nets [[[$block findBTerm reg_clk] getNet] getName] -buf_list $clock_buffers \
+    -root_buf BUFx12f_ASAP7_75t_R -max_skew $clock_skew_limit -apply_ndr none
 
 # port buffers
 # Sign-off asks for a buffer at every switching port. Repair at placement left reg_rst_n on an
@@ -284,11 +248,12 @@ foreach port [$block getBTerms] {
     }
 }
 
-# gated groups onto the ungated mean
-source [file join [file dirname [info script]] .. gated_branches.tcl]
-balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+# tap and leaf sizes and the delay line on the placement estimate
+calibrate_clock_tree $clock_net 4 1
 report_gated_branches $clock_net $build/cts/gated_branches.rpt
+report_leaf_groups $build/cts/leaf_groups.rpt
 detailed_placement
+hold_tree_cells FIRM
 
 # port budgets against the built tree, every mode
 set ::clock_tree_built 1

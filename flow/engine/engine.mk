@@ -73,14 +73,15 @@ $(E)/place/place.odb: $(E)/place/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/place.tcl,$(E)/place)
 
 $(E)/cts/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
-$(E)/cts/inputs.sha256: $(E)/place/place.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/cts.tcl $(TREE_SCRIPTS) FORCE
+$(E)/cts/inputs.sha256: $(E)/place/place.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/cts.tcl $(TREE_SCRIPTS) \
+    $(ENGINE_FLOW)/clock_trunk.tcl $(ENGINE_FLOW)/clock_calibration.tcl FORCE
 	$(hash-inputs)
 $(E)/cts/cts.odb: $(E)/cts/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/cts.tcl,$(E)/cts)
 
 $(E)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(partition_views)
 $(E)/groute/inputs.sha256: $(E)/cts/cts.odb $(ENGINE_MODE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/groute.tcl $(TREE_SCRIPTS) \
-    $(FLOW_HOOKS) FORCE
+    $(ENGINE_FLOW)/clock_calibration.tcl $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(E)/groute/groute.odb: $(E)/groute/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/groute.tcl,$(E)/groute)

@@ -23,23 +23,28 @@ set_global_routing_layer_adjustment M6 0.1
 
 # The spares' ties and scan links stay on M2 and M3, which a metal-only ECO may change, where
 # the router offers a way to ask it.
-if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }
-if {[llength [info procs hold_spare_nets]]} { hold_spare_nets $eco_layers }
+if {![info exists ::env(FLOW_HOOKS)]} { error "FLOW_HOOKS is not set: the spare nets cannot be held to $eco_layers" }
+source $::env(FLOW_HOOKS)
+hold_spare_nets $eco_layers
 
 set out $build/groute
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# gated groups again on the global routes
-# The placement estimate puts the top's tree about 80 ps early, and the gated groups balanced on
-# it came up to 13.6 ps off their aims after extraction. Moved taps keep their placement estimate
-# until the next global route.
+# the clock tree's sizes again on the global routes
+# The placement estimate reads the trunk's long wires on M5, where the router puts many of them
+# on M6 and M7. The delay line stays as the tree stage made it, because the global-route
+# estimate read the partitions' registers 8 ps earlier against the top's than extraction did,
+# and the placement estimate within 1 ps.
 source [file join [file dirname [info script]] .. gated_branches.tcl]
+source [file join [file dirname [info script]] clock_calibration.tcl]
 set ::gated_estimate -global_routing
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+calibrate_clock_tree $clock_net 4 0
 report_gated_branches $clock_net $out/gated_branches.rpt
+report_leaf_groups $out/leaf_groups.rpt
 detailed_placement
+hold_tree_cells FIRM
 global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $out/before_repair.rpt

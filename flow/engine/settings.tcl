@@ -27,12 +27,31 @@ set signal_layers M2-M7
 set clock_skew_limit 15
 set gate_split_above 96
 set gate_split_size 32
-set gate_search_radius 40
-set gate_tolerance 5
+set gate_split_span 16
+set gate_split_least 8
 set macro_clock_aim -10.0
-set gate_delay_cell BUFx4_ASAP7_75t_R
-set gate_delay_step 45.0
-set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
+# designed clk tree: trunk, delay line, leaf groups and their sizes
+set trunk_cell BUFx12f_ASAP7_75t_R
+set clock_tap_cell BUFx12f_ASAP7_75t_R
+set partition_pin_cell BUFx8_ASAP7_75t_R
+set delay_cell BUFx4_ASAP7_75t_R
+set delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set delay_stages_max 12
+set cluster_size 32
+set cluster_least 8
+set cluster_span 16.0
+set cluster_reach 40
+set cluster_step 4.0
+set clock_slew_limit 45.0
+set tap_cells {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set cluster_delay_cell BUFx2_ASAP7_75t_R
+set cluster_cell BUFx8_ASAP7_75t_R
+set cluster_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set table_clock_cells {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set register_gate_cell ICGx2_ASAP7_75t_R
+set register_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
 # Extraction takes up to 2.6 ps from the repair's hold estimate on the spare flops' short scan
 # links, so the repair on the global routes aims 14 ps past each hold check.
 set hold_margin 14
