@@ -9,14 +9,14 @@ set patch_cells {
     word_limited      register SDFHx1  {D {out word_limited_next}}
     saturated_flag    register SDFHx1  {D {out flag_next}}
 
-    all_zero_q        combine  AND3x1  {A {tap sum_q_20 inverted} B {tap sum_q_15 inverted} C {tap q_middle_zero true}}
+    all_zero_q        combine  OA21x2  {A1 {tap q_low_zero_or_one true} A2 {tap q_low_zero_or_one true} B {tap sum_q_20 inverted}}
     no_limit          combine  OA21x2  {A1 {tap q_all_one true} A2 {out all_zero_q} B {tap limit_i inverted}}
     probe_clear       combine  OR3x1   {A {tap sum_valid inverted} B {out no_limit}}
     seen              combine  NAND2x1 {A {q limit_seen} B {out probe_clear}}
-    not_last          combine  INVx2   {A {tap last_probe true}}
+    not_last          combine  NAND2x1 {A {tap valid_low_pair true} B {tap index_high_pair true}}
+    last              combine  INVx2   {A {out not_last}}
     limit_seen_next   combine  AND3x1  {A {tap core_rst_n true} B {out not_last} C {out seen}}
-    seen_n            combine  INVx2   {A {out seen}}
-    last_limited_next combine  NOR2x1  {A {out not_last} B {out seen_n}}
+    last_limited_next combine  AND3x1  {A {tap core_rst_n true} B {out last} C {out seen}}
 
     last_word         register INVx2   {A {q last_limited}}
     word_limited_next register AND3x1  {A {out last_word} B {tap core_rst_n true} C {tap core_rst_n true}}

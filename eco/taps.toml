@@ -10,7 +10,8 @@ function = "~(AND(v(f'u_probe_combine.sum_i[{b}]') for b in range(15, 21)) | AND
 
 # The base has no net for limit_q, whose decision synthesis merged into the multiplexer of each
 # bit, so the patch builds it from the nets below: bits 20 to 15 all one, bits 19 to 16 all zero,
-# and the registers of bits 20 and 15.
+# bits 19 to 15 all zero or 20 to 15 all one, and the register of bit 20. Bit 15's own register
+# output runs above M3 in the base of the designed clock tree.
 [[tap]]
 name = "q_all_one"
 support = ["u_probe_combine.sum_q[15]", "u_probe_combine.sum_q[16]", "u_probe_combine.sum_q[17]",
@@ -24,9 +25,10 @@ support = ["u_probe_combine.sum_q[16]", "u_probe_combine.sum_q[17]", "u_probe_co
 function = "AND(~v(f'u_probe_combine.sum_q[{b}]') for b in range(16, 20))"
 
 [[tap]]
-name = "sum_q_15"
-support = ["u_probe_combine.sum_q[15]"]
-function = "v('u_probe_combine.sum_q[15]')"
+name = "q_low_zero_or_one"
+support = ["u_probe_combine.sum_q[15]", "u_probe_combine.sum_q[16]", "u_probe_combine.sum_q[17]",
+           "u_probe_combine.sum_q[18]", "u_probe_combine.sum_q[19]", "u_probe_combine.sum_q[20]"]
+function = "AND(~v(f'u_probe_combine.sum_q[{b}]') for b in range(15, 20)) | AND(v(f'u_probe_combine.sum_q[{b}]') for b in range(15, 21))"
 
 [[tap]]
 name = "sum_q_20"
@@ -38,14 +40,18 @@ name = "sum_valid"
 support = ["u_probe_combine.sum_valid"]
 function = "v('u_probe_combine.sum_valid')"
 
-# the last probe of a word going into its slot, which is the next state of assembly_done; every
-# copy of assembly_done itself is routed above M3
+# the last probe of a word going into its slot, which is the next state of assembly_done, is
+# built from the two nets below and the core reset; every copy of assembly_done runs above M3, and
+# so does the base's one net for the last probe
 [[tap]]
-name = "last_probe"
-support = ["u_probe_combine.sum_valid", "u_probe_combine.probe_index[0]", "u_probe_combine.probe_index[1]",
-           "u_probe_combine.probe_index[2]", "u_probe_combine.probe_index[3]", "u_core_reset.assert_stage[1]",
-           "port:test_mode", "port:rst_n"]
-function = "v('u_probe_combine.sum_valid') & AND(v(f'u_probe_combine.probe_index[{b}]') for b in range(4)) & ((v('test_mode') & v('rst_n')) | (~v('test_mode') & v('u_core_reset.assert_stage[1]')))"
+name = "valid_low_pair"
+support = ["u_probe_combine.sum_valid", "u_probe_combine.probe_index[0]", "u_probe_combine.probe_index[1]"]
+function = "v('u_probe_combine.sum_valid') & v('u_probe_combine.probe_index[0]') & v('u_probe_combine.probe_index[1]')"
+
+[[tap]]
+name = "index_high_pair"
+support = ["u_probe_combine.probe_index[2]", "u_probe_combine.probe_index[3]"]
+function = "v('u_probe_combine.probe_index[2]') & v('u_probe_combine.probe_index[3]')"
 
 # the core reset after the test bypass
 [[tap]]

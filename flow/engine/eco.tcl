@@ -127,11 +127,26 @@ proc groups_by_distance {index} {
     lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }
 }
 
+# the clock port that reaches a flop through buffers alone, or an empty string
+proc free_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
 # A spare is free when no patch cell has it and the nets that the patch changes on it, its tie
-# and for a flop its scan output, lie on M1 to M3.
+# and for a flop its scan output, lie on M1 to M3. A flop must also hang on the ungated tree of
+# clk, like every register of the patch, since a group takes the clock domain of the register at
+# its centre.
 proc usable {inst kind} {
     if {[$inst getName] in $::taken} { return 0 }
     if {[[$inst getMaster] getName] ne "${kind}_ASAP7_75t_$::spare_flavour"} { return 0 }
+    if {$kind eq "SDFHx1" && [free_clock_port $inst] ne "clk"} { return 0 }
     set pins [expr {$kind eq "SDFHx1" ? {D QN} : [lmap iterm [$inst getITerms] {[$iterm getMTerm] getName}]}]
     foreach pin $pins {
         set net [[$inst findITerm $pin] getNet]
@@ -215,20 +230,23 @@ proc nearest_tap {key inst} {
     return [lindex $best 1]
 }
 
-# A polarity that has no copy on M1 to M3 is taken from the other through a spare inverter of
-# the cell's group, one for each tap and group.
+# A polarity that has no copy on M1 to M3 is taken from the other through a spare inverter, one
+# for each tap and group, of the cell's group or else of the group nearest to it.
 set inverters {}
 proc tap_inverter {name polarity other inst} {
     set group [lindex [split [$inst getName] _] 1]
     set key "$name $polarity $group"
     if {[dict exists $::inverters $key]} { return [dict get $::inverters $key] }
     set spare ""
-    foreach candidate [lsort [lmap member [dict get $::groups $group] {$member getName}]] {
-        if {![usable [$::block findInst $candidate] INVx2]} { continue }
-        set spare [$::block findInst $candidate]
-        break
+    foreach index [groups_by_distance $group] {
+        foreach candidate [lsort [lmap member [dict get $::groups $index] {$member getName}]] {
+            if {![usable [$::block findInst $candidate] INVx2]} { continue }
+            set spare [$::block findInst $candidate]
+            break
+        }
+        if {$spare ne ""} break
     }
-    if {$spare eq ""} { fail "group $group has no free inverter for tap $name" }
+    if {$spare eq ""} { fail "no group has a free inverter for tap $name" }
     lappend ::taken [$spare getName]
     set net [odb::dbNet_create $::block eco_${name}_${polarity}_$group]
     lappend ::edits [list $spare Y $net]
