@@ -17,35 +17,35 @@ cluster_partition,wire_length_um,132440
 engine,bench_cycles,24339
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1951.46
+engine,cell_area_um2,1892.27
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
 engine,excepted_endpoints,1597
 engine,exceptions,23
-engine,hold_slack_ns,0.012659
+engine,hold_slack_ns,0.011373
 engine,max_delays_ns,0.941
 engine,period_ns,0.941
-engine,power_mw,69.1166
-engine,setup_slack_ns,0.030677
-engine,synth_cells,6768
-engine,timed_endpoints,21306
-engine,wire_length_um,152521
+engine,power_mw,68.9705
+engine,setup_slack_ns,0.031599
+engine,synth_cells,6769
+engine,timed_endpoints,21339
+engine,wire_length_um,149360
 engine_eco,bench_cycles,24339
 engine_eco,bench_cycles_per_word,16
 engine_eco,bench_latency_cycles,28
-engine_eco,cell_area_um2,1951.46
+engine_eco,cell_area_um2,1892.27
 engine_eco,core_area_um2,49456.6
 engine_eco,die_area_um2,49456.6
 engine_eco,excepted_endpoints,1603
 engine_eco,exceptions,23
-engine_eco,hold_slack_ns,0.012573
+engine_eco,hold_slack_ns,0.011373
 engine_eco,max_delays_ns,0.941
 engine_eco,period_ns,0.941
-engine_eco,power_mw,69.1217
-engine_eco,setup_slack_ns,0.030129
-engine_eco,synth_cells,6834
-engine_eco,timed_endpoints,21318
-engine_eco,wire_length_um,153114
+engine_eco,power_mw,68.9751
+engine_eco,setup_slack_ns,0.031606
+engine_eco,synth_cells,6829
+engine_eco,timed_endpoints,21351
+engine_eco,wire_length_um,150242
 engine_latency,bench_cycles,24339
 engine_latency,bench_cycles_per_word,16
 engine_latency,bench_latency_cycles,28
