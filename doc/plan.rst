@@ -1582,12 +1582,18 @@ routed base netlist with every combination of each tap's support
 takes random values, and keeps each net whose response equals the function
 or its complement. The base has no net for ``limit_q``, whose decision
 synthesis merged into each bit's multiplexer, so the patch builds it from
-the nets for bits 20 to 15 all one and bits 19 to 16 all zero and from the
-QN outputs of bits 20 and 15. The reset tap is the output of
+the nets for bits 20 to 15 all one and for bits 19 to 15 all zero or bits
+20 to 15 all one, and from bit 20's register. The last probe is built from
+two decode nets of ``sum_valid`` and the probe index, with the core reset
+in each flop's next state. The reset tap is the output of
 ``u_core_reset.u_bypass`` or one of its buffers, because the test bypass is
-part of the function. Which nets carry these functions depends on the
-synthesis of the base, so the stage stops when a function has no net, and
-the patch is then written again for that base.
+part of the function. Which nets carry these functions, and which of them
+run on M1 to M3, depends on the synthesis and the layout of the base, so
+the stage stops when a function has no net there, and the patch is then
+written again for that base (``runs/eco_3.rst``). A polarity without a net
+on M1 to M3 is taken through a spare inverter of the cell's group or the
+nearest group with one free, and a spare flop is taken only if it hangs on
+the ungated tree of ``clk``.
 
 ================= ========= ======================================================================
 Group             Cells     Function
