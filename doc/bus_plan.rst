@@ -13,13 +13,18 @@ across the east pair through a feedthrough in each of its partitions.
 This plan describes the top of release 1.5, which ships as the base top
 with the saturation flag ECO on it. Both levels were laid out again for the
 spare cells, the partition with its outline, pins and macro places
-unchanged and the base top on its 1.2 floorplan. The ECO then changed the
-M1 to M3 wires of 39 nets of the routed base top and nothing else. The
-figures come from the routed ECO top of ``engine_eco_signoff_1``, the
-routed partition of ``partition_signoff_7`` and the flat timing and latency
-of ``flat_timing_7``, all on the same layouts. Release 1.2 and 1.3 figures
-are kept for comparison only for the feedthrough inside the partition
-(section Buses), where they are named as such.
+unchanged and the base top on its 1.2 floorplan. The base top was then
+built again with the designed clock tree (*Bekasi-CE implementation plan*,
+Top clock structure), whose trunk is routed on M4 to M7, and the partition
+was laid out again with its spare nets held to M2 and M3. The ECO changes
+the M1 to M3 wires of 40 nets of the routed base top and nothing else.
+Places and wires come from the routed ECO top of ``engine_eco_signoff_2``
+and the routed partition of ``partition_signoff_8``. The flat slack and
+the latency were not measured again on these layouts. They are those of
+``flat_timing_7``, which ran on the earlier layouts of
+``engine_eco_signoff_1`` and ``partition_signoff_7``. Release 1.2 and 1.3
+figures are kept for comparison only for the feedthrough inside the
+partition (section Buses), where they are named as such.
 
 Floorplan
 ---------
@@ -28,8 +33,9 @@ The die is 250.236 by 197.640 um and each partition 96.174 by 96.120 um.
 The north copy of each pair stands at y 101.376 um, on the partition's
 track grid, so the copies of a pair stand 5.256 um apart. The implementation
 plan derives each width (section Top outline), and the trials that set them
-are recorded in ``engine_floorplan_1``. These figures were read again from
-the routed ECO top and are those of release 1.2.
+are recorded in ``engine_floorplan_1``. The die, partition and table places
+were read again from the routed ECO top of ``engine_eco_signoff_2`` and are
+those of release 1.2.
 
 ================= =================== ==================================================
 Region            x (um)              Contents
@@ -75,8 +81,8 @@ south of them. The feedthrough pins are on M6, 257 on each edge at a mean
 pitch of 0.314 um from y 7.82 to 88.27 um, and each ``probe_out`` pin is
 level with its ``probe_in`` pin. The partition abstract blocks M1 to M6
 over the whole outline, so top wires cross a partition on M7 alone. The
-partition's pins were read from its release 1.5 final DEF, signed off as
-``partition_signoff_7``.
+partition's pins were read from the final DEF of ``partition_signoff_8``
+and are unchanged from ``partition_signoff_7``.
 
 Stations
 --------
@@ -88,52 +94,54 @@ that path, and their edges count from the spine's register that drives
 them.
 
 Places are the range of the registers' origins (lower-left corners) in the
-routed ECO top of ``engine_eco_signoff_1``, as ``make bus-layers
+routed ECO top of ``engine_eco_signoff_2``, as ``make bus-layers
 BUS_LAYERS_DEF=build/engine_eco/final/final.def`` prints them. The
 registers that it measures are named in ``scripts/bus_layers.toml``. The
 partition's own stations were measured by the same script on the routed
-partition of ``partition_signoff_7`` (``make bus-layers-partition``, with
+partition of ``partition_signoff_8`` (``make bus-layers-partition``, with
 ``scripts/bus_layers_partition.toml``). Their places are in the partition
 in R0, with its inner edge at x 0, and are the same in every copy. Every
-place is that of release 1.5.
+place is that of release 1.5. The rebuilt base top was placed again, so the
+top's stations differ from those of ``engine_eco_signoff_1``, while the
+partition's stations did not move.
 
 ========================== ===================================================== ============================== ======
 Station                    Registers                                             Place (um)                     Edge
 ========================== ===================================================== ============================== ======
-spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.5 to 99.7,                0
-                                                                                 y 70.5 to 93.7
+spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.4 to 100.7,               0
+                                                                                 y 71.0 to 91.3
 partition input register   ``u_inputs.sample_valid``, ``sample``                 partition, x 22.3 to 36.1,     1
                                                                                  y 44.6 to 50.8
 partition output register  ``u_outputs.psum_valid``, ``psum_data``               partition, x 1.8 to 27.1,      8
                                                                                  y 13.5 to 40.0
-spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.7 to 148.0,              9
-                                                                                 y 2.2 to 142.8
-word register              ``u_probe_combine.word``, ``word_valid``              x 143.4 to 147.5,              27
-                                                                                 y 10.5 to 185.8
+spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.7 to 147.5,              9
+                                                                                 y 6.8 to 142.8
+word register              ``u_probe_combine.word``, ``word_valid``              x 143.1 to 147.5,              27
+                                                                                 y 10.3 to 185.5
 output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.8,              28
-                                                                                 y 7.8 to 190.1
-beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.4 to 101.8,               b
-                           ``beat_last``, then ``pair``                          y 59.4 to 97.7
-ready register             ``u_coef_stream.ready``                               x 97.5, y 67.5                 b
+                                                                                 y 7.8 to 190.9
+beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.5 to 101.8,               b
+                           ``beat_last``, then ``pair``                          y 61.8 to 97.7
+ready register             ``u_coef_stream.ready``                               x 99.7, y 64.3                 b
 lane registers             ``u_coef_broadcast.lane``                             by table, see below            c - 1
 broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       by partition, see below        c
                            ``coef_update``, ``coef_data``
 partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       partition, x 2.1 to 9.8,       c + 1
                            ``point``                                             y 51.6 to 62.1
-configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 124.4 to 138.2,              r
-                           ``cfg_data``                                          y 166.6 to 186.3
+configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.0 to 136.3,              r
+                           ``cfg_data``                                          y 164.4 to 186.8
 partition config registers ``u_inputs.config_valid``, ``config_addr``,           partition, x 2.1 to 9.3,       r + 1
                            ``config_data``                                       y 53.5 to 60.8
 ========================== ===================================================== ============================== ======
 
 The 24 ``sample_data`` registers stand in the south half of the west band
-(x 97.5 to 98.9, y 70.5 to 93.7), between the mouth and ``u_partition1``'s
+(x 97.4 to 98.6, y 71.0 to 88.8), between the mouth and ``u_partition1``'s
 sample pins. The fence holds the whole sample input unit, so
-``sample_valid`` stands among its data (x 99.7, y 81.5). In release 1.1 it
-stood at the north end of the band, by the drop counter in the register
-block. The partial-sum registers of the west pair lie at x 139.7 to 146.5
-and y 2.2 to 115.6, those of the east pair at x 139.8 to 148.0 and y 35.1
-to 142.8.
+``sample_valid`` stands beside its data, just north of them (x 100.7,
+y 91.3). In release 1.1 it stood at the north end of the band, by the drop
+counter in the register block. The partial-sum registers of the west pair
+lie at x 139.7 to 143.6 and y 6.8 to 113.9, those of the east pair at
+x 140.6 to 147.5 and y 47.5 to 142.8.
 
 The lane registers take a table's read data in the cycle after the read,
 and the broadcast registers send one slot a cycle from them, so the lane
@@ -142,35 +150,38 @@ registers are one edge ahead of the broadcast.
 ===================================== ============================================ ================ ================
 Group                                 Registers                                    x (um)           y (um)
 ===================================== ============================================ ================ ================
-lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             99.5 to 102.9    100.2 to 139.9
-lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.0 to 102.9    3.2 to 83.2
-lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 142.2   2.7 to 98.0
-broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               116.9 to 126.7   95.9 to 98.0
+lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             98.4 to 102.9    99.6 to 142.3
+lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.5 to 102.9    3.0 to 94.8
+lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 142.2   3.2 to 94.2
+broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               112.8 to 118.5   95.3 to 97.2
                                       ``coef_update``
-broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.5 to 99.7     99.6 to 116.9
-broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.5    24.6 to 65.1
-broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 143.7   38.3 to 130.1
-broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.3 to 143.7   38.9 to 76.7
+broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.6 to 99.6     99.4 to 117.7
+broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.7    24.3 to 32.4
+broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 143.4   36.2 to 135.8
+broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.3 to 143.6   34.8 to 75.9
 ===================================== ============================================ ================ ================
 
-The broadcast control stands in the mouth, across the gap between the
-table columns, a little nearer the west pair than the east. The
-coefficient pins of the east pair are the farthest from it, and
-``u_partition2`` has the broadcast's worst setup path. Two of the three
-slots of each lane come from the south tables, so the broadcast registers
-of lane 0 stand at the south end of the north half, 33 to 57 um south of
-``u_partition0``'s coefficient pins (y 150.0 to 156.7). The lane registers
-of table 2 reach north of the table into the mouth (to y 98.0).
+The broadcast control stands in the mouth between tables 0 and 1, west of
+the gap between the table columns, so it is nearer the west pair than the
+east. The coefficient pins of the east pair are the farthest from it, and
+``u_partition2`` had the broadcast's worst setup path in ``flat_timing_7``.
+Two of the three slots of each lane come from the south tables, so the
+broadcast registers of lane 0 stand at the south end of the north half, 32
+to 57 um south of ``u_partition0``'s coefficient pins (y 150.0 to 156.7).
+The lane registers of tables 1 and 2 reach north of their tables into the
+mouth (to y 94.8 and 94.2).
 
-Release 1.5 adds eight spare groups to the top (*Bekasi-CE implementation
-plan*, Spare cells). A spare gate has its inputs tied and its output open,
-so no spare cell lies on the path of a bus. Groups stand among the stations in the
-mouth (x 98.5 to 103.6, y 95.9 to 96.9), in the east band and in the east
-strip, where two groups stand among the output register (y 41.6 to 44.3
-and 145.3 to 146.9). Three spare flops of those two groups follow bits of
-the output register on the scan chain (``probe_data[117]``, ``[119]`` and
-``[369]``), so three nets of the probe port carry a spare flop's scan input
-as one more load.
+Release 1.5 adds spare groups to the top (*Bekasi-CE implementation plan*,
+Spare cells). A spare gate has its inputs tied and its output open, so no
+spare cell lies on the path of a bus. The groups were not measured again on
+the rebuilt top, and the figures below are those of the routed ECO top of
+``engine_eco_signoff_1``, which held eight groups. Groups stood among the
+stations in the mouth (x 98.5 to 103.6, y 95.9 to 96.9), in the east band
+and in the east strip, where two groups stood among the output register
+(y 41.6 to 44.3 and 145.3 to 146.9). Three spare flops of those two groups
+followed bits of the output register on the scan chain
+(``probe_data[117]``, ``[119]`` and ``[369]``), so three nets of the probe
+port carried a spare flop's scan input as one more load.
 
 No bus needs a station beyond these. The probe word crosses the east pair
 within one cycle, from the word register through the feedthrough to the
@@ -213,7 +224,7 @@ the ``probe_out`` pin that carries their bit. The other 70 lie 0.06 to
 supply straps. ``probe_valid`` is level with its pin.
 
 The table below gives each bus's routed wire at the top, from the routed
-ECO top of ``engine_eco_signoff_1`` (``make bus-layers
+ECO top of ``engine_eco_signoff_2`` (``make bus-layers
 BUS_LAYERS_DEF=build/engine_eco/final/final.def``). A bus is made of the
 nets from its driving register or port, through buffers and inverters, to
 the partition pins or the receiving registers. Its count of buffers and
@@ -225,16 +236,16 @@ has wire on M1.
 Bus                      Nets   Buffers,   Length (um) M2   M3   M4   M5   M6   M7
                                 inverters
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
-samples                  137    112        2,981       26   7    36   6    22   3
-coefficient stream       347    281        7,409       27   5    41   4    20   2
-``coef_tready``          4      3          117         0    4    3    1    92   0
-sample broadcast         300    275        6,282       6    19   14   18   28   15
-coefficient broadcast    452    320        5,864       7    25   10   34   7    17
-configuration            348    312        8,293       7    19   13   24   30   7
-partial sums, west pair  375    277        9,095       7    18   20   20   24   11
-partial sums, east pair  322    224        3,064       3    26   12   50   1    7
-probe word, top          1,548  520        4,008       21   27   16   11   26   0
-probe port               1,731  1,218      2,083       35   42   6    2    13   1
+samples                  134    109        3,050       34   7    28   8    20   4
+coefficient stream       343    277        7,297       36   5    33   4    20   1
+``coef_tready``          3      2          129         40   3    45   1    10   0
+sample broadcast         284    259        6,064       10   23   11   15   29   13
+coefficient broadcast    428    296        5,842       6    31   10   32   8    13
+configuration            332    296        8,081       8    18   13   22   31   8
+partial sums, west pair  366    268        9,144       6    19   16   21   29   9
+partial sums, east pair  316    218        3,277       3    28   12   40   2    14
+probe word, top          1,546  518        4,034       23   24   13   15   25   0
+probe port               1,538  1,025      2,080       35   42   6    2    13   1
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
 
 The west pair's partial sums are the longest bus at the top, because they
@@ -242,28 +253,40 @@ cross the table block to the east band, over the tables on M6. The probe
 word reaches the east pair's inner pins from the east band beside them, so
 it has no wire on M7.
 
-The ECO's 39 nets are its own, the tie and scan nets of the spares that
-it uses, and the taps that it reads in the combiner, the register file and
-the core reset tree (``make eco-diff``, ``build/engine_eco/final/diff.rpt``). None of them
-is a net of a bus, of the core reset into the partitions or of their scan
-ports, so ``make bus-layers`` gives the same table on the routed base top
-of ``engine_signoff_7`` as on the ECO top.
+The buses carry 274 fewer buffers and inverters than in
+``engine_eco_signoff_1``. Most of them were hold buffers, which the
+designed clock tree cut from 1,171 to 488 over the whole top. The probe
+port lost all 193 of its hold buffers and now carries only the inverter and
+the port buffer of each bit.
 
-Inside each copy of the partition, the feedthrough takes 25,402 um of wire,
-64% on M6, 29% on M4 and 6% on M2, measured by the same script on the
-final DEF of ``partition_signoff_7`` (``make bus-layers-partition``). The
-script counts 952 repeaters on it: one buffer at each pin of each bit, 514
-a copy, and 438 that the partition's hold repair added, one or two on every
-bit and all of them beside the output buffers at the outer edge (x 92.6 to
-94.7 um). Three of the partition's eleven spare groups stand in the strip
-between the delay-line column and those buffers (x 82.2 to 90.6 um), and
-none of their cells is on the feedthrough. For comparison, the partition
-layout of release 1.3 had 25,207 um of feedthrough wire (63% on M6, 29% on
-M4 and 7% on M2) and 297 hold buffers on it, and that of releases 1.0 to
-1.2 had 25,256 um (65% on M6, 28% on M4 and 6% on M2) and 351 hold
-buffers. The west pair's feedthrough inputs are tied low at the top and
-their outputs left open. The sample broadcast and the shared configuration
-fields each leave the spine as one tree for all four partitions.
+The ECO's 40 nets are its own, the tie and scan nets of the spares that
+it uses, and the taps that it reads in the combiner, the register file and
+the core reset tree (``make eco-diff``, ``build/engine_eco/final/diff.rpt``).
+None of them is a net of a bus, of the core reset into the partitions or of
+their scan ports, so ``make bus-layers`` gives the same table on the routed
+base top that the ECO starts from as on the ECO top.
+
+Inside each copy of the partition, the feedthrough takes 25,411 um of wire,
+63% on M6, 30% on M4 and 6% on M2, measured by the same script on the final
+DEF of ``partition_signoff_8`` (``make bus-layers-partition``). The script
+counts 957 repeaters on it: one buffer at each pin of each bit, 514 a copy,
+and 443 that the partition's hold repair added. Against
+``partition_signoff_7`` (25,402 um and 438 hold buffers) the changes are
+small, and they come from laying the partition out again with its spare
+nets held to M2 and M3. The places of the hold buffers and spare groups
+were not measured again, and those that follow are from
+``partition_signoff_7``. The hold buffers stood one or two on every bit and
+all of them beside the output buffers at the outer edge (x 92.6
+to 94.7 um). Three of the partition's eleven spare groups stood in the
+strip between the delay-line column and those buffers (x 82.2 to 90.6 um),
+and none of their cells was on the feedthrough. For comparison, the
+partition layout of release 1.3 had 25,207 um of feedthrough wire (63% on
+M6, 29% on M4 and 7% on M2) and 297 hold buffers on it, and that of
+releases 1.0 to 1.2 had 25,256 um (65% on M6, 28% on M4 and 6% on M2) and
+351 hold buffers. The west pair's feedthrough inputs are tied low at the
+top and their outputs left open. The sample broadcast and the shared
+configuration fields each leave the spine as one tree for all four
+partitions.
 
 Flat slack
 ----------
@@ -276,7 +299,8 @@ partition annotated under its instance, propagated clocks and the top's
 functional constraints. Setup is at the slow corner, hold at the fast
 corner and, as a second figure, at the slow corner. Each figure is the
 worst over the bus's paths in ps, and for a broadcast the worst over the
-four copies.
+four copies. The flat timing was not run again on the layouts of
+``engine_eco_signoff_2`` and ``partition_signoff_8``.
 
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
@@ -325,10 +349,11 @@ Latency
 The latency is measured in a simulation of the final netlists of both
 levels, the ECO top's and the partition's (``make latency-netlist`` with
 the ECO top's netlist, recorded in ``flat_timing_7``), with the kit's cell
-models and the project's macro models. After both resets, a flush beat,
-two coefficient points and every weight of set 0, samples arrive at full
-rate, first with every delay at 0 and then while and after every delay is
-set to 1,023.
+models and the project's macro models. It was not repeated on the netlists
+of ``engine_eco_signoff_2`` and ``partition_signoff_8``. After both resets,
+a flush beat, two coefficient points and every weight of set 0, samples
+arrive at full rate, first with every delay at 0 and then while and after
+every delay is set to 1,023.
 
 ==================================== ==========
 Figure                               Value
