@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-DIE, CELL, FEEDTHROUGH, SPARE, MACRO, PIN_M4, PIN_M6, WIRE = range(8)
+DIE, CELL, FEEDTHROUGH, SPARE, MACRO, PIN_M4, PIN_M6, WIRE, MARK = range(9)
 STYLE = {
     DIE: 0x909090,
     CELL: 0x4a5f80,
@@ -16,6 +16,7 @@ STYLE = {
     PIN_M4: 0xffff00,
     PIN_M6: 0x00d8ff,
     WIRE: 0xffffff,
+    MARK: 0xff3030,
 }
 SKIPPED = re.compile(r"(FILLER|DECAP|TAPCELL)")
 FEEDTHROUGH_NAME = re.compile(r"probe_(in|out)_buffer")
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--width", type=int, default=700)
     parser.add_argument("--nets", default="", help="file of the nets whose wires are drawn, one name a line")
     parser.add_argument("--area", nargs=4, type=float, help="window x0 y0 x1 y1 in um; default the die")
+    parser.add_argument("--mark", help="cells to draw enlarged in red: a pattern matched against 'name master'")
+    parser.add_argument("--marked-only", action="store_true", help="leave out the cells that are not marked")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -60,7 +63,8 @@ def main():
     top.shapes(layers[DIE]).insert(db.Box(*die_box))
 
     # placed cells and macros, each spare drawn 0.5 um larger all round so that the groups show
-    counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0, WIRE: 0}
+    counts = {CELL: 0, FEEDTHROUGH: 0, SPARE: 0, MACRO: 0, PIN_M4: 0, PIN_M6: 0, WIRE: 0, MARK: 0}
+    marked = re.compile(args.mark) if args.mark else None
     placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
     for name, master, x, y, orient in placed.findall(components.group(1)):
         if SKIPPED.match(master):
@@ -72,15 +76,21 @@ def main():
             width, height = height, width
         if master.startswith("fake") or master == "cluster_partition":
             kind = MACRO
+        elif marked and marked.search(f"{name} {master}"):
+            kind = MARK
         elif FEEDTHROUGH_NAME.match(name):
             kind = FEEDTHROUGH
         elif SPARE_NAME.match(name):
             kind = SPARE
         else:
             kind = CELL
+        if kind == CELL and args.marked_only:
+            continue
         box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
         if kind == SPARE:
             box = box.enlarged(scale // 2, scale // 2)
+        elif kind == MARK:
+            box = box.enlarged(scale, scale)
         top.shapes(layers[kind]).insert(box)
         counts[kind] += 1
 
@@ -133,9 +143,11 @@ def main():
             counts[WIRE] += 1
     else:
         del counts[WIRE]
+    if not marked:
+        del counts[MARK]
 
     # a level with no feedthrough or no pins of one layer leaves those groups empty
-    required = [CELL, SPARE, MACRO] + ([WIRE] if args.nets else [])
+    required = ([] if args.marked_only else [CELL]) + [SPARE, MACRO] + ([WIRE] if args.nets else []) + ([MARK] if marked else [])
     if min(counts[kind] for kind in required) == 0 or counts[PIN_M4] + counts[PIN_M6] == 0:
         sys.exit(f"picture.py: an empty group in {counts}")
 

@@ -44,7 +44,7 @@ engine-route: $(E)/route/route.odb
 engine-finish: $(E)/final/final.def
 engine-gds: $(E)/final/final.gds
 engine-timing: $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
-engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/engine_spares.png
+engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/engine_spares.png $(E)/final/engine_clock_tree.png
 
 $(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
 $(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
@@ -133,6 +133,16 @@ $(E)/final/engine_final.png: $(E)/final/final.def $(ENGINE_FLOW)/picture.tcl
 $(E)/final/engine_spares.png: $(E)/final/final.def flow/picture.py
 	$(PYTHON) flow/picture.py --def $< --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_LEF) --width 800 --out $@ \
 	    > $(E)/final/spares_picture.log 2>&1
+
+# the routed top with the wires of clk's trunk, down to the taps' outputs
+$(E)/final/clock_trunk.nets: $(E)/final/final.def
+	sed -n 's/^ *- \(clk_\(root\|hub\|u_partition[0-9]\|delay_[0-9]*\|spine\|band_[a-z]*\|strip_feed\|[a-z]*_south\|[a-z]*_north\|tap_[a-z_0-9]*\)_out\) .*/\1/p; s/^ *- \(clk_delay_net_[0-9]*\|clk_spine_input\) .*/\1/p' $< > $@
+	test -s $@
+
+$(E)/final/engine_clock_tree.png: $(E)/final/final.def $(E)/final/clock_trunk.nets flow/picture.py
+	$(PYTHON) flow/picture.py --def $< --lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_LEF) --width 800 \
+	    --nets $(E)/final/clock_trunk.nets --mark '^(clk_(root|hub|u_partition|delay|spine|band|strip_feed|tap|[a-z]+_south|[a-z]+_north)\S* |\S+ ICG)' --marked-only \
+	    --out $@ > $(E)/final/clock_picture.log 2>&1
 
 clean-engine:
 	rm -rf $(E)
