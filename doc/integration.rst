@@ -248,16 +248,33 @@ these uncertainties.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-In release 1.5 the top's registers are clocked at a mean of 394.2 ps at SS
-(367.8 to 409.3 ps), and each partition copy's registers at 387.1 to 389.8
-ps, on the clock-tree measurement of the ECO top with the parasitics of
-``engine_eco_signoff_1`` and ``partition_signoff_7``. ``reg_clk`` reaches
-the top's registers at 65.4 ps. A chip tree balanced for release 1.4 must
-therefore deliver ``clk`` to the neighbours' registers about 84 ps earlier
-at SS. The typical and fast figures of release 1.5 were not measured,
-because the measurement stops at SS on nine gated groups that arrive
-outside their window (README, Open items). The rest of this section gives
-the figures of release 1.4.
+Release 1.5 builds the top's tree to a designed structure (plan, Top clock
+structure), whose insertion the chip's tree can rely on. Its figures come
+from the clock-tree measurement of the ECO top with the parasitics of
+``engine_eco_signoff_2`` and ``partition_signoff_8``. A change of the
+top's placement keeps the structure, and the measurement holds every
+routed layout to the bars below.
+
+============================= ======= ======================== ======================== ========================
+Sinks                         Count   Slow                     Typical                  Fast
+============================= ======= ======================== ======================== ========================
+``clk``, top registers        2,769   399.0 (391.7 to 417.0)   283.5 (277.6 to 295.6)   218.2 (212.4 to 226.7)
+``clk``, top ungated          561     401.5                    284.6                    218.3
+registers (designed
+insertion)
+``clk``, each copy's          2,641   400.8 to 402.3 (394.9    285.9 to 287.3 (281.7    220.0 to 221.5 (216.6
+registers                             to 411.7)                to 293.4)                to 226.8)
+``clk``, partition SRAMs      16      395.6 (389.1 to 405.1)   281.7 (278.2 to 285.3)   216.8 (215.0 to 220.3)
+``clk``, cluster tables       3       391.2 (390.3 to 392.2)   275.0 (274.3 to 275.6)   209.2 (208.6 to 210.0)
+``reg_clk``, top registers    80      65.5 (64.6 to 66.8)      45.9 (45.0 to 47.2)      35.3 (34.3 to 36.6)
+============================= ======= ======================== ======================== ========================
+
+The designed insertion is the mean of the top's ungated registers, within
+10 ps at each corner, which is the window of every gated group and of the
+copies' registers. A chip tree balanced for the first 1.5 layout (394.2 ps
+at SS) must deliver ``clk`` 7.3 ps earlier at SS, and one balanced for
+release 1.4 (477.7 ps) 76.2 ps later. The rest of this section gives the
+figures of release 1.4 for comparison.
 
 Insertion delay is the arrival of the rising edge at each sink's clock pin,
 counted from the clock port and taken midway between the early and late

@@ -92,10 +92,25 @@ bar, and the estimate's error on the broadcast groups is not understood.
 Hold buffers
 ------------
 
-The top takes 70 hold buffers at the tree stage and 418 on the global
-routes, 488 in all, against 1,171 in release 1.5 and 671 in release 1.4.
-Registers on one tap now share the trunk down to it, and the gated and
-ungated registers of one region meet at their tap.
+The repairs put in 70 hold buffers at the tree stage and 418 on the global
+routes, and the routed top holds 441 of them, against 1,171 in release 1.5
+and 671 in release 1.4. Registers on one tap now share the trunk down to
+it, and the gated and ungated registers of one region meet at their tap.
+
+=============================== ================= ==================
+Figure, ECO top                 1.5 as landed     designed tree
+=============================== ================= ==================
+clock tree buffers              272 [#]_          200
+clock gates                     72                79
+hold buffers                    1,171             441
+wire (um)                       153,110           150,240
+power at TT (mW)                69.12             68.98
+setup at SS / hold at FF (ps)   +30.1 / +12.6     +31.6 / +11.4
+=============================== ================= ==================
+
+.. [#] the builder's buffers of both clocks with the table buffers and the
+   balancing's delay buffers; of the 200, 4 are the builder's ``reg_clk``
+   tree
 
 What was not checked
 --------------------
