@@ -240,13 +240,15 @@ and the core then takes the transfer at the second ``clk`` edge after the
 ``reg_clk`` edge. With no ``clk`` edge in the window the third edge is
 exact.
 
-The window's width comes from the routed ECO top of the first 1.5 layout (the
-tree of the clock trees record of release 1.5) with 5% OCV. At SS the
-request reaches the synchronizer's first flop 160 to 199 ps after the
-``reg_clk`` edge at its port, and ``clk`` reaches that flop 349 to 400 ps
-after its own port (81 to 98 ps and 190 to 217 ps at FF). A ``clk`` edge up
-to 244 ps before the ``reg_clk`` edge can therefore catch the request, and
-one less than 73 ps before it always does. A simulation without delays
+The window's width comes from the routed ECO top of release 1.5 (the layout
+of ``engine_eco_signoff_2``, on the flow's own extraction) with 5% OCV. At SS
+the request reaches the
+synchronizer's first flop 159.9 to 199.5 ps after the ``reg_clk`` edge at
+its port, and ``clk`` reaches that flop 358.9 to 419.7 ps after its own
+port (81.2 to 97.5 ps and 198.2 to 229.7 ps at FF). With the flop's setup
+and hold times, a ``clk`` edge up to 264.5 ps before the ``reg_clk`` edge
+can therefore catch the request, and one less than 120.2 ps before it
+always does. A simulation without delays
 never counts an edge that comes before or with the ``reg_clk`` edge, so it
 always shows the third edge. No test at the ports can show the second edge
 or measure the width, which rests on the layout's timing alone.
