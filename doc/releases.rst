@@ -13,9 +13,8 @@ ends with ``make handoff`` and its read-back. The run is recorded in
 ======= ================= ====== ======================== ===========================
 Release Commit            Tag    Release run              Result
 ======= ================= ====== ======================== ===========================
-1.5     1fadcb5           none   not made                 signed off, three
-                                                          layouts; two clock-tree
-                                                          checks open
+1.5     8e6d2ac           v1.5   ``runs/release_7.rst``   signed off, three
+                                                          layouts; nothing open
 1.4     c082318           v1.4   ``runs/release_6.rst``   signed off, both levels;
                                                           spine skew open
 1.3     e639762           v1.3   ``runs/release_5.rst``   signed off, both levels
@@ -29,41 +28,39 @@ Release 1.5
 -----------
 
 ======================= =====================================================
-Commit                  1fadcb5 (design, constraints and flow of 2b1a295)
-Build                   ``git checkout 1fadcb5 && make signoff``
-Sign-off runs           ``partition_signoff_7``, ``engine_signoff_7`` (base
-                        top) and ``engine_eco_signoff_1`` (ECO top),
-                        ``runs/signoff_7.rst``
+Commit                  8e6d2ac
+Tag                     ``v1.5``, on the commit that records the release run
+Release run             ``runs/release_7.rst``
+Build                   ``git checkout 8e6d2ac && make signoff``
+Sign-off runs           ``partition_signoff_8``, ``engine_signoff_8`` (base
+                        top) and ``engine_eco_signoff_2`` (ECO top),
+                        ``runs/signoff_8.rst``
 Records                 ``runs/spare_cells_1.rst``, ``runs/eco_2.rst``,
-                        ``runs/clock_trees_2.rst``
+                        ``runs/eco_3.rst``, ``runs/clock_trees_2.rst``,
+                        ``runs/clock_trees_3.rst``
 ======================= =====================================================
-
-The sign-off runs with ``--record`` gave::
-
-    SIGNOFF PASS cluster_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS engine_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Release 1.5 keeps the function, the partition's abstract and the top's
 floorplan, and changes these:
 
 - Both levels carry groups of 20 tied spare cells, 11 in the partition and
-  8 at the top, within 30 and 50 um of every register, their flops on the
-  ungated trees and in the scan chains (plan, Spare cells).
+  10 at the top, within 30 and 50 um of every register, their flops on the
+  ungated trees and in the scan chains, and their nets on M1 to M3 (plan,
+  Spare cells).
 - ``STATUS.SATURATED`` (interface, Registers) is added by a metal-only ECO
-  on the routed base top: 23 spares reconnected, 39 nets rerouted on M1 to
+  on the routed base top: 23 spares reconnected, 40 nets rerouted on M1 to
   M3, no cell changed and M4 to M9 unchanged. The RTL, bench and model
   changes are the patches in ``eco/``, which make applies to a copy, so the
   sources build the base. The hand-off ships the ECO top.
-- The balancing of gated groups keeps a move only if no group ends further
-  from its aim, and both levels' hold repairs aim further past each check
-  (12 ps in the partition, 14 ps at the top). Hold at FF is +11.3 ps in the
-  partition and +12.6 ps at the top.
-- The top's registers are clocked at 394.2 ps at SS, 83.6 ps earlier than in
-  release 1.4, but nine of its gated groups arrive 17 to 21 ps early and its
-  registers spread over 41.5 ps. Both stand in ``tb/pending``, and ``make
-  signoff`` stops at ``make clock-tree``, so no clean-clone release run was
-  made and no tag was set.
+- The top's ``clk`` tree is built to a designed structure (plan, Top clock
+  structure): its registers arrive at 401.5 ps at SS, spread over 25.3 ps,
+  every gated group within its window and the copies' registers within
+  1 ps of the top's. The top takes 441 hold buffers.
+- ``make signoff`` runs every step to the end and ends as sign-off does.
+
+The first layouts of release 1.5 (commit 1fadcb5, ``runs/signoff_7.rst``)
+were signed off too, with the builder's tree. Their top missed two
+clock-tree targets, and no release run was made of them.
 
 Release 1.4
 -----------

@@ -38,6 +38,11 @@ the top). The ECO top's frozen check passed against the routed base
 
     PASS  goals        9 of 9 items passed, 0 s
 
+The new top placement gives the spare cover ten groups (200 cells, every
+register within 44.1 um) where the first 1.5 top had eight, and the
+partition keeps its eleven (27.8 um). Every spare net of both levels runs
+on M1 to M3 (``make spare-cells``).
+
 Sign-off's timing logs of the top carry no STA-1652 warning, which the
 first layout with the designed tree had (review row E1).
 
