@@ -198,3 +198,4 @@ include scripts/flat.mk
 include scripts/release.mk
 include scripts/measure.mk
 include scripts/handoff.mk
+include scripts/grade.mk

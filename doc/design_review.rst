@@ -876,3 +876,227 @@ their nets. No layout stage was run.
      - The plan's section Top clock structure is corrected. The older
        text of Gated branches is marked as that of releases 1.3 and 1.4.
      - None (text).
+
+Release 1.6 speed-grade review
+------------------------------
+
+The plan's section Speed grade of release 1.6 was reviewed from the
+statement of work and the plan by a reviewer who had no part in it. The
+section had been written after the release 1.5 layouts were timed again at
+800 ps and after one trial build of both levels at 800 ps from the
+uncommitted change set (build 1 of ``runs/grade_1.rst``), whose layouts the
+review read. The review came before any RTL, constraint or flow change of
+the grade was committed. It ran read-only timing sessions on the trial
+layouts (each level alone and flat, on the flow's extraction, at SS) and on
+release 1.5's signed-off layouts, and read a trial sign-off run of the
+partition that was later cleared by the next run. It did not time the top
+at FF or TT, the shift and capture modes, or run ``make clock-tree``, whose
+script needs the router's pin properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The partition's starting utilization misses the specification's
+       56% on attempt 1, and nothing fails on it. The CI floorplan check
+       on ``cluster_partition/place/place.def`` reads 57.0% (cells
+       3,071.9 um², macros 1,966.3 um², core 8,833.6 um²) against 55.9%
+       for release 1.5 (cells 2,975.1 um²), and passes both, because
+       ``scripts/floorplan_targets.toml`` allows 54 to 60%. Synthesis grew
+       from 17,613 cells and 4,474.5 um² to 18,948 cells and 4,573.3 um²,
+       so the restructured sums cost about 99 um². Returning to 56% needs
+       about 91 um² of it back, nearly the whole growth, while the
+       partition's sign-off keeps only +24.9 ps of setup at SS and 215
+       endpoints within 50 ps, which leaves the placement repair little to
+       size down. The recovery by high effort is unmeasured: the attempt-1
+       netlist came from the synthesis script of the change set (its hash
+       in ``synth/inputs.sha256`` is that script's), whose default is
+       medium effort and one try, and ``SYNTH_EFFORT := effort
+       high tries 4`` was added to ``tools/tools.mk`` after it was built.
+     - high
+     - Synthesis builds both levels at high effort and keeps the smallest of
+       four seeds: 4,515.1 um² (eight seeds and the area goal gave no
+       less), 56.1% at the floorplan stage and 56.5% placed. The
+       specification measures starting utilization after the floorplan
+       with scan flops in, which is the floorplan stage's own report, so
+       ``make starting-utilization`` now holds that figure to 56% and
+       fails. The miss is listed in ``tb/pending``. The CI floorplan check
+       keeps the plan's layout rule of 54 to 60% on the placed partition.
+     - ``make starting-utilization`` (fails at 56.1%) and
+       ``make starting-utilization-negative``; builds 1 and 2 of
+       ``runs/grade_1.rst``.
+   * - F2
+     - The fallback's carry-save pair does not hold the same values as the
+       term registers. ``slot_real`` and ``slot_imag`` are 28 bits and the
+       slot sum sign-extends each to 29 bits before adding
+       (``29'($signed(slot_real[s]))``). A pair (S, C) of 28 bits sums to
+       the term only modulo 2^28; sign-extended separately it gives the
+       term plus or minus 2^28 (S = 0x7FFFFFF, C = 0x0000002 stands for
+       -2^27 + 1 but adds to 2^27 + 1). The cycle behaviour itself holds:
+       no register is added and the partial sums still leave 7 edges after
+       the input register. The cost is register area and the next stage's
+       time. Formed at 29 bits the pair takes 6 x 2 x 29 = 348 flops in
+       place of 168, so 180 more scan flops (about 66 um² at 0.3645 um²
+       for SDFHx1, about 0.7 points of utilization on top of F1's 57.0%).
+       The slot sum then reduces six vectors and the rounding constant
+       instead of three, one to two more full-adder levels (40 to 50 ps
+       each on attempt 1's paths) against the +45.2 ps that sign-off gives
+       the ``u_combiner.sum`` endpoints at SS, so the fallback can move the
+       failure one stage on.
+     - medium
+     - Not needed while attempt 1 meets. If it is taken, the pair is formed
+       at the slot sum's 29 bits from the sign-extended aligned terms (or
+       carries an explicit sign correction), the extra flops are counted
+       against F1's area, and the slot sum's adder is given the time its
+       wider reduction needs before the change is made.
+     - The engine and partition testbenches with terms at the 28-bit
+       limits of both signs; equivalence of the changed combiner to the
+       release 1.5 RTL at the partial-sum outputs; sign-off setup at SS of
+       the ``u_combiner.sum`` endpoints.
+   * - F3
+     - The plan's hold bar (at least release 1.5's +11.2 ps at the partition
+       and flat, +11.4 ps at the top) is missed at the partition. Attempt
+       1's sign-off timing of the partition at FF in ``func`` reads
+       +10.4 ps (``g_slot[1].u_fading.faded[13]`` to the scan input of
+       ``g_slot[2].u_interpolator.coefficient[11]``), with two endpoints
+       below 11.2 ps; the flow's own report reads +11.0 ps on the same
+       pair. Release 1.5's worst was +11.2 ps on another scan input
+       (``g_slot[2].u_fading.product[69]`` to ``g_slot[2].u_fading.low[19]``).
+       Both are flop-to-scan-input hops, whose margin follows the chain's
+       stitching order and the repair's 5 ps pad, not the faster adders
+       that the plan names. The top reads +12.2 ps in the flow. Flat hold
+       at FF of attempt 1 was not measured, because no FF extraction of
+       the attempt-1 top exists.
+     - medium
+     - The bar stays as the statement of work gives it (no lower than
+       release 1.5). The partition's hold repair now aims 15 ps past each
+       check (12 ps before), since the scan-input hops lost 2 to 3 ps
+       between the global routes and extraction (builds 2 and 3 of
+       ``runs/grade_1.rst``).
+     - Sign-off timing at FF in ``func``, ``shift`` and ``capture`` at both
+       levels; ``make flat-timing`` at FF on attempt 1.
+   * - F4
+     - The stage-budget table is right as arithmetic (800 - 28 - 32 = 740,
+       less 10 = 730, / 1.05 = 695, less about 100 = about 595, 135 ps or
+       18% less than at 941 ps), but two of its inputs are not what the
+       layouts show. Clock to output is put at 85 to 115 ps, while the
+       launching SDFHx1 flops of attempt 1's worst partition paths give
+       59.6 to 73.8 ps at SS. Local skew is put at 10 ps inside a group,
+       but the worst paths run between gated groups: on
+       ``g_slot[0].u_interpolator.coefficient[19]`` to
+       ``g_slot[0].u_fading.low[52]`` (flow report, SS) the launch clock
+       arrives at 276.7 ps and the capture clock at 232.9 ps, 34.4 ps of
+       penalty after 9.4 ps of reconvergence credit (20.9 ps on the
+       combiner's ``g_slot[2].low[44]`` to ``slot_imag[71]``), and the early derate
+       on the unshared capture branch is left out of the table. The table
+       has no top column, although the top's stage carries the register
+       skew of 29.4 ps in a flat session on the flow's extraction (above
+       the 25.9 ps bar). The
+       partition's own port budgets at 800 ps are not given either (inputs
+       270 ps, partial sums 175 ps, the probe feedthrough 800 - 270 - 55 =
+       475 ps, against 616 ps at 941 ps).
+     - low
+     - The plan's table now takes the layouts' figures: 60 to 75 ps of clock
+       to output, up to 35 ps between gated groups at the partition and
+       the top's register skew at the top, with the early derate on the
+       unshared capture branch, and the partition's port budgets at 800 ps
+       beside it.
+     - Sign-off setup reports at SS of both levels (launch and capture
+       clock arrivals on the worst path of each unit).
+   * - F5
+     - The plan lists an RTL change for ``u_register_file`` from
+       ``smp_valid`` (increment and full test from the counter's own
+       register, the port's valid as the last gate before the enable), but
+       the change set does not contain it: ``rtl/spine_register_file.sv``
+       only gains the saturation flag, and the counter still counts on
+       ``sample_dropped && dropped != 16'hffff`` with ``sample_dropped =
+       smp_valid && !ready`` in ``rtl/spine_sample_input.sv``. The path
+       meets anyway on the new netlist: flat at SS, ``smp_valid`` to
+       ``u_register_file.dropped[15]`` has +65.3 ps through 9 cells
+       (release 1.5: -56.6 ps at the top, 15 stages). The table address
+       (+109.9 ps, 13 cells, against -67.9 ps through 11 buffers) and the
+       table enables (+147.9 ps) also meet on the layout's buffering alone,
+       so the per-table register copies are not needed.
+     - low
+     - The plan now records that these ports met on the new netlists without
+       an RTL change and without table copies. The dropped counter's
+       change was not made.
+     - Sign-off setup at SS at the top; the flat session of ``make
+       grade-probe`` on the attempt-1 runs.
+   * - F6
+     - The release 1.5 table cannot be made again by the target that the
+       plan names. ``make grade-probe`` takes by default
+       ``build/signoff-partition`` and ``build/signoff-engine`` and the
+       partition view ``build/cluster_partition/abstract``, which after a
+       1.6 build hold attempt 1's runs and its 800 ps view, and
+       ``signoff-engine`` is the base top without the flag, not the ECO top
+       ``engine_eco_signoff_2`` that the table was timed on. The logs in
+       the probe's output do not name the netlists, parasitics or view that
+       were read, so the figures (-120.9 ps, 676 and 112 endpoints) cannot
+       be traced to their inputs.
+     - low
+     - The probe writes the files it read into ``units.rpt``, and the plan
+       and ``runs/grade_1.rst`` give the release 1.5 runs as the make
+       variables of the probe.
+     - ``make grade-probe`` with those variables, giving the plan's table.
+   * - F7
+     - Attempt 1's restructuring removes the failing paths rather than
+       moving them, and the boundary and port budgets hold at 800 ps. At
+       the partition (sign-off run of attempt 1, SS, ``func``) the worst
+       setup is +24.9 ps on the combiner's ``g_slot[2].low[44]`` to
+       ``slot_imag[71]`` through 20 cells (release 1.5: -120.9 ps through
+       30), +26.6 ps on ``u_fading`` and +34.6 ps on ``u_interpolator``.
+       The top alone on the partition's 800 ps view and the flat design
+       both read +18.5 ps, on ``u_probe_combine.partial[151]`` to
+       ``sum_i[12]`` through 18 cells (release 1.5: -109.4 ps through 26),
+       with no failing endpoint, so flat timing adds no unit. Flat at SS
+       the ports read: ``coef_tdata`` +49.8 ps, ``coef_tvalid`` and
+       ``coef_tlast`` +46.0 ps, ``coef_tready`` +93.8 ps (worst from
+       ``rst_n``), core
+       ``scan_out`` +56.9 ps and ``scan_in`` +55.7 ps at 400 ps, probe word
+       and ``probe_valid`` +102.1 ps, register port above +5 ns. Across the boundary the
+       partial-sum returns read +290.5 to +401.2 ps and the broadcasts
+       +112.1 to +215.1 ps. The partition alone keeps +342.3 ps on its
+       inputs (270 ps budget), +334.9 ps on ``psum_data`` (175 ps) and
+       +229.9 ps on the probe feedthrough. These margins rest on the
+       flow's extraction at the top: the attempt-1 top has not been signed
+       off, and the flow's timer reads ``coef_tdata[7]`` at +29.9 ps and
+       ``scan_out[1]`` at +17.7 ps.
+     - low
+     - No change to the approach. The plan replaces its proposal with these
+       figures once the top is signed off, and keeps the carry-save split
+       only as the fallback of F2.
+     - Sign-off of both attempt-1 levels at SS and FF in every mode;
+       ``make flat-timing`` and ``make grade-probe`` on those runs.
+   * - F8
+     - The plan keeps the top tree "as it is built" and says that ``make
+       clock-tree`` holds its bars, but the copies' registers of attempt 1
+       lie outside the 10 ps bar. A flat OpenSTA session on the attempt-1
+       layouts (the flow's extraction of both levels, SS, midway between
+       early and late arrival) reads the spine's 2,773 ``clk`` registers at
+       406.4 to 422.8 ps (mean 411.5 ps, skew 16.4 ps, within the 25.9 ps
+       bar) and each copy's 2,639 registers at means of 392.7 to 394.2 ps
+       (skew 17.3 ps, within 19.1 ps), so the copies run 17.3 to 18.8 ps
+       ahead of the spine. The delay line is set on the placement
+       estimate from the partition view's latest sink and then kept, and
+       the plan's figures for it (261.0 ps, 1.8 ps before the top's) are
+       those of release 1.5's partition. At 800 ps these 18 ps come off every broadcast's
+       setup (worst +112.1 ps, so it holds) and are added to the hold of
+       every partial-sum return at the spine, which is not measured at FF.
+       ``make clock-tree`` itself was not run, since
+       ``scripts/clock_tree.tcl`` needs the router's pin properties, so the
+       split between gated and ungated spine registers is not in these
+       figures.
+     - medium
+     - ``make clock-tree`` is run on the signed-off 1.6 top at SS, TT and FF.
+       A copy outside its window fails that check and is listed, and the
+       delay line is then set again from the 800 ps partition view.
+     - ``make clock-tree`` and ``make clock-tree-negative`` on the
+       attempt-1 top; flat hold at FF of the partial-sum returns in ``make
+       flat-timing``.

@@ -87,7 +87,7 @@ Clocks and modes
 =========== ======= ====================== =========================================
 Clock       Mode    Period                 Use
 =========== ======= ====================== =========================================
-``clk``     func    941 ps                 datapath, tables, partitions
+``clk``     func    800 ps                 datapath, tables, partitions
 ``clk``     shift   10 ns                  scan shift, from the tester
 ``clk``     capture 10 ns                  scan capture, from the tester
 ``reg_clk`` all     10 ns                  register port, asynchronous to ``clk``
@@ -264,14 +264,14 @@ at the registers. The modes differ in these lines only.
 ============================== ========================= ========================= =========================
 Item                           func                      shift                     capture
 ============================== ========================= ========================= =========================
-``clk`` period                 941 ps                    10 ns                     10 ns
+``clk`` period                 800 ps                    10 ns                     10 ns
 ``scan_en``, ``test_mode``     0, 0                      1, 1                      0, 1
-``rst_n``, ``reg_rst_n``       bounded at 941 ps from    held at 1                 inputs of ``clk`` and
+``rst_n``, ``reg_rst_n``       bounded at 800 ps from    held at 1                 inputs of ``clk`` and
                                the port, no hold check                             ``reg_clk``, up to 4.5 ns
 ``reg_rst_n`` to ``reg_ack``   false path                held                      timed, 4.5 ns each way
-core scan ports (top)          470 ps each way           4.5 ns each way           4.5 ns each way
-partition scan ports           270 and 175 ps            4.0 ns each way           270 and 175 ps
-crossings ``clk``, ``reg_clk`` 941 ps, no hold check     941 ps, no hold check     941 ps, no hold check
+core scan ports (top)          400 ps each way           4.5 ns each way           4.5 ns each way
+partition scan ports           270 and 505 ps            4.0 ns each way           270 and 505 ps
+crossings ``clk``, ``reg_clk`` 800 ps, no hold check     800 ps, no hold check     800 ps, no hold check
 ============================== ========================= ========================= =========================
 
 In capture the crossings rest on the tester's rule of one clock a capture
@@ -772,10 +772,14 @@ Measured power of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.3, sign-off takes power over the workload's sustained
-output, from its first probe word (14,651.8 ns) to its last (22,675.7 ns),
-because two thirds of the whole run are register writes, priming and ring
+output, from its first probe word (14,651.8 ns) to its last (22,675.7 ns)
+at 941 ps, because two thirds of the whole run are register writes, priming and ring
 fill with the macros idle, which would flatter the gated design (review
-finding G1). The release 1.2 layouts were run again through sign-off's power
+finding G1). At the 800 ps of release 1.6 the same words leave from
+14,647.6 to 21,478.8 ns: the register writes before them take the same
+time on the 10 ns register clock, and the 8,539 core cycles of output take
+less. ``make power-window`` runs the workload at both periods with a probe
+on ``probe_valid`` and prints both windows. The release 1.2 layouts were run again through sign-off's power
 check alone over the same window for the comparison. By class, summed by
 ``make power-classes``:
 
@@ -1528,6 +1532,11 @@ commit 7c4ba8e still builds its top.
 Saturation flag ECO
 -------------------
 
+From release 1.6 the flag is part of the RTL (``rtl/spine_probe_combine.sv``
+and ``rtl/spine_register_file.sv``), as the function below gives it, and the
+ECO stage is no longer part of the flow. Release 1.5 stays buildable from its
+tag (``doc/releases.rst``), and this section describes it.
+
 Release 1.5 adds ``STATUS.SATURATED`` (bit 3, *Bekasi-CE interface*,
 Registers) to the routed top of the release 1.5 base by a metal-only ECO.
 The base RTL, constraints and flow stay as they are, so that make rebuilds
@@ -1658,3 +1667,167 @@ latency and ``LATENCY``, IR drop, SLVT share, scan shift through every
 chain, unknowns after reset, and equivalence of the routed ECO netlist with
 the patched RTL with its negative case. The hand-off views are the ECO
 top's.
+
+Speed grade of release 1.6
+--------------------------
+
+Release 1.6 is the 1.25 GHz grade of the released engine: ``clk`` at 800 ps
+in ``func`` at SS with the same uncertainty (28 ps setup, 8 ps hold) and 5%
+OCV. The function, the cycle behaviour at every port of both levels, the
+register map with ``STATUS.SATURATED``, the partition's outline and pins and
+the top's 1.2 floorplan stay. The saturation flag of the release 1.5 ECO
+becomes part of the RTL (section Saturation flag ECO, Function), and the ECO
+stage leaves the flow; the spare cells stay at both levels.
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register stage at SS has the period less the setup
+uncertainty (28 ps), the capture flop's setup time (30 to 33 ps for the
+SDFH flops that scan insertion leaves, at the slews of these layouts) and
+the clock skew between launch and capture. Inside a partition the worst
+paths run between gated groups, whose clocks differ by up to 35 ps after
+the reconvergence credit (``g_slot[0].u_interpolator.coefficient[19]`` to
+``g_slot[0].u_fading.low[52]`` reads 34.4 ps); at the top the register
+skew bar is 25.9 ps. The data path then carries the late derate of 1.05,
+and the early derate of 0.95 on the capture clock's unshared branch is
+part of that skew figure. The flops' clock to output is 60 to 75 ps at
+SS.
+
+=============================================== ========== ========== ==========
+Item (ps)                                       941        800,       800, top
+                                                           partition
+=============================================== ========== ========== ==========
+period less uncertainty and setup               881        740        740
+less clock skew between launch and capture      846 to 871 705 to 730 714
+data path at nominal delay (divided by 1.05)    806 to 830 671 to 695 680
+less clock to output (60 to 75 ps)              about 750  about 620  about 610
+=============================================== ========== ========== ==========
+
+Each stage loses about 135 ps of its logic and wire, 17%. Port budgets
+stay in absolute time (samples 330 ps, coefficient stream and its ready
+470 ps, probe word 380 ps, register port 4.5 ns), so a port path loses
+the whole 141 ps. What derives from the period follows it: the core scan
+ports' half of the period in ``func`` (400 ps), and the crossings' and
+the resets' bound of one core period (800 ps). The partition's own
+budgets stay: 270 ps for the broadcasts and ``probe_in``, 175 ps for the
+partial sums and 55 ps for ``probe_out``, which leave 475 ps of the
+800 ps period to the probe feedthrough (616 ps at 941 ps). Its
+``scan_out`` ports take 505 ps in ``func``, the top's 400 ps and the up
+to 95 ps of wire from a copy's pin to the top's port (175 ps up to
+release 1.5).
+
+Release 1.5 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off release 1.5 layouts (the partition of
+``partition_signoff_8`` and the ECO top of ``engine_eco_signoff_2``) were
+timed again at 800 ps in read-only sessions (``make grade-probe`` with
+``GRADE_PARTITION_RUN``, ``GRADE_ENGINE_RUN`` and ``GRADE_PARTITION_LIB``
+set to those runs and release 1.5's slow partition view, which
+``units.rpt`` names): each level alone at SS in ``func`` on its
+extracted parasitics (the top on the partition's slow view), and flat with
+the partition's signed-off netlist and parasitics in each copy. Nothing of
+the layouts changes; only the SDC's period, the bounds of one period and
+the core scan ports' half period are set to 800 ps. Failing endpoints by
+unit, with the stage count of the worst path (cells after the launching
+flop, buffers included):
+
+=================================== ========= ========= ====== ============================================
+Unit                                Level     Worst ps  Ends   Worst path (stages)
+=================================== ========= ========= ====== ============================================
+``u_combiner``                      partition -120.9    179    ``g_slot[2].low[66]`` to ``slot_imag[81]``
+                                                               (30, full-adder and majority chain)
+``u_fading``                        partition -105.3    233    ``u_delay_line.bypass[0]`` to
+                                                               ``g_slot[0].u_fading.high[38]`` (25)
+``u_interpolator``                  partition -78.5     264    ``accumulator[0]`` to ``coefficient[15]`` (23)
+``u_probe_combine``                 top       -109.4    71     ``partial[168]`` to ``sum_q[19]`` (26)
+``u_table`` (table address pins)    top       -67.9     7      ``u_coef_stream.beat_valid`` to the
+                                                               address of table 2 (16, 11 of them buffers)
+``u_register_file``                 top       -56.6     8      ``smp_valid`` to ``dropped[14]`` (15, the
+                                                               port inside the counter's carry chain)
+``u_coef_stream``                   top       -26.1     24     ``coef_tdata[37]`` to ``beat_data[37]`` (4
+                                                               buffers, wire only)
+core scan ports                     top       -13.1     1      partition 0's ``scan_out[1]`` to the top's
+                                                               ``scan_out[1]`` (400 ps budget)
+``coef_tready``                     top       -3.6      1      ``u_coef_stream.ready`` to the port
+all of the above                    flat      -120.9    2,819  each partition unit four times; the top's
+                                                               units within 3 ps of the top alone, but
+                                                               the scan port (-1.6) and ``coef_tready``
+                                                               (-0.7), which the partition's view times
+                                                               more pessimistically
+=================================== ========= ========= ====== ============================================
+
+The partition fails 676 endpoints and the top 112; flat timing adds no unit
+that the levels alone do not show.
+
+Restructuring
+~~~~~~~~~~~~~
+
+The synthesizer builds every sum, difference and product that feed each
+other as one tree of adders with one carry network at its end, sized to the
+time that the constraints leave: narrow where there is time, wide where
+there is none. The release 1.5 netlists were built for 941 ps, where the
+partition's stages met with about 1 ps to spare by synthesis's own
+estimate, so the worst paths are the narrow forms that this leaves: the
+combiner's term sum (four 28-bit terms of the aligned products, then the
+difference or sum) ends in a carry chain through some twenty full-adder and
+majority cells, and the synthesis estimate planned the products' outputs at
+820 to 840 ps. Adders written out by hand (carry-save rows, a prefix
+network) are not read back as arithmetic by the synthesizer: they get the
+optimisation of plain logic, and lose the tree planning. The choices,
+unit by unit:
+
+* Partition datapath (``u_combiner``, ``u_fading``, ``u_interpolator``)
+  and the top's four-way adder (``u_probe_combine``): every stage keeps its
+  registers and its arithmetic; the sums are built again by synthesis for
+  800 ps, which makes the products' trees and the carry networks wider.
+  This moves nothing across a register, so each port sees the same cycles,
+  and the partial sums still leave 7 edges after the input register. On
+  the first build the combiner's worst path fell from 30 cells to 20.
+* The top's port paths and the table address (``u_register_file`` from
+  ``smp_valid``, the table address and enables, ``u_coef_stream`` from
+  ``coef_tdata``, ``coef_tready`` and the core scan ports) are read on the
+  netlist that synthesis builds for 800 ps before any change is made. On
+  the first build at 800 ps they met without one: synthesis no longer
+  puts ``smp_valid`` inside the dropped counter's carry chain (+65.3 ps
+  through 9 cells), and the layout's buffering meets the table address
+  (+109.9 ps) and enables. The RTL changes held in reserve (the port's
+  valid as the last gate before the counter's enable, a copy of the
+  address registers beside each table) were therefore not made. The core
+  scan ports failed on a later build, by up to 29 ps, on a chain's last
+  flop far from its partition pin; the partition's ``scan_out`` budget in
+  ``func`` now carries the top's 400 ps and its wire (section Stage
+  budget).
+
+If a partition stage had still held more than the budget, the next step
+was to split the term sum's carry-propagate add over the boundary between
+the term stage and the slot-sum stage. The review found the form first
+written for it wrong (design review F2): a 28-bit carry-save pair
+sign-extended apart differs from the term by 2^28, so the pair must be
+formed at the slot sum's 29 bits, at 180 more flops. It was not needed.
+
+Hold at FF stays at least at release 1.5 (+11.2 ps at the partition and
+flat, +11.4 ps at the top). The worst hold paths of the partition are
+hops from a flop to the next flop's scan input, whose margin follows the
+chain's order and the repair's pad: these lost 2 to 3 ps between the
+global routes and extraction at 800 ps, so the partition's hold repair
+aims 15 ps past each check (12 ps before). The designed top clock tree
+stays as it is built (section Top clock structure), and ``make
+clock-tree`` holds its bars at every corner.
+
+Utilization
+~~~~~~~~~~~
+
+Wider carry networks cost area. The specification measures the starting
+utilization after the floorplan with scan flops in, which is the
+partition floorplan stage's own report (cells from synthesis, their growth
+into scan flops, feedthrough buffers, taps and macros over the core);
+release 1.5 has 55.6% there and 55.9% once placed. ``make
+starting-utilization`` holds the floorplan stage's figure to 56%. Synthesis
+of both levels runs at high effort and keeps the smallest of four seeds
+that meets the clock by its estimate. At 800 ps the partition comes to
+4,515.1 um² against 4,474.5 um² at 941 ps, which is 56.1% at the floorplan
+stage: the grade misses the 56% by 0.1 point, and the miss is listed in
+``tb/pending``. Eight seeds and synthesis for area gave no less
+(``runs/grade_1.rst``).
