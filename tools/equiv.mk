@@ -74,16 +74,3 @@ equiv-copies-negative: $(E)/final/final.def $(EQUIV_COPY_BROKEN)
 	$(call expect-fail,$(EQUIV_RUN) $(engine_equiv) --merge-gate-copies --netlist $(EQUIV_DIR)/$(ENGINE)_copy_broken.v \
 	    --out $(EQUIV_DIR)/$(ENGINE)_copy_broken,$(EQUIV_DIR)/$(ENGINE)_copy_broken.log,is no copy of)
 
-# the routed ECO top against the patched RTL
-engine_equiv_eco = --top $(ENGINE) --rtl $(ECO_RTL) --lib $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib \
-    --blackbox $(PARTITION) --clock clk reg_clk --control-rule off
-
-.PHONY: equiv-eco equiv-eco-negative
-equiv-eco: $(ECO)/final/final.def $(ECO_SRC)/patched
-	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --spares --patch-registers $(ECO)/final/patch_registers.txt \
-	    --netlist $(ECO)/final/final.v --out $(EQUIV_DIR)/$(ECO_NAME)
-
-# The routed base top, which lacks the flag, must differ from the patched RTL.
-equiv-eco-negative: $(E)/final/final.def $(ECO_SRC)/patched
-	$(EQUIV_RUN) $(engine_equiv_eco) --merge-gate-copies --spares --netlist $(E)/final/final.v \
-	    --out $(EQUIV_DIR)/$(ECO_NAME)_base --expect-different

@@ -1,4 +1,4 @@
-set option [dict create blackbox {} block_libs {} block_lefs {} dont_use {} leak_price {} threads 4 stages {} parameters {}]
+set option [dict create blackbox {} block_libs {} block_lefs {} dont_use {} leak_price {} threads 4 stages {} parameters {} effort medium tries 1 goal balanced]
 foreach {name value} $argv { dict set option $name $value }
 foreach name {top rtl sdc out} {
     if {![dict exists $option $name]} { error "synth.tcl: $name is required" }
@@ -41,10 +41,11 @@ read_rtl -top [dict get $option top] {*}$words {*}[dict get $option rtl]
 read_sdc -read_dir /opt/signoff [dict get $option sdc]
 
 set stages [dict get $option stages]
+set effort [list -effort [dict get $option effort] -tries [dict get $option tries] -goal [dict get $option goal]]
 if {$stages ne ""} {
-    synthesize -stages $stages
+    synthesize {*}$effort -stages $stages
 } else {
-    synthesize
+    synthesize {*}$effort
 }
 
 # results

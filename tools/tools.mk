@@ -5,9 +5,12 @@ SIM := poppy sim
 EQUIV := eqcheck
 
 # synthesis: $(call run-synth,TOP,RTL,SDC,OUT,MORE WORDS)
+# At 800 ps the wider carry networks cost area, so each level is built at high effort from four
+# seeds and the smallest netlist that meets the clock by the estimate is kept.
+SYNTH_EFFORT := effort high tries 4
 define run-synth
 mkdir -p $(4)
-$(SYNTH) $(SYNTH_SCRIPT) top $(1) rtl "$(2)" sdc $(3) out $(4) threads $(THREADS) dont_use "$(SYNTH_DONT_USE)" $(5) > $(4)/synth.log 2>&1
+$(SYNTH) $(SYNTH_SCRIPT) top $(1) rtl "$(2)" sdc $(3) out $(4) threads $(THREADS) dont_use "$(SYNTH_DONT_USE)" $(SYNTH_EFFORT) $(5) > $(4)/synth.log 2>&1
 endef
 
 # layout stage: $(call run-pnr,SCRIPT,OUT)
