@@ -84,7 +84,7 @@ partition-timing: $(partition_timing)
 partition-views: $(partition_views) $(P)/abstract/$(PARTITION).lef
 partition-picture: $(P)/final/partition_final.png
 
-$(P)/synth/inputs.sha256: private HASHED = $(SYNTH_DONT_USE) $(FLAVOURS)
+$(P)/synth/inputs.sha256: private HASHED = $(SYNTH_DONT_USE) $(FLAVOURS) $(SYNTH_EFFORT)
 $(P)/synth/inputs.sha256: $(PARTITION_RTL) $(PARTITION_SDC) $(SYNTH_SCRIPT) FORCE
 	$(hash-inputs)
 $(P)/synth/netlist.v: $(P)/synth/inputs.sha256
@@ -188,8 +188,6 @@ clean-partition:
 # top level
 -include flow/engine/engine.mk
 
-# the ECO on the routed top
-include scripts/eco.mk
 
 # equivalence and own checks
 include tools/equiv.mk

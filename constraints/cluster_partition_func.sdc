@@ -1,7 +1,7 @@
 # times in ps, loads in fF
 
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -48,7 +48,10 @@ set_output_delay {*}$outside -max 55 [get_ports {probe_out[*]}]
 set_output_delay {*}$outside -min -40 [get_ports {probe_out[*]}]
 
 # scan chain ends
+# The top gives its core scan ports half of the core period (400 ps) and takes up to 95 ps from
+# a copy's scan_out pin to its port, so a chain's last flop must reach the pin 505 ps before
+# the capturing edge.
 set_input_delay {*}$outside -max 270 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 175 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 505 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

@@ -68,8 +68,8 @@ set_output_delay {*}$register_port -min 0 [get_ports {scan_out[10]}]
 # clk and reg_clk are asynchronous, and the tester pulses only one of them in a capture cycle, so
 # every crossing takes data that the other clock launched in an earlier cycle. The paths between
 # the clocks keep the functional bound of one core period and have no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 

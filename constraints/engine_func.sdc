@@ -1,5 +1,5 @@
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -56,9 +56,9 @@ set_output_delay {*}$register_port -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # chain near its pin.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_input_delay {*}$core -max 470 $core_scan_in
+set_input_delay {*}$core -max 400 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 470 $core_scan_out
+set_output_delay {*}$core -max 400 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$register_port -max 4500 [get_ports {scan_in[10]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[10]}]
@@ -69,8 +69,8 @@ set_output_delay {*}$register_port -min 0 [get_ports {scan_out[10]}]
 # clk and reg_clk are asynchronous. The request and acknowledge cross through two-flop
 # synchronizers and the address and data are held stable while they cross, so every path
 # between the clocks is bounded to one core period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -78,7 +78,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # rst_n and reg_rst_n assert asynchronously and are released through the reset synchronizers
 # of their own domains, so they carry no clock. Their paths, including the forced-low of
 # coef_tready and probe_valid, are bounded to one core period and have no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # reg_rst_n forces reg_ack low through one gate, at any time and unrelated to reg_clk. A bound
 # from the port would be taken less the 4.5 ns output delay of reg_ack and could never be met,

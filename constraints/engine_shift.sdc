@@ -71,7 +71,7 @@ set_output_delay {*}$register_port -min 0 [get_ports {scan_out[10]}]
 # clk and reg_clk are asynchronous. The request and acknowledge cross through two-flop
 # synchronizers and the address and data are held stable while they cross, so every path
 # between the clocks is bounded to one core period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

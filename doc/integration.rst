@@ -2,7 +2,7 @@ Bekasi-CE integration notes
 ===========================
 
 Bekasi-CE is the fading and probe-combining engine of one base-station port.
-It takes one complex 12-bit sample every 16 cycles of a 1.0625 GHz core clock
+It takes one complex 12-bit sample every 16 cycles of a 1.25 GHz core clock
 and returns a 512-bit word of 16 complex probe samples for each one. It is
 delivered as one hard block, the top level ``engine``, which holds the spine
 logic, three cluster-table SRAMs and four copies (``u_partition0`` to
@@ -172,7 +172,7 @@ Current and drop
 
 Power is that of the sustained workload (one sample every 16 cycles) at the
 typical corner, taken over the part of the testbench's workload in which
-probe words leave (14,651.8 to 22,675.7 ns), and the drop analysis holds
+probe words leave (14,647.6 to 21,478.8 ns at 800 ps), and the drop analysis holds
 the supply at 0.70 V. The rail
 current is the power over 0.70 V. The row of ``engine`` includes its four
 partitions.
@@ -230,13 +230,13 @@ Clocks
 =========== ================ ====== ======== =================== =================
 Clock       Port             Mode   Period   Setup uncertainty   Hold uncertainty
 =========== ================ ====== ======== =================== =================
-``clk``     south, M7        func   941 ps   28 ps               8 ps
+``clk``     south, M7        func   800 ps   28 ps               8 ps
 ``clk``     south, M7        shift  10 ns    28 ps               8 ps
 ``clk``     south, M7        capt.  10 ns    28 ps               8 ps
 ``reg_clk`` north, M5        all    10 ns    28 ps               8 ps
 =========== ================ ====== ======== =================== =================
 
-``clk`` runs at 1.0625 GHz and ``reg_clk`` at 100 MHz, and the two are
+``clk`` runs at 1.25 GHz and ``reg_clk`` at 100 MHz, and the two are
 asynchronous. All paths between them pass the register port's
 synchronizers or its held data, and are bounded to one core period with no
 hold check, so integration need not relate their phases. Timing takes 5% of
@@ -396,7 +396,7 @@ only flops off the chains.
 ======= =========== ============= ======================== ================= =================
 Mode    ``scan_en`` ``test_mode`` ``rst_n``, ``reg_rst_n`` ``clk``           ``reg_clk``
 ======= =========== ============= ======================== ================= =================
-func    0           0             in use                   941 ps            10 ns
+func    0           0             in use                   800 ps            10 ns
 shift   1           1             1                        10 ns (100 MHz)   10 ns (100 MHz)
 capture 0           1             tester inputs            10 ns, one clock  10 ns, one clock
                                                            a capture cycle   a capture cycle
@@ -424,8 +424,8 @@ Latency
 
 ``probe_valid`` rises 28 ``clk`` edges after the edge that accepts a
 sample, for each sample and any programmed delay (*Bekasi-CE interface*,
-Samples and frames). The specification allows at most 34. At 941 ps the
-latency is 26.35 ns.
+Samples and frames). The specification allows at most 34. At 800 ps the
+latency is 22.4 ns.
 
 ===================================== ======= ================================
 Measurement                           Cycles  Run

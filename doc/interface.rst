@@ -31,7 +31,7 @@ Top-level ports
 ===================== ===== ======= =====================================================
 Port                  Dir   Clock   Meaning
 ===================== ===== ======= =====================================================
-``clk``               in            core clock, 941 ps
+``clk``               in            core clock, 800 ps
 ``rst_n``             in            core reset, asynchronous, active low
 ``smp_valid``         in    clk     a sample is offered in this cycle
 ``smp_data[23:0]``    in    clk     I in bits 11:0, Q in bits 23:12, two's complement

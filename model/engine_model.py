@@ -128,6 +128,7 @@ class Engine:
         self.step = [(0, 0)] * self.nc
 
         self.underrun = False
+        self.saturated = False
         self.dropped = 0
         self.framing = 0
         self.counted = 0
@@ -143,6 +144,8 @@ class Engine:
         elif address == ADDR_STATUS:
             if data & 1:
                 self.underrun = False
+            if data & 8:
+                self.saturated = False
         elif address == ADDR_DROPPED:
             self.dropped = 0
         elif address == ADDR_FRAMING:
@@ -164,7 +167,8 @@ class Engine:
             return self.weight_set
         if address == ADDR_STATUS:
             full = len(self.ring) == RING_POINTS
-            return int(self.underrun) | (int(self.primed) << 1) | (int(full) << 2) | (len(self.ring) << 16)
+            return (int(self.underrun) | (int(self.primed) << 1) | (int(full) << 2) | (int(self.saturated) << 3)
+                    | (len(self.ring) << 16))
         if address == ADDR_DROPPED:
             return self.dropped
         if address == ADDR_FRAMING:
@@ -284,7 +288,11 @@ class Engine:
                     part_im += product[1]
                 total_re += round_shift(part_re, 5)
                 total_im += round_shift(part_im, 5)
-            probes.append((sat16(round_shift(total_re, 6)), sat16(round_shift(total_im, 6))))
+            probe = (round_shift(total_re, 6), round_shift(total_im, 6))
+            limited = (sat16(probe[0]), sat16(probe[1]))
+            if limited != probe:
+                self.saturated = True
+            probes.append(limited)
         return probes
 
 

@@ -4,6 +4,8 @@ from engine_model import (ADDR_DELAY, ADDR_DROPPED, ADDR_FRAMING, ADDR_ID, ADDR_
                           ADDR_STATUS, ADDR_WEIGHT_SET, Engine, pack_weight, point_beats, round_shift, sat16,
                           weight_address)
 
+SATURATED = 1 << 3
+
 
 def send_point(engine, point, last_at=None):
     beats = point_beats(point, engine.clusters)
@@ -182,3 +184,50 @@ def test_latency_register():
     engine.reset()
     assert engine.read(ADDR_LATENCY) == 28
     assert engine.read(ADDR_LATENCY + 1) == 0
+
+
+def limiting_engine():
+    engine = Engine()
+    for k in range(16):
+        for c in range(engine.nc):
+            engine.write(weight_address(0, k, c), pack_weight((511, 0)))
+    engine.beat(0, True)
+    send_point(engine, flat_point(engine, (32767, 0)))
+    send_point(engine, flat_point(engine, (32767, 0)))
+    return engine
+
+
+def test_saturated_needs_a_limited_part():
+    engine = limiting_engine()
+
+    # -1368 comes to -32768 exactly, 1368 to 32768, one beyond the limit
+    assert engine.sample((-1368, 0))[0] == (-32768, 0)
+    assert not engine.read(ADDR_STATUS) & SATURATED
+    assert engine.sample((1368, 0))[0] == (32767, 0)
+    assert engine.read(ADDR_STATUS) & SATURATED
+
+
+def test_saturated_is_sticky_until_cleared():
+    engine = limiting_engine()
+    engine.sample((0, 2047))
+    engine.sample((10, 10))
+    assert engine.read(ADDR_STATUS) & SATURATED
+
+    # a write of 0 to bit 3 keeps it, and a write of 1 to bit 3 leaves UNDERRUN alone
+    assert engine.read(ADDR_STATUS) & 1
+    engine.write(ADDR_STATUS, 0xFFFF_FFF7)
+    assert engine.read(ADDR_STATUS) & (SATURATED | 1) == SATURATED
+    engine.sample((10, 10))
+    assert engine.read(ADDR_STATUS) & 1
+    engine.write(ADDR_STATUS, SATURATED)
+    assert engine.read(ADDR_STATUS) & (SATURATED | 1) == 1
+    engine.sample((10, 10))
+    assert not engine.read(ADDR_STATUS) & SATURATED
+
+
+def test_saturated_cleared_by_core_reset():
+    engine = limiting_engine()
+    engine.sample((2047, 0))
+    assert engine.read(ADDR_STATUS) & SATURATED
+    engine.reset()
+    assert engine.read(ADDR_STATUS) == 0

@@ -50,6 +50,7 @@ module engine #(
   logic                       framing_error;
   logic                       primed;
   logic                       underrun;
+  logic                       word_limited;
   logic [CLUSTERS-1:0]        table_enable;
   logic [CLUSTERS-1:0]        table_write;
   logic [7:0]                 table_address;
@@ -119,6 +120,7 @@ module engine #(
     .sample_dropped (sample_dropped),
     .framing_error  (framing_error),
     .underrun       (underrun),
+    .saturated      (word_limited),
     .primed         (primed),
     .ring_count     (ring_count),
     .interval       (interval),
@@ -290,7 +292,8 @@ module engine #(
     .psum_valid  (psum_valid),
     .psum_data   (psum_data),
     .word_valid  (word_valid),
-    .word        (word)
+    .word        (word),
+    .word_limited (word_limited)
   );
 
   spine_probe_output u_probe_output (

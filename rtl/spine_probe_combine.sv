@@ -5,7 +5,8 @@ module spine_probe_combine (
   input  logic [3:0]       psum_valid,
   input  logic [3:0][47:0] psum_data,
   output logic             word_valid,
-  output logic [511:0]     word
+  output logic [511:0]     word,
+  output logic             word_limited
 );
 
   logic                   partial_valid;
@@ -15,6 +16,11 @@ module spine_probe_combine (
   logic [20:0]            sum_q;
   logic [15:0]            probe_i;
   logic [15:0]            probe_q;
+  logic                   limit_i;
+  logic                   limit_q;
+  logic                   limit_seen;
+  logic                   last_probe;
+  logic                   last_limited;
   logic [3:0]             probe_index;
   logic [15:0]            slot_enable;
   logic [15:0][31:0]      assembly;
@@ -51,6 +57,9 @@ module spine_probe_combine (
   end
 
   // saturate
+  assign limit_i = !(sum_i[20:15] == 6'b000000 || sum_i[20:15] == 6'b111111);
+  assign limit_q = !(sum_q[20:15] == 6'b000000 || sum_q[20:15] == 6'b111111);
+
   always_comb begin
     if (sum_i[20:15] == 6'b000000 || sum_i[20:15] == 6'b111111) begin
       probe_i = sum_i[15:0];
@@ -95,6 +104,21 @@ module spine_probe_combine (
     end
 
     assign assembly[k] = slot_value;
+  end
+
+  // limited probes of the word in assembly
+  assign last_probe = sum_valid && probe_index == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_seen <= 1'b0;
+      last_limited <= 1'b0;
+      word_limited <= 1'b0;
+    end else begin
+      limit_seen <= !last_probe && (limit_seen || (sum_valid && (limit_i || limit_q)));
+      last_limited <= last_probe && (limit_seen || (sum_valid && (limit_i || limit_q)));
+      word_limited <= last_limited;
+    end
   end
 
   // word register

@@ -13,6 +13,7 @@ module spine_register_file #(
   input  logic        sample_dropped,
   input  logic        framing_error,
   input  logic        underrun,
+  input  logic        saturated,
   input  logic        primed,
   input  logic [8:0]  ring_count,
   output logic [3:0]  interval,
@@ -49,6 +50,7 @@ module spine_register_file #(
   logic [3:0]  weight_set;
   logic [9:0]  delay [NC];
   logic        underrun_flag;
+  logic        saturated_flag;
   logic [15:0] dropped;
   logic [15:0] framing;
 
@@ -118,6 +120,7 @@ module spine_register_file #(
       read_value[0] = underrun_flag;
       read_value[1] = primed;
       read_value[2] = ring_count[8];
+      read_value[3] = saturated_flag;
       read_value[24:16] = ring_count;
     end
     if (is_dropped) begin
@@ -196,6 +199,16 @@ module spine_register_file #(
       underrun_flag <= 1'b1;
     end else if (write && is_status && request_wdata[0]) begin
       underrun_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated_flag <= 1'b0;
+    end else if (saturated) begin
+      saturated_flag <= 1'b1;
+    end else if (write && is_status && request_wdata[3]) begin
+      saturated_flag <= 1'b0;
     end
   end
 

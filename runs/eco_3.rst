@@ -30,10 +30,8 @@ Stage runs
   cell's group or else from the group nearest to it.
 
 The stage then finished, but the routed ECO top was not equivalent to the
-patched RTL::
-
-    equiv: FAIL, see /var/cache/bekasi/build16/equiv/engine_eco/eqcheck.out
-    the designs differ at reg_rdata[3] in frame 10429
+patched RTL: ``make equiv-eco`` failed, with the two designs differing at
+``reg_rdata[3]`` in frame 10429 of the counterexample.
 
 The register group's nearest spare group (group 6) takes the clock domain of
 the register at its centre, which in this placement is a ``reg_clk``

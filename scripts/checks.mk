@@ -117,6 +117,13 @@ HANDSHAKE_SIM = scripts/bench_sim --rtl $(HANDSHAKE_RTL) --bench tests/assertion
 bench-sim:
 	scripts/bench_sim --macros $(MACRO_MODELS) --out $(BUILD)/bench-sim
 
+# the workload's sustained window for power, at the period of the grade and of release 1.5
+.PHONY: power-window
+power-window:
+	scripts/bench_sim --macros $(MACRO_MODELS) --checks tests/power/probe_window.sv \
+	    --tests "test=workload period_ns=0.800" "test=workload period_ns=0.941" --out $(BUILD)/power-window
+	grep -H '^WINDOW' $(BUILD)/power-window/*.log
+
 # the partition's own bench, for orders of coefficient operations that the spine never sends
 .PHONY: bench-sim-partition
 bench-sim-partition:
@@ -130,6 +137,20 @@ bench-sim-negative:
 	$(call HANDSHAKE_SIM,none)
 	$(call expect-fail,$(call HANDSHAKE_SIM,request),$(BUILD)/assertions/request.log,request fields changed while the synchronized request was up)
 	$(call expect-fail,$(call HANDSHAKE_SIM,read),$(BUILD)/assertions/read.log,core read data changed while the port took them)
+
+# starting utilization of the partition
+# The floorplan stage counts the netlist's cells with scan flops, taps, feedthrough buffers and
+# macros over the core, which is the specification's measure.
+STARTING_UTILIZATION_MAX := 56.0
+.PHONY: starting-utilization starting-utilization-negative
+starting-utilization: $(P)/floorplan/floorplan.odb
+	scripts/starting_utilization.py $(P)/floorplan/utilization.rpt --max-percent $(STARTING_UTILIZATION_MAX)
+
+starting-utilization-negative:
+	mkdir -p $(BUILD)/utilization
+	$(call expect-fail,scripts/starting_utilization.py tests/cases/utilization_over.rpt --max-percent $(STARTING_UTILIZATION_MAX),$(BUILD)/utilization/over.log,56.8% is above 56.0%)
+	printf 'core 94.014 x 93.960 um\n' > $(BUILD)/utilization/cut.rpt
+	$(call expect-fail,scripts/starting_utilization.py $(BUILD)/utilization/cut.rpt --max-percent $(STARTING_UTILIZATION_MAX),$(BUILD)/utilization/cut.log,has 0 utilization lines)
 
 # floorplan targets
 FLOORPLAN_LEFS := $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -200,10 +221,12 @@ ci:
 
 # spare cells of each level
 SPARE_ARGS = --kinds flow/spare_cells.tcl --lef $(CELL_LEFS)
+# spare nets are held to these layers, so that a metal-only ECO can reach them
+ECO_LAYERS := M1 M2 M3 V1 V2
 SPARE_LAYERS = --layers $(ECO_LAYERS) --tech-lef $(TECH_LEF)
 spare_distance = $(shell sed -n 's/^set spare_distance //p' flow/$(1)/settings.tcl)
 
-.PHONY: spare-cells spare-partition spare-engine spare-eco spare-negative spare-layers-negative spare-placed
+.PHONY: spare-cells spare-partition spare-engine spare-negative spare-layers-negative spare-placed
 spare-cells: spare-partition spare-engine
 
 # the placed partition for CI, which has no wiring to check
@@ -215,10 +238,6 @@ spare-partition: $(P)/final/final.def
 
 spare-engine: $(E)/final/final.def
 	scripts/spare_cells.py $< $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,engine)
-
-# The cells that the ECO used are only counted.
-spare-eco: $(ECO)/final/final.def $(ECO)/final/used_spares.txt
-	scripts/spare_cells.py $< $(SPARE_ARGS) $(SPARE_LAYERS) --distance $(call spare_distance,engine) --used $(ECO)/final/used_spares.txt
 
 # One spare NAND2 input loses its tie, and the check must name it.
 spare-negative: $(P)/place/place.odb

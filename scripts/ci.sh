@@ -37,10 +37,6 @@ step model python3 -m pytest -q model
 step function-partition signoff_step function-partition signoff/cluster_partition.toml --only lock,design,bench,coverage,mutants
 step function-engine signoff_step function-engine signoff/engine.toml --only lock,design,bench,coverage,mutants
 
-# the ECO top's patched RTL and bench, with mutants
-step eco-source make eco-source
-step function-eco signoff_step function-eco signoff/engine_eco.toml --only lock,design,bench,mutants
-
 # the bench in the four-state simulator with the RTL's assertions
 step bench-sim make bench-sim
 step bench-sim-negative make bench-sim-negative
@@ -51,6 +47,7 @@ step placement-gate make gate-partition
 step placement-gate-negative make gate-partition-negative
 step floorplan make floorplan-partition
 step floorplan-negative make floorplan-partition-negative
+step starting-utilization-negative make starting-utilization-negative
 step equivalence make equiv-partition
 step equivalence-negative make equiv-partition-negative
 step spare-cells make spare-placed

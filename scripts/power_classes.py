@@ -26,7 +26,8 @@ CLASSES = [
 MACRO = re.compile(r"^fake(ram|regfile)_")
 REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
-CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|macro_clock|table_clock)")
+# clk_ names the cells of the designed top tree (trunk, taps, gated and ungated leaves)
+CLOCK_NAME = re.compile(r"^(clkbuf_|clkload|clk_|macro_clock|table_clock)")
 PARTITION = "cluster_partition"
 
 

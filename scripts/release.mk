@@ -1,10 +1,10 @@
 RELEASE := $(BUILD)/release
 RELEASE_PENDING := $(wildcard tb/pending signoff/pending)
-RELEASE_SIGNOFF_STEPS := partition-signoff engine-signoff eco-signoff
+RELEASE_SIGNOFF_STEPS := partition-signoff engine-signoff
 
 # release steps
 # Every step runs, whatever the ones before it gave, but for a step whose needs have
-# failed: it is not run and counts as failed. The own checks run on the ECO top, which ships.
+# failed: it is not run and counts as failed.
 define release_steps
 # step                        needs                  command
 partition                     -                      $(MAKE) partition
@@ -14,21 +14,13 @@ partition-signoff             partition              $(MAKE) partition-signoff
 engine                        partition              $(MAKE) engine
 engine-signoff                engine                 $(MAKE) engine-signoff
 
-eco-source                    -                      $(MAKE) eco-source
-eco-synth                     partition,eco-source   $(MAKE) eco-synth
-eco-taps                      engine                 $(MAKE) eco-taps
-eco-layout                    eco-taps               $(MAKE) eco-layout
-eco-gds                       eco-layout             $(MAKE) eco-gds
-eco-picture                   eco-layout             $(MAKE) eco-picture
-eco-signoff                   eco-synth,eco-gds      $(MAKE) eco-signoff
-
-flat-timing                   eco-layout             $(MAKE) $(ECO_CHECK_VARS) flat-timing
-latency-netlist               eco-layout             $(MAKE) $(ECO_CHECK_VARS) latency-netlist
-ir-sum                        -                      $(MAKE) $(ECO_CHECK_VARS) ir-sum
-bump-sources                  eco-layout             $(MAKE) $(ECO_CHECK_VARS) bump-sources
-clock-tree                    eco-layout             $(MAKE) $(ECO_CHECK_VARS) clock-tree
-port-slack                    eco-layout             $(MAKE) $(ECO_CHECK_VARS) port-slack
-power-classes                 -                      $(MAKE) $(ECO_CHECK_VARS) power-classes
+flat-timing                   engine                 $(MAKE) flat-timing
+latency-netlist               engine                 $(MAKE) latency-netlist
+ir-sum                        -                      $(MAKE) ir-sum
+bump-sources                  engine                 $(MAKE) bump-sources
+clock-tree                    engine                 $(MAKE) clock-tree
+port-slack                    engine                 $(MAKE) port-slack
+power-classes                 -                      $(MAKE) power-classes
 
 slvt-final                    engine                 $(MAKE) slvt-final
 scan-partition                partition              $(MAKE) scan-partition
@@ -38,6 +30,8 @@ xcheck                        -                      $(MAKE) xcheck
 bench-sim                     -                      $(MAKE) bench-sim
 bench-sim-partition           -                      $(MAKE) bench-sim-partition
 floorplan-partition           partition              $(MAKE) floorplan-partition
+starting-utilization          partition              $(MAKE) starting-utilization
+starting-utilization-negative -                      $(MAKE) starting-utilization-negative
 floorplan-engine              engine                 $(MAKE) floorplan-engine
 equiv-partition-final         partition              $(MAKE) equiv-partition-final
 equiv-engine-final            engine                 $(MAKE) equiv-engine-final
@@ -47,20 +41,8 @@ spare-negative                partition              $(MAKE) spare-negative
 spare-layers-negative         partition              $(MAKE) spare-layers-negative
 net-names                     engine                 $(MAKE) net-names
 net-names-negative            partition              $(MAKE) net-names-negative
-eco-taps-negative             engine                 $(MAKE) eco-taps-negative
 
-eco-scan                      eco-layout             $(MAKE) eco-scan
-eco-xcheck                    eco-source             $(MAKE) eco-xcheck
-eco-bench-sim                 eco-source             $(MAKE) eco-bench-sim
-equiv-eco                     eco-layout,eco-source  $(MAKE) equiv-eco
-equiv-eco-negative            engine,eco-source      $(MAKE) equiv-eco-negative
-eco-diff                      eco-layout             $(MAKE) eco-diff
-eco-diff-negative             eco-layout             $(MAKE) eco-diff-negative
-spare-eco                     eco-layout             $(MAKE) spare-eco
-net-names-eco                 eco-layout             scripts/net_names.py $(ECO)/final/final.def
-slvt-eco                      eco-layout             scripts/slvt_share.py $(ECO)/final/final.def --max-percent $(SLVT_MAX_PERCENT)
-
-handoff                       eco-gds                $(MAKE) handoff
+handoff                       engine                 $(MAKE) handoff
 endef
 
 .PHONY: signoff

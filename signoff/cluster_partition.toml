@@ -78,5 +78,5 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # power over the workload's sustained output, the window of the top's run
 [power]
-from_ns = 14651.0
-to_ns = 22676.0
+from_ns = 14647.0
+to_ns = 21479.0

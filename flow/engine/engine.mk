@@ -46,7 +46,7 @@ engine-gds: $(E)/final/final.gds
 engine-timing: $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
 engine-picture: $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/engine_spares.png $(E)/final/engine_clock_tree.png
 
-$(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(partition_views)
+$(E)/synth/inputs.sha256: private HASHED = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE)) $(FLAVOURS) $(SYNTH_EFFORT) $(partition_views)
 $(E)/synth/inputs.sha256: $(ENGINE_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
 	$(hash-inputs)
 $(E)/synth/netlist.v: $(E)/synth/inputs.sha256

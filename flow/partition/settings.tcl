@@ -40,8 +40,9 @@ set gate_delay_cell BUFx4_ASAP7_75t_R
 set gate_delay_step 45.0
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 # The spare flops' short scan links lose up to 2.7 ps of hold between the repair's estimate and
-# extraction, so the repair aims 12 ps past each hold check.
-set hold_margin 12
+# extraction, and at 800 ps scan links read 10.5 ps after routing against 12.7 ps on the global
+# routes, so the repair aims 15 ps past each hold check.
+set hold_margin 15
 
 # placement
 set tap_distance 25
