@@ -48,8 +48,15 @@ input_ns = [0.015, 0.270]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["psum_*", "scan_out*"]
+name = ["psum_*"]
 output_ns = [-0.010, 0.175]
+load_ff = 8.0
+
+# the top's 400 ps at its core scan ports and up to 95 ps of its wire
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [-0.010, 0.505]
 load_ff = 8.0
 
 [[timing.port]]
