@@ -78,11 +78,22 @@ Run                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow DR
 `engine_eco_signoff_2`_     sign-off     +31.6    0        +11.4     n/a      0        not read
 `flat_timing_8`_            flat timing  +20.1    0        +11.2     n/a      n/a      n/a
 `release_7`_                release      +20.1    0        +11.2     not read 0        n/a
+`grade_1`_ 1.5 at 800 ps    read-only    -120.9   not read not read  n/a      n/a      n/a
+`grade_1`_ partition 1      detail route +18.4    0        +11.0     not read 0        5,038 [3]_
+`grade_1`_ top 1            detail route +17.7    0        +12.2     2        not read n/a
+`grade_1`_ partition 2      detail route +18.5    0        +10.5     not read 0        n/a
+`grade_1`_ top 3            detail route -29.3    -46.1    +11.6     not read not read n/a
+`grade_1`_ partition 4      detail route +11.6    0        +12.1     8        0        4,994 [3]_
+`grade_1`_ top 4            detail route +17.4    0        +8.0      3        0        42,928 [3]_
+`partition_signoff_9`_      sign-off     +15.7    0        +11.8     8        0        5,085
+`engine_signoff_9`_         sign-off     +26.9    0        +11.9     3        0        not read
+`flat_timing_9`_            flat timing  +15.7    0        +11.8     n/a      n/a      n/a
 =========================== ============ ======== ======== ========= ======== ======== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
    placement. Its log line is among the log excerpts in the tools folder.
 .. [2] The area that the ECO's eight cells add to the routed 1.0 top.
+.. [3] The placed design area as the flow's placement report gives it.
 
 The rows of ``partition_signoff_5`` and ``engine_signoff_5`` numbered 1
 and 3 are the first and final trials of release 1.3, whose record gives the
@@ -138,6 +149,10 @@ renamed, is the layout that was signed off.
 .. _flat_timing_6: flat_timing_6.rst
 .. _release_6: release_6.rst
 .. _partition_spares_1: spare_cells_1.rst
+.. _grade_1: grade_1.rst
+.. _partition_signoff_9: grade_1.rst
+.. _engine_signoff_9: grade_1.rst
+.. _flat_timing_9: grade_1.rst
 .. _partition_signoff_7: signoff_7.rst
 .. _engine_signoff_7: signoff_7.rst
 .. _eco_2: eco_2.rst
