@@ -209,6 +209,13 @@ On the signed-off layouts of build 4:
   from a copy of it that reports every bar and fails none, run outside
   the repository.
 
-Not run on build 4: the port slack and netlist latency measurements
-(running when this record was written), the equivalence of the routed top,
-the bus plan, the hand-off views and the release run.
+``make latency-netlist`` (28 edges on both netlists, ``LATENCY`` reads
+28), ``make bump-sources`` and ``make equiv-engine-final`` pass. ``make
+port-slack`` passes ``func`` at SS and FF (core scan ports +58.2 ps in and
++86.1 ps out at SS), then fails in ``shift`` at SS::
+
+    port_slack: FAIL, no timed path through any copy's scan_out* (out)
+
+The cause was not found before this record, and the miss is listed in
+``tb/pending``. Not run on build 4: the bus plan, the hand-off views and
+the release run.
