@@ -216,6 +216,12 @@ port-slack`` passes ``func`` at SS and FF (core scan ports +58.2 ps in and
 
     port_slack: FAIL, no timed path through any copy's scan_out* (out)
 
-The cause was not found before this record, and the miss is listed in
+A session with the same inputs that reports through
+``u_partition0/scan_out[1]`` finds no path in ``shift``, unconstrained
+ones included. In this partition both chains end on flops behind the
+fading multiplier's clock gate (``scan_out[0]`` is driven from
+``g_slot[2].u_fading.product[47]``), where release 1.5's chain 0 ended on
+``u_delay_line.index[2]``. Why the timer then starts no path there in
+``shift`` was not found before this record, and the miss is listed in
 ``tb/pending``. Not run on build 4: the bus plan, the hand-off views and
 the release run.
