@@ -221,7 +221,12 @@ A session with the same inputs that reports through
 ones included. In this partition both chains end on flops behind the
 fading multiplier's clock gate (``scan_out[0]`` is driven from
 ``g_slot[2].u_fading.product[47]``), where release 1.5's chain 0 ended on
-``u_delay_line.index[2]``. Why the timer then starts no path there in
-``shift`` was not found before this record, and the miss is listed in
-``tb/pending``. Not run on build 4: the bus plan, the hand-off views and
+``u_delay_line.index[2]``. The partition alone, under its own ``shift``
+constraints and the sign-off netlist, starts no path at that flop either,
+unconstrained ones included, which points at its clock being stopped at
+the gate by the case analysis of ``shift``. The shift simulation of the
+chains passes, so the function holds; the cause in the timing graph was
+not proven before this record, and the miss is listed in ``tb/pending``.
+If it holds, the shift timing of the links behind that gate is not
+checked at either level. Not run on build 4: the bus plan, the hand-off views and
 the release run.
