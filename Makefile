@@ -52,7 +52,7 @@ partition_layout := $(P)/floorplan/floorplan.odb $(P)/pdn/pdn.odb $(P)/place/pla
     $(P)/groute/groute.odb $(P)/route/route.odb $(P)/final/final.odb
 partition_modes := func shift capture
 PARTITION_MODE_SDC := $(foreach mode,$(partition_modes),constraints/$(PARTITION)_$(mode).sdc)
-TREE_SCRIPTS := flow/gated_branches.tcl flow/scenes.tcl
+TREE_SCRIPTS := flow/gated_branches.tcl flow/scenes.tcl flow/test_clock_gates.tcl
 partition_timing := $(foreach mode,$(partition_modes),$(foreach corner,slow fast,$(P)/timing/$(mode)_$(corner)/summary.rpt))
 partition_views := $(foreach corner,slow typical fast,$(P)/abstract/$(PARTITION)_$(corner).lib)
 
@@ -115,7 +115,7 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/cts.tcl,$(P)/cts)
 
 $(P)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl $(FLOW_HOOKS) FORCE
+$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl flow/test_clock_gates.tcl $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(P)/groute/groute.odb: $(P)/groute/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)

@@ -50,7 +50,7 @@ $(FLAT)/extract/$(ENGINE).spef: $(FLAT_ENGINE_DEF) scripts/flat_extract.tcl
 # flat timing, one mode and corner a session
 define flat-session
 $(FLAT)/$(1)_$(2)/summary.rpt: $(FLAT_ENGINE_NETLIST) $(FLAT_PARTITION_NETLIST) $(call flat_engine_spef,$(2)) \
-    $(call flat_partition_spef,$(2)) $(FLAT_MACRO_LIBS) constraints/$(ENGINE)_$(1).sdc scripts/flat_timing.tcl
+    $(call flat_partition_spef,$(2)) $(FLAT_MACRO_LIBS) constraints/$(ENGINE)_$(1).sdc scripts/flat_timing.tcl flow/test_clock_gates.tcl
 	mkdir -p $(FLAT)
 	MODE=$(1) CORNER=$(2) TOP=$(ENGINE) OUT=$(FLAT)/$(1)_$(2) \
 	    CORNER_LIBS="$(call kit_libs,$(if $(filter slow,$(2)),SS,FF))" MACRO_LIBS="$(FLAT_MACRO_LIBS)" \

@@ -47,6 +47,10 @@ read_parasitics
 # the SDC's arrival queries made, and a set_load there would not reach them.
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$mode ne "func"} {
+    source flow/test_clock_gates.tcl
+    puts "[file rootname [file tail [info script]]]: SE held at 0 on [open_test_clock_gates] clock gates in $mode"
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -67,7 +67,7 @@ port_slack = MODE=$(1) CORNER=$(2) REPORT=$(3) TOP=$(ENGINE) PARTITIONS="$(PARTI
 define port-slack-session
 $(MEASURE)/port_slack/$(1)_$(2).sha256: private HASHED = $(call measure_engine_spef,$(2)) $(call measure_partition_spef,$(2))
 $(MEASURE)/port_slack/$(1)_$(2).sha256: $(MEASURE_ENGINE_NETLIST) $(MEASURE_PARTITION_NETLIST) $(call measure_engine_spef,$(2)) \
-    $(call measure_partition_spef,$(2)) $(call measure_libs,$(2)) constraints/$(ENGINE)_$(1).sdc scripts/port_slack.tcl FORCE
+    $(call measure_partition_spef,$(2)) $(call measure_libs,$(2)) constraints/$(ENGINE)_$(1).sdc scripts/port_slack.tcl flow/test_clock_gates.tcl FORCE
 	$$(hash-inputs)
 $(MEASURE)/port_slack/$(1)_$(2).rpt: $(MEASURE)/port_slack/$(1)_$(2).sha256
 	$(call port_slack,$(1),$(2),$$@,$(MEASURE_ENGINE_NETLIST),$(call measure_partition_spef,$(2))) > $$(basename $$@).log 2>&1 \
