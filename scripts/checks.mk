@@ -74,9 +74,10 @@ scan-final: $(E)/final/final.def $(P)/final/final.def
 
 # One flop of the valid output loses its scan enable, which only the shift
 # shows, and the same flop loses its scan input, which breaks the stitching.
+# The configuration clock gate loses its test enable, so its flops hold in shift.
 scan-partition-negative: $(P)/place/place.odb
 	mkdir -p $(BUILD)/scan
-	for case in scan_enable_cut scan_chain_cut; do \
+	for case in scan_enable_cut scan_chain_cut scan_gate_test_enable_cut; do \
 	    sed -f tests/cases/$$case.sed $(P)/place/place.v > $(BUILD)/scan/$(PARTITION)_$$case.v; \
 	    ! cmp -s $(P)/place/place.v $(BUILD)/scan/$(PARTITION)_$$case.v || exit 1; \
 	done
@@ -84,6 +85,8 @@ scan-partition-negative: $(P)/place/place.odb
 	    --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_scan_enable_cut,$(BUILD)/scan/$(PARTITION)_scan_enable_cut.log,errors$(comma) the stitching has)
 	$(call expect-fail,scripts/scan_shift_sim $(BUILD)/scan/$(PARTITION)_scan_chain_cut.v --top $(PARTITION) \
 	    --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_scan_chain_cut,$(BUILD)/scan/$(PARTITION)_scan_chain_cut.log,reaches nothing)
+	$(call expect-fail,scripts/scan_shift_sim $(BUILD)/scan/$(PARTITION)_scan_gate_test_enable_cut.v --top $(PARTITION) \
+	    --macros $(MACRO_MODELS) --out $(BUILD)/scan/$(PARTITION)_scan_gate_test_enable_cut,$(BUILD)/scan/$(PARTITION)_scan_gate_test_enable_cut.log,shifts -1 flops (inverting x))
 
 scan-engine-negative: $(E)/place/place.odb $(P)/place/place.odb
 	mkdir -p $(BUILD)/scan

@@ -1,0 +1,1 @@
+/^ ICG[^ ]* \\u_inputs\.u_config_gate\.u_cell /,/;$/s/\.SE([^)]*)/.SE(1'b0)/
