@@ -115,7 +115,7 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/cts.tcl,$(P)/cts)
 
 $(P)/groute/inputs.sha256: private HASHED = $(DONT_USE_CELLS) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS)
-$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl flow/scenes.tcl flow/test_clock_gates.tcl $(FLOW_HOOKS) FORCE
+$(P)/groute/inputs.sha256: $(P)/cts/cts.odb $(PARTITION_MODE_SDC) $(PARTITION_FLOW)/settings.tcl $(PARTITION_FLOW)/groute.tcl $(TREE_SCRIPTS) $(FLOW_HOOKS) FORCE
 	$(hash-inputs)
 $(P)/groute/groute.odb: $(P)/groute/inputs.sha256
 	$(call run-pnr,$(PARTITION_FLOW)/groute.tcl,$(P)/groute)

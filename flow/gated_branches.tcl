@@ -8,6 +8,17 @@
 # wires as placed, or on the global routes once they stand
 set ::gated_estimate -placement
 
+# the kit's layer capacitance times scale, resistance kept
+proc scale_layer_capacitance {scale} {
+    set text [read [open $::platform/setRC.tcl]]
+    set count 0
+    foreach {line layer resistance capacitance} [regexp -all -inline -line {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $text] {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        incr count
+    }
+    if {$count != 6} { error "found $count of the six layers M2 to M7 in $::platform/setRC.tcl" }
+}
+
 proc clock_sinks {clock_net} {
     set free_nets [list $clock_net]
     set gates {}
@@ -218,6 +229,46 @@ proc balance_gated_branches {clock_net radius tolerance passes delay_cell delay_
             lassign $setting tap delays size
             puts [format "pass %d: %s %+.1f ps, now %+.1f ps on %s, %d delay buffers, %s" \
                 $pass [$gate getName] $offset $measured [$tap getName] $delays $size]
+        }
+    }
+}
+
+# the buffers that a gate drives, sized together onto the group's aim
+# Moving a gate loads the tree nets that other groups share, while a size below the gate moves
+# only its own group. A size stands only if the group's sinks keep their slew within the limit.
+proc fit_gated_subtree {clock_net gate sizes slew_limit} {
+    set buffers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend buffers $inst }
+    }
+    if {![llength $buffers]} { return "" }
+    set original [[[lindex $buffers 0] getMaster] getName]
+    set best [list $original [group_offset $clock_net $gate]]
+    set start [lindex $best 1]
+    foreach size $sizes {
+        foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster $size] }
+        set offset [group_offset $clock_net $gate]
+        set slew 0.0
+        foreach sink [dict get [lindex [clock_sinks $clock_net] 2] $gate] {
+            set slew [expr {max($slew, [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max_rise])}]
+        }
+        if {$slew <= $slew_limit && abs($offset) < abs([lindex $best 1]) - 0.5} { set best [list $size $offset] }
+    }
+    foreach buffer $buffers { $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]] }
+    list [llength $buffers] $original $start {*}$best
+}
+
+proc fit_gated_subtrees {clock_net sizes slew_limit} {
+    lassign [clock_sinks $clock_net] free_nets free_sinks gates
+    dict for {gate sinks} $gates {
+        if {![llength $sinks]} continue
+        set fit [fit_gated_subtree $clock_net $gate $sizes $slew_limit]
+        if {$fit eq ""} continue
+        lassign $fit count original start size offset
+        if {$size ne $original} {
+            puts [format "subtree: %s %+.1f ps, now %+.1f ps with %d buffers %s" [$gate getName] $start $offset $count $size]
         }
     }
 }

@@ -216,26 +216,107 @@ proc driver_aim {kind inst output input extra} {
     expr {$::leaf_target + $extra}
 }
 
+# the buffer that delay_ahead put before a driver, or an empty string
+proc ahead_of {inst input} {
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_ahead_* [[$driver getInst] getName]]} { return "" }
+    $driver getInst
+}
+
+proc remove_ahead {inst input} {
+    set ahead [ahead_of $inst $input]
+    set net [[$ahead findITerm A] getNet]
+    set between [[$ahead findITerm Y] getNet]
+    [$inst findITerm $input] disconnect
+    odb::dbInst_destroy $ahead
+    odb::dbNet_destroy $between
+    [$inst findITerm $input] connect $net
+}
+
+# the buffer ahead and the driver sized together, the pair nearest the aim
+proc fit_ahead {inst input sizes sinks aim} {
+    set ahead [ahead_of $inst $input]
+    set best ""
+    foreach ahead_size $::cluster_delay_cells {
+        $ahead swapMaster [[ord::get_db] findMaster $ahead_size]
+        lassign [best_size $inst $sizes $sinks $aim] size offset
+        if {$best eq "" || abs($offset) < abs([lindex $best 2])} { set best [list $ahead_size $size $offset] }
+    }
+    lassign $best ahead_size size offset
+    $ahead swapMaster [[ord::get_db] findMaster $ahead_size]
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    list $size $offset
+}
+
+# the clock gate or delay buffer that a driver hangs on, past any buffer ahead
+proc stage_of {inst input} {
+    set driver [[[[$inst findITerm $input] getNet] getFirstOutput] getInst]
+    if {[string match *_ahead_* [$driver getName]]} {
+        set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    }
+    return $driver
+}
+
+proc fit_driver {inst input sizes sinks aim} {
+    if {[ahead_of $inst $input] ne ""} { return [fit_ahead $inst $input $sizes $sinks $aim] }
+    best_size $inst $sizes $sinks $aim
+}
+
+# A group early at its weakest driver gets a delay buffer ahead, sized with the driver, and keeps
+# it only where the pair comes nearer the aim. At 941 ps one BUFx2 ahead of every such leaf
+# took the ungated west clusters from a few ps early to 17 ps late. A buffer ahead that leaves
+# its group late on a later estimate is taken out again where that comes nearer, and the gate
+# or delay buffer above is sized last, with the driver fitted again behind it.
 proc fit_drivers {drivers allow_ahead} {
-    global cluster_delay_cell cluster_step
+    global cluster_step
     set changed 0
     foreach driver $drivers {
         lassign $driver inst output input sizes kind extra
         set sinks [end_sinks $inst $output]
         set aim [driver_aim $kind $inst $output $input $extra]
         set original [[$inst getMaster] getName]
-        lassign [best_size $inst $sizes $sinks $aim] size offset
-        set gate [[[[$inst findITerm $input] getNet] getFirstOutput] getInst]
-        if {abs($offset) > $cluster_step / 2.0 && [string match ICG* [[$gate getMaster] getName]]} {
-            best_size $gate $::register_gate_cells $sinks $aim
-            lassign [best_size $inst $sizes $sinks $aim] size offset
-        }
-        if {$allow_ahead && $offset < -$cluster_step && ![string match *_ahead_* [[[[[$inst findITerm $input] getNet] getFirstOutput] getInst] getName]]} {
-            delay_ahead $inst $input $cluster_delay_cell
+        lassign [fit_driver $inst $input $sizes $sinks $aim] size offset
+
+        set ahead [ahead_of $inst $input]
+        if {$ahead ne "" && $offset > $cluster_step} {
+            set kept [list [[$ahead getMaster] getName] $size $offset]
+            remove_ahead $inst $input
             estimate_parasitics $::gated_estimate
-            set aim [driver_aim $kind $inst $output $input $extra]
             lassign [best_size $inst $sizes $sinks $aim] size offset
-            puts [format "clock calibration: %s early at its weakest, %+.1f ps with a delay buffer ahead" [$inst getName] $offset]
+            if {abs($offset) < abs([lindex $kept 2])} {
+                puts [format "clock calibration: %s %+.1f ps with a %s ahead, %+.1f ps without" [$inst getName] [lindex $kept 2] [lindex $kept 0] $offset]
+            } else {
+                delay_ahead $inst $input [lindex $kept 0]
+                estimate_parasitics $::gated_estimate
+                $inst swapMaster [[ord::get_db] findMaster [lindex $kept 1]]
+                lassign [lrange $kept 1 2] size offset
+            }
+        } elseif {$ahead eq "" && $allow_ahead && $offset < -$cluster_step} {
+            set without [list $size $offset]
+            delay_ahead $inst $input $::cluster_delay_cell
+            estimate_parasitics $::gated_estimate
+            lassign [fit_ahead $inst $input $sizes $sinks $aim] size offset
+            if {abs($offset) < abs([lindex $without 1])} {
+                puts [format "clock calibration: %s early at its weakest, %+.1f ps with a %s ahead" [$inst getName] $offset \
+                    [[[ahead_of $inst $input] getMaster] getName]]
+            } else {
+                remove_ahead $inst $input
+                estimate_parasitics $::gated_estimate
+                lassign $without size offset
+                $inst swapMaster [[ord::get_db] findMaster $size]
+                puts [format "clock calibration: %s early at its weakest, %+.1f ps, no buffer ahead comes nearer" [$inst getName] $offset]
+            }
+        }
+
+        set stage [stage_of $inst $input]
+        if {abs($offset) > $cluster_step / 2.0} {
+            if {[string match ICG* [[$stage getMaster] getName]]} {
+                best_size $stage $::register_gate_cells $sinks $aim
+                lassign [fit_driver $inst $input $sizes $sinks $aim] size offset
+            } elseif {[string match *_delay [$stage getName]]} {
+                best_size $stage $::cluster_delay_cells $sinks $aim
+                lassign [fit_driver $inst $input $sizes $sinks $aim] size offset
+            }
         }
         if {$size ne $original} { incr changed }
     }

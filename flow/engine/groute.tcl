@@ -40,9 +40,17 @@ source [file join [file dirname [info script]] .. gated_branches.tcl]
 source [file join [file dirname [info script]] clock_calibration.tcl]
 set ::gated_estimate -global_routing
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+report_gated_branches $clock_net $out/gated_branches_kit_rc.rpt
+
+# The sizes are chosen on wire capacitance scaled to what extraction reads. On the routed 800 ps
+# top, extraction gave the clock nets 0.85 (trunk) and 0.75 (leaves) of this estimate's wire
+# capacitance, so the long trunk branches to the strip and the west band came 13 to 17 ps early
+# against 8 ps at the column, which left the broadcast and probe groups early.
+scale_layer_capacitance $clock_capacitance_scale
 calibrate_clock_tree $clock_net 4 0
 report_gated_branches $clock_net $out/gated_branches.rpt
 report_leaf_groups $out/leaf_groups.rpt
+source $platform/setRC.tcl
 detailed_placement
 hold_tree_cells FIRM
 global_route -congestion_report_file $out/congestion.rpt -verbose

@@ -114,7 +114,8 @@ detailed_placement
 
 # gated groups onto the ungated mean
 source [file join [file dirname [info script]] .. gated_branches.tcl]
-balance_gated_branches $clock_net $gate_search_radius $gate_tolerance 3 $gate_delay_cell $gate_delay_step $gate_sizes
+balance_gated_branches $clock_net $gate_search_radius $gate_tolerance $gate_passes $gate_delay_cell $gate_delay_step $gate_sizes
+fit_gated_subtrees $clock_net $subtree_sizes $clock_slew_limit
 report_gated_branches $clock_net $build/cts/gated_branches.rpt
 detailed_placement
 

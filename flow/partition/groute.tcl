@@ -54,6 +54,24 @@ report_tns -digits 1 >> $out/before_repair.rpt
 report_worst_slack -min -digits 1 >> $out/before_repair.rpt
 report_tns -min -digits 1 >> $out/before_repair.rpt
 
+# gated groups again on the global routes
+# The tree stage balances them on the placement estimate, after which extraction of the 800 ps
+# layout read the register groups 2.4 ps later on average and the late ones up to 7 ps later.
+# Here the clock nets' wire capacitance is scaled to what extraction reads, 0.76 of this
+# estimate on that layout's clock nets.
+source [file join [file dirname [info script]] .. gated_branches.tcl]
+set ::gated_estimate -global_routing
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+report_gated_branches $clock_net $out/gated_branches_kit_rc.rpt
+scale_layer_capacitance $clock_capacitance_scale
+balance_gated_branches $clock_net $gate_search_radius $gate_tolerance $gate_passes $gate_delay_cell $gate_delay_step $gate_sizes
+fit_gated_subtrees $clock_net $subtree_sizes $clock_slew_limit
+report_gated_branches $clock_net $out/gated_branches.rpt
+source $platform/setRC.tcl
+detailed_placement
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
 # repair on global routes
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin 0 {*}$::env(REPAIR_TIMING_ARGS)

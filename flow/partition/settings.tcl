@@ -35,6 +35,12 @@ set clock_skew_limit 8
 set sink_cluster_diameter 20
 set gate_search_radius 40
 set gate_tolerance 5
+# A move onto a net above a leaf slows every group below it, so three passes left groups moved
+# to +2 ps at +11 ps again.
+set gate_passes 6
+set clock_capacitance_scale 0.8
+set subtree_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_slew_limit 45.0
 set macro_clock_aim -10.0
 set gate_delay_cell BUFx4_ASAP7_75t_R
 set gate_delay_step 45.0
