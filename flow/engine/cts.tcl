@@ -42,15 +42,37 @@ proc clear_of {box boxes margin} {
     return 1
 }
 
+# block outlines on the layers that their abstracts obstruct
+# A pin moved along the west edge came to rest 0.008 um above a partition's M6 blockage.
+proc block_boxes {block layer} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        foreach obstruction [$master getObstructions] {
+            if {[$obstruction getTechLayer] eq $layer} {
+                set box [$inst getBBox]
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                break
+            }
+        }
+    }
+    return $boxes
+}
+
 set die_box [$block getDieArea]
 set straps {}
+set blocks {}
 set pins {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [$box getTechLayer]
-            if {![dict exists $straps $layer]} { dict set straps $layer [strap_boxes $block $layer] }
+            if {![dict exists $straps $layer]} {
+                dict set straps $layer [strap_boxes $block $layer]
+                dict set blocks $layer [block_boxes $block $layer]
+            }
             dict lappend pins $layer [list $bpin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         }
     }
@@ -73,7 +95,8 @@ dict for {layer entries} $pins {
                 set shift [expr {$sign * $step * $pitch}]
                 set candidate [expr {$along_y ? [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
                                               : [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]}]
-                if {[clear_of $candidate [dict get $straps $layer] $margin] && [clear_of $candidate $others $spacing]} {
+                if {[clear_of $candidate [dict get $straps $layer] $margin] && [clear_of $candidate $others $spacing]
+                    && [clear_of $candidate [dict get $blocks $layer] $margin]} {
                     set found $candidate
                     break
                 }
