@@ -2,34 +2,34 @@ name,figure,value
 cluster_partition,bench_cycles,27123
 cluster_partition,bench_cycles_per_word,16
 cluster_partition,bench_latency_cycles,28
-cluster_partition,cell_area_um2,3119.1
+cluster_partition,cell_area_um2,3132.91
 cluster_partition,core_area_um2,8833.56
 cluster_partition,die_area_um2,9244.24
 cluster_partition,excepted_endpoints,0
 cluster_partition,exceptions,6
-cluster_partition,hold_slack_ns,0.011833
+cluster_partition,hold_slack_ns,0.013647
 cluster_partition,period_ns,0.8
-cluster_partition,power_mw,16.2837
-cluster_partition,setup_slack_ns,0.015739
+cluster_partition,power_mw,16.2966
+cluster_partition,setup_slack_ns,0.019443
 cluster_partition,synth_cells,18411
 cluster_partition,timed_endpoints,17976
-cluster_partition,wire_length_um,136402
+cluster_partition,wire_length_um,136822
 engine,bench_cycles,27123
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1902.18
+engine,cell_area_um2,1905.65
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
 engine,excepted_endpoints,1603
 engine,exceptions,23
-engine,hold_slack_ns,0.01194
+engine,hold_slack_ns,0.012257
 engine,max_delays_ns,0.8
 engine,period_ns,0.8
-engine,power_mw,75.9241
-engine,setup_slack_ns,0.026863
-engine,synth_cells,6731
-engine,timed_endpoints,21375
-engine,wire_length_um,147555
+engine,power_mw,76.0945
+engine,setup_slack_ns,0.017048
+engine,synth_cells,6741
+engine,timed_endpoints,21381
+engine,wire_length_um,148512
 engine_eco,bench_cycles,24339
 engine_eco,bench_cycles_per_word,16
 engine_eco,bench_latency_cycles,28
