@@ -10,21 +10,18 @@ all of its pins lie but those of the feedthrough. Samples and coefficients
 enter through the channel between the west pair, and the probe word leaves
 across the east pair through a feedthrough in each of its partitions.
 
-This plan describes the top of release 1.5, which ships as the base top
-with the saturation flag ECO on it. Both levels were laid out again for the
-spare cells, the partition with its outline, pins and macro places
-unchanged and the base top on its 1.2 floorplan. The base top was then
-built again with the designed clock tree (*Bekasi-CE implementation plan*,
-Top clock structure), whose trunk is routed on M4 to M7, and the partition
-was laid out again with its spare nets held to M2 and M3. The ECO changes
-the M1 to M3 wires of 40 nets of the routed base top and nothing else.
-Places and wires come from the routed ECO top of ``engine_eco_signoff_2``
-and the routed partition of ``partition_signoff_8``. The flat slack and
-the latency were not measured again on these layouts. They are those of
-``flat_timing_7``, which ran on the earlier layouts of
-``engine_eco_signoff_1`` and ``partition_signoff_7``. Release 1.2 and 1.3
-figures are kept for comparison only for the feedthrough inside the
-partition (section Buses), where they are named as such.
+This plan describes the top of release 1.6, the 800 ps grade of the engine
+(*Bekasi-CE implementation plan*, Speed grade of release 1.6). Its function,
+the partition's outline and pins and the top floorplan are those of release
+1.5. The saturation flag, which release 1.5 added by an ECO, is part of the
+RTL, so the flow has no ECO stage and the shipped top is the base top. Both
+levels were synthesized and laid out again for the new period. Places and
+wires come from the routed top of ``engine_signoff_12`` and the routed
+partition of ``partition_signoff_10``, both signed off at 800 ps. The flat
+slack comes from ``flat_timing_10`` and the latency from ``make
+latency-netlist``, both run on these layouts. Release 1.5 ran at 941 ps and
+was described from ``engine_eco_signoff_2`` and ``partition_signoff_8``.
+Its figures appear below only for comparison, where they are named as such.
 
 Floorplan
 ---------
@@ -34,8 +31,8 @@ The north copy of each pair stands at y 101.376 um, on the partition's
 track grid, so the copies of a pair stand 5.256 um apart. The implementation
 plan derives each width (section Top outline), and the trials that set them
 are recorded in ``engine_floorplan_1``. The die, partition and table places
-were read again from the routed ECO top of ``engine_eco_signoff_2`` and are
-those of release 1.2.
+were read from the routed top of ``engine_signoff_12`` and are those of
+release 1.2.
 
 ================= =================== ==================================================
 Region            x (um)              Contents
@@ -67,12 +64,15 @@ at y 5.952 to 89.952. Table 0 is flipped north to south, so that its
 address and control pins lie at its south end, by the mouth, as those of
 table 1 do.
 
-Every band is a fence for the registers of its units. In release 1.1 the
-coefficient broadcast belonged to no band, and its registers stood in the
-gap between the table columns. That gap is now only the tables' keep-outs
-(2.0 um), so the lane registers are fenced by table, beside its read pins,
+Every band is a fence for the registers of its units during placement. In
+release 1.1 the coefficient broadcast belonged to no band, and its
+registers stood in the gap between the table columns. That gap is now only
+the tables' keep-outs (2.0 um), so the lane registers are fenced by table
 and the broadcast registers by partition, in the band that faces it. The
-broadcast sequencer has a region of its own in the mouth.
+broadcast sequencer has a region of its own in the mouth. The bands are
+removed at the clock-tree stage, and in the routed top one partial-sum
+register (``u_probe_combine.partial[5]``) stands 0.12 um west of the east
+band.
 
 The partition's interface pins are on M4 along the middle of its inner edge
 (y 32.4 to 61.7 um in the partition): configuration and coefficient pins
@@ -81,8 +81,8 @@ south of them. The feedthrough pins are on M6, 257 on each edge at a mean
 pitch of 0.314 um from y 7.82 to 88.27 um, and each ``probe_out`` pin is
 level with its ``probe_in`` pin. The partition abstract blocks M1 to M6
 over the whole outline, so top wires cross a partition on M7 alone. The
-partition's pins were read from the final DEF of ``partition_signoff_8``
-and are unchanged from ``partition_signoff_7``.
+partition's pins were read from the final DEF of ``partition_signoff_10``
+and match those of release 1.5.
 
 Stations
 --------
@@ -94,54 +94,52 @@ that path, and their edges count from the spine's register that drives
 them.
 
 Places are the range of the registers' origins (lower-left corners) in the
-routed ECO top of ``engine_eco_signoff_2``, as ``make bus-layers
-BUS_LAYERS_DEF=build/engine_eco/final/final.def`` prints them. The
-registers that it measures are named in ``scripts/bus_layers.toml``. The
-partition's own stations were measured by the same script on the routed
-partition of ``partition_signoff_8`` (``make bus-layers-partition``, with
-``scripts/bus_layers_partition.toml``). Their places are in the partition
-in R0, with its inner edge at x 0, and are the same in every copy. Every
-place is that of release 1.5. The rebuilt base top was placed again, so the
-top's stations differ from those of ``engine_eco_signoff_1``, while the
-partition's stations did not move.
+routed top of ``engine_signoff_12``, as ``make bus-layers`` prints them.
+The registers that it measures are named in ``scripts/bus_layers.toml``.
+The partition's own stations were measured by the same script on the
+routed partition of ``partition_signoff_10`` (``make bus-layers-partition``,
+with ``scripts/bus_layers_partition.toml``). Their places are in the
+partition in R0, with its inner edge at x 0, and are the same in every
+copy. Both levels were placed again for 800 ps, so the places differ from
+those of release 1.5 at both levels.
 
 ========================== ===================================================== ============================== ======
 Station                    Registers                                             Place (um)                     Edge
 ========================== ===================================================== ============================== ======
-spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.4 to 100.7,               0
-                                                                                 y 71.0 to 91.3
-partition input register   ``u_inputs.sample_valid``, ``sample``                 partition, x 22.3 to 36.1,     1
-                                                                                 y 44.6 to 50.8
-partition output register  ``u_outputs.psum_valid``, ``psum_data``               partition, x 1.8 to 27.1,      8
-                                                                                 y 13.5 to 40.0
-spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.7 to 147.5,              9
-                                                                                 y 6.8 to 142.8
-word register              ``u_probe_combine.word``, ``word_valid``              x 143.1 to 147.5,              27
-                                                                                 y 10.3 to 185.5
+spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.3 to 98.8,                0
+                                                                                 y 64.0 to 92.6
+partition input register   ``u_inputs.sample_valid``, ``sample``                 partition, x 24.6 to 43.2,     1
+                                                                                 y 44.0 to 57.0
+partition output register  ``u_outputs.psum_valid``, ``psum_data``               partition, x 1.6 to 30.1,      8
+                                                                                 y 17.8 to 44.6
+spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.6 to 147.7,              9
+                                                                                 y 10.5 to 142.3
+word register              ``u_probe_combine.word``, ``word_valid``              x 143.3 to 147.5,              27
+                                                                                 y 11.6 to 185.8
 output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.8,              28
-                                                                                 y 7.8 to 190.9
-beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.5 to 101.8,               b
-                           ``beat_last``, then ``pair``                          y 61.8 to 97.7
-ready register             ``u_coef_stream.ready``                               x 99.7, y 64.3                 b
+                                                                                 y 7.8 to 189.3
+beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.3 to 101.8,               b
+                           ``beat_last``, then ``pair``                          y 56.7 to 97.7
+ready register             ``u_coef_stream.ready``                               x 97.7, y 66.2                 b
 lane registers             ``u_coef_broadcast.lane``                             by table, see below            c - 1
 broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       by partition, see below        c
                            ``coef_update``, ``coef_data``
-partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       partition, x 2.1 to 9.8,       c + 1
-                           ``point``                                             y 51.6 to 62.1
-configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.0 to 136.3,              r
-                           ``cfg_data``                                          y 164.4 to 186.8
-partition config registers ``u_inputs.config_valid``, ``config_addr``,           partition, x 2.1 to 9.3,       r + 1
-                           ``config_data``                                       y 53.5 to 60.8
+partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       partition, x 1.4 to 13.2,      c + 1
+                           ``point``                                             y 55.1 to 64.0
+configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.1 to 136.9,              r
+                           ``cfg_data``                                          y 169.8 to 191.7
+partition config registers ``u_inputs.config_valid``, ``config_addr``,           partition, x 16.7 to 21.3,     r + 1
+                           ``config_data``                                       y 57.2 to 63.5
 ========================== ===================================================== ============================== ======
 
 The 24 ``sample_data`` registers stand in the south half of the west band
-(x 97.4 to 98.6, y 71.0 to 88.8), between the mouth and ``u_partition1``'s
-sample pins. The fence holds the whole sample input unit, so
-``sample_valid`` stands beside its data, just north of them (x 100.7,
-y 91.3). In release 1.1 it stood at the north end of the band, by the drop
-counter in the register block. The partial-sum registers of the west pair
-lie at x 139.7 to 143.6 and y 6.8 to 113.9, those of the east pair at
-x 140.6 to 147.5 and y 47.5 to 142.8.
+(x 97.3 to 98.8, y 64.0 to 92.6), between the mouth and ``u_partition1``'s
+sample pins (y 43.0 to 47.6). The fence holds the whole sample input unit,
+and ``sample_valid`` stands among its data (x 98.7, y 71.0). In release 1.1
+it stood at the north end of the band, by the drop counter in the register
+block. The partial-sum registers of the west pair lie at x 139.6 to 143.9
+and y 10.5 to 114.2, those of the east pair at x 141.2 to 147.7 and y 37.5
+to 142.3, and ``partial_valid`` at x 139.8, y 120.2.
 
 The lane registers take a table's read data in the cycle after the read,
 and the broadcast registers send one slot a cycle from them, so the lane
@@ -150,42 +148,58 @@ registers are one edge ahead of the broadcast.
 ===================================== ============================================ ================ ================
 Group                                 Registers                                    x (um)           y (um)
 ===================================== ============================================ ================ ================
-lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             98.4 to 102.9    99.6 to 142.3
-lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.5 to 102.9    3.0 to 94.8
-lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 142.2   3.2 to 94.2
-broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               112.8 to 118.5   95.3 to 97.2
+lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             100.4 to 102.9   102.1 to 190.9
+lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.5 to 102.9    3.2 to 85.1
+lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 141.8   3.0 to 149.3
+broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               104.8 to 111.0   95.6 to 97.7
                                       ``coef_update``
-broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.6 to 99.6     99.4 to 117.7
-broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.4 to 100.7    24.3 to 32.4
-broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 143.4   36.2 to 135.8
-broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.3 to 143.6   34.8 to 75.9
+broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.3 to 100.2    99.6 to 110.7
+broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.5 to 100.3    23.5 to 64.0
+broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 142.3   51.3 to 153.6
+broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.2 to 142.8   43.7 to 86.1
 ===================================== ============================================ ================ ================
 
 The broadcast control stands in the mouth between tables 0 and 1, west of
 the gap between the table columns, so it is nearer the west pair than the
 east. The coefficient pins of the east pair are the farthest from it, and
-``u_partition2`` had the broadcast's worst setup path in ``flat_timing_7``.
-Two of the three slots of each lane come from the south tables, so the
-broadcast registers of lane 0 stand at the south end of the north half, 32
-to 57 um south of ``u_partition0``'s coefficient pins (y 150.0 to 156.7).
-The lane registers of tables 1 and 2 reach north of their tables into the
-mouth (to y 94.8 and 94.2).
+the east pair has the broadcast's two worst setup paths in
+``flat_timing_10`` (``u_partition3`` at +222.1 ps, ``u_partition2`` at
++225.1 ps). Two of the three slots of each lane come from the south tables,
+so the broadcast registers of lane 0 stand at the south end of the north
+half, 39 to 57 um south of ``u_partition0``'s coefficient pins (y 150.0 to
+156.7). The lane registers of table 0 run along the whole height of their
+table, and those of table 2 reach north of their table, past the mouth, to
+y 149.3. Those of table 1 stay beside their table. In release 1.5
+(``engine_eco_signoff_2``) the lanes of table 0 ended at y 142.3 and those
+of table 2 at y 94.2.
 
-Release 1.5 adds spare groups to the top (*Bekasi-CE implementation plan*,
-Spare cells). A spare gate has its inputs tied and its output open, so no
-spare cell lies on the path of a bus. The groups were not measured again on
-the rebuilt top, and the figures below are those of the routed ECO top of
-``engine_eco_signoff_1``, which held eight groups. Groups stood among the
-stations in the mouth (x 98.5 to 103.6, y 95.9 to 96.9), in the east band
-and in the east strip, where two groups stood among the output register
-(y 41.6 to 44.3 and 145.3 to 146.9). Three spare flops of those two groups
-followed bits of the output register on the scan chain
-(``probe_data[117]``, ``[119]`` and ``[369]``), so three nets of the probe
-port carried a spare flop's scan input as one more load.
+Both levels carry spare groups (*Bekasi-CE implementation plan*, Spare
+cells). A spare gate has its inputs tied and its output open, so no spare
+cell lies on the path of a bus. The routed top of ``engine_signoff_12``
+holds eleven groups of 20 cells. Their places below are the ranges of the
+cells' origins in its final DEF, with the groups numbered as in their cell
+names.
+
+=========== ============== ================ =================================
+Region      Groups         x (um)           y (um)
+=========== ============== ================ =================================
+west band   5, 6, 9, 10    97.3 to 102.9    11.1 to 186.0
+mouth       2              104.9 to 109.1   97.7 to 98.6
+east band   0, 1, 7, 8     139.5 to 148.6   2.4 to 149.0
+east strip  3, 4           247.3 to 249.8   43.2 to 44.8 and 142.8 to 145.8
+=========== ============== ================ =================================
+
+The two groups of the east strip stand among the output register. One
+spare flop of each follows a bit of the output register on the scan chain
+(``probe_data[113]`` and ``[370]``), so two nets of the probe port carry a
+spare flop's scan input as one more load. The release 1.5 top of
+``engine_eco_signoff_1`` held eight groups, and three nets of its probe
+port carried such a load.
 
 No bus needs a station beyond these. The probe word crosses the east pair
 within one cycle, from the word register through the feedthrough to the
-output register, so the latency keeps its margin of six cycles.
+output register (+129.6 ps at SS in ``flat_timing_10``), so the latency
+keeps its margin of six cycles.
 
 Buses
 -----
@@ -218,14 +232,15 @@ probe port               513 out                  output register to the east pi
                                                   (M6)
 ======================== ======================== ===================================== ===================
 
-Of the 512 ``probe_data`` pins of the release 1.5 top, 442 stand level with
-the ``probe_out`` pin that carries their bit. The other 70 lie 0.06 to
-0.38 um from that level, because the clock-tree stage moves pins off the M6
-supply straps. ``probe_valid`` is level with its pin.
+Of the 512 ``probe_data`` pins of the routed top, 442 stand level with the
+``probe_out`` pin that carries their bit. The other 70 lie 0.06 to 0.38 um
+from that level, because the clock-tree stage moves pins off the M6 supply
+straps. ``probe_valid`` is level with its pin. These figures were read from
+the final DEFs of ``engine_signoff_12`` and ``partition_signoff_10`` and
+equal those of release 1.5.
 
 The table below gives each bus's routed wire at the top, from the routed
-ECO top of ``engine_eco_signoff_2`` (``make bus-layers
-BUS_LAYERS_DEF=build/engine_eco/final/final.def``). A bus is made of the
+top of ``engine_signoff_12`` (``make bus-layers``). A bus is made of the
 nets from its driving register or port, through buffers and inverters, to
 the partition pins or the receiving registers. Its count of buffers and
 inverters includes the inverter that follows each register's inverted
@@ -236,109 +251,125 @@ has wire on M1.
 Bus                      Nets   Buffers,   Length (um) M2   M3   M4   M5   M6   M7
                                 inverters
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
-samples                  134    109        3,050       34   7    28   8    20   4
-coefficient stream       343    277        7,297       36   5    33   4    20   1
-``coef_tready``          3      2          129         40   3    45   1    10   0
-sample broadcast         284    259        6,064       10   23   11   15   29   13
-coefficient broadcast    428    296        5,842       6    31   10   32   8    13
-configuration            332    296        8,081       8    18   13   22   31   8
-partial sums, west pair  366    268        9,144       6    19   16   21   29   9
-partial sums, east pair  316    218        3,277       3    28   12   40   2    14
-probe word, top          1,546  518        4,034       23   24   13   15   25   0
-probe port               1,538  1,025      2,080       35   42   6    2    13   1
+samples                  140    115        3,116       51   11   21   5    7    4
+coefficient stream       348    282        7,380       30   5    34   3    25   3
+``coef_tready``          5      4          113         14   2    38   1    44   2
+sample broadcast         250    225        5,496       9    20   14   14   29   14
+coefficient broadcast    460    328        5,158       8    34   12   27   7    12
+configuration            289    253        8,007       6    14   12   25   29   14
+partial sums, west pair  381    283        9,209       6    18   15   22   29   10
+partial sums, east pair  322    224        3,229       3    30   11   41   1    14
+probe word, top          1,548  520        4,123       22   28   14   11   25   0
+probe port               1,538  1,025      2,029       36   41   6    2    14   1
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
 
 The west pair's partial sums are the longest bus at the top, because they
 cross the table block to the east band, over the tables on M6. The probe
 word reaches the east pair's inner pins from the east band beside them, so
-it has no wire on M7.
+less than 0.1% of its wire is on M7.
 
-The buses carry 274 fewer buffers and inverters than in
-``engine_eco_signoff_1``. Most of them were hold buffers, which the
-designed clock tree cut from 1,171 to 488 over the whole top. The probe
-port lost all 193 of its hold buffers and now carries only the inverter and
-the port buffer of each bit.
+The buses carry 3,259 buffers and inverters, 9 fewer than the top of
+release 1.5 (``engine_eco_signoff_2``). Of these, 145 are hold buffers
+(cells named ``hold`` by the hold repair), 142 on the east pair's partial
+sums and 3 on the coefficient stream, out of 444 on the whole top. The
+probe port has none and carries only the inverter and the port buffer of
+each data bit and the port buffer of ``probe_valid``.
 
-The ECO's 40 nets are its own, the tie and scan nets of the spares that
-it uses, and the taps that it reads in the combiner, the register file and
-the core reset tree (``make eco-diff``, ``build/engine_eco/final/diff.rpt``).
-None of them is a net of a bus, of the core reset into the partitions or of
-their scan ports, so ``make bus-layers`` gives the same table on the routed
-base top that the ECO starts from as on the ECO top.
+In release 1.5 the ECO changed 40 nets of the routed base top, none of
+them a net of a bus, so the bus figures of release 1.5 held for its base
+top and its ECO top alike. Release 1.6 ships the base top with no ECO.
 
-Inside each copy of the partition, the feedthrough takes 25,411 um of wire,
-63% on M6, 30% on M4 and 6% on M2, measured by the same script on the final
-DEF of ``partition_signoff_8`` (``make bus-layers-partition``). The script
-counts 957 repeaters on it: one buffer at each pin of each bit, 514 a copy,
-and 443 that the partition's hold repair added. Against
-``partition_signoff_7`` (25,402 um and 438 hold buffers) the changes are
-small, and they come from laying the partition out again with its spare
-nets held to M2 and M3. The places of the hold buffers and spare groups
-were not measured again, and those that follow are from
-``partition_signoff_7``. The hold buffers stood one or two on every bit and
-all of them beside the output buffers at the outer edge (x 92.6
-to 94.7 um). Three of the partition's eleven spare groups stood in the
-strip between the delay-line column and those buffers (x 82.2 to 90.6 um),
-and none of their cells was on the feedthrough. For comparison, the
-partition layout of release 1.3 had 25,207 um of feedthrough wire (63% on
-M6, 29% on M4 and 7% on M2) and 297 hold buffers on it, and that of
-releases 1.0 to 1.2 had 25,256 um (65% on M6, 28% on M4 and 6% on M2) and
-351 hold buffers. The west pair's feedthrough inputs are tied low at the
-top and their outputs left open. The sample broadcast and the shared
-configuration fields each leave the spine as one tree for all four
-partitions.
+Inside each copy of the partition, the feedthrough takes 25,405 um of
+wire, 58% on M6, 34% on M4 and 6% on M2, with the rest on M3 and M5. It was
+measured by the same script on the final DEF of ``partition_signoff_10``
+(``make bus-layers-partition``), which counts 947 repeaters on it. They are
+one buffer at each pin of each bit, 514 a copy, and 433 hold buffers that
+the partition's hold repair added, two on each of 176 bits and one on each
+of the other 81. Every hold buffer stands beside the output buffers at the
+outer edge (origins at x 93.2 to 94.7 um). Three of the partition's twelve
+spare groups stand in the strip between the delay-line column and those
+buffers (x 82.2 to 90.5 um), all but one NAND gate of one group, which
+stands west of the column (x 60.6 um). None of their cells is on the
+feedthrough. The figures of earlier releases are kept for comparison:
+
+======================================= ============ ======= ======= ======= ============
+Partition layout                        Length (um)  M6 (%)  M4 (%)  M2 (%)  Hold buffers
+======================================= ============ ======= ======= ======= ============
+releases 1.0 to 1.2                     25,256       65      28      6       351
+release 1.3                             25,207       63      29      7       297
+release 1.5, ``partition_signoff_8``    25,411       63      30      6       443
+release 1.6, ``partition_signoff_10``   25,405       58      34      6       433
+======================================= ============ ======= ======= ======= ============
+
+The length is nearly unchanged, while about five points of the wire moved
+from M6 to M4 in release 1.6. The cause of that shift was not examined.
+The west pair's feedthrough inputs are tied low at the top and their
+outputs left open. The sample broadcast and the shared configuration fields
+each leave the spine as one tree for all four partitions.
 
 Flat slack
 ----------
 
-The slacks below come from ``flat_timing_7`` (``make flat-timing`` with the
-ECO top in place of the base top): both levels' final netlists linked flat,
-the parasitics of each level from its own sign-off run
-(``partition_signoff_7``, ``engine_eco_signoff_1``), every copy of the
-partition annotated under its instance, propagated clocks and the top's
-functional constraints. Setup is at the slow corner, hold at the fast
-corner and, as a second figure, at the slow corner. Each figure is the
-worst over the bus's paths in ps, and for a broadcast the worst over the
-four copies. The flat timing was not run again on the layouts of
-``engine_eco_signoff_2`` and ``partition_signoff_8``.
+The slacks below come from ``flat_timing_10`` (``make flat-timing``). Both
+levels' final netlists are linked flat, each level takes the parasitics of
+its own sign-off run (``partition_signoff_10``, ``engine_signoff_12``),
+every copy of the partition is annotated under its instance and the clocks
+are propagated. Each mode is timed with the top's constraints for it, and
+the table gives the functional mode. Setup is at the slow corner, hold at
+the fast corner and, as a second figure, at the slow corner. Each figure
+is the worst over the bus's paths in ps, and for a broadcast the worst over
+the four copies.
 
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
 ======================== =========== ============= ============= ==============================================
-samples                  91.3        40.5          74.3          ``smp_valid`` to the drop counter
-                                                                 (``dropped[14]``)
-coefficient stream       57.8        23.6          47.5          ``coef_tvalid`` to the ready register
-``coef_tready``          128.7       122.1         230.1         ``rst_n`` to ``coef_tready``
-sample broadcast         256.3       80.4          183.6         ``sample_data[23]`` to ``u_partition2``'s
-                                                                 input register
-coefficient broadcast    341.7       54.5          131.7         ``coef_update`` to ``u_partition2``'s
+samples                  77.3        32.3          66.2          ``smp_valid`` to the drop counter
+                                                                 (``dropped[6]``)
+coefficient stream       27.4        21.2          45.3          ``coef_tdata[3]`` to its beat register
+``coef_tready``          69.3        96.6          178.9         ``rst_n`` to ``coef_tready``
+sample broadcast         114.0       80.9          172.3         ``sample_valid`` to ``u_partition2``'s
+                                                                 sample clock gate
+coefficient broadcast    222.1       43.2          105.9         ``coef_update`` to ``u_partition3``'s
                                                                  point clock gate
-configuration            196.7       56.2          149.1         ``cfg_data[13]`` to ``u_partition1``
-partial sums             430.3       57.2          128.6         ``u_partition3`` ``psum_valid`` to the spine
-probe word               174.3       63.6          153.8         ``word_valid`` to the output register's
+configuration            75.1        55.5          127.7         ``cfg_data[11]`` to ``u_partition1``
+partial sums             245.8       55.7          131.8         ``u_partition1`` ``psum_valid`` to the spine
+probe word               129.6       78.7          182.7         ``word_valid`` to the output register's
                                                                  clock gate
-probe port               141.2       56.4          120.7         ``rst_n`` to ``probe_valid``
-core reset               400.3       76.1          158.4         reset synchronizer to ``u_partition3``
-scan                     77.6        13.5          45.2          ``u_partition0`` chain end to ``scan_out[0]``
+probe port               121.9       45.7          104.7         ``rst_n`` to ``probe_valid``
+core reset               307.6       82.5          169.1         reset synchronizer to ``u_partition2``
+scan                     60.0        25.7          76.7          ``scan_in[0]`` into ``u_partition0``
 ======================== =========== ============= ============= ==============================================
 
 Every bus meets setup and hold at both corners. The worst flat setup slack
-of the whole design, +21.0 ps at SS, and the worst hold, +11.3 ps at FF,
-both lie inside the partitions, the hold in the fading multiplier of
-slot 1 of every copy. The worst hold of a bus, +13.5 ps at FF, is on the
-scan path from ``scan_in[6]`` into ``u_partition3``. In shift mode every bus meets setup by more than
-5.1 ns and hold by at least 14.6 ps. The core reset and
-``u_partition3``'s feedthrough, which carries data bits only, have no timed
-path in that mode.
+of the whole design, +17.0 ps at SS, lies on no bus but in the spine's
+adder behind the partial-sum registers (``u_probe_combine.partial[50]`` to
+``sum_i[19]``). Inside the partitions the worst is +19.4 ps, in the
+interpolator of slot 1 of every copy. The worst hold, +12.3 ps at FF, is a
+scan hop between two slot registers of the spine's combiner
+(``gen_slot[9].slot_value[13]`` to ``gen_slot[8].slot_value[19]``). The
+worst hold inside the partitions is +13.6 ps, the same figure as the
+partition's own in ``partition_signoff_10``, whose worst hold path lies in
+the combiner (``u_combiner.g_slot[0].low[27]`` to ``slot_real[83]``). The
+worst hold of a bus, +21.2 ps at FF, is on the coefficient stream, from
+``coef_tdata[59]`` into its beat register as ``make port-slack`` names it.
+
+In shift mode every bus meets setup by more than 5.1 ns and hold by at
+least 22.9 ps, and the core reset has no timed path. In capture mode the
+core reset is timed from the ``rst_n`` port, and every bus meets setup by
+more than 4.7 ns and hold by at least 22.9 ps. ``u_partition3``'s
+feedthrough, which had no timed path in shift mode in ``flat_timing_7`` of
+release 1.5, is timed in both test modes. The west copies' feedthroughs have no timed path
+in any mode, because their inputs are tied.
 
 The port rows (samples, coefficient stream, ``coef_tready``, probe port)
 count their budgets from the mean clock arrival over the registers of both
-levels, 389.7 ps at the slow and 210.7 ps at the fast corner. The top's own
-sign-off counts them from the spine's registers alone (394.2 and 212.3 ps
-in ``engine_eco_signoff_1``), so its figures for these rows can differ by
-the gap between the two means. The scan row is timed in the functional
-mode, where the chains' ends still drive ``scan_out`` against the
-functional budget of 470 ps.
+levels, 414.4 ps at the slow and 227.4 ps at the fast corner in
+``flat_timing_10``. The top's own sign-off, which sees the partitions
+through their timing views, counts them from its own mean (411.1 and
+225.3 ps in ``engine_signoff_12``), so its figures for these rows can
+differ by the gap between the two means. The scan row is timed in the
+functional mode, where the chains' starts and ends are held to the core
+scan ports' functional budget of 400 ps.
 
 No path in the table starts or ends at a macro, so none rests on the
 macros' typical-only views.
@@ -347,13 +378,11 @@ Latency
 -------
 
 The latency is measured in a simulation of the final netlists of both
-levels, the ECO top's and the partition's (``make latency-netlist`` with
-the ECO top's netlist, recorded in ``flat_timing_7``), with the kit's cell
-models and the project's macro models. It was not repeated on the netlists
-of ``engine_eco_signoff_2`` and ``partition_signoff_8``. After both resets,
-a flush beat, two coefficient points and every weight of set 0, samples
-arrive at full rate, first with every delay at 0 and then while and after
-every delay is set to 1,023.
+levels, those of ``engine_signoff_12`` and ``partition_signoff_10``
+(``make latency-netlist``), with the kit's cell models and the project's
+macro models. After both resets, a flush beat, two coefficient points and
+every weight of set 0, samples arrive at full rate, first with every delay
+at 0 and then while and after every delay is set to 1,023.
 
 ==================================== ==========
 Figure                               Value
@@ -369,7 +398,7 @@ latency, every word (cycles)         28
 bound of the specification (cycles)  34
 ==================================== ==========
 
-The latency is 28 cycles for every word and both delays, which is the
-figure that the chamber software subtracts during calibration. ``LATENCY``
-reads 28 with no word in flight and also during traffic, with three words
-still to leave.
+The latency is 28 cycles for every word and both delays, as in release
+1.5, and it is the figure that the chamber software subtracts during
+calibration. ``LATENCY`` reads 28 with no word in flight and also during
+traffic, with three words still to leave.

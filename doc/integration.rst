@@ -248,12 +248,35 @@ these uncertainties.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Release 1.5 builds the top's tree to a designed structure (plan, Top clock
-structure), whose insertion the chip's tree can rely on. Its figures come
-from the clock-tree measurement of the ECO top with the parasitics of
-``engine_eco_signoff_2`` and ``partition_signoff_8``. A change of the
-top's placement keeps the structure, and the measurement holds every
-routed layout to the bars below.
+Release 1.6 builds the top's tree to the designed structure of release 1.5
+(plan, Top clock structure), whose insertion the chip's tree can rely on.
+Its figures come from the clock-tree measurement of the 800 ps layouts
+with the parasitics of ``engine_signoff_12`` and ``partition_signoff_10``
+(``make clock-tree``). A change of the top's placement keeps the
+structure, and the measurement holds every routed layout to the bars
+below. Each entry gives the mean and, in brackets, the least and greatest
+arrival, in ps.
+
+============================= ======= ======================== ======================== ========================
+Sinks                         Count   Slow                     Typical                  Fast
+============================= ======= ======================== ======================== ========================
+``clk``, top registers        2,777   411.1 (402.1 to 418.8)   292.5 (287.2 to 298.5)   225.3 (219.2 to 230.4)
+``clk``, top ungated          569     410.9                    292.1                    224.5
+registers (designed
+insertion)
+``clk``, each copy's          2,643   414.9 to 416.0 (407.6    295.5 to 296.5 (289.0    227.6 to 228.5 (221.4
+registers                             to 426.1)                to 302.2)                to 232.7)
+``clk``, partition SRAMs      16      407.2 (405.8 to 409.6)   289.1 (287.3 to 291.3)   222.1 (220.1 to 224.4)
+``clk``, cluster tables       3       400.0 (398.6 to 401.8)   282.0 (280.8 to 283.5)   214.9 (213.9 to 216.2)
+``reg_clk``, top registers    78      63.2 (62.6 to 64.0)      44.4 (43.7 to 45.1)      34.2 (33.3 to 34.9)
+============================= ======= ======================== ======================== ========================
+
+The designed insertion is the mean of the top's ungated registers, within
+10 ps at each corner, which is the window of every gated group and of the
+copies' registers. A chip tree balanced for release 1.5 (401.5 ps at SS)
+must deliver ``clk`` 9.4 ps earlier at SS. Release 1.5's figures, from the
+ECO top with the parasitics of ``engine_eco_signoff_2`` and
+``partition_signoff_8``, were:
 
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
@@ -269,11 +292,9 @@ registers                             to 411.7)                to 293.4)        
 ``reg_clk``, top registers    80      65.5 (64.6 to 66.8)      45.9 (45.0 to 47.2)      35.3 (34.3 to 36.6)
 ============================= ======= ======================== ======================== ========================
 
-The designed insertion is the mean of the top's ungated registers, within
-10 ps at each corner, which is the window of every gated group and of the
-copies' registers. A chip tree balanced for the first 1.5 layout (394.2 ps
-at SS) must deliver ``clk`` 7.3 ps earlier at SS, and one balanced for
-release 1.4 (477.7 ps) 76.2 ps later. The rest of this section gives the
+A chip tree balanced for the first 1.5 layout (394.2 ps at SS) had to
+deliver ``clk`` 7.3 ps earlier, and one balanced for release 1.4 (477.7
+ps) 76.2 ps later. The rest of this section gives the
 figures of release 1.4 for comparison.
 
 Insertion delay is the arrival of the rising edge at each sink's clock pin,

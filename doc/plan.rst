@@ -1297,7 +1297,18 @@ with the global-route estimate, which read the gated groups of the first
 routed trial within 5 ps rms of extraction (6.9 ps for the placement
 estimate), while the delay line is kept, because the placement estimate read
 the partitions' registers against the top's within 1 ps of extraction and
-the global-route estimate 8 ps off. ``reg_clk`` keeps a tree of the
+the global-route estimate 8 ps off. On the global routes the kit's layer
+capacitance is scaled by 0.8 while the sizes are chosen, and restored for
+every repair: on the 800 ps layouts the extraction read 0.85 of the
+estimate's wire capacitance on the trunk nets and 0.75 on the leaves, so
+the long branches to the strip and the west band came 13 to 17 ps early
+against 8 ps at the column taps. A leaf that stays early at its weakest
+size gets a buffer ahead of it, sized with the leaf and kept only where
+the pair comes nearer the target, and taken out again where a later
+estimate finds the group late. The partition balances its gated groups a
+second time on the global routes with the same scale, and sizes the
+buffers that each gate drives onto the group's aim, which moves that group
+alone (``runs/clock_trees_4.rst``). ``reg_clk`` keeps a tree of the
 builder's, which is built after the ``clk`` tree's cells are legalized and
 fixed in place. No net may take the name of its driver, because the
 parasitics would then name the net's inner nodes like the cell's pins and

@@ -168,6 +168,34 @@ The trunk's slew reaches 57.2 ps at the inputs of the partitions' clock
 buffers and 55.8 ps at the hub on build 8's extraction at SS, against 45 ps
 that the leaves are held to. No limit holds the trunk (review row E4).
 
+Own checks of build 9
+---------------------
+
+On the layouts of ``partition_signoff_10`` and ``engine_signoff_12``:
+
+* ``make flat-timing`` (``flat_timing_10``) passes. In ``func`` the flat
+  setup at SS is +17.0 ps and hold at FF +12.3 ps, and hold at FF is
+  +12.3 ps in ``shift`` and ``capture`` as well. These sessions now time
+  the registers behind clock gates in the test modes (the gates' SE held
+  at 0 in the session), which build 4's did not.
+* ``make port-slack`` passes in every mode. In ``func`` at SS the core
+  scan ports read +60.0 ps in and +78.9 ps out (build 4: +58.2 and +86.1
+  ps), and in ``shift`` the copies' ``scan_out`` pins are now timed.
+* ``make clock-tree`` passes at SS, TT and FF (above).
+* ``make ir-sum``: 1.381% on VDD and 1.150% on VSS with both levels
+  added. ``make slvt-final``: 18.42% of the partition's cells and 7.37% of
+  the top's. ``make power-classes``: the top's own 10.91 mW, with
+  65.19 mW of partitions in the engine's 76.10 mW.
+* ``make latency-netlist`` (28 on both netlists), ``make bump-sources``,
+  ``make equiv-engine-final``, ``make equiv-partition-final``, the scan
+  checks of both levels with their negative cases (the new case with the
+  configuration gate's test enable held low fails as it must), ``make
+  spare-cells``, ``make net-names``, both floorplan checks, ``make
+  abstract-unchanged``, ``make xcheck``, ``make bench-sim`` and ``make
+  bench-sim-partition`` pass. ``make handoff`` writes and reads back the
+  views.
+* ``make starting-utilization`` fails at 56.1%, as listed.
+
 What was not checked
 --------------------
 

@@ -145,8 +145,40 @@ The configuration now gives them half of 800 ps, and the partition's
 The mutants were caught at 96.7% in the partition (control 90%) and 90% at
 the top (control 95%). The partition's survivors 7 (a clock gate's test
 enable stuck at 0), 90 and 92 (the fading multiplier's ``second_valid``
-stuck at 1) are new draws and were not worked through; the top's 6, 8, 10
-and 93 are those of release 1.5.
+stuck at 1) are new draws; the top's 6, 8, 10 and 93 are those of release 1.5.
+``partition_signoff_10`` drew the same three survivors.
+
+Mutant 7 holds the SE pin of ``u_inputs.u_config_gate.u_cell`` at 0,
+which shows only in scan shift, and the locked bench runs no shift. The
+scan check of the partition now carries that fault as a negative case
+(``tests/cases/scan_gate_test_enable_cut.sed``). Exactly one SE pin of the
+placed netlist changes, and the shift simulation fails on it::
+
+    scan_shift_sim: chain 1 shifts -1 flops (inverting x) with 1388 errors, the stitching has 1319 (inverting 1)
+    scan_shift_sim: FAIL
+
+Mutants 90 and 92 hold ``second_valid`` of slot 2's fading multiplier at 1,
+or reset it to 1. ``faded`` then loads at every edge instead of one edge
+after ``product``, and ``product`` changes only on the edge after the first
+stage loads,
+so ``faded`` ends up with the value that the design would hold. The only
+exception is a reset exactly one edge after ``smp_valid``: ``product``
+loads and the design's ``faded`` does not. That reset also clears the
+weight store's read state, so the interrupted frame raises no
+``psum_valid``, and every later frame loads ``faded`` one edge before the
+combiner takes it. ``psum_valid`` and ``psum_data`` while ``psum_valid``
+is high are therefore the same, and only ``psum_data`` while
+``psum_valid`` is low differs, which the interface specification leaves
+undefined and the design also changes freely. A side-by-side simulation
+of the RTL and both mutants (random samples, coefficients and
+configuration, 400 resets of 1 to 6 cycles, about 18,000 valid partial
+sums a run, two-state and four-state) found no difference in
+``psum_valid`` or in ``psum_data`` with ``psum_valid`` high, and 2,912
+cycles of differing ``psum_data`` with ``psum_valid`` low when the reset
+came one edge after a sample. No bench could tell them apart without a
+rule on ``psum_data`` while ``psum_valid`` is low, which the design does
+not meet either. The simulation was a scratch bench and is not part of the
+repository.
 
 Before and after
 ----------------
