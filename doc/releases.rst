@@ -13,6 +13,8 @@ ends with ``make handoff`` and its read-back. The run is recorded in
 ======= ================= ====== ======================== ===========================
 Release Commit            Tag    Release run              Result
 ======= ================= ====== ======================== ===========================
+1.6     c81f1af           v1.6   ``runs/release_8.rst``   signed off, both levels;
+                                                          starting utilization open
 1.5     8e6d2ac           v1.5   ``runs/release_7.rst``   signed off, three
                                                           layouts; nothing open
 1.4     c082318           v1.4   ``runs/release_6.rst``   signed off, both levels;
@@ -23,6 +25,50 @@ Release Commit            Tag    Release run              Result
                                                           configurations
 1.0     7c7928d           v1.0   ``runs/release_2.rst``   signed off, both levels
 ======= ================= ====== ======================== ===========================
+
+Release 1.6
+-----------
+
+======================= =====================================================
+Commit                  c81f1af
+Tag                     ``v1.6``, on the commit that records the release run
+Release run             ``runs/release_8.rst``
+Build                   ``git checkout c81f1af && make signoff``
+Sign-off runs           ``partition_signoff_10`` and ``engine_signoff_12``
+                        (``runs/clock_trees_4.rst``)
+Own checks              ``flat_timing_10``
+Records                 ``runs/grade_1.rst``, ``runs/clock_trees_4.rst``
+======================= =====================================================
+
+Release 1.6 is the 1.25 GHz grade of release 1.5: ``clk`` runs at 800 ps
+in ``func`` at SS with 5% OCV. It keeps the function and the cycle
+behaviour at every port, the partition's abstract and the top's floorplan,
+and changes these:
+
+- The constraints of both levels take the 800 ps period, and the bounds
+  that derive from it follow (plan, Speed grade of release 1.6). Synthesis
+  builds each sum tree with a carry network sized to the clock, so no
+  stage boundary moved.
+- ``STATUS.SATURATED`` is in the RTL, and the ECO stage has left the flow.
+  Release 1.5 builds from its tag.
+- The clock trees are balanced on wire capacitance scaled to what
+  extraction reads, the top's buffers ahead of its leaves are sized and
+  removable, and the partition balances its gated groups again on the
+  global routes. Every clock-tree bar holds at SS, TT and FF.
+- The flow's own timing sessions time the registers behind clock gates in
+  ``shift`` and ``capture``.
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +19.4 ps in the partition and +17.0 ps at the top at SS, hold at
+FF +13.6 and +12.3 ps, and the partition and engine draw 16.30 and
+76.10 mW against goals of 18.8 and 84.7 mW.
+The release run ended ``RELEASE OPEN`` on one listed row: the partition's
+starting utilization is 56.1% at the floorplan stage against the
+specification's 56%.
 
 Release 1.5
 -----------

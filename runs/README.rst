@@ -97,6 +97,7 @@ Run                            Stage        WNS (ps) TNS (ps) Hold (ps) Overflow
 `clock_trees_4`_ top 9         detail route +14.2    0        +12.8     not read 0        not read
 `engine_signoff_12`_           sign-off     +17.0    0        +12.3     not read 0        not read
 `flat_timing_10`_              flat timing  +17.0    0        +12.3     n/a      n/a      n/a
+`release_8`_                   release      +17.0    0        +12.3     not read 0        n/a
 ============================== ============ ======== ======== ========= ======== ======== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -170,6 +171,7 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_11: clock_trees_4.rst
 .. _engine_signoff_12: clock_trees_4.rst
 .. _flat_timing_10: clock_trees_4.rst
+.. _release_8: release_8.rst
 .. _partition_signoff_7: signoff_7.rst
 .. _engine_signoff_7: signoff_7.rst
 .. _eco_2: eco_2.rst
