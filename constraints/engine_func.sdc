@@ -77,7 +77,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # asynchronous resets
 # rst_n and reg_rst_n assert asynchronously and are released through the reset synchronizers
 # of their own domains, so they carry no clock. Their paths, including the forced-low of
-# coef_tready and probe_valid, are bounded to one core period and have no hold check.
+# coef_tready and probe_valid and reg_rst_n's gate on the request into the core's synchronizer,
+# are bounded to one core period and have no hold check.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # reg_rst_n forces reg_ack low through one gate, at any time and unrelated to reg_clk. A bound

@@ -371,7 +371,10 @@ Reset         Port   Clock       Held low for    First edge that takes a transfe
 
 Both resets are active low and can be asserted at any time, with no timing
 relation to a clock. Each is released through a synchronizer of four flops
-in its clock domain, so its release can also come at any time. The minimum
+in its clock domain, so its release can also come at any time. At power-up,
+``reg_rst_n`` must be low no later than ``rst_n`` rises, because the
+register port's flops hold their power-up state until ``reg_rst_n`` is first
+low, and the core would take a request among them once it leaves reset. The minimum
 of four rising edges holds for ``reg_rst_n`` as for ``rst_n``, so each clock
 must run while its reset is held low.
 
@@ -387,7 +390,10 @@ first ``coef_tlast``. The flush beat is not counted as a framing error.
 When ``reg_rst_n`` falls, ``reg_ack`` falls through one gate on an untimed
 path, so it can change at any point of the ``reg_clk`` cycle. The transfer
 in progress is abandoned, and the core keeps running with its
-configuration.
+configuration. From the same moment a second gate keeps the port's request
+from the core, so a request raised while ``reg_rst_n`` is low is never
+performed. With ``test_mode`` high that gate is open, and the port's reset
+takes effect at the first ``reg_clk`` edge with ``reg_rst_n`` low.
 The outcome of each reset alone, and of a register access that meets a core
 reset, is given in *Bekasi-CE interface*, Resets.
 

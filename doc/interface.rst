@@ -315,6 +315,11 @@ so the fifth edge is the first that can accept a sample or a beat. The
 register port likewise accepts a request from the fifth ``reg_clk`` edge
 after ``reg_rst_n`` rises.
 
+At power-up, ``reg_rst_n`` must be low no later than ``rst_n`` rises. The
+port's registers hold their power-up state until ``reg_rst_n`` is first
+low, and the core would take a request among them once it leaves reset.
+Within that rule both resets can be applied and released in any order.
+
 ========================= ================================================================
 Event                     Outcome
 ========================= ================================================================
@@ -332,8 +337,10 @@ core reset before the     the transfer is served after the reset; a write that t
 core acknowledged         performed just before the reset is then cleared by it
 register-port reset alone the transfer in progress is abandoned, ``reg_ack`` is low from
                           the moment ``reg_rst_n`` falls;
-                          whether its write was performed is free. The core's
-                          configuration is unchanged and the core keeps running.
+                          whether its write was performed is free. A request seen at an
+                          edge with ``reg_rst_n`` low is never started, so its write is
+                          not performed. The core's configuration is unchanged and the
+                          core keeps running.
 core reset in test mode   the synchronizer is bypassed: every core register takes its
 (``test_mode`` high)      reset value at the first ``clk`` edge with ``rst_n`` low, and
                           the core accepts a sample or a beat again at the first edge

@@ -91,6 +91,7 @@ module engine #(
     .reg_clk       (reg_clk),
     .reg_rst_n     (reg_rst_n),
     .port_rst_n    (port_rst_n),
+    .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

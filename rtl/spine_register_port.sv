@@ -2,6 +2,7 @@ module spine_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        port_rst_n,
+  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -16,6 +17,7 @@ module spine_register_port (
   input  logic [31:0] core_rdata
 );
 
+  logic request_raised;
   logic ack_sync;
   logic waiting;
   logic start;
@@ -29,21 +31,21 @@ module spine_register_port (
     .q     (ack_sync)
   );
 
-  assign start = reg_req && !request && !waiting && !ack_sync;
-  assign finish = request && ack_sync;
+  assign start = reg_req && !request_raised && !waiting && !ack_sync;
+  assign finish = request_raised && ack_sync;
 
   // four-phase handshake
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
-      request <= 1'b0;
+      request_raised <= 1'b0;
       waiting <= 1'b0;
       ack_pulse <= 1'b0;
     end else begin
       ack_pulse <= finish;
       if (start) begin
-        request <= 1'b1;
+        request_raised <= 1'b1;
       end else if (finish) begin
-        request <= 1'b0;
+        request_raised <= 1'b0;
       end
       if (finish) begin
         waiting <= 1'b1;
@@ -68,6 +70,12 @@ module spine_register_port (
       reg_rdata <= core_rdata;
     end
   end
+
+  // The raw reset closes the request at once, because the synchronized reset
+  // clears the flop only at the third edge and the core can leave reset sooner.
+  // In test mode the pin resets the port at every edge, and the gate stays
+  // open so that the pin, an input of reg_clk there, reaches no clk register.
+  assign request = request_raised && (reg_rst_n || test_mode);
 
   assign reg_ack = ack_pulse && reg_rst_n;
 

@@ -33,7 +33,7 @@ module handshake_tb;
   wire port_request;
 
   spine_register_port u_port (
-    .reg_clk (reg_clk), .reg_rst_n (1'b1), .port_rst_n (port_rst_n),
+    .reg_clk (reg_clk), .reg_rst_n (1'b1), .port_rst_n (port_rst_n), .test_mode (1'b0),
     .reg_req (reg_req), .reg_write (1'b0), .reg_addr (16'h0000), .reg_wdata (32'h0),
     .reg_ack (), .reg_rdata (),
     .request (port_request), .request_write (), .request_addr (), .request_wdata (),
