@@ -272,9 +272,11 @@ Address                      Name         Access  Fields
 0x0003                       STATUS       RO/W1C  [0] UNDERRUN, sticky, write 1 to clear;
                                                   [1] PRIMED; [2] RING_FULL; [3] SATURATED,
                                                   sticky, write 1 to clear (from release
-                                                  1.5); [24:16] ring count
-0x0004                       DROPPED      RO      [15:0] early samples, saturating; any write clears
-0x0005                       FRAMING      RO      [15:0] framing errors, saturating; any write clears
+                                                  1.5); [24:16] ring count; reset 0
+0x0004                       DROPPED      RO      [15:0] early samples, saturating; any write
+                                                  clears; reset 0
+0x0005                       FRAMING      RO      [15:0] framing errors, saturating; any write
+                                                  clears; reset 0
 0x0006                       LATENCY      RO      [7:0] ``LATENCY``, the edges from sample acceptance to
                                                   ``probe_valid`` (28); writes are ignored. Added in
                                                   release 1.1

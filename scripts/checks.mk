@@ -96,13 +96,16 @@ scan-engine-negative: $(E)/place/place.odb $(P)/place/place.odb
 	    --block $(PARTITION)=$(P)/place/place.v --macros $(MACRO_MODELS) --exempt $(RESET_SYNCHRONIZERS) \
 	    --define SCAN_TOP_ENGINE=1 --out $(BUILD)/scan/$(ENGINE)_scan_enable_cut,$(BUILD)/scan/$(ENGINE)_scan_enable_cut.log,errors$(comma) the stitching has)
 
-# control outputs after reset
+# control outputs after reset, and registers after power-up
 XCHECK_RTL = $(sort $(ENGINE_RTL) $(PARTITION_RTL))
 
 xcheck: $(XCHECK_RTL)
 	scripts/xcheck --rtl $(XCHECK_RTL) --macros $(MACRO_MODELS) --out $(BUILD)/xcheck/$(ENGINE)
 
-# The ring count loses its reset, so coef_tready stays unknown.
+# The ring count loses its reset, so coef_tready stays unknown. The port's
+# request loses its reg_rst_n gate, and the core, which leaves reset before the
+# port does, takes whatever the request flop holds. After power-up that is an
+# unknown request, and in the leftover run a write of 0x3ff to DELAY[0].
 xcheck-negative: $(XCHECK_RTL)
 	rm -rf $(BUILD)/xcheck/broken && mkdir -p $(BUILD)/xcheck/broken/rtl
 	cp $(XCHECK_RTL) $(BUILD)/xcheck/broken/rtl/
@@ -110,6 +113,13 @@ xcheck-negative: $(XCHECK_RTL)
 	! cmp -s rtl/spine_coef_stream.sv $(BUILD)/xcheck/broken/rtl/spine_coef_stream.sv
 	$(call expect-fail,scripts/xcheck --rtl $(addprefix $(BUILD)/xcheck/broken/,$(XCHECK_RTL)) --macros $(MACRO_MODELS) \
 	    --out $(BUILD)/xcheck/broken,$(BUILD)/xcheck/broken.log,coef_tready unknown in)
+	rm -rf $(BUILD)/xcheck/ungated && mkdir -p $(BUILD)/xcheck/ungated/rtl
+	cp $(XCHECK_RTL) $(BUILD)/xcheck/ungated/rtl/
+	sed -i -f tests/cases/xcheck_port_request_ungated.sed $(BUILD)/xcheck/ungated/rtl/spine_register_port.sv
+	! cmp -s rtl/spine_register_port.sv $(BUILD)/xcheck/ungated/rtl/spine_register_port.sv
+	$(call expect-fail,scripts/xcheck --rtl $(addprefix $(BUILD)/xcheck/ungated/,$(XCHECK_RTL)) --macros $(MACRO_MODELS) \
+	    --out $(BUILD)/xcheck/ungated,$(BUILD)/xcheck/ungated.log,leftover read of DELAY\[0\] (0x0100) is 000003ff)
+	grep -q 'power-up request into the core unknown at' $(BUILD)/xcheck/ungated.log
 
 # the bench in the four-state simulator, with the RTL's assertions on
 HANDSHAKE_RTL := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/spine_register_file.sv rtl/spine_register_port.sv

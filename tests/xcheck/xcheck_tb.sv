@@ -3,6 +3,9 @@
 module xcheck_tb;
   localparam int SAMPLES = 48;
   localparam int POINTS = 4;
+  localparam int CLUSTERS = 3;
+  localparam int NC = 4 * CLUSTERS;
+  localparam int READ_TIMEOUT = 16;
 
   logic clk = 0;
   logic rst_n = 1;
@@ -24,7 +27,9 @@ module xcheck_tb;
   wire [31:0] reg_rdata;
   wire [10:0] scan_out;
 
-  engine dut (
+  engine #(
+    .CLUSTERS (CLUSTERS)
+  ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .smp_valid   (smp_valid),
@@ -131,14 +136,17 @@ module xcheck_tb;
     $display("XCHECK words %0d", words);
   endfunction
 
+  string phase = "traffic";
+
   initial begin
     #20_000;
-    report();
+    if (phase == "traffic")
+      report();
     $error("XCHECK FAIL: watchdog");
     $finish;
   end
 
-  initial begin
+  task automatic reset_and_traffic();
     #1.5;
     rst_n = 0;
     reg_rst_n = 0;
@@ -186,6 +194,212 @@ module xcheck_tb;
       $display("XCHECK PASS");
     else
       $error("XCHECK FAIL");
+  endtask
+
+  // power-up reads
+  typedef struct {
+    string       name;
+    logic [15:0] address;
+    logic [31:0] expected;
+    logic [31:0] compared;
+  } register_t;
+
+  register_t registers[$];
+
+  // An unknown request makes no visible write in this simulator, because an if
+  // with an unknown condition takes its else branch. The synchronized request
+  // is therefore checked itself at every clk edge with the core out of reset.
+  bit request_armed = 0;
+  int unknown_request = 0;
+  int request_edges = 0;
+
+  always @(negedge clk) begin
+    if (request_armed && dut.core_rst_n === 1'b1) begin
+      request_edges++;
+      if ($isunknown(dut.u_register_file.request_sync))
+        unknown_request++;
+    end
+  end
+
+  function automatic void list_registers();
+    registers.push_back('{"ID", 16'h0000, 32'h4243_0000 + CLUSTERS, '1});
+    registers.push_back('{"INTERVAL", 16'h0001, '0, '1});
+    registers.push_back('{"WEIGHT_SET", 16'h0002, '0, '1});
+    registers.push_back('{"STATUS", 16'h0003, '0, '1});
+    registers.push_back('{"DROPPED", 16'h0004, '0, '1});
+    registers.push_back('{"FRAMING", 16'h0005, '0, '1});
+    registers.push_back('{"LATENCY", 16'h0006, 32'd28, '1});
+    for (int c = 0; c < NC; c++)
+      registers.push_back('{$sformatf("DELAY[%0d]", c), 16'h0100 + 16'(c), '0, '1});
+    registers.push_back('{"WEIGHT[0][0][0]", 16'h1000, '0, '1});
+  endfunction
+
+  // Starts at a reg_clk edge and returns at the edge at which reg_ack is
+  // seen, where the next read may be presented.
+  task automatic register_read(input logic [15:0] address, output logic [31:0] data, output bit acknowledged);
+    reg_req <= 1;
+    reg_write <= 0;
+    reg_addr <= address;
+    acknowledged = 0;
+    for (int count = 0; count < READ_TIMEOUT && !acknowledged; count++) begin
+      @(posedge reg_clk);
+      acknowledged = reg_ack === 1'b1;
+    end
+    data = reg_rdata;
+  endtask
+
+  // The core leaves reset while reg_rst_n is still low, before the port reset
+  // has cleared the request flop.
+  task automatic power_up_order();
+    rst_n = 0;
+    reg_rst_n = 0;
+    fork
+      begin
+        repeat (4) @(posedge clk);
+        @(negedge clk) rst_n = 1;
+      end
+      begin
+        repeat (5) @(posedge reg_clk);
+        @(negedge reg_clk) reg_rst_n = 1;
+      end
+    join
+    if (dut.core_rst_n !== 1'b1)
+      $error("XCHECK FAIL: the core is still in reset when reg_rst_n rises");
+
+    // first request at the fifth reg_clk edge after the release
+    repeat (4) @(posedge reg_clk);
+  endtask
+
+  task automatic read_registers(output int failures, output int acknowledged_reads);
+    failures = 0;
+    acknowledged_reads = 0;
+    list_registers();
+    foreach (registers[i]) begin
+      logic [31:0] data;
+      bit acknowledged;
+      bit wrong;
+      int unknown = 0;
+
+      register_read(registers[i].address, data, acknowledged);
+      if (!acknowledged) begin
+        $display("XCHECK read %s 0x%04h no reg_ack in %0d reg_clk edges", registers[i].name, registers[i].address,
+                 READ_TIMEOUT);
+        failures++;
+        reg_req <= 0;
+        @(posedge reg_clk);
+        continue;
+      end
+      acknowledged_reads++;
+      for (int b = 0; b < 32; b++)
+        if ($isunknown(data[b]))
+          unknown++;
+      wrong = (data & registers[i].compared) !== (registers[i].expected & registers[i].compared);
+      $display("XCHECK read %s 0x%04h data %08h expected %08h compared %08h unknown %0d %s", registers[i].name,
+               registers[i].address, data, registers[i].expected, registers[i].compared, unknown,
+               unknown == 0 && !wrong ? "ok" : "FAIL");
+      if (unknown != 0 || wrong)
+        failures++;
+    end
+    reg_req <= 0;
+    repeat (8) @(posedge reg_clk);
+  endtask
+
+  task automatic power_up_reads();
+    int failures;
+    int acknowledged;
+
+    request_armed = 1;
+    power_up_order();
+    read_registers(failures, acknowledged);
+
+    $display("XCHECK power_up request unknown %0d of %0d", unknown_request, request_edges);
+    $display("XCHECK power_up reads %0d failed %0d", registers.size(), failures);
+    if (failures + unknown_request == 0)
+      $display("XCHECK PASS");
+    else
+      $error("XCHECK FAIL");
+  endtask
+
+  // leftover write
+  // A scan test can leave the port holding a raised write that the core has
+  // not yet seen. The flops are forced and released at time 0, so each keeps
+  // its value until the RTL next assigns it. The core's request synchronizer
+  // is cleared too, because an unknown one keeps core_ack unknown through the
+  // core reset and the write would then vanish in this simulator.
+  localparam logic [15:0] LEFTOVER_ADDR = 16'h0100;
+  localparam logic [31:0] LEFTOVER_WDATA = 32'h0000_03ff;
+
+  int acks = 0;
+
+  always @(negedge reg_clk) begin
+    if (port_armed && reg_ack === 1'b1)
+      acks++;
+  end
+
+  task automatic leftover_reads();
+    int failures;
+    int acknowledged;
+    bit preset;
+    bit held;
+
+    force dut.u_register_port.request_raised = 1'b1;
+    force dut.u_register_port.request_write = 1'b1;
+    force dut.u_register_port.request_addr = LEFTOVER_ADDR;
+    force dut.u_register_port.request_wdata = LEFTOVER_WDATA;
+    force dut.u_register_file.u_request_sync.meta = 1'b0;
+    force dut.u_register_file.u_request_sync.q = 1'b0;
+    force dut.u_register_file.core_ack = 1'b0;
+    release dut.u_register_port.request_raised;
+    release dut.u_register_port.request_write;
+    release dut.u_register_port.request_addr;
+    release dut.u_register_port.request_wdata;
+    release dut.u_register_file.u_request_sync.meta;
+    release dut.u_register_file.u_request_sync.q;
+    release dut.u_register_file.core_ack;
+    port_armed = 1;
+
+    fork
+      power_up_order();
+      begin
+        #0.1;
+        preset = dut.u_register_port.request_raised === 1'b1 && dut.u_register_port.request_write === 1'b1 &&
+                 dut.u_register_port.request_addr === LEFTOVER_ADDR &&
+                 dut.u_register_port.request_wdata === LEFTOVER_WDATA &&
+                 {dut.u_register_file.u_request_sync.meta, dut.u_register_file.request_sync} === 2'b00 &&
+                 dut.u_register_file.core_ack === 1'b0;
+        $display("XCHECK leftover preset request %b write %b addr %04h wdata %08h sync %b%b core_ack %b %s",
+                 dut.u_register_port.request_raised, dut.u_register_port.request_write,
+                 dut.u_register_port.request_addr, dut.u_register_port.request_wdata,
+                 dut.u_register_file.u_request_sync.meta, dut.u_register_file.request_sync,
+                 dut.u_register_file.core_ack, preset ? "ok" : "FAIL");
+
+        // the write must still be raised when the core can take it
+        @(posedge dut.core_rst_n);
+        held = dut.u_register_port.request_raised === 1'b1;
+        $display("XCHECK leftover request %b when the core leaves reset %s", dut.u_register_port.request_raised,
+                 held ? "ok" : "FAIL");
+      end
+    join
+    read_registers(failures, acknowledged);
+
+    $display("XCHECK leftover reg_ack %0d unknown %0d for %0d reads", acks, unknown_ack, acknowledged);
+    $display("XCHECK leftover reads %0d failed %0d", registers.size(), failures);
+    if (preset && held && failures == 0 && acks == acknowledged && unknown_ack == 0)
+      $display("XCHECK PASS");
+    else
+      $error("XCHECK FAIL");
+  endtask
+
+  initial begin
+    void'($value$plusargs("phase=%s", phase));
+    if (phase == "traffic")
+      reset_and_traffic();
+    else if (phase == "power_up")
+      power_up_reads();
+    else if (phase == "leftover")
+      leftover_reads();
+    else
+      $error("XCHECK FAIL: unknown phase %s", phase);
     $finish;
   end
 

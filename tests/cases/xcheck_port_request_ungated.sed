@@ -1,0 +1,1 @@
+s/^\(  assign request = request_raised\) && .*;$/\1;/
