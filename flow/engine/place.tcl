@@ -87,6 +87,22 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 foreach port {scan_en test_mode} {
     insert_buffer -buffer_cell $port_buffer_cell -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
+
+# scan enable branches
+# Placement buffers scan_en for slew alone, in one run through the spine's flops, which once
+# reached a copy's pin 1.4 ns after the port and its last flop 2.02 ns after it, past the
+# tester's 2.0 ns. The port buffer now drives two fixed buffers, one for the copies' pins and
+# one for the spine.
+set copies_buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_pins u_partition*/scan_en] \
+    -buffer_name scan_en_copies -net_name scan_en_copies]
+set enable_net [get_nets -of_objects [get_pins -of_objects $copies_buffer -filter "direction == input"]]
+set spine_loads {}
+foreach pin [get_pins -of_objects $enable_net -filter "direction == input"] {
+    if {[get_cells -of_objects $pin] ne $copies_buffer} { lappend spine_loads $pin }
+}
+set spine_buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $spine_loads \
+    -buffer_name scan_en_spine -net_name scan_en_spine]
+set_dont_touch [list $copies_buffer $spine_buffer]
 global_connect
 claim_gates east_strip
 
