@@ -23,7 +23,7 @@ partition_gds = $(shell sha256sum $(PARTITION_GDS) | cut -c1-64)
 # The reset synchronizers need the flop with asynchronous clear.
 $(E)/synth/netlist.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 engine_layout := $(E)/floorplan/floorplan.odb $(E)/pdn/pdn.odb $(E)/place/place.odb $(E)/cts/cts.odb \
-    $(E)/groute/groute.odb $(E)/route/route.odb $(E)/final/final.def $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
+    $(E)/groute/groute.odb $(E)/route/route.odb $(E)/trim/trim.odb $(E)/final/final.def $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
 engine_views := $(engine_layout) $(E)/place/engine_placed.png $(E)/final/engine_final.png $(E)/final/final.gds
 $(E)/synth/netlist.v $(engine_views): export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib
 $(E)/synth/netlist.v $(engine_views): export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -32,7 +32,7 @@ $(engine_layout): export BUILD_DIR := $(E)
 $(engine_layout): export SDC_FILE := $(ENGINE_SDC)
 
 .PHONY: engine engine-synth engine-floorplan engine-pdn engine-place engine-cts engine-groute engine-route \
-    engine-finish engine-gds engine-timing engine-picture engine-signoff clean-engine
+    engine-trim engine-finish engine-gds engine-timing engine-picture engine-signoff clean-engine
 engine: engine-gds engine-timing
 engine-synth: $(E)/synth/netlist.v
 engine-floorplan: $(E)/floorplan/floorplan.odb
@@ -41,6 +41,7 @@ engine-place: $(E)/place/place.odb
 engine-cts: $(E)/cts/cts.odb
 engine-groute: $(E)/groute/groute.odb
 engine-route: $(E)/route/route.odb
+engine-trim: $(E)/trim/trim.odb
 engine-finish: $(E)/final/final.def
 engine-gds: $(E)/final/final.gds
 engine-timing: $(foreach mode,func shift capture,$(E)/timing/$(mode)/summary.rpt)
@@ -92,8 +93,15 @@ $(E)/route/inputs.sha256: $(E)/groute/groute.odb $(ENGINE_FLOW)/settings.tcl $(E
 $(E)/route/route.odb: $(E)/route/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/route.tcl,$(E)/route)
 
+# gated groups trimmed on the extracted routes
+$(E)/trim/inputs.sha256: $(E)/route/route.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/clock_trim.tcl \
+    $(ENGINE_FLOW)/clock_calibration.tcl $(TREE_SCRIPTS) $(FLOW_HOOKS) FORCE
+	$(hash-inputs)
+$(E)/trim/trim.odb: $(E)/trim/inputs.sha256
+	$(call run-pnr,$(ENGINE_FLOW)/clock_trim.tcl,$(E)/trim)
+
 # fill, database, DEF, netlist and parasitics
-$(E)/final/inputs.sha256: $(E)/route/route.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/finish.tcl FORCE
+$(E)/final/inputs.sha256: $(E)/trim/trim.odb $(ENGINE_SDC) $(ENGINE_FLOW)/settings.tcl $(ENGINE_FLOW)/finish.tcl FORCE
 	$(hash-inputs)
 $(E)/final/final.def: $(E)/final/inputs.sha256
 	$(call run-pnr,$(ENGINE_FLOW)/finish.tcl,$(E)/final)

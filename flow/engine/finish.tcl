@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 foreach lef $lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_db $build/route/route.odb
+read_db $build/trim/trim.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

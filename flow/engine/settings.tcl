@@ -45,6 +45,7 @@ set cluster_reach 40
 set cluster_step 4.0
 set clock_slew_limit 45.0
 set clock_capacitance_scale 0.8
+set clock_trim_window 7.0
 set tap_cells {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set cluster_delay_cell BUFx2_ASAP7_75t_R
 set cluster_delay_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
