@@ -98,6 +98,10 @@ Run                            Stage        WNS (ps) TNS (ps) Hold (ps) Overflow
 `engine_signoff_12`_           sign-off     +17.0    0        +12.3     not read 0        not read
 `flat_timing_10`_              flat timing  +17.0    0        +12.3     n/a      n/a      n/a
 `release_8`_                   release      +17.0    0        +12.3     not read 0        n/a
+`partition_signoff_11`_        sign-off     +19.4    0        +13.6     not read 0        not read
+`engine_signoff_13`_ own check sign-off     +24.2    0        +11.0     not read 0        not read
+`engine_signoff_14`_ own check sign-off     +26.0    0        +10.5     not read 0        not read
+`engine_signoff_15`_           sign-off     +25.2    0        +10.6     not read 0        not read
 ============================== ============ ======== ======== ========= ======== ======== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -106,6 +110,10 @@ Run                            Stage        WNS (ps) TNS (ps) Hold (ps) Overflow
 .. [3] The placed design area as the flow's placement report gives it.
 .. [4] One M6 spacing fault that sign-off's routing check found between a
    top pin and a partition's blockage; the flow's own check found none.
+
+The rows of ``engine_signoff_13`` and ``engine_signoff_14`` marked own
+check passed sign-off, and their layouts then failed ``make clock-tree``
+(``runs/register_reset_1.rst``).
 
 The rows of ``partition_signoff_5`` and ``engine_signoff_5`` numbered 1
 and 3 are the first and final trials of release 1.3, whose record gives the
@@ -172,6 +180,10 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_12: clock_trees_4.rst
 .. _flat_timing_10: clock_trees_4.rst
 .. _release_8: release_8.rst
+.. _partition_signoff_11: register_reset_1.rst
+.. _engine_signoff_13: register_reset_1.rst
+.. _engine_signoff_14: register_reset_1.rst
+.. _engine_signoff_15: register_reset_1.rst
 .. _partition_signoff_7: signoff_7.rst
 .. _engine_signoff_7: signoff_7.rst
 .. _eco_2: eco_2.rst

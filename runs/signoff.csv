@@ -17,19 +17,19 @@ cluster_partition,wire_length_um,136822
 engine,bench_cycles,27123
 engine,bench_cycles_per_word,16
 engine,bench_latency_cycles,28
-engine,cell_area_um2,1905.65
+engine,cell_area_um2,1888.78
 engine,core_area_um2,49456.6
 engine,die_area_um2,49456.6
-engine,excepted_endpoints,1603
+engine,excepted_endpoints,1605
 engine,exceptions,23
-engine,hold_slack_ns,0.012257
+engine,hold_slack_ns,0.010633
 engine,max_delays_ns,0.8
 engine,period_ns,0.8
-engine,power_mw,76.0945
-engine,setup_slack_ns,0.017048
-engine,synth_cells,6741
-engine,timed_endpoints,21381
-engine,wire_length_um,148512
+engine,power_mw,76.0652
+engine,setup_slack_ns,0.025176
+engine,synth_cells,6702
+engine,timed_endpoints,21369
+engine,wire_length_um,145582
 engine_eco,bench_cycles,24339
 engine_eco,bench_cycles_per_word,16
 engine_eco,bench_latency_cycles,28

@@ -4,7 +4,7 @@ HANDOFF_NEGATIVE := $(BUILD)/handoff-negative
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 
-HANDOFF_RELEASE := 1.6
+HANDOFF_RELEASE := 1.6.1
 HANDOFF_TOP := $(E)
 handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
