@@ -248,10 +248,10 @@ these uncertainties.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Release 1.6 builds the top's tree to the designed structure of release 1.5
+Release 1.6.1 builds the top's tree to the designed structure of release 1.5
 (plan, Top clock structure), whose insertion the chip's tree can rely on.
 Its figures come from the clock-tree measurement of the 800 ps layouts
-with the parasitics of ``engine_signoff_12`` and ``partition_signoff_10``
+with the parasitics of ``engine_signoff_15`` and ``partition_signoff_11``
 (``make clock-tree``). A change of the top's placement keeps the
 structure, and the measurement holds every routed layout to the bars
 below. Each entry gives the mean and, in brackets, the least and greatest
@@ -260,21 +260,22 @@ arrival, in ps.
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
 ============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,777   411.1 (402.1 to 418.8)   292.5 (287.2 to 298.5)   225.3 (219.2 to 230.4)
-``clk``, top ungated          569     410.9                    292.1                    224.5
+``clk``, top registers        2,775   421.2 (415.2 to 428.3)   299.9 (293.7 to 305.1)   230.9 (224.2 to 235.7)
+``clk``, top ungated          567     420.3                    299.1                    230.0
 registers (designed
 insertion)
-``clk``, each copy's          2,643   414.9 to 416.0 (407.6    295.5 to 296.5 (289.0    227.6 to 228.5 (221.4
-registers                             to 426.1)                to 302.2)                to 232.7)
-``clk``, partition SRAMs      16      407.2 (405.8 to 409.6)   289.1 (287.3 to 291.3)   222.1 (220.1 to 224.4)
-``clk``, cluster tables       3       400.0 (398.6 to 401.8)   282.0 (280.8 to 283.5)   214.9 (213.9 to 216.2)
-``reg_clk``, top registers    78      63.2 (62.6 to 64.0)      44.4 (43.7 to 45.1)      34.2 (33.3 to 34.9)
+``clk``, each copy's          2,643   418.1 to 420.2 (410.8    297.7 to 299.6 (291.1    229.4 to 231.2 (223.3
+registers                             to 430.4)                to 305.3)                to 235.4)
+``clk``, partition SRAMs      16      410.9 (409.1 to 413.9)   291.7 (289.5 to 294.4)   224.4 (221.9 to 227.1)
+``clk``, cluster tables       3       411.8 (410.9 to 413.6)   290.5 (289.7 to 291.9)   221.5 (220.8 to 222.7)
+``reg_clk``, top registers    78      65.7 (64.8 to 66.4)      46.0 (45.2 to 46.6)      35.2 (34.4 to 35.9)
 ============================= ======= ======================== ======================== ========================
 
 The designed insertion is the mean of the top's ungated registers, within
 10 ps at each corner, which is the window of every gated group and of the
-copies' registers. A chip tree balanced for release 1.5 (401.5 ps at SS)
-must deliver ``clk`` 9.4 ps earlier at SS. Release 1.5's figures, from the
+copies' registers. A chip tree balanced for release 1.6 (410.9 ps at SS)
+must deliver ``clk`` 9.4 ps earlier at SS, and one balanced for release 1.5
+(401.5 ps) 18.8 ps earlier. Release 1.5's figures, from the
 ECO top with the parasitics of ``engine_eco_signoff_2`` and
 ``partition_signoff_8``, were:
 

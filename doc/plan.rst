@@ -121,11 +121,13 @@ check.
 ``scan_en`` is held by case analysis in every mode, so no mode times its
 tree. The tester changes it only with both clocks stopped, at least 1.0 ns
 after the last edge at the clock ports and at least 2.0 ns before the next.
-The tree reaches its latest scan flop 1.62 ns after the port at SS (late
-derate, flat, partitions included) on the release 1.4 layout, and 1.22 ns
-on that of release 1.3. The latest clock arrival at any flop is 488 ps at
-SS, so the window holds on both sides at both
-corners. The same window holds for ``reg_clk`` and chain 10.
+The port buffer drives two fixed buffers, one for the copies' pins and one
+for the spine's flops, because placement buffers the net for slew alone and
+once left the copies at the end of a run through the spine, 2.02 ns after
+the port. The tree reaches its latest scan flop 1.56 ns after the port at
+SS (late derate, flat, partitions included) on the release 1.6.1 layout,
+and the latest clock arrival at any flop is 430 ps at SS, so the window
+holds on both sides at both corners. The same window holds for ``reg_clk`` and chain 10.
 
 The macro clocks of release 1.3 are gated branches of ``clk``. No clock is
 generated at a gate, so every macro pin is timed against ``clk`` through its
@@ -1291,7 +1293,7 @@ with the line as it ends and one stage shorter, and the smallest gap is
 kept. On the current placement three stages are kept, about 34 ps each at
 SS, with the partitions' registers 1.8 ps before the top's on the estimate.
 
-The tree is calibrated twice. At the tree stage the placement estimate sets
+The tree is calibrated twice, and trimmed once on the routes. At the tree stage the placement estimate sets
 the delay line and the sizes. On the global routes the sizes are set again
 with the global-route estimate, which read the gated groups of the first
 routed trial within 5 ps rms of extraction (6.9 ps for the placement
@@ -1308,7 +1310,15 @@ the pair comes nearer the target, and taken out again where a later
 estimate finds the group late. The partition balances its gated groups a
 second time on the global routes with the same scale, and sizes the
 buffers that each gate drives onto the group's aim, which moves that group
-alone (``runs/clock_trees_4.rst``). ``reg_clk`` keeps a tree of the
+alone (``runs/clock_trees_4.rst``). After detailed routing the top is
+extracted, and a leaf, or a tap that feeds gates alone, whose groups lie
+more than 7 ps from the ungated mean takes the size nearest it among those
+no wider than the cell, so that no cell moves and only its own nets are
+routed again. On the 1.6.1 top the scaled estimate still left the five
+gated groups under the west band's north tap 10.0 to 11.3 ps early, and
+the trim moved them to -0.1 to +2.9 ps on the sign-off parasitics
+(``runs/register_reset_1.rst``).
+``reg_clk`` keeps a tree of the
 builder's, which is built after the ``clk`` tree's cells are legalized and
 fixed in place. No net may take the name of its driver, because the
 parasitics would then name the net's inner nodes like the cell's pins and

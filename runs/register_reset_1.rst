@@ -84,7 +84,8 @@ figures of ``partition_signoff_10``. The top was built three times.
   cell, and reroutes the nets on it. It resized the tap (BUFx12f to BUFx6f,
   its groups from -9.8 to +3.6 ps on average) and one leaf ahead buffer
   (BUFx6f to BUFx4, -9.2 to -1.2 ps). The incremental route ended with no
-  violation. ``engine_signoff_15`` passed.
+  violation. ``engine_signoff_15`` passed, and on its parasitics the five
+  groups lie at -0.1 to +2.9 ps.
 
 ==================================== ================= ================= ================= =================
 Top                                  1.6 (build 9)     Build 1           Build 2           Build 3
@@ -103,6 +104,32 @@ Its survivors 5, 7 and 9 make the changes of the 1.6 draw's 6, 8 and 10 (an
 interpolator's ``interval`` reset to 8, ``coef_valid`` reset to 1, slot 0's
 stage gate taking its slot match alone), and control 93 is the same, so the
 arguments of ``runs/signoff_7.rst`` hold for them.
+
+Own checks of build 3
+---------------------
+
+On the layouts of ``partition_signoff_11`` and ``engine_signoff_15``:
+
+* ``make flat-timing`` (``flat_timing_11``) passes. In ``func`` the flat
+  setup at SS is +19.4 ps (a partition endpoint, the top's own endpoints
+  +32.4 ps) and hold at FF +11.8 ps, and hold at FF is +12.4 ps in
+  ``shift`` and ``capture``.
+* ``make clock-tree`` passes at SS, TT and FF. At SS the top's register
+  skew is 13.1 ps and each copy's 17.5 ps, the largest gated-group offset
+  -9.9 ps, and ``scan_en`` reaches its last scan flop 1,555.7 ps after the
+  port.
+* ``make port-slack`` passes in every mode. ``make ir-sum``: 1.381% on VDD
+  and 1.150% on VSS with both levels added. ``make slvt-final``: 18.42% of
+  the partition's cells and 7.94% of the top's. ``make power-classes``: the
+  top's own 10.88 mW, 1.17 mW of it clock tree, in the engine's 76.07 mW.
+* ``make latency-netlist`` (28), ``make bump-sources``, ``make
+  equiv-engine-final``, ``make equiv-partition-final``, ``make
+  equiv-copies-negative``, the scan checks of both levels, ``make
+  spare-cells`` with its negative cases, ``make net-names`` with its
+  negative case, both floorplan checks, ``make abstract-unchanged`` with its
+  negative case, ``make xcheck``, ``make bench-sim``, ``make
+  bench-sim-partition`` and ``make starting-utilization-negative`` pass.
+  ``make handoff`` writes and reads back the views.
 
 What was not checked
 --------------------
