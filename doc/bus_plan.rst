@@ -10,18 +10,21 @@ all of its pins lie but those of the feedthrough. Samples and coefficients
 enter through the channel between the west pair, and the probe word leaves
 across the east pair through a feedthrough in each of its partitions.
 
-This plan describes the top of release 1.6, the 800 ps grade of the engine
-(*Bekasi-CE implementation plan*, Speed grade of release 1.6). Its function,
-the partition's outline and pins and the top floorplan are those of release
+This plan describes the top of release 1.6.1, the 800 ps grade of the engine
+(*Bekasi-CE implementation plan*, Speed grade of release 1.6) with the
+register port's reset mended. Apart from that reset, its function, the
+partition's outline and pins and the top floorplan are those of release
 1.5. The saturation flag, which release 1.5 added by an ECO, is part of the
 RTL, so the flow has no ECO stage and the shipped top is the base top. Both
-levels were synthesized and laid out again for the new period. Places and
-wires come from the routed top of ``engine_signoff_12`` and the routed
-partition of ``partition_signoff_10``, both signed off at 800 ps. The flat
-slack comes from ``flat_timing_10`` and the latency from ``make
-latency-netlist``, both run on these layouts. Release 1.5 ran at 941 ps and
-was described from ``engine_eco_signoff_2`` and ``partition_signoff_8``.
-Its figures appear below only for comparison, where they are named as such.
+levels were synthesized and laid out again for the new period in release
+1.6, and the top was laid out again for release 1.6.1, with the partition's
+layout unchanged. Places and wires come from the routed top of
+``engine_signoff_15`` and the routed partition of ``partition_signoff_11``,
+both signed off at 800 ps. The flat slack comes from ``flat_timing_11`` and
+the latency from ``make latency-netlist``, both run on these layouts.
+Release 1.5 ran at 941 ps and was described from ``engine_eco_signoff_2``
+and ``partition_signoff_8``. Its figures appear below only for comparison,
+where they are named as such.
 
 Floorplan
 ---------
@@ -31,7 +34,7 @@ The north copy of each pair stands at y 101.376 um, on the partition's
 track grid, so the copies of a pair stand 5.256 um apart. The implementation
 plan derives each width (section Top outline), and the trials that set them
 are recorded in ``engine_floorplan_1``. The die, partition and table places
-were read from the routed top of ``engine_signoff_12`` and are those of
+were read from the routed top of ``engine_signoff_15`` and are those of
 release 1.2.
 
 ================= =================== ==================================================
@@ -70,9 +73,12 @@ registers stood in the gap between the table columns. That gap is now only
 the tables' keep-outs (2.0 um), so the lane registers are fenced by table
 and the broadcast registers by partition, in the band that faces it. The
 broadcast sequencer has a region of its own in the mouth. The bands are
-removed at the clock-tree stage, and in the routed top one partial-sum
-register (``u_probe_combine.partial[5]``) stands 0.12 um west of the east
-band.
+removed at the clock-tree stage, and in the routed top 18 registers have
+their origins outside their band, none by more than 1 um. Seven partial-sum
+registers, ``partial_valid`` and two broadcast registers of lane 2 stand up
+to 0.99 um west of the east band (``u_probe_combine.partial[9]``), two lane
+registers of table 0 up to 0.32 um east of the west band, and six registers
+of the register block up to 0.85 um west of its region.
 
 The partition's interface pins are on M4 along the middle of its inner edge
 (y 32.4 to 61.7 um in the partition): configuration and coefficient pins
@@ -81,7 +87,7 @@ south of them. The feedthrough pins are on M6, 257 on each edge at a mean
 pitch of 0.314 um from y 7.82 to 88.27 um, and each ``probe_out`` pin is
 level with its ``probe_in`` pin. The partition abstract blocks M1 to M6
 over the whole outline, so top wires cross a partition on M7 alone. The
-partition's pins were read from the final DEF of ``partition_signoff_10``
+partition's pins were read from the final DEF of ``partition_signoff_11``
 and match those of release 1.5.
 
 Stations
@@ -94,10 +100,10 @@ that path, and their edges count from the spine's register that drives
 them.
 
 Places are the range of the registers' origins (lower-left corners) in the
-routed top of ``engine_signoff_12``, as ``make bus-layers`` prints them.
+routed top of ``engine_signoff_15``, as ``make bus-layers`` prints them.
 The registers that it measures are named in ``scripts/bus_layers.toml``.
 The partition's own stations were measured by the same script on the
-routed partition of ``partition_signoff_10`` (``make bus-layers-partition``,
+routed partition of ``partition_signoff_11`` (``make bus-layers-partition``,
 with ``scripts/bus_layers_partition.toml``). Their places are in the
 partition in R0, with its inner edge at x 0, and are the same in every
 copy. Both levels were placed again for 800 ps, so the places differ from
@@ -106,40 +112,40 @@ those of release 1.5 at both levels.
 ========================== ===================================================== ============================== ======
 Station                    Registers                                             Place (um)                     Edge
 ========================== ===================================================== ============================== ======
-spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.3 to 98.8,                0
-                                                                                 y 64.0 to 92.6
+spine input register       ``u_sample_input.sample_valid``, ``sample_data``      x 97.3 to 99.5,                0
+                                                                                 y 58.9 to 89.1
 partition input register   ``u_inputs.sample_valid``, ``sample``                 partition, x 24.6 to 43.2,     1
                                                                                  y 44.0 to 57.0
 partition output register  ``u_outputs.psum_valid``, ``psum_data``               partition, x 1.6 to 30.1,      8
                                                                                  y 17.8 to 44.6
-spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 139.6 to 147.7,              9
-                                                                                 y 10.5 to 142.3
-word register              ``u_probe_combine.word``, ``word_valid``              x 143.3 to 147.5,              27
-                                                                                 y 11.6 to 185.8
-output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.8,              28
-                                                                                 y 7.8 to 189.3
-beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.3 to 101.8,               b
-                           ``beat_last``, then ``pair``                          y 56.7 to 97.7
-ready register             ``u_coef_stream.ready``                               x 97.7, y 66.2                 b
+spine partial-sum register ``u_probe_combine.partial_valid``, ``partial``        x 138.7 to 147.9,              9
+                                                                                 y 3.5 to 142.3
+word register              ``u_probe_combine.word``, ``word_valid``              x 143.6 to 147.5,              27
+                                                                                 y 10.3 to 185.5
+output register            ``u_probe_output.probe_data``, ``valid``              x 247.3 to 248.7,              28
+                                                                                 y 8.1 to 193.6
+beat registers             ``u_coef_stream.beat_valid``, ``beat_data``,          x 97.3 to 101.7,               b
+                           ``beat_last``, then ``pair``                          y 58.6 to 98.0
+ready register             ``u_coef_stream.ready``                               x 98.8, y 79.9                 b
 lane registers             ``u_coef_broadcast.lane``                             by table, see below            c - 1
 broadcast registers        ``u_coef_broadcast.coef_valid``, ``coef_slot``,       by partition, see below        c
                            ``coef_update``, ``coef_data``
 partition point registers  ``u_inputs.stage``, ``update``, ``stage_slot``,       partition, x 1.4 to 13.2,      c + 1
                            ``point``                                             y 55.1 to 64.0
-configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.1 to 136.9,              r
-                           ``cfg_data``                                          y 169.8 to 191.7
+configuration registers    ``u_register_file.cfg_valid``, ``cfg_addr``,          x 123.0 to 138.3,              r
+                           ``cfg_data``                                          y 162.5 to 184.4
 partition config registers ``u_inputs.config_valid``, ``config_addr``,           partition, x 16.7 to 21.3,     r + 1
                            ``config_data``                                       y 57.2 to 63.5
 ========================== ===================================================== ============================== ======
 
 The 24 ``sample_data`` registers stand in the south half of the west band
-(x 97.3 to 98.8, y 64.0 to 92.6), between the mouth and ``u_partition1``'s
+(x 97.3 to 99.5, y 58.9 to 89.1), between the mouth and ``u_partition1``'s
 sample pins (y 43.0 to 47.6). The fence holds the whole sample input unit,
-and ``sample_valid`` stands among its data (x 98.7, y 71.0). In release 1.1
+and ``sample_valid`` stands among its data (x 98.7, y 80.7). In release 1.1
 it stood at the north end of the band, by the drop counter in the register
-block. The partial-sum registers of the west pair lie at x 139.6 to 143.9
-and y 10.5 to 114.2, those of the east pair at x 141.2 to 147.7 and y 37.5
-to 142.3, and ``partial_valid`` at x 139.8, y 120.2.
+block. The partial-sum registers of the west pair lie at x 138.7 to 144.2
+and y 3.5 to 113.4, those of the east pair at x 141.0 to 147.9 and y 34.3
+to 142.3, and ``partial_valid`` at x 139.6, y 114.8.
 
 The lane registers take a table's read data in the cycle after the read,
 and the broadcast registers send one slot a cycle from them, so the lane
@@ -148,57 +154,56 @@ registers are one edge ahead of the broadcast.
 ===================================== ============================================ ================ ================
 Group                                 Registers                                    x (um)           y (um)
 ===================================== ============================================ ================ ================
-lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             100.4 to 102.9   102.1 to 190.9
-lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.5 to 102.9    3.2 to 85.1
-lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 141.8   3.0 to 149.3
-broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               104.8 to 111.0   95.6 to 97.7
+lanes of table 0                      ``u_coef_broadcast.lane[127:0]``             100.2 to 104.6   102.6 to 190.1
+lanes of table 1                      ``u_coef_broadcast.lane[255:128]``           99.6 to 102.9    2.7 to 90.2
+lanes of table 2                      ``u_coef_broadcast.lane[383:256]``           139.8 to 142.7   3.0 to 134.2
+broadcast control, all partitions     ``coef_valid``, ``coef_slot``,               104.6 to 109.3   95.0 to 97.5
                                       ``coef_update``
-broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         97.3 to 100.2    99.6 to 110.7
-broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        97.5 to 100.3    23.5 to 64.0
-broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.8 to 142.3   51.3 to 153.6
-broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.2 to 142.8   43.7 to 86.1
+broadcast, lane 0 (``u_partition0``)  ``u_coef_broadcast.coef_data[31:0]``         96.6 to 99.8     99.4 to 117.2
+broadcast, lane 1 (``u_partition1``)  ``u_coef_broadcast.coef_data[63:32]``        98.4 to 100.5    25.9 to 50.0
+broadcast, lane 2 (``u_partition2``)  ``u_coef_broadcast.coef_data[95:64]``        139.6 to 141.5   101.0 to 140.1
+broadcast, lane 3 (``u_partition3``)  ``u_coef_broadcast.coef_data[127:96]``       141.3 to 143.9   33.8 to 87.2
 ===================================== ============================================ ================ ================
 
 The broadcast control stands in the mouth between tables 0 and 1, west of
 the gap between the table columns, so it is nearer the west pair than the
 east. The coefficient pins of the east pair are the farthest from it, and
-the east pair has the broadcast's two worst setup paths in
-``flat_timing_10`` (``u_partition3`` at +222.1 ps, ``u_partition2`` at
-+225.1 ps). Two of the three slots of each lane come from the south tables,
-so the broadcast registers of lane 0 stand at the south end of the north
-half, 39 to 57 um south of ``u_partition0``'s coefficient pins (y 150.0 to
-156.7). The lane registers of table 0 run along the whole height of their
-table, and those of table 2 reach north of their table, past the mouth, to
-y 149.3. Those of table 1 stay beside their table. In release 1.5
-(``engine_eco_signoff_2``) the lanes of table 0 ended at y 142.3 and those
-of table 2 at y 94.2.
+the broadcast's worst setup path in ``flat_timing_11`` ends in
+``u_partition3`` (+185.9 ps). The next worst paths end in ``u_partition1``
+(+236.0 ps) and ``u_partition2`` (+244.7 ps). Two of the three slots of each
+lane come from the south tables, so the broadcast registers of lane 0 stand
+at the south end of the north half, 33 to 57 um south of
+``u_partition0``'s coefficient pins (y 150.0 to 156.7). The lane registers
+of table 0 run along the whole height of their table, and those of table 2
+reach north of their table, past the mouth, to y 134.2. Those of table 1
+stay beside their table. In release 1.5 (``engine_eco_signoff_2``) the
+lanes of table 0 ended at y 142.3 and those of table 2 at y 94.2.
 
 Both levels carry spare groups (*Bekasi-CE implementation plan*, Spare
 cells). A spare gate has its inputs tied and its output open, so no spare
-cell lies on the path of a bus. The routed top of ``engine_signoff_12``
-holds eleven groups of 20 cells. Their places below are the ranges of the
+cell lies on the path of a bus. The routed top of ``engine_signoff_15``
+holds ten groups of 20 cells. Their places below are the ranges of the
 cells' origins in its final DEF, with the groups numbered as in their cell
 names.
 
 =========== ============== ================ =================================
 Region      Groups         x (um)           y (um)
 =========== ============== ================ =================================
-west band   5, 6, 9, 10    97.3 to 102.9    11.1 to 186.0
-mouth       2              104.9 to 109.1   97.7 to 98.6
-east band   0, 1, 7, 8     139.5 to 148.6   2.4 to 149.0
-east strip  3, 4           247.3 to 249.8   43.2 to 44.8 and 142.8 to 145.8
+west band   2, 5, 8, 9     97.8 to 103.5    10.5 to 171.5
+east band   0, 1, 6, 7     139.8 to 149.3   1.9 to 161.2
+east strip  3, 4           247.3 to 249.8   42.7 to 44.8 and 148.8 to 150.9
 =========== ============== ================ =================================
 
 The two groups of the east strip stand among the output register. One
 spare flop of each follows a bit of the output register on the scan chain
-(``probe_data[113]`` and ``[370]``), so two nets of the probe port carry a
+(``probe_data[129]`` and ``[369]``), so two nets of the probe port carry a
 spare flop's scan input as one more load. The release 1.5 top of
 ``engine_eco_signoff_1`` held eight groups, and three nets of its probe
 port carried such a load.
 
 No bus needs a station beyond these. The probe word crosses the east pair
 within one cycle, from the word register through the feedthrough to the
-output register (+129.6 ps at SS in ``flat_timing_10``), so the latency
+output register (+116.2 ps at SS in ``flat_timing_11``), so the latency
 keeps its margin of six cycles.
 
 Buses
@@ -236,11 +241,11 @@ Of the 512 ``probe_data`` pins of the routed top, 442 stand level with the
 ``probe_out`` pin that carries their bit. The other 70 lie 0.06 to 0.38 um
 from that level, because the clock-tree stage moves pins off the M6 supply
 straps. ``probe_valid`` is level with its pin. These figures were read from
-the final DEFs of ``engine_signoff_12`` and ``partition_signoff_10`` and
+the final DEFs of ``engine_signoff_15`` and ``partition_signoff_11`` and
 equal those of release 1.5.
 
 The table below gives each bus's routed wire at the top, from the routed
-top of ``engine_signoff_12`` (``make bus-layers``). A bus is made of the
+top of ``engine_signoff_15`` (``make bus-layers``). A bus is made of the
 nets from its driving register or port, through buffers and inverters, to
 the partition pins or the receiving registers. Its count of buffers and
 inverters includes the inverter that follows each register's inverted
@@ -251,37 +256,39 @@ has wire on M1.
 Bus                      Nets   Buffers,   Length (um) M2   M3   M4   M5   M6   M7
                                 inverters
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
-samples                  140    115        3,116       51   11   21   5    7    4
-coefficient stream       348    282        7,380       30   5    34   3    25   3
-``coef_tready``          5      4          113         14   2    38   1    44   2
-sample broadcast         250    225        5,496       9    20   14   14   29   14
-coefficient broadcast    460    328        5,158       8    34   12   27   7    12
-configuration            289    253        8,007       6    14   12   25   29   14
-partial sums, west pair  381    283        9,209       6    18   15   22   29   10
-partial sums, east pair  322    224        3,229       3    30   11   41   1    14
-probe word, top          1,548  520        4,123       22   28   14   11   25   0
-probe port               1,538  1,025      2,029       36   41   6    2    14   1
+samples                  142    117        3,051       47   10   21   6    13   3
+coefficient stream       312    246        7,228       33   5    36   2    21   3
+``coef_tready``          2      1          102         0    0    0    1    99   0
+sample broadcast         259    234        5,439       9    20   13   16   30   12
+coefficient broadcast    466    334        5,422       7    26   12   31   8    16
+configuration            289    253        7,734       5    16   12   19   32   16
+partial sums, west pair  371    273        9,028       6    22   15   19   30   8
+partial sums, east pair  360    262        3,274       4    28   10   40   2    16
+probe word, top          1,547  519        4,059       22   26   14   12   25   0
+probe port               1,538  1,025      2,013       37   40   5    3    14   1
 ======================== ====== ========== =========== ==== ==== ==== ==== ==== ====
 
 The west pair's partial sums are the longest bus at the top, because they
 cross the table block to the east band, over the tables on M6. The probe
 word reaches the east pair's inner pins from the east band beside them, so
-less than 0.1% of its wire is on M7.
+only 0.2% of its wire is on M7.
 
-The buses carry 3,259 buffers and inverters, 9 fewer than the top of
-release 1.5 (``engine_eco_signoff_2``). Of these, 145 are hold buffers
-(cells named ``hold`` by the hold repair), 142 on the east pair's partial
-sums and 3 on the coefficient stream, out of 444 on the whole top. The
-probe port has none and carries only the inverter and the port buffer of
-each data bit and the port buffer of ``probe_valid``.
+The buses carry 3,264 buffers and inverters, 4 fewer than the top of
+release 1.5 (``engine_eco_signoff_2``). Of these, 195 are hold buffers
+(cells named ``hold`` by the hold repair), 185 on the east pair's partial
+sums, 7 on the coefficient stream, 2 on the west pair's partial sums and 1
+on the samples, out of 495 on the whole top. The probe port has none and
+carries only the inverter and the port buffer of each data bit and the port
+buffer of ``probe_valid``.
 
 In release 1.5 the ECO changed 40 nets of the routed base top, none of
 them a net of a bus, so the bus figures of release 1.5 held for its base
-top and its ECO top alike. Release 1.6 ships the base top with no ECO.
+top and its ECO top alike. Releases 1.6 and 1.6.1 ship the base top with
+no ECO.
 
 Inside each copy of the partition, the feedthrough takes 25,405 um of
 wire, 58% on M6, 34% on M4 and 6% on M2, with the rest on M3 and M5. It was
-measured by the same script on the final DEF of ``partition_signoff_10``
+measured by the same script on the final DEF of ``partition_signoff_11``
 (``make bus-layers-partition``), which counts 947 repeaters on it. They are
 one buffer at each pin of each bit, 514 a copy, and 433 hold buffers that
 the partition's hold repair added, two on each of 176 bits and one on each
@@ -292,14 +299,14 @@ buffers (x 82.2 to 90.5 um), all but one NAND gate of one group, which
 stands west of the column (x 60.6 um). None of their cells is on the
 feedthrough. The figures of earlier releases are kept for comparison:
 
-======================================= ============ ======= ======= ======= ============
-Partition layout                        Length (um)  M6 (%)  M4 (%)  M2 (%)  Hold buffers
-======================================= ============ ======= ======= ======= ============
-releases 1.0 to 1.2                     25,256       65      28      6       351
-release 1.3                             25,207       63      29      7       297
-release 1.5, ``partition_signoff_8``    25,411       63      30      6       443
-release 1.6, ``partition_signoff_10``   25,405       58      34      6       433
-======================================= ============ ======= ======= ======= ============
+================================================= ============ ======= ======= ======= ============
+Partition layout                                  Length (um)  M6 (%)  M4 (%)  M2 (%)  Hold buffers
+================================================= ============ ======= ======= ======= ============
+releases 1.0 to 1.2                               25,256       65      28      6       351
+release 1.3                                       25,207       63      29      7       297
+release 1.5, ``partition_signoff_8``              25,411       63      30      6       443
+releases 1.6 and 1.6.1, ``partition_signoff_11``  25,405       58      34      6       433
+================================================= ============ ======= ======= ======= ============
 
 The length is nearly unchanged, while about five points of the wire moved
 from M6 to M4 in release 1.6. The cause of that shift was not examined.
@@ -310,9 +317,9 @@ each leave the spine as one tree for all four partitions.
 Flat slack
 ----------
 
-The slacks below come from ``flat_timing_10`` (``make flat-timing``). Both
+The slacks below come from ``flat_timing_11`` (``make flat-timing``). Both
 levels' final netlists are linked flat, each level takes the parasitics of
-its own sign-off run (``partition_signoff_10``, ``engine_signoff_12``),
+its own sign-off run (``partition_signoff_11``, ``engine_signoff_15``),
 every copy of the partition is annotated under its instance and the clocks
 are propagated. Each mode is timed with the top's constraints for it, and
 the table gives the functional mode. Setup is at the slow corner, hold at
@@ -323,50 +330,50 @@ the four copies.
 ======================== =========== ============= ============= ==============================================
 Bus                      Setup, SS   Hold, FF      Hold, SS      Worst setup path
 ======================== =========== ============= ============= ==============================================
-samples                  77.3        32.3          66.2          ``smp_valid`` to the drop counter
-                                                                 (``dropped[6]``)
-coefficient stream       27.4        21.2          45.3          ``coef_tdata[3]`` to its beat register
-``coef_tready``          69.3        96.6          178.9         ``rst_n`` to ``coef_tready``
-sample broadcast         114.0       80.9          172.3         ``sample_valid`` to ``u_partition2``'s
+samples                  32.4        26.0          48.3          ``smp_valid`` to the drop counter
+                                                                 (``dropped[14]``)
+coefficient stream       34.9        11.8          26.3          ``coef_tlast`` to the ready register
+``coef_tready``          83.0        83.9          147.8         reset synchronizer to ``coef_tready``
+sample broadcast         161.3       71.0          153.5         ``sample_valid`` to ``u_partition2``'s
                                                                  sample clock gate
-coefficient broadcast    222.1       43.2          105.9         ``coef_update`` to ``u_partition3``'s
+coefficient broadcast    185.9       50.1          123.5         ``coef_update`` to ``u_partition3``'s
                                                                  point clock gate
-configuration            75.1        55.5          127.7         ``cfg_data[11]`` to ``u_partition1``
-partial sums             245.8       55.7          131.8         ``u_partition1`` ``psum_valid`` to the spine
-probe word               129.6       78.7          182.7         ``word_valid`` to the output register's
+configuration            62.8        57.1          133.3         ``cfg_data[11]`` to ``u_partition1``
+partial sums             191.0       56.4          132.3         ``u_partition1`` ``psum_valid`` to the spine
+probe word               116.2       78.5          180.6         ``word_valid`` to the output register's
                                                                  clock gate
-probe port               121.9       45.7          104.7         ``rst_n`` to ``probe_valid``
-core reset               307.6       82.5          169.1         reset synchronizer to ``u_partition2``
-scan                     60.0        25.7          76.7          ``scan_in[0]`` into ``u_partition0``
+probe port               95.0        49.7          113.1         ``rst_n`` to ``probe_valid``
+core reset               164.3       109.3         218.6         reset synchronizer to ``u_partition3``
+scan                     33.4        16.1          55.4          ``scan_in[0]`` into ``u_partition0``
 ======================== =========== ============= ============= ==============================================
 
 Every bus meets setup and hold at both corners. The worst flat setup slack
-of the whole design, +17.0 ps at SS, lies on no bus but in the spine's
-adder behind the partial-sum registers (``u_probe_combine.partial[50]`` to
-``sum_i[19]``). Inside the partitions the worst is +19.4 ps, in the
-interpolator of slot 1 of every copy. The worst hold, +12.3 ps at FF, is a
-scan hop between two slot registers of the spine's combiner
-(``gen_slot[9].slot_value[13]`` to ``gen_slot[8].slot_value[19]``). The
-worst hold inside the partitions is +13.6 ps, the same figure as the
-partition's own in ``partition_signoff_10``, whose worst hold path lies in
-the combiner (``u_combiner.g_slot[0].low[27]`` to ``slot_real[83]``). The
-worst hold of a bus, +21.2 ps at FF, is on the coefficient stream, from
-``coef_tdata[59]`` into its beat register as ``make port-slack`` names it.
+of the whole design, +19.4 ps at SS, lies on no bus but in the
+interpolator of slot 1 of every copy of the partition. The worst at the
+top's own endpoints is +32.4 ps, on the samples bus (``smp_valid`` to
+``u_register_file.dropped[14]``). The worst hold, +11.8 ps at FF, is on a
+bus, the coefficient stream, from ``coef_tdata[23]`` into its beat
+register, and ``make port-slack`` names the same path. The worst hold off
+the buses is +12.4 ps, a scan hop from the word register to a partial-sum
+register (``u_probe_combine.word[34]`` to ``partial[133]``). The worst hold
+inside the partitions is +13.6 ps, the same figure as the partition's own
+in ``partition_signoff_11``, whose worst hold path lies in the combiner
+(``u_combiner.g_slot[0].low[27]`` to ``slot_real[83]``).
 
 In shift mode every bus meets setup by more than 5.1 ns and hold by at
-least 22.9 ps, and the core reset has no timed path. In capture mode the
+least 12.9 ps, and the core reset has no timed path. In capture mode the
 core reset is timed from the ``rst_n`` port, and every bus meets setup by
-more than 4.7 ns and hold by at least 22.9 ps. ``u_partition3``'s
+more than 4.5 ns and hold by at least 12.9 ps. ``u_partition3``'s
 feedthrough, which had no timed path in shift mode in ``flat_timing_7`` of
 release 1.5, is timed in both test modes. The west copies' feedthroughs have no timed path
 in any mode, because their inputs are tied.
 
 The port rows (samples, coefficient stream, ``coef_tready``, probe port)
 count their budgets from the mean clock arrival over the registers of both
-levels, 414.4 ps at the slow and 227.4 ps at the fast corner in
-``flat_timing_10``. The top's own sign-off, which sees the partitions
-through their timing views, counts them from its own mean (411.1 and
-225.3 ps in ``engine_signoff_12``), so its figures for these rows can
+levels, 419.5 ps at the slow and 230.4 ps at the fast corner in
+``flat_timing_11``. The top's own sign-off, which sees the partitions
+through their timing views, counts them from its own mean (421.2 and
+230.9 ps in ``engine_signoff_15``), so its figures for these rows can
 differ by the gap between the two means. The scan row is timed in the
 functional mode, where the chains' starts and ends are held to the core
 scan ports' functional budget of 400 ps.
@@ -378,7 +385,7 @@ Latency
 -------
 
 The latency is measured in a simulation of the final netlists of both
-levels, those of ``engine_signoff_12`` and ``partition_signoff_10``
+levels, those of ``engine_signoff_15`` and ``partition_signoff_11``
 (``make latency-netlist``), with the kit's cell models and the project's
 macro models. After both resets, a flush beat, two coefficient points and
 every weight of set 0, samples arrive at full rate, first with every delay

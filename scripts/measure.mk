@@ -83,7 +83,7 @@ port-slack: $(MEASURE)/port_slack.rpt
 	@cat $<
 
 # port budget table of the partition
-PORT_TABLE_RUN ?= flat_timing_6
+PORT_TABLE_RUN ?= flat_timing_11
 PORT_TABLE = scripts/port_table.py --def $(FLAT_PARTITION_DEF) --groups scripts/port_table.toml \
     --sdc constraints/$(PARTITION)_MODE.sdc --slack $(MEASURE)/port_slack.rpt --run $(PORT_TABLE_RUN)
 
