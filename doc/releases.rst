@@ -13,6 +13,8 @@ ends with ``make handoff`` and its read-back. The run is recorded in
 ======= ================= ====== ======================== ===========================
 Release Commit            Tag    Release run              Result
 ======= ================= ====== ======================== ===========================
+1.6.1   9f02296           v1.6.1 ``runs/release_9.rst``   signed off, both levels;
+                                                          starting utilization open
 1.6     c81f1af           v1.6   ``runs/release_8.rst``   signed off, both levels;
                                                           starting utilization open
 1.5     8e6d2ac           v1.5   ``runs/release_7.rst``   signed off, three
@@ -25,6 +27,51 @@ Release Commit            Tag    Release run              Result
                                                           configurations
 1.0     7c7928d           v1.0   ``runs/release_2.rst``   signed off, both levels
 ======= ================= ====== ======================== ===========================
+
+Release 1.6.1
+-------------
+
+======================= =====================================================
+Commit                  9f02296
+Tag                     ``v1.6.1``, on the commit that records the release run
+Release run             ``runs/release_9.rst``
+Build                   ``git checkout 9f02296 && make signoff``
+Sign-off runs           ``partition_signoff_11`` and ``engine_signoff_15``
+                        (``runs/register_reset_1.rst``)
+Own checks              ``flat_timing_11``
+Records                 ``runs/register_reset_1.rst``
+======================= =====================================================
+
+Release 1.6.1 is release 1.6 with the register port's reset mended. It
+keeps the function and the cycle behaviour at every port but these:
+
+- Outside test mode the port passes no request to the core from the moment
+  ``reg_rst_n`` falls, and a request seen at an edge with ``reg_rst_n`` low
+  is never started, in either mode (interface, Resets).
+- At power-up ``reg_rst_n`` must be low no later than ``rst_n`` rises.
+
+The partition's layout is that of 1.6. The top was laid out again from
+its floorplan, and its flow changed in two places:
+
+- The port buffer of ``scan_en`` drives two fixed buffers, one for the
+  copies' pins and one for the spine, so that the enable reaches every scan
+  flop within the tester's 2.0 ns.
+- A clock trim stage after routing resizes a leaf or a tap whose gated
+  groups lie more than 7 ps from the ungated mean on the extracted routes.
+
+The scripts and patches of the earlier ECOs are back in the tree under
+``eco/`` and ``tools/eco/``, outside the build and CI.
+
+The release run gave::
+
+    SIGNOFF PASS cluster_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +19.4 ps in the partition and +25.2 ps at the top at SS, hold at
+FF +13.6 and +10.6 ps, and the partition and engine draw 16.30 and
+76.07 mW against goals of 18.8 and 84.7 mW. The release run ended
+``RELEASE OPEN`` on one listed row: the partition's starting utilization
+is 56.1% at the floorplan stage against the specification's 56%.
 
 Release 1.6
 -----------

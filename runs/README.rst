@@ -103,6 +103,7 @@ Run                            Stage        WNS (ps) TNS (ps) Hold (ps) Overflow
 `engine_signoff_14`_ own check sign-off     +26.0    0        +10.5     not read 0        not read
 `engine_signoff_15`_           sign-off     +25.2    0        +10.6     not read 0        not read
 `flat_timing_11`_              flat timing  +19.4    0        +11.8     n/a      n/a      n/a
+`release_9`_                   release      +19.4    0        +11.8     not read 0        n/a
 ============================== ============ ======== ======== ========= ======== ======== ============
 
 .. [1] The estimate of the layout that synthesis makes, not a timing of a
@@ -186,6 +187,7 @@ renamed, is the layout that was signed off.
 .. _engine_signoff_14: register_reset_1.rst
 .. _engine_signoff_15: register_reset_1.rst
 .. _flat_timing_11: register_reset_1.rst
+.. _release_9: release_9.rst
 .. _partition_signoff_7: signoff_7.rst
 .. _engine_signoff_7: signoff_7.rst
 .. _eco_2: eco_2.rst
