@@ -140,5 +140,7 @@ has already taken when ``reg_rst_n`` falls is still performed, which the
 interface leaves free. With ``test_mode`` high the gate is open, so a request
 held when ``reg_rst_n`` falls can still be taken before the first ``reg_clk``
 edge with ``reg_rst_n`` low, if ``clk`` is pulsed first. The clock trim
-judges the groups on the flow's own extraction, which gave the same offsets
-as sign-off's parasitics on build 2.
+judges the groups on the router's own extraction, which read the five
+groups of build 2 at -9.5 to -10.0 ps where sign-off's parasitics read
+-10.0 to -11.3 ps, so it is held to 7 ps and ``make clock-tree`` on
+sign-off's parasitics remains the judge.
