@@ -100,7 +100,8 @@ A sample is accepted at a rising edge of ``clk`` where ``smp_valid`` is
 high, the core is out of reset and at least 16 edges have passed since the
 previous accepted sample. A sample offered earlier is dropped and counted
 in ``DROPPED``. Gaps between samples are free. Every accepted sample
-produces exactly one probe word, in order.
+produces exactly one probe word, in order, unless a core reset falls before
+its ``probe_valid``.
 
 ``probe_valid`` rises exactly ``LATENCY`` edges after the edge that
 accepts the sample, for every sample and every programmed delay.
@@ -119,10 +120,14 @@ Delays
 
 ``DELAY[c]`` (0 to 1,023) selects ``x[n - d]`` for cluster ``c``. Samples
 before the first accepted after the core reset read as zero. A delay of
-zero uses the sample of the same frame. A delay write applies to every
-sample from some frame on. That frame is the first or the second whose
-sample is accepted after the write reaches the partition; which of the two
-is free, and a word never mixes two delays of one cluster.
+zero uses the sample of the same frame.
+
+A ``DELAY``, ``WEIGHT`` or ``WEIGHT_SET`` write reaches the partitions at
+the second ``clk`` edge after the edge at which the core takes it (Register
+port). A delay write applies to every sample from some frame on. That frame
+is the first or the second whose sample is accepted after the write reaches
+the partition. Which of the two is free, and a word never mixes two delays
+of one cluster.
 
 Coefficient stream and tables
 -----------------------------
@@ -151,12 +156,16 @@ first beats after a core reset               discarded up to and including the f
 
 After each core reset the host must therefore send one flush beat with
 ``coef_tlast`` high before the first point. The flush beat is not a
-framing error. Each framing error adds one to ``FRAMING``.
+framing error, unless the host completes after the reset a point that the
+reset interrupted. That point's ``coef_tlast`` then ends the discard, and
+the flush beat counts as a framing error. Each framing error adds one to
+``FRAMING``.
 
 The ring holds 256 points. ``coef_tready`` is low while the ring is full,
-for a few cycles around each table read, and from the moment ``rst_n`` is
-low until the core leaves reset. The host must accept that ``coef_tready``
-may fall in any cycle.
+for at most two cycles for each table read, and from the moment ``rst_n``
+is low until the core leaves reset. A table read is made at each interval
+end that finds a point in the ring, and two are made at priming. The host
+must accept that ``coef_tready`` may fall in any cycle.
 
 Interpolation
 -------------
@@ -170,19 +179,29 @@ Between points each cluster's coefficient moves linearly:
 sample of the interval (``j`` = 0 .. L-1), separately for I and Q.
 
 The engine is primed once the ring holds two points after a core reset.
-Priming takes ``P0`` and ``P1`` from the ring. Samples accepted before
-priming completes get zero coefficients, so their words are zero, and are
-not counted. The first sample accepted after priming is counted sample 0
-and gets ``P0``. ``STATUS.PRIMED`` shows that priming has completed.
+Priming takes ``P0`` and ``P1`` from the ring, and ``STATUS.PRIMED`` is set
+15 to 17 ``clk`` edges after the edge that takes the second point's last
+beat. Samples accepted before the edge at which ``PRIMED`` is set get zero
+coefficients, so their words are zero, and are not counted. The first
+sample accepted at or after that edge is counted sample 0 and gets ``P0``.
 
 At the end of each interval the next point is taken from the ring as the
-new target. If the ring is empty then, the coefficients stay at the last
-target for the whole next interval (each cluster's coefficient is constant)
-and ``STATUS.UNDERRUN`` is set. The next point that arrives becomes the
-target at the end of that interval.
+new target. A point is taken there if its last beat was taken before the
+edge that accepts the interval's last sample, and one whose last beat is
+taken at that edge or later is not. If the ring holds no point that can be
+taken, the coefficients stay at the last target for the whole next
+interval (each cluster's coefficient is constant) and ``STATUS.UNDERRUN``
+is set. The next point that arrives becomes the target at the end of that
+interval.
 
-A write to ``INTERVAL`` takes effect at the next interval boundary (or at
-priming), so an interval in progress keeps its length and slope.
+A write to ``INTERVAL`` takes effect at an interval's end (or at priming),
+so an interval in progress keeps its length and slope. A write that the
+core takes no later than the edge after the one that accepts an interval's
+last sample takes effect at that interval's end, and one taken eight or
+more edges after that acceptance takes effect at the next end. Between the
+two, either is possible. At priming, a write that the core takes at least
+two edges before the edge at which ``PRIMED`` is set applies to the first
+interval.
 
 Probe weights
 -------------
@@ -190,14 +209,17 @@ Probe weights
 The weight store holds 16 sets of a complex 10-bit weight for each probe
 and cluster. It is not reset. Every word of a frame uses one set, the
 value of ``WEIGHT_SET`` latched when the frame's probe 0 weights are read.
-A ``WEIGHT_SET`` write reaches the four partitions in the same cycle, so
-every word uses either the old set or the new one, and once a word uses
-the new set all later words do.
+A frame whose sample is accepted after the edge at which the core takes a
+``WEIGHT_SET`` write uses the new set, and one accepted at or before that
+edge uses the old set. The write reaches the four partitions in the same
+cycle, so once a word uses the new set all later words do.
 
-A ``WEIGHT`` write reaches the store some cycles after its ``reg_ack``.
-When it meets the read of its word in the same cycle, the write waits one
-cycle, so that read returns the old word. A word uses the new weight from
-the first frame whose read of that probe comes after the write.
+The weights of probe ``k`` for a sample accepted at edge ``a`` are read at
+edge ``a + 3 + k``. A ``WEIGHT`` write enters the store at the third ``clk``
+edge after the core takes it, or at the fourth when it meets the read of
+its word, and that read then returns the old word. A word uses the new
+weight from the first frame whose read of that probe comes after the edge
+at which the write enters the store.
 
 Register port
 -------------
@@ -253,6 +275,11 @@ never counts an edge that comes before or with the ``reg_clk`` edge, so it
 always shows the third edge. No test at the ports can show the second edge
 or measure the width, which rests on the layout's timing alone.
 
+Unless ``reg_rst_n`` falls first, ``reg_ack`` rises at the third
+``reg_clk`` edge after the ``clk`` edge at which the core takes the
+transfer, or at the fourth when that ``clk`` edge falls in the window of
+the acknowledge's synchronizer.
+
 Every run of the testbench checks the ``reg_ack`` edge of each transfer
 made under the conditions above. The run ``register_idle`` presents a
 request at each edge from ``s + 5`` to ``s + 9`` and at the first edge
@@ -290,8 +317,15 @@ Unused bits read as zero. Any other address, and a ``WEIGHT`` with
 during a core reset waits like any other and then returns 28. A release 1.0
 engine has no ``LATENCY`` register and reads 0 at 0x0006, which tells the
 two releases apart.
-A counter clear in the same core cycle as an event wins, and a sticky flag
-that is set in the same cycle as its clear stays set.
+The ring count and ``RING_FULL`` count a point from the edge after the one
+that takes its last beat, so a read that the core takes at that edge or
+earlier does not count it. A clear takes effect at the edge at which the
+core takes the write. A counter clear at the same ``clk`` edge as an event
+wins, and a sticky flag that is set at the same edge as its clear stays
+set. A dropped sample counts in ``DROPPED`` at the edge at which it is
+offered, and a framing error counts in ``FRAMING`` at the edge after the one
+that takes the offending beat. ``UNDERRUN`` is set at the edge after the
+one that accepts the interval's last sample.
 
 ``SATURATED`` is set by every probe word in which ``sat16`` limited the
 real or the imaginary part of any of its 16 probes. It is set at the rising
@@ -308,14 +342,17 @@ Resets
 
 Each reset is released through synchronizers in its own domain, and must
 be held low for at least four rising edges of its own clock. With
-``test_mode`` low, the core's registers take their reset values at the
-third rising edge of ``clk`` after ``rst_n`` falls. Until then the core
-goes on: a register access can still be performed, and a limited word can
-still set ``SATURATED`` though ``probe_valid`` is already low. The core
-leaves reset at the fourth rising edge of ``clk`` after ``rst_n`` rises,
-so the fifth edge is the first that can accept a sample or a beat. The
-register port likewise accepts a request from the fifth ``reg_clk`` edge
-after ``reg_rst_n`` rises.
+``test_mode`` low, the core's reset takes effect at the third rising edge
+of ``clk`` after ``rst_n`` falls, where the core's registers take their
+reset values. No sample offered from the moment ``rst_n`` falls until the
+core leaves reset produces a word. Until the reset takes effect the core
+goes on, so a sample may still be counted in ``DROPPED``, a register access
+may still be performed, and a limited word can still set ``SATURATED``
+though ``probe_valid`` is already low. The core leaves reset at the fourth
+rising edge of ``clk`` after ``rst_n`` rises, so the fifth edge is the
+first that can accept a sample or a beat. The register port likewise
+accepts a request from the fifth ``reg_clk`` edge after ``reg_rst_n``
+rises.
 
 At power-up, ``reg_rst_n`` must be low no later than ``rst_n`` rises. The
 port's registers hold their power-up state until ``reg_rst_n`` is first
@@ -328,15 +365,19 @@ Event                     Outcome
 core reset alone          datapath, ring pointers, priming, counters, flags and every
                           configuration register return to reset values; memories are
                           kept. ``coef_tready`` and ``probe_valid`` are low from the
-                          moment ``rst_n`` falls. Samples are ignored. ``probe_data``
-                          may change until the reset takes effect and then keeps its
-                          last value, which carries no word without ``probe_valid``.
-register request during   it waits, and is served after the core leaves reset, so a read
-a core reset              returns the reset value
-core reset after the      the transfer completes with the data read before the reset
-core acknowledged
-core reset before the     the transfer is served after the reset; a write that the core
-core acknowledged         performed just before the reset is then cleared by it
+                          moment ``rst_n`` falls. ``probe_data`` may change until the
+                          reset takes effect and then keeps its last value, which
+                          carries no word without ``probe_valid``.
+register transfer taken   it completes with the data it read. A register write that it
+before the core reset     made is then cleared by the reset. A ``WEIGHT`` write taken
+takes effect              at the last edge before the reset takes effect does not reach
+                          the store, nor does one taken at the edge before that which
+                          meets the read of its word.
+register transfer not     it waits, because the core takes no transfer from the edge at
+taken before the core     which its reset takes effect until it leaves reset. The core
+reset takes effect        takes it at the fifth ``clk`` edge after ``rst_n`` rises, or at
+                          the edge that Register port gives if that is later, so a read
+                          returns the reset value.
 register-port reset alone the transfer in progress is abandoned, ``reg_ack`` is low from
                           the moment ``reg_rst_n`` falls;
                           whether its write was performed is free. A request seen at an
