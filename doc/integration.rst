@@ -10,17 +10,13 @@ logic, three cluster-table SRAMs and four copies (``u_partition0`` to
 carries eight copies of ``engine``. The ports and registers are defined in
 *Bekasi-CE interface*, and the structure in *Bekasi-CE implementation plan*.
 
-These notes describe release 1.3. Unless a run is named, layout figures are
-read from the routed top of release 1.3 (finish stage), the layout that
-passed sign-off as ``engine_signoff_5``. The four partitions carry the
-partition layout of release 1.3 (``partition_signoff_5``), placed and
-routed anew for its gated macro clocks, with the outline, pins and
-abstract obstructions of releases 1.0 to 1.2, which shared one partition
-layout. Release 1.3 draws about half the power of release 1.2 (section
-Current and drop) and keeps its function, outline, pins, latency and
-budgets. The slow corner is SS at 0.63 V and
-100 C, the typical corner TT at 0.70 V and 25 C, and the fast corner FF at
-0.77 V and 0 C, as the kit's Liberty files give them.
+These notes describe release 1.6.1. Unless a run is named, layout figures
+are read from the routed top that passed sign-off as ``engine_signoff_15``
+(final DEF with the sha256 prefix 44ab6c338b5c8d87). Its four copies carry
+the partition layout of ``partition_signoff_11`` (fbfb8d4b8ad03bda). The
+slow corner is SS at 0.63 V and 100 C, the typical corner TT at 0.70 V and
+25 C, and the fast corner FF at 0.77 V and 0 C, as the kit's Liberty files
+give them.
 
 Outline and pins
 ----------------
@@ -34,11 +30,11 @@ Group                Ports                                        Edge   Layers 
 ==================== ============================================ ====== ======== ==================== ==========================
 core clock           ``clk``                                      south  M7       x 106.32
 core reset           ``rst_n``                                    south  M7       x 139.73
-samples              ``smp_valid``, ``smp_data[23:0]``            west   M4, M6   y 97.87 to 101.26    free
-coefficient stream   ``coef_tvalid``, ``coef_tdata[63:0]``,       west   M4, M6   y 97.16 to 101.20    free
+samples              ``smp_valid``, ``smp_data[23:0]``            west   M4, M6   y 98.51 to 100.81    free
+coefficient stream   ``coef_tvalid``, ``coef_tdata[63:0]``,       west   M4, M6   y 96.64 to 101.20    free
                      ``coef_tlast``, ``coef_tready``
 probe word           ``probe_data[511:0]``, ``probe_valid``       east   M6       y 7.82 to 189.65     bit order, south to north
-register port        ``reg_clk``, ``reg_rst_n``, ``reg_req``,     north  M5, M7   x 123.02 to 131.63   free
+register port        ``reg_clk``, ``reg_rst_n``, ``reg_req``,     north  M5, M7   x 123.02 to 131.58   free
                      ``reg_write``, ``reg_addr[15:0]``,
                      ``reg_wdata[31:0]``, ``reg_ack``,
                      ``reg_rdata[31:0]``
@@ -46,10 +42,10 @@ test controls        ``scan_en``, ``test_mode``                   south  M5, M7 
 scan                 ``scan_in[10:0]``, ``scan_out[10:0]``        south  M5, M7   x 96.68 to 149.46    free
 ==================== ============================================ ====== ======== ==================== ==========================
 
-Two groups have pins outside these ranges. ``reg_wdata[13:10]`` stand at
-x 149.84 to 149.97 on the north edge. Like ``reg_wdata[15:14]``, they are
-reserved bits that no register reads, and may be tied low.
-``scan_out[9]`` leaves at x 247.40 on the south edge, below the east strip
+Two groups have pins outside these ranges. The reserved bits of the write
+data, ``reg_wdata[15:10]`` and ``reg_wdata[31:26]``, stand at x 149.63 to
+149.97 on the north edge. No register reads them, and they may be tied low.
+``scan_out[9]`` leaves at x 247.38 on the south edge, below the east strip
 where chain 9 ends.
 
 The scan pins of each partition's chains stand under the band that faces
@@ -77,7 +73,7 @@ Partitions
 
 The four copies of the partition are placed inside ``engine`` and need
 nothing from integration. The partition is 96.174 by 96.120 um
-(``partition_signoff_5``).
+(``partition_signoff_11``).
 
 ================ ================= ============
 Instance         Origin (um)       Orientation
@@ -162,7 +158,7 @@ chip's distribution above M9 must be counted outside the specification's
 wherever it lands, but the drop was analyzed only at the phase of the array
 given above. The worst node lies near the centre of a partition, of
 ``u_partition3`` on VDD and of ``u_partition0`` on VSS
-(``engine_signoff_5``). An array that is sparser or placed differently must
+(``engine_signoff_15``). An array that is sparser or placed differently must
 be analyzed again. ``scripts/bump_sources.py`` takes the bump pitch and the
 pad size as options, and its output replaces the power sources in the
 sign-off configuration.
@@ -172,57 +168,54 @@ Current and drop
 
 Power is that of the sustained workload (one sample every 16 cycles) at the
 typical corner, taken over the part of the testbench's workload in which
-probe words leave (14,647.6 to 21,478.8 ns at 800 ps), and the drop analysis holds
-the supply at 0.70 V. The rail
-current is the power over 0.70 V. The row of ``engine`` includes its four
-partitions.
+probe words leave (14,647.6 to 21,478.8 ns at 800 ps), and the drop
+analysis holds the supply at 0.70 V. The rail current is the power over
+0.70 V. The row of ``engine`` includes its four partitions.
 
 ===================== ========== ============ ========== ================= ================= =========================
 Level                 Power (mW) Rail current Drop limit VDD drop          VSS drop          Run
                                  (mA)
 ===================== ========== ============ ========== ================= ================= =========================
-``cluster_partition`` 14.61      20.9         1.0%       0.317% (2.22 mV)  0.316% (2.21 mV)  ``partition_signoff_5``
-``engine``            68.50      97.9         2.0%       0.918% (6.43 mV)  0.713% (4.99 mV)  ``engine_signoff_5``
-both levels added                             3.0%       1.236%            1.029%            ``flat_timing_5``
+``cluster_partition`` 16.30      23.3         1.0%       0.356% (2.49 mV)  0.355% (2.48 mV)  ``partition_signoff_11``
+``engine``            76.07      108.7        2.0%       1.025% (7.17 mV)  0.795% (5.56 mV)  ``engine_signoff_15``
+both levels added                             3.0%       1.381%            1.150%            ``flat_timing_11``
 ===================== ========== ============ ========== ================= ================= =========================
 
 The 3% limit of the specification is shared as 1.0% inside the partition and
 2.0% for the top, because the drops of the two levels add. The top counts
 each partition with the power of the partition's sign-off run, and
-65.10 mW of the 68.50 mW is drawn in the partitions and the tables. Spread
-over the 20 bumps of each rail, the current is about 5 mA a bump. The
-largest current in one branch of the grid of ``engine`` is 1.72 mA on VDD
-and 1.30 mA on VSS. These figures are from ``engine_signoff_5``, and the
+71.89 mW of the 76.07 mW is drawn in the partitions and the tables. Spread
+over the 20 bumps of each rail, the current is about 5.4 mA a bump. The
+largest current in one branch of the grid of ``engine`` is 1.92 mA on VDD
+and 1.45 mA on VSS. These figures are from ``engine_signoff_15``, and the
 sum of both levels from ``make ir-sum`` on the two sign-off runs, recorded
-in ``flat_timing_5``. Release 1.2 drew 29.00 mW a partition and 134.33 mW
-for the engine over the same window (27.1 and 125.4 mW over the whole
-workload) and dropped 1.701% on VDD and 1.321% on VSS at the top
-(``engine_signoff_4``).
+in ``flat_timing_11``.
 
-For the chip's power budget, each ``engine`` draws 68.5 mW at TT on this
-workload, of which each partition draws 14.6 mW and the top's own logic
-and tables 10.1 mW. The figure includes 6.0 mW a level that the
+For the chip's power budget, each ``engine`` draws 76.1 mW at TT on this
+workload, of which each partition draws 16.3 mW and the top's own logic
+and tables 10.9 mW. The figure includes 6.0 mW a level that the
 specification assumes for the SRAMs (2 mW for each 256-word macro and
 1 mW for each 128-word macro), because the kit's SRAM views are abstract
 and typical-only. Those views charge each clock edge of a macro the same
-energy whatever its enables, so the power of release 1.3 rests on which
-edges reach the macros, and a memory whose power follows its enables
-would change both releases' figures (section Estimates).
+energy whatever its enables, so the power rests on which edges reach the
+macros, and a memory whose power follows its enables would change these
+figures (section Estimates).
 
 Gated macro clocks
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.3 every SRAM clock pin is gated in its wrapper by the kit's
-clock gate (ICGx4, with a BUFx12f beside the macro's clock pin), enabled
-by the macro's own access enable for that pin and cycle: the delay line's
-``clk`` in each partition, the weight store's ``rclk`` and ``wclk``, and
-the three tables' ``clk`` at the top, six gates in each partition and three
-at the top. Each gate's test enable is ``test_mode`` or ``scan_en``, so
-every macro clock runs in shift and in test mode. Integration sees no
-new port and no new clock; the gated clocks are measured as groups of
-their own below. A macro's read data is used only in the cycle that the
-plan states, and nothing relies on what a macro's outputs do while its
-clock is stopped.
+Every SRAM clock pin is gated in its wrapper by the kit's clock gate,
+enabled by the macro's own access enable for that pin and cycle: the delay
+line's ``clk`` in each partition, the weight store's ``rclk`` and ``wclk``,
+and the three tables' ``clk`` at the top, six gates in each partition and
+three at the top. Each gate drives a buffer beside the macro's clock pin,
+and their sizes differ from macro to macro (ICGx1 to ICGx4 and BUFx8 to
+BUFx16f in the final netlists). Each gate's test enable is ``test_mode`` or
+``scan_en``, so every macro clock runs in shift and in test mode.
+Integration sees no new port and no new clock, and the gated clocks are
+measured as groups of their own below. A macro's read data is used only in
+the cycle that the plan states, and nothing relies on what a macro's
+outputs do while its clock is stopped.
 
 Clocks
 ------
@@ -248,14 +241,16 @@ these uncertainties.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Release 1.6.1 builds the top's tree to the designed structure of release 1.5
-(plan, Top clock structure), whose insertion the chip's tree can rely on.
-Its figures come from the clock-tree measurement of the 800 ps layouts
-with the parasitics of ``engine_signoff_15`` and ``partition_signoff_11``
-(``make clock-tree``). A change of the top's placement keeps the
-structure, and the measurement holds every routed layout to the bars
-below. Each entry gives the mean and, in brackets, the least and greatest
-arrival, in ps.
+The top's clock tree is built to a designed structure (*Bekasi-CE
+implementation plan*, Top clock structure), whose insertion the chip's tree
+can rely on. Insertion delay is the arrival of the rising edge at each
+sink's clock pin, counted from the clock port and taken midway between the
+early and late arrivals. The figures come from the clock-tree measurement
+of both levels' final netlists, linked flat with the parasitics of
+``engine_signoff_15`` and ``partition_signoff_11`` (``make clock-tree``). A
+change of the top's placement keeps the structure, and the measurement
+holds every routed layout to the bars below. Each entry gives the mean and,
+in brackets, the least and greatest arrival, in ps.
 
 ============================= ======= ======================== ======================== ========================
 Sinks                         Count   Slow                     Typical                  Fast
@@ -273,92 +268,40 @@ registers                             to 430.4)                to 305.3)        
 
 The designed insertion is the mean of the top's ungated registers, within
 10 ps at each corner, which is the window of every gated group and of the
-copies' registers. A chip tree balanced for release 1.6 (410.9 ps at SS)
-must deliver ``clk`` 9.4 ps earlier at SS, and one balanced for release 1.5
-(401.5 ps) 18.8 ps earlier. Release 1.5's figures, from the
-ECO top with the parasitics of ``engine_eco_signoff_2`` and
-``partition_signoff_8``, were:
-
-============================= ======= ======================== ======================== ========================
-Sinks                         Count   Slow                     Typical                  Fast
-============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,769   399.0 (391.7 to 417.0)   283.5 (277.6 to 295.6)   218.2 (212.4 to 226.7)
-``clk``, top ungated          561     401.5                    284.6                    218.3
-registers (designed
-insertion)
-``clk``, each copy's          2,641   400.8 to 402.3 (394.9    285.9 to 287.3 (281.7    220.0 to 221.5 (216.6
-registers                             to 411.7)                to 293.4)                to 226.8)
-``clk``, partition SRAMs      16      395.6 (389.1 to 405.1)   281.7 (278.2 to 285.3)   216.8 (215.0 to 220.3)
-``clk``, cluster tables       3       391.2 (390.3 to 392.2)   275.0 (274.3 to 275.6)   209.2 (208.6 to 210.0)
-``reg_clk``, top registers    80      65.5 (64.6 to 66.8)      45.9 (45.0 to 47.2)      35.3 (34.3 to 36.6)
-============================= ======= ======================== ======================== ========================
-
-A chip tree balanced for the first 1.5 layout (394.2 ps at SS) had to
-deliver ``clk`` 7.3 ps earlier, and one balanced for release 1.4 (477.7
-ps) 76.2 ps later. The rest of this section gives the
-figures of release 1.4 for comparison.
-
-Insertion delay is the arrival of the rising edge at each sink's clock pin,
-counted from the clock port and taken midway between the early and late
-arrivals. The figures are those of the clock-tree measurement of
-``flat_timing_6``, which links both levels' final netlists with the
-parasitics of ``partition_signoff_6`` and ``engine_signoff_6``. Each entry
-gives the mean and, in brackets, the least and greatest arrival, in ps.
-
-============================= ======= ======================== ======================== ========================
-Sinks                         Count   Slow                     Typical                  Fast
-============================= ======= ======================== ======================== ========================
-``clk``, top registers        2,751   477.7 (459.0 to 488.4)   340.2 (329.0 to 347.7)   261.3 (252.7 to 267.0)
-``clk``, partition registers  10,476  455.0 (443.8 to 464.9)   323.5 (314.6 to 332.8)   248.5 (239.3 to 257.4)
-``clk``, partition SRAMs,     16      444.6 (439.0 to 449.9)   315.4 (311.7 to 320.0)   242.0 (237.3 to 247.9)
-gated
-``clk``, cluster tables,      3       477.1 (472.8 to 480.9)   339.5 (337.0 to 341.2)   260.5 (258.7 to 261.9)
-gated
-``clk``, all sinks            13,246  459.7 (439.0 to 488.4)   326.9 (311.7 to 347.7)   251.2 (237.3 to 267.0)
-``reg_clk``, top registers    78      66.8 (65.9 to 68.4)      46.8 (45.8 to 48.5)      36.0 (34.9 to 37.7)
-============================= ======= ======================== ======================== ========================
-
-The partition registers' mean is the mean of the four copies' means, which
-lie between 450.4 and 458.0 ps at the slow corner. Measured alone from its
-``clk`` pin, the partition reaches its registers at 253.4 ps (slow),
-176.0 ps (typical) and 132.6 ps (fast), so the tree of ``engine`` reaches
-the partitions' pins about 202, 148 and 116 ps after the ``clk`` port. The
-gated SRAM clocks of the partitions arrive about 10 ps before the
-partitions' registers, and the gated tables with the top's registers; the
-largest slew at a gated macro clock pin is 31.1 ps at the slow corner.
+copies' registers. Measured alone from its ``clk`` pin, the partition
+reaches its registers at 282.0 ps (slow), 195.4 ps (typical) and 146.7 ps
+(fast), so the tree of ``engine`` reaches the copies' ``clk`` pins about
+137, 103 and 84 ps after the ``clk`` port. The gated SRAM clocks of the
+partitions arrive about 8 ps before the copies' registers, and the gated
+tables about 9 ps before the top's registers. The largest slew at a gated
+macro clock pin is 44.6 ps at the slow corner, at a cluster table.
 
 The port budgets below count from the mean clock arrival at the registers
 of ``engine``. The chip's clock tree must therefore deliver ``clk`` to the
-neighbours' registers about 478 ps (slow), 340 ps (typical) and 261 ps
-(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 67,
-47 and 36 ps after its pin. The port registers spread 18.7 ps around that
-mean at the slow corner (``engine_signoff_6``), within the 47 ps that
-sign-off allows. Release 1.3 asked for 404, 284 and 216 ps on ``clk``
-(``flat_timing_5``): a chip that balanced its tree to release 1.3 must
-deliver ``clk`` about 74 ps (slow), 56 ps (typical) and 45 ps (fast) later
-for release 1.4.
+neighbours' registers about 421 ps (slow), 300 ps (typical) and 231 ps
+(fast) after it reaches the ``clk`` pin of ``engine``, and ``reg_clk`` 66,
+46 and 35 ps after its pin. The port registers lie within 4.8 ps of that
+mean at the slow corner (``engine_signoff_15``), against the 40 ps that
+sign-off allows. A chip tree balanced for the designed insertion of
+release 1.6 (410.9 ps at SS) must deliver ``clk`` 9.4 ps earlier at SS, and
+one balanced for that of release 1.5 (401.5 ps) 18.8 ps earlier.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-From release 1.5 both levels carry groups of 20 spare cells: two scan flops,
-three inverters, a buffer and 14 gates (NAND2, NOR2, AND3, OR3, AO21, OA21,
-AO22, XOR2), with a tie-low and a tie-high cell. The partition holds 11
-groups and the top 8, placed so that every register lies within 30 um
+Both levels carry groups of 20 spare cells: two scan flops, three
+inverters, a buffer and 12 gates (NAND2, NOR2, AND3, OR3, AO21, OA21, AO22,
+XOR2), with a tie-low and a tie-high cell. The partition holds 12 groups
+and the top 10, placed so that every register lies within 30 um
 (partition) or 50 um (top) of a spare (*Bekasi-CE implementation plan*,
 Spare cells). Every gate input is tied low and every gate output open. The
 spare flops are clocked from the ungated tree and sit in the scan chains,
 so they count in the chain lengths, the scan patterns and the clock skew.
 They hold 0 after one clock edge in functional mode.
 
-A later fix can reconnect these cells in M1 to M3 alone. Release 1.5 itself
-ships such a change: the top that it delivers is the routed base top with
-23 spares reconnected for ``STATUS.SATURATED``, and the hand-off views are
-those of that top. Every cell, filler and pin, the clock tree and all wires
-and vias on M4 and above are those of the base top. The spares' ties and
-scan links at the top lie on M2 and M3. In the partition 10 of its 44 spare
-nets run above M3, so a fix there could not use those cells without new
-wiring on M4 or above.
+A later fix can reconnect these cells in M1 to M3 alone. No spare is in use
+in release 1.6.1, and every spare net of both levels, ties and scan links
+alike, lies on M1 to M3 (``make spare-cells``, ``release_9``).
 
 Resets
 ------
@@ -375,18 +318,20 @@ relation to a clock. Each is released through a synchronizer of four flops
 in its clock domain, so its release can also come at any time. At power-up,
 ``reg_rst_n`` must be low no later than ``rst_n`` rises, because the
 register port's flops hold their power-up state until ``reg_rst_n`` is first
-low, and the core would take a request among them once it leaves reset. The minimum
-of four rising edges holds for ``reg_rst_n`` as for ``rst_n``, so each clock
-must run while its reset is held low.
+low, and the core would take a request among them once it leaves reset.
+The minimum of four rising edges holds for ``reg_rst_n`` as for ``rst_n``,
+so each clock must run while its reset is held low.
 
-While ``rst_n`` is low, ``coef_tready`` and ``probe_valid`` are held low,
-samples are ignored, and a register request waits until the core leaves
-reset. The paths from ``rst_n`` to these two outputs are bounded so that a
+While ``rst_n`` is low, ``coef_tready`` and ``probe_valid`` are held low.
+The paths from ``rst_n`` to these two outputs are bounded so that a
 receiver held to the port budgets sees both low at any edge that comes one
 core period or more after ``rst_n`` falls. After every core reset the host
 must send one flush beat with ``coef_tlast`` high before the first
 coefficient point, because the stream discards beats up to and including the
-first ``coef_tlast``. The flush beat is not counted as a framing error.
+first ``coef_tlast``. *Bekasi-CE interface* gives, in Resets, what becomes
+of samples and register transfers from the moment ``rst_n`` falls, and in
+Coefficient stream and tables, the one case in which the flush beat counts
+as a framing error.
 
 When ``reg_rst_n`` falls, ``reg_ack`` falls through one gate on an untimed
 path, so it can change at any point of the ``reg_clk`` cycle. The transfer
@@ -394,27 +339,27 @@ in progress is abandoned, and the core keeps running with its
 configuration. From the same moment a second gate keeps the port's request
 from the core, so a request raised while ``reg_rst_n`` is low is never
 performed. With ``test_mode`` high that gate is open, and the port's reset
-takes effect at the first ``reg_clk`` edge with ``reg_rst_n`` low.
-The outcome of each reset alone, and of a register access that meets a core
-reset, is given in *Bekasi-CE interface*, Resets.
+takes effect at the first ``reg_clk`` edge with ``reg_rst_n`` low. The
+outcome of a register-port reset is given in *Bekasi-CE interface*, Resets,
+too.
 
 Test
 ----
 
 The block has full scan with 11 chains, each from ``scan_in[k]`` to
 ``scan_out[k]``, and no chain crosses a clock domain. The lengths are those
-of the scan shift simulation on the placed netlists of the current build,
-which passed on all chains. An inverting chain delivers the complement of
-what was shifted in, because the kit's scan flop has only an inverted
-output.
+of the scan shift simulation on the final netlists of
+``partition_signoff_11`` and ``engine_signoff_15``, which passed on all
+chains. An inverting chain delivers the complement of what was shifted in,
+because the kit's scan flop has only an inverted output.
 
 ======== ============================================ =========== ====== =========
 Chain    Flops                                        Clock       Length Inverting
 ======== ============================================ =========== ====== =========
-2p       chain 0 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,310  no
-2p + 1   chain 1 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,309  yes
-8        spine                                        ``clk``     1,375  yes
-9        spine, ending in the east strip              ``clk``     1,374  no
+2p       chain 0 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,324  no
+2p + 1   chain 1 of ``u_partition<p>``, p = 0 to 3    ``clk``     1,319  yes
+8        spine                                        ``clk``     1,389  yes
+9        spine, ending in the east strip              ``clk``     1,384  no
 10       register port                                ``reg_clk`` 76     no
 ======== ============================================ =========== ====== =========
 
@@ -436,7 +381,7 @@ held high while the chains shift. The bypass may glitch when ``test_mode``
 changes, so both resets should be applied after each change of
 ``test_mode`` before functional operation. Both clocks must run to shift,
 since chain 10 shifts on ``reg_clk``. At 100 MHz a full load of the longest
-chain takes 1,375 cycles, or 13.75 us.
+chain takes 1,389 cycles, or 13.89 us.
 
 All three modes are constrained and signed off at SS and FF, each with its
 own constraint file for both levels (``constraints/*_capture.sdc`` for
@@ -458,21 +403,19 @@ latency is 22.4 ns.
 ===================================== ======= ================================
 Measurement                           Cycles  Run
 ===================================== ======= ================================
-testbench workload                    28      ``engine_signoff_5``
-simulation of both levels' final      28      ``flat_timing_5``
+testbench workload                    28      ``engine_signoff_15``
+simulation of both levels' final      28      ``flat_timing_11``
 netlists, 104 words at delays 0 and
 1,023
-``LATENCY`` read in the same          28      ``flat_timing_5``
+``LATENCY`` read in the same          28      ``flat_timing_11``
 simulation
 ===================================== ======= ================================
 
-From release 1.1 the engine reports the figure itself. The ``LATENCY``
-register (address 0x0006) reads 28 in bits 7:0, so the chamber software can
-read it from each copy and subtract it during calibration. A release 1.0
-engine reads 0 at that address, and the software then takes the constant 28
-given here. The ID register (address 0x0000) reads 0x4243_0003 for this
-build, with the number of clusters per partition in its low bits, and reads
-the same in all eight copies.
+The engine reports the figure itself. The ``LATENCY`` register (address
+0x0006) reads 28 in bits 7:0, so the chamber software can read it from each
+copy and subtract it during calibration. The ID register (address 0x0000)
+reads 0x4243_0003 for this build, with the number of clusters per partition
+in its low bits, and reads the same in all eight copies.
 
 Port budgets
 ------------
@@ -485,20 +428,22 @@ back from the next such edge. All minimum delays are 0, so inputs must hold
 until the edge reaches the port registers, and the outside must capture
 outputs with no hold requirement beyond that edge.
 
-======================================================= ===== =========== ============================= ===========
-Ports                                                   Dir   Clock       Budget                        Load
-======================================================= ===== =========== ============================= ===========
+======================================================= ===== =========== ======================================= ===========
+Ports                                                   Dir   Clock       Budget                                  Load
+======================================================= ===== =========== ======================================= ===========
 ``smp_valid``, ``smp_data``                             in    ``clk``     330 ps
 ``coef_tvalid``, ``coef_tdata``, ``coef_tlast``         in    ``clk``     470 ps
-``coef_tready``                                         out   ``clk``     470 ps                        6 fF
-``probe_valid``, ``probe_data``                         out   ``clk``     380 ps                        4 fF
+``coef_tready``                                         out   ``clk``     470 ps                                  6 fF
+``probe_valid``, ``probe_data``                         out   ``clk``     380 ps                                  4 fF
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in    ``reg_clk`` 4.5 ns
-``reg_ack``, ``reg_rdata``                              out   ``reg_clk`` 4.5 ns                        8 fF
-``scan_in[9:0]``, ``test_mode``                         in    ``clk``     470 ps (func), 4.5 ns (shift)
-``scan_out[9:0]``                                       out   ``clk``     470 ps (func), 4.5 ns (shift) 4 fF
+``reg_ack``, ``reg_rdata``                              out   ``reg_clk`` 4.5 ns                                  8 fF
+``scan_in[9:0]``, ``scan_en``, ``test_mode``            in    ``clk``     400 ps (func), 4.5 ns (shift, capture)
+``scan_out[9:0]``                                       out   ``clk``     400 ps (func), 4.5 ns (shift, capture)  4 fF
 ``scan_in[10]``                                         in    ``reg_clk`` 4.5 ns
-``scan_out[10]``                                        out   ``reg_clk`` 4.5 ns                        4 fF
-======================================================= ===== =========== ============================= ===========
+``scan_out[10]``                                        out   ``reg_clk`` 4.5 ns                                  4 fF
+``rst_n``                                               in    ``clk``     4.5 ns (capture)
+``reg_rst_n``                                           in    ``reg_clk`` 4.5 ns (capture)
+======================================================= ===== =========== ======================================= ===========
 
 All inputs, ``clk``, ``rst_n``, ``reg_clk`` and ``reg_rst_n`` included, are
 assumed to be driven by a BUFx4 of the kit. The sample budget suits an
@@ -506,42 +451,44 @@ abutting front end and the probe budget an abutting combiner, while the
 coefficient stream and its ready get 470 ps each way because the host DMA
 sits across the die. In the functional mode the scan ports carry half of the
 core period, which keeps each chain's first and last flop near its pin.
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, so
+their budgets bound no timed path. Outside capture the resets have no
+budget of their own, and their paths are bounded as given in Resets.
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
 The table gives the worst slack of each port group with these budgets, over
-both levels linked flat with their sign-off parasitics (``flat_timing_5``,
+both levels linked flat with their sign-off parasitics (``flat_timing_11``,
 ``make port-slack``). Setup is at the slow corner and hold at the fast
 corner, in ps. The flat run counts each budget from the mean clock arrival
-over the registers of both levels (388.5 ps at the slow corner and
-209.7 ps at the fast one), where sign-off counts from the top's port
-registers alone, so a group's figure can differ from sign-off's by the gap
-between the two means.
+over the registers of both levels (419.5 ps at the slow corner and
+230.4 ps at the fast one), where sign-off counts from the mean over the
+top's registers alone (421.2 ps and 230.9 ps), so a group's figure can
+differ from sign-off's by the gap between the two means.
 
-============================ ===== ===== ======== ====== ==============================================
+============================ ===== ===== ======== ====== ==================================================
 Ports                        Dir   Count Setup    Hold   Worst setup path
-============================ ===== ===== ======== ====== ==============================================
-``smp_*``                    in    25    104.9    29.5   ``smp_valid`` to the ``dropped[14]`` register
-``coef_*``                   in    66    110.5    20.4   ``coef_tlast`` to the ready register
-``coef_tready``              out   1     125.9    129.1  the reset stage to ``coef_tready``
-``probe_*``                  out   513   156.2    56.0   ``rst_n`` to ``probe_valid``
-``reg_*``                    in    50    5,094.1  10.5   ``reg_req`` to the ``request_addr[1]`` register
-``reg_*``                    out   33    5,272.5  61.8   the acknowledge register to ``reg_ack``
-``scan_in*``                 in    11    111.5    17.8   ``scan_in[9]`` into the combiner's slot register
-``scan_out*``                out   11    68.2     58.4   ``u_partition0`` chain end to ``scan_out[0]``
-============================ ===== ===== ======== ====== ==============================================
+============================ ===== ===== ======== ====== ==================================================
+``smp_*``                    in    25    32.4     26.0   ``smp_valid`` to the ``dropped[14]`` register
+``coef_*``                   in    66    34.9     11.8   ``coef_tlast`` to the ready register
+``coef_tready``              out   1     83.0     83.9   the reset stage to ``coef_tready``
+``probe_*``                  out   513   95.0     49.7   ``rst_n`` to ``probe_valid``
+``reg_*``                    in    50    4,994.8  15.2   ``reg_req`` to the ``request_addr[10]`` register
+``reg_*``                    out   33    5,272.8  62.3   the acknowledge register to ``reg_ack``
+``scan_in*``                 in    11    33.4     16.1   ``scan_in[0]`` into chain 0 of ``u_partition0``
+``scan_out*``                out   11    96.1     48.9   ``u_partition0`` chain end to ``scan_out[1]``
+============================ ===== ===== ======== ====== ==================================================
 
 The figures are for the functional mode. In the shift mode the scan inputs
-meet setup by 5,142.9 ps and hold by 19.0 ps, and the scan outputs by
-5,095.0 ps and 123.3 ps. The least setup slack is on the path from the end
-of chain 0 in ``u_partition0`` to ``scan_out[0]``, which in the functional
-mode carries half of the core period. The path from ``rst_n`` to
-``probe_valid`` is bounded so that the outside sees the valid low one core
-period after ``rst_n`` falls (see Resets), and meets it by 156.2 ps. In
-release 1.2 the groups read, in the same order, 117.6/35.7, 113.3/24.4,
-123.8/122.3, 84.2/51.1, 5,094.6/11.3, 5,268.3/62.2, 124.7/10.1 and
-108.2/57.7 ps (``flat_timing_4``).
+meet setup by 5,132.9 ps and hold by 17.2 ps, and the scan outputs by
+5,159.6 ps and 47.8 ps. The least setup slack is that of the sample inputs.
+The scan inputs follow at 33.4 ps, on the path from ``scan_in[0]`` to the
+first flop of chain 0 in ``u_partition0``, which has no register at the top
+and in the functional mode carries half of the core period. The path from
+``rst_n`` to ``probe_valid`` is bounded so that the outside sees the valid
+low one core period after ``rst_n`` falls (see Resets), and meets it by
+95.0 ps.
 
 Each copy of the partition meets the partition's budgets at its pins
 inside ``engine``. They are tabulated in *Bekasi-CE partition port
@@ -573,27 +520,26 @@ Each copy needs:
 
 The latency of 28 cycles holds for all copies, so the chamber software
 subtracts one figure for all eight. Eight copies take 395,653 um² of die,
-draw about 548 mW at the typical corner on the workload (about 1.07 W with
-release 1.2 over the same window), and need 160 bumps of each rail at the
-assumed array. These totals are eight times the figures of
-``engine_signoff_5`` and carry the same estimates. With the release 1.1
-top, eight copies took 436,716 um².
+draw about 609 mW at the typical corner on the workload, and need 160 bumps
+of each rail at the assumed array. These totals are eight times the figures
+of ``engine_signoff_15`` and carry the same estimates.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their final layouts
 into ``build/handoff/``, with one folder for ``engine`` and one for
-``cluster_partition``, 22 views in all. Release 1.3 ships the top that the
+``cluster_partition``, 24 views in all. Release 1.6.1 ships the top that the
 flow builds (``build/engine``) with the partition that the flow builds in
-``build/cluster_partition``, whose abstract keeps the pins and
-obstructions of the 1.2 abstract (``make abstract-unchanged``). The
-hand-off takes the partition's GDS, netlist, abstract and Liberty views
-from there. The SPEF and SDC of both levels are written by the hand-off
-itself. The manifest's first line names release 1.3. Integration places ``engine`` by its LEF, times it by its Liberty views and
-streams its GDS, which already holds the partitions. The partition's folder
-holds the same set of views for ``cluster_partition``, which a simulation or
-flat timing of ``engine`` needs with the top's netlist and SPEF.
+``build/cluster_partition``, whose abstract keeps the pins and obstructions
+of the release 1.2 abstract (``make abstract-unchanged``). The hand-off
+takes the partition's GDS, netlist, abstract and Liberty views from there.
+The SPEF and SDC of both levels are written by the hand-off itself. The
+manifest's first line names release 1.6.1. Integration places ``engine`` by
+its LEF, times it by its Liberty views and streams its GDS, which already
+holds the partitions. The partition's folder holds the same set of views
+for ``cluster_partition``, which a simulation or flat timing of ``engine``
+needs with the top's netlist and SPEF.
 
 =========== ============================ ==================================================
 View        Files                        Contents
@@ -613,8 +559,9 @@ netlist     ``engine.v``                 final netlist of the top, with the four
 SPEF        ``engine_slow.spef``,        parasitics of the top at each corner
             ``engine_typical.spef``,
             ``engine_fast.spef``
-SDC         ``engine_func.sdc``,         the functional and shift constraints, resolved
-            ``engine_shift.sdc``         on the final layout
+SDC         ``engine_func.sdc``,         the functional, shift and capture constraints,
+            ``engine_shift.sdc``,        resolved on the final layout
+            ``engine_capture.sdc``
 manifest    ``MANIFEST``                 the commit and the sha256 of each view
 =========== ============================ ==================================================
 
@@ -628,11 +575,10 @@ layout, in place of the mean that the project's constraints compute.
 ``make handoff`` reads all views back and times the top with them. Its
 timer takes the early clock arrival at an output's reference pin for setup,
 where sign-off takes the mean, so it reads the output groups worse than
-sign-off does. On the views of release 1.3 the read-back of the top met
-setup by 33.4 ps at the slow corner and hold by 3.8 ps at the fast corner,
-and that of the partition 18.8 ps and 6.6 ps (``release_5``). On the
-views of release 1.1 the top's read-back had met 49.9 ps and 9.9 ps
-(``release_3``).
+sign-off does. On the views of release 1.6.1 the read-back of the top met
+setup by 26.3 ps at the slow corner and hold by 10.6 ps at the fast corner,
+and that of the partition 19.4 ps and 13.6 ps (``make handoff`` on the
+layouts of ``engine_signoff_15`` and ``partition_signoff_11``).
 
 Estimates
 ---------

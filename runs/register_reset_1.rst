@@ -131,6 +131,64 @@ On the layouts of ``partition_signoff_11`` and ``engine_signoff_15``:
   bench-sim-partition`` and ``make starting-utilization-negative`` pass.
   ``make handoff`` writes and reads back the views.
 
+Figures for the integration notes
+---------------------------------
+
+The integration notes take their 1.6.1 figures from the reports of these
+runs, in the build of commit 8078443 whose final DEFs the release run
+rebuilt (top 44ab6c338b5c8d87, partition fbfb8d4b8ad03bda). The lines
+below are copied from those reports.
+
+Drop and currents (sign-off reports of ``partition_signoff_11`` and
+``engine_signoff_15``)::
+
+    partition drop/VDD  0.35643 % (at most 1), 2.49 mV at u_weight_store.g_memory[0].u_regfile.u_macro
+    partition drop/VSS  0.35486 % (at most 1), 2.48 mV at u_weight_store.g_memory[0].u_regfile.u_macro
+    engine drop/VDD     1.0246 % (at most 2), 7.17 mV at u_partition3 (198.061, 47.877)
+    engine drop/VSS     0.795 % (at most 2), 5.56 mV at u_partition0 (48.087, 148.869)
+    engine macro_power_mw 71.89085048375024
+    engine VDD Maximum current : 1.92e-03 A
+    engine VSS Maximum current : 1.45e-03 A
+    port_skew/func/SS/clk  0.0048129 ns (at most 0.04), mean 0.4212; 0 of 630 port registers over
+
+Clock tree at SS (``make clock-tree``, flat with both levels' sign-off
+parasitics; the partition alone on the last line)::
+
+    clock    group                     sinks      min     mean      max     skew     slew
+    clk      all                       13366    409.1    419.5    430.4     21.3     44.6
+    clk      top registers              2775    415.2    421.2    428.3     13.1     44.1
+    clk      u_partition3 registers     2643    410.8    418.1    428.3     17.5     36.4
+    clk      partition SRAMs              16    409.1    410.9    413.9      4.8     32.8
+    clk      top tables                    3    410.9    411.8    413.6      2.8     44.6
+    reg_clk  top registers                78     64.8     65.7     66.4      1.6     26.9
+    clk      registers (partition)      2643    274.7    282.0    292.2     17.5     36.4
+
+Port slack in ``func`` (``make port-slack``), setup at SS and hold at FF::
+
+    smp_*       in   25    32.4 / 26.0   smp_valid -> u_register_file.dropped[14]
+    coef_*      in   66    34.9 / 11.8   coef_tlast -> u_coef_stream.ready
+    coef_*      out   1    83.0 / 83.9   u_core_reset.assert_stage[1] -> coef_tready
+    probe_*     out 513    95.0 / 49.7   rst_n -> probe_valid
+    reg_*       in   50  4994.8 / 15.2   reg_req -> u_register_port.request_addr[10]
+    reg_*       out  33  5272.8 / 62.3   u_register_port.ack_pulse -> reg_ack
+    scan_in*    in   11    33.4 / 16.1   scan_in[0] -> u_partition0/u_combiner.g_slot[1].low[84]/SI
+    scan_out*   out  11    96.1 / 48.9   u_partition0/g_slot[0].u_interpolator.target[27] -> scan_out[1]
+    shift: scan_in* 5132.9 / 17.2, scan_out* 5159.6 / 47.8
+
+Scan shift simulation of the final netlists::
+
+    CHAIN 0 LENGTH 1324 INVERTING 0 ERRORS 0
+    CHAIN 1 LENGTH 1319 INVERTING 1 ERRORS 0
+    CHAIN 8 LENGTH 1389 INVERTING 1 ERRORS 0
+    CHAIN 9 LENGTH 1384 INVERTING 0 ERRORS 0
+    CHAIN 10 LENGTH 76 INVERTING 0 ERRORS 0
+    SCAN PASS
+
+Spare groups, from the placement logs of both levels::
+
+    spare: 12 groups, 240 cells        (cluster_partition)
+    spare: 10 groups, 200 cells        (engine)
+
 What was not checked
 --------------------
 
