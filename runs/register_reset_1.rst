@@ -184,6 +184,16 @@ Scan shift simulation of the final netlists::
     CHAIN 10 LENGTH 76 INVERTING 0 ERRORS 0
     SCAN PASS
 
+Hand-off read-back (``make handoff``, manifest of commit 7abf581 with a
+clean tree; the read-back's inputs had not changed since the build, so its
+reports were kept)::
+
+    engine func_slow: setup WNS 26.3 ps, hold WNS 23.9 ps
+    engine func_fast: setup WNS 147.7 ps, hold WNS 10.6 ps
+    cluster_partition func_slow: setup WNS 19.4 ps, hold WNS 27.5 ps
+    cluster_partition func_fast: setup WNS 168.3 ps, hold WNS 13.6 ps
+    handoff_readback: PASS
+
 Spare groups, from the placement logs of both levels::
 
     spare: 12 groups, 240 cells        (cluster_partition)
