@@ -316,9 +316,12 @@ Reset         Port   Clock       Held low for    First edge that takes a transfe
 Both resets are active low and can be asserted at any time, with no timing
 relation to a clock. Each is released through a synchronizer of four flops
 in its clock domain, so its release can also come at any time. At power-up,
-``reg_rst_n`` must be low no later than ``rst_n`` rises, because the
-register port's flops hold their power-up state until ``reg_rst_n`` is first
-low, and the core would take a request among them once it leaves reset.
+``reg_rst_n`` must be low no later than ``rst_n`` rises, and with
+``test_mode`` high a ``reg_clk`` edge must come with ``reg_rst_n`` low before
+``rst_n`` rises. The register port's flops hold their power-up state until
+``reg_rst_n`` is first low, or with ``test_mode`` high until the first
+``reg_clk`` edge with it low, and the core would take a request among them
+once it leaves reset.
 The minimum of four rising edges holds for ``reg_rst_n`` as for ``rst_n``,
 so each clock must run while its reset is held low.
 

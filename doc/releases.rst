@@ -48,7 +48,8 @@ keeps the function and the cycle behaviour at every port but these:
 - Outside test mode the port passes no request to the core from the moment
   ``reg_rst_n`` falls, and a request seen at an edge with ``reg_rst_n`` low
   is never started, in either mode (interface, Resets).
-- At power-up ``reg_rst_n`` must be low no later than ``rst_n`` rises.
+- At power-up the two resets keep the order that the interface gives in
+  Resets.
 
 The partition's layout is that of 1.6. The top was laid out again from
 its floorplan, and its flow changed in two places:
