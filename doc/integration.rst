@@ -315,15 +315,11 @@ Reset         Port   Clock       Held low for    First edge that takes a transfe
 
 Both resets are active low and can be asserted at any time, with no timing
 relation to a clock. Each is released through a synchronizer of four flops
-in its clock domain, so its release can also come at any time. At power-up,
-``reg_rst_n`` must be low no later than ``rst_n`` rises, and with
-``test_mode`` high a ``reg_clk`` edge must come with ``reg_rst_n`` low before
-``rst_n`` rises. The register port's flops hold their power-up state until
-``reg_rst_n`` is first low, or with ``test_mode`` high until the first
-``reg_clk`` edge with it low, and the core would take a request among them
-once it leaves reset.
-The minimum of four rising edges holds for ``reg_rst_n`` as for ``rst_n``,
-so each clock must run while its reset is held low.
+in its clock domain, so its release can also come at any time. At power-up
+the two resets must keep the order that *Bekasi-CE interface* gives in
+Resets, so that the core takes no request that the register port held from
+power-up. The minimum of four rising edges holds for ``reg_rst_n`` as for
+``rst_n``, so each clock must run while its reset is held low.
 
 While ``rst_n`` is low, ``coef_tready`` and ``probe_valid`` are held low.
 The paths from ``rst_n`` to these two outputs are bounded so that a

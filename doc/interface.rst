@@ -355,12 +355,14 @@ accepts a request from the fifth ``reg_clk`` edge after ``reg_rst_n``
 rises.
 
 At power-up, ``reg_rst_n`` must be low no later than ``rst_n`` rises, and
-with ``test_mode`` high a ``reg_clk`` edge must come with ``reg_rst_n`` low
-before ``rst_n`` rises. The port's registers hold their power-up state
-until ``reg_rst_n`` is first low, or with ``test_mode`` high until the first
-``reg_clk`` edge with it low, and the core would take a request among them
-once it leaves reset. Within that rule both resets can be applied and
-released in any order.
+with ``test_mode`` high ``rst_n`` must stay low for three rising edges of
+``clk`` after the first ``reg_clk`` edge with ``reg_rst_n`` low. The port's
+registers hold their power-up state until ``reg_rst_n`` is first low, or
+with ``test_mode`` high until that ``reg_clk`` edge. The core takes a
+request among them if it leaves reset before they are cleared, or, with
+``test_mode`` high, within two ``clk`` edges after that, because the core's
+request synchronizer is outside the core reset. Within that rule both
+resets can be applied and released in any order.
 
 ========================= ================================================================
 Event                     Outcome
