@@ -283,7 +283,12 @@ the acknowledge's synchronizer.
 Every run of the testbench checks the ``reg_ack`` edge of each transfer
 made under the conditions above. The run ``register_idle`` presents a
 request at each edge from ``s + 5`` to ``s + 9`` and at the first edge
-after a register-port reset. In the ECO's testbench, ``saturated_onset``
+after a register-port reset. The project's own bench of the first transfer
+after a register-port reset (``make register-port-reset``) reads ``ID`` at
+the first edge that may take a request after power-up, in four states and
+from 64 drawn start states, and after resets that fall in each of the nine
+``reg_clk`` cycles from ``s`` to ``s + 8`` of a read, with ``test_mode``
+low and high. In the ECO's testbench, ``saturated_onset``
 and ``saturated_same_cycle`` place ``STATUS`` transfers with no ``clk``
 edge in the window and check the third edge through ``SATURATED``.
 

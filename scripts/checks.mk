@@ -121,6 +121,33 @@ xcheck-negative: $(XCHECK_RTL)
 	    --out $(BUILD)/xcheck/ungated,$(BUILD)/xcheck/ungated.log,leftover read of DELAY\[0\] (0x0100) is 000003ff)
 	grep -q 'power-up request into the core unknown at' $(BUILD)/xcheck/ungated.log
 
+# The register port's first read after a register-port reset, at the ports of engine: after
+# power-up and after a reset at each phase of a read, with test_mode low and high
+# (tests/register/port_reset_tb.sv), in four states and from 64 drawn start states of engine in
+# two.
+PORT_RESET_STARTS := 64
+PORT_RESET_SIM = scripts/bench_sim --rtl $(1) --macros $(MACRO_MODELS) --bench tests/register/port_reset_tb.sv \
+    --top port_reset_tb --pass-line 'PORTRESET PASS' --tests '' \
+    --random-starts $(PORT_RESET_STARTS) --random-start-module engine --out $(2)
+
+.PHONY: register-port-reset register-port-reset-negative
+register-port-reset: $(XCHECK_RTL)
+	$(call PORT_RESET_SIM,$(XCHECK_RTL),$(BUILD)/register-port-reset/clean)
+
+# The acknowledge synchronizer's output loses its reset, so it can hold a 1 into the first edge
+# that may take a request, and the read raised for that edge starts one edge late: in test mode
+# after a one-edge reset while the acknowledge is up, and from a drawn start state where it is 1
+# and the port's reset holds from the first edges after power-up.
+register-port-reset-negative: $(XCHECK_RTL)
+	rm -rf $(BUILD)/register-port-reset/unreset && mkdir -p $(BUILD)/register-port-reset/unreset/rtl
+	cp $(XCHECK_RTL) $(BUILD)/register-port-reset/unreset/rtl/
+	sed -i -f tests/cases/sync_2ff_q_unreset.sed $(BUILD)/register-port-reset/unreset/rtl/sync_2ff.sv
+	! cmp -s rtl/sync_2ff.sv $(BUILD)/register-port-reset/unreset/rtl/sync_2ff.sv
+	$(call expect-fail,$(call PORT_RESET_SIM,$(addprefix $(BUILD)/register-port-reset/unreset/,$(XCHECK_RTL)),\
+	    $(BUILD)/register-port-reset/unreset),$(BUILD)/register-port-reset/unreset.log,test_mode 1$(comma) reset of 1 edge falling after edge s + 3: reg_ack rose 4 edges after)
+	grep -A5 'start state [0-9]*: exit 0$(comma) FAIL' $(BUILD)/register-port-reset/unreset.log | \
+	    grep -q 'after power-up: reg_ack rose 4 edges after'
+
 # the bench in the four-state simulator, with the RTL's assertions on
 HANDSHAKE_RTL := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/spine_register_file.sv rtl/spine_register_port.sv
 HANDSHAKE_SIM = scripts/bench_sim --rtl $(HANDSHAKE_RTL) --bench tests/assertions/handshake_tb.sv --top handshake_tb \

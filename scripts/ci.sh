@@ -58,6 +58,8 @@ step scan-shift make scan-partition
 step scan-shift-negative make scan-partition-negative
 step unknowns make xcheck
 step unknowns-negative make xcheck-negative
+step register-port-reset make register-port-reset
+step register-port-reset-negative make register-port-reset-negative
 step bump-sources-negative make bump-sources-negative
 step abstract-listing-negative make abstract-listing-negative
 step power-classes-negative make power-classes-negative

@@ -27,6 +27,7 @@ scan-partition                partition              $(MAKE) scan-partition
 scan-engine                   engine                 $(MAKE) scan-engine
 scan-final                    engine                 $(MAKE) scan-final
 xcheck                        -                      $(MAKE) xcheck
+register-port-reset           -                      $(MAKE) register-port-reset
 bench-sim                     -                      $(MAKE) bench-sim
 bench-sim-partition           -                      $(MAKE) bench-sim-partition
 floorplan-partition           partition              $(MAKE) floorplan-partition
