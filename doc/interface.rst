@@ -287,8 +287,9 @@ after a register-port reset. The project's own bench of the first transfer
 after a register-port reset (``make register-port-reset``) reads ``ID`` at
 the first edge that may take a request after power-up, in four states and
 from 64 drawn start states, and after resets that fall in each of the nine
-``reg_clk`` cycles from ``s`` to ``s + 8`` of a read, with ``test_mode``
-low and high. In the ECO's testbench, ``saturated_onset``
+``reg_clk`` cycles from ``s`` to ``s + 8`` of a read, once at the falling
+edge of ``reg_clk`` and once 1 ns before the next rising edge, with
+``test_mode`` low and high. In the ECO's testbench, ``saturated_onset``
 and ``saturated_same_cycle`` place ``STATUS`` transfers with no ``clk``
 edge in the window and check the third edge through ``SATURATED``.
 

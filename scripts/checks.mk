@@ -122,9 +122,9 @@ xcheck-negative: $(XCHECK_RTL)
 	grep -q 'power-up request into the core unknown at' $(BUILD)/xcheck/ungated.log
 
 # The register port's first read after a register-port reset, at the ports of engine: after
-# power-up and after a reset at each phase of a read, with test_mode low and high
-# (tests/register/port_reset_tb.sv), in four states and from 64 drawn start states of engine in
-# two.
+# power-up and after a reset at each phase of a read, falling at a falling edge of reg_clk and
+# 1 ns before a rising edge, with test_mode low and high (tests/register/port_reset_tb.sv), in
+# four states and from 64 drawn start states of engine in two.
 PORT_RESET_STARTS := 64
 PORT_RESET_SIM = scripts/bench_sim --rtl $(1) --macros $(MACRO_MODELS) --bench tests/register/port_reset_tb.sv \
     --top port_reset_tb --pass-line 'PORTRESET PASS' --tests '' \
@@ -135,17 +135,21 @@ register-port-reset: $(XCHECK_RTL)
 	$(call PORT_RESET_SIM,$(XCHECK_RTL),$(BUILD)/register-port-reset/clean)
 
 # The acknowledge synchronizer's output loses its reset, so it can hold a 1 into the first edge
-# that may take a request, and the read raised for that edge starts one edge late: in test mode
-# after a one-edge reset while the acknowledge is up, and from a drawn start state where it is 1
-# and the port's reset holds from the first edges after power-up.
+# that may take a request, and the read raised for that edge starts one edge late: with test_mode
+# low after a reset that falls while the core's acknowledge is still up at the next reg_clk edge,
+# with test_mode high after a one-edge reset while it is up, and at power-up from some start
+# states. The four-state run must fail in both modes, and a drawn start state after power-up.
+PORT_RESET_UNRESET := $(BUILD)/register-port-reset/unreset
 register-port-reset-negative: $(XCHECK_RTL)
-	rm -rf $(BUILD)/register-port-reset/unreset && mkdir -p $(BUILD)/register-port-reset/unreset/rtl
-	cp $(XCHECK_RTL) $(BUILD)/register-port-reset/unreset/rtl/
-	sed -i -f tests/cases/sync_2ff_q_unreset.sed $(BUILD)/register-port-reset/unreset/rtl/sync_2ff.sv
-	! cmp -s rtl/sync_2ff.sv $(BUILD)/register-port-reset/unreset/rtl/sync_2ff.sv
-	$(call expect-fail,$(call PORT_RESET_SIM,$(addprefix $(BUILD)/register-port-reset/unreset/,$(XCHECK_RTL)),\
-	    $(BUILD)/register-port-reset/unreset),$(BUILD)/register-port-reset/unreset.log,test_mode 1$(comma) reset of 1 edge falling after edge s + 3: reg_ack rose 4 edges after)
-	grep -A5 'start state [0-9]*: exit 0$(comma) FAIL' $(BUILD)/register-port-reset/unreset.log | \
+	rm -rf $(PORT_RESET_UNRESET) && mkdir -p $(PORT_RESET_UNRESET)/rtl
+	cp $(XCHECK_RTL) $(PORT_RESET_UNRESET)/rtl/
+	sed -i -f tests/cases/sync_2ff_q_unreset.sed $(PORT_RESET_UNRESET)/rtl/sync_2ff.sv
+	! cmp -s rtl/sync_2ff.sv $(PORT_RESET_UNRESET)/rtl/sync_2ff.sv
+	$(call expect-fail,$(call PORT_RESET_SIM,$(addprefix $(PORT_RESET_UNRESET)/,$(XCHECK_RTL)),\
+	    $(PORT_RESET_UNRESET)),$(PORT_RESET_UNRESET).log,test_mode 0$(comma) reset of 4 edges falling 1 ns before edge s + 1: reg_ack rose 4 edges after)
+	grep -q 'test_mode 0, reset of 4 edges falling 1 ns before edge s + 1: reg_ack rose 4 edges after' $(PORT_RESET_UNRESET)/run.log
+	grep -q 'test_mode 1, reset of 1 edge falling 5 ns before edge s + 4: reg_ack rose 4 edges after' $(PORT_RESET_UNRESET)/run.log
+	grep -A5 'start state [0-9]*: exit 0$(comma) FAIL' $(PORT_RESET_UNRESET).log | \
 	    grep -q 'after power-up: reg_ack rose 4 edges after'
 
 # the bench in the four-state simulator, with the RTL's assertions on

@@ -11,10 +11,11 @@
 //
 // The run reads ID at the first edge that may take a request
 //   - after power-up, both resets low from time zero, test_mode low;
-//   - after each of nine register-port resets of four edges, test_mode low, that cut a read of ID
-//     started at edge s, with reg_rst_n falling in the reg_clk cycle after edge s + k for k = 0
-//     to 8, at each phase of the four-phase handshake;
-//   - after each of nine such resets of one edge with test_mode high.
+//   - after register-port resets of four edges, test_mode low, that cut a read of ID started at
+//     edge s, with reg_rst_n falling in the reg_clk cycle after edge s + k for k = 0 to 8, at each
+//     phase of the four-phase handshake, once at the falling edge of reg_clk (5 ns before edge
+//     s + k + 1) and once 1 ns before edge s + k + 1;
+//   - after the same eighteen resets of one edge with test_mode high.
 // Each read must raise reg_ack at exactly the third edge, for one cycle, with the ID value, and
 // reg_ack must be low at every sample while reg_rst_n is low.
 //
@@ -24,20 +25,24 @@
 // acknowledge synchronizer's window. Here that clk edge comes 1.7 or 2.1 ns after the reg_clk
 // edge and 8.3 or 7.9 ns before the next, and a simulation without delays has no window.
 //
-// Where the acknowledge synchronizer can hold a 1 into the first edge that may take a request:
-//   - with test_mode high, after a reset whose one edge comes while the acknowledge is up
-//     (k = 2 to 4);
-//   - with test_mode low, only at power-up. After a reset that cuts a read, the raw reg_rst_n has
-//     closed the request at once, the core drops its acknowledge within a few clk cycles, and both
-//     stages hold 0 before the reset takes effect at the third reg_clk edge. At power-up the
-//     stages keep their start state if the port's reset holds from the first or second reg_clk
-//     edge on. In four states that reset is unknown at those edges, and the registers sample as
-//     if it were high, so make register-port-reset also runs this bench from drawn start states
-//     of engine, in two states.
+// Where the acknowledge synchronizer can hold a 1 into the first edge that may take a request,
+// so that a reset lost from its output delays that read by one edge:
+//   - with test_mode low, after a reset that falls while the core's acknowledge is still up at
+//     the next reg_clk edge. The raw reg_rst_n closes the request at once, and the core drops its
+//     acknowledge about three clk cycles later, so the fall 1 ns before edge s + 1, s + 2 or
+//     s + 3 (k = 0 to 2) leaves it up there; the fall at the falling edge leaves it down;
+//   - with test_mode high, after a one-edge reset while the acknowledge is up (k = 2 to 4);
+//   - at power-up, from some start states: the stages keep their start state if the port's reset
+//     holds from the first or second reg_clk edge on. In four states that reset is unknown at
+//     those edges, and the registers sample as if it were high, so make register-port-reset also
+//     runs this bench from drawn start states of engine, in two states.
 module port_reset_tb;
   localparam int CLUSTERS = 3;
   localparam logic [31:0] ID_VALUE = 32'h4243_0000 + CLUSTERS;
   localparam int PHASES = 9;
+  // the fall of reg_rst_n before the next rising edge of reg_clk: at the falling edge, and late
+  localparam realtime LEADS [2] = '{5.0, 1.0};
+  localparam int READS = 2 * $size(LEADS) * PHASES + 1;
   localparam int ACK_TIMEOUT = 20;
 
   logic clk = 0;
@@ -117,7 +122,7 @@ module port_reset_tb;
       fail($sformatf("reg_ack is %b while reg_rst_n is low", reg_ack));
   end
 
-  // Holds reg_rst_n low from the falling edge of reg_clk now until hold rising edges have passed,
+  // Holds reg_rst_n low from now, in a low phase of reg_clk, until hold rising edges have passed,
   // and raises it at the falling edge after the last. Returns the first rising edge after that
   // which may take a request: the fifth, or with test_mode high the first.
   task automatic port_reset(int hold, output longint first_active);
@@ -171,15 +176,15 @@ module port_reset_tb;
                label, first_active, ack_edge, data);
   endtask
 
-  // Starts a read of ID at edge s, lets reg_rst_n fall in the cycle after edge s + k for hold
+  // Starts a read of ID at edge s, lets reg_rst_n fall lead ns before edge s + k + 1 for hold
   // edges, and reads ID at the first edge that may take a request after the reset.
-  task automatic cut_read(int k, int hold);
+  task automatic cut_read(int k, int hold, realtime lead);
     longint s;
     longint first_active;
     string label;
     bit acked;
-    label = $sformatf("test_mode %0d, reset of %0d edge%s falling after edge s + %0d", test_mode, hold,
-                      hold == 1 ? "" : "s", k);
+    label = $sformatf("test_mode %0d, reset of %0d edge%s falling %0.0f ns before edge s + %0d", test_mode,
+                      hold, hold == 1 ? "" : "s", lead, k + 1);
     // the port is idle: the last read ended long before
     repeat (12)
       @(negedge reg_clk);
@@ -202,6 +207,8 @@ module port_reset_tb;
     reg_req = 0;
     if (acked != (k >= 3))
       fail($sformatf("%s: the cut read was %0sacknowledged before the reset", label, acked ? "" : "not "));
+    if (lead < 5.0)
+      #(5.0 - lead);
     port_reset(hold, first_active);
     read_at_first_edge(label, first_active);
   endtask
@@ -219,19 +226,21 @@ module port_reset_tb;
     first_active = edges + 5;
     read_at_first_edge("after power-up", first_active);
 
-    for (int k = 0; k < PHASES; k++)
-      cut_read(k, 4);
+    foreach (LEADS[i])
+      for (int k = 0; k < PHASES; k++)
+        cut_read(k, 4, LEADS[i]);
 
     // test mode, entered with the port idle and both resets high
     repeat (12)
       @(negedge reg_clk);
     test_mode = 1;
-    for (int k = 0; k < PHASES; k++)
-      cut_read(k, 1);
+    foreach (LEADS[i])
+      for (int k = 0; k < PHASES; k++)
+        cut_read(k, 1, LEADS[i]);
 
     $display("PORTRESET %0d of %0d reads at the first edge after a register-port reset checked",
-             reads_checked, 2 * PHASES + 1);
-    if (errors == 0 && reads_checked == 2 * PHASES + 1)
+             reads_checked, READS);
+    if (errors == 0 && reads_checked == READS)
       $display("PORTRESET PASS");
     else
       $display("PORTRESET FAIL (%0d errors)", errors);
@@ -239,7 +248,7 @@ module port_reset_tb;
   end
 
   initial begin
-    #10_000;
+    #20_000;
     $display("PORTRESET ERROR: watchdog, the run did not finish");
     $finish;
   end
